@@ -1,0 +1,833 @@
+Interface
+=========
+
+Allegheny-ACQ is seen from outside through its ports, its APB registers and
+the 64-bit result records it sends north. Inside, the top talks to the four
+search partitions over four chains (samples, code, configuration and peaks).
+All of these are given here, together with the arithmetic of the datapath,
+so that a testbench and a reference model can be written from this page
+alone.
+
+Top ports
+---------
+
+All ports are active high unless the name ends in ``_n``. Inputs timed
+against ``core_clk`` are sampled on its rising edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Meaning
+   * - ``core_clk``
+     - in
+     - 1
+     - own
+     - south
+     - main clock, 105 MHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - south
+     - core domain reset
+   * - ``apb_clk``
+     - in
+     - 1
+     - own
+     - south
+     - APB clock, 50 MHz
+   * - ``apb_rst_n``
+     - in
+     - 1
+     - async
+     - south
+     - APB domain reset
+   * - ``l5_clk``, ``s_clk``
+     - in
+     - 1
+     - own
+     - west
+     - band clocks, 16.384 MHz, may stop at any phase
+   * - ``l5_rst_n``, ``s_rst_n``
+     - in
+     - 1
+     - async
+     - south
+     - band domain resets
+   * - ``l5_i``, ``l5_q``
+     - in
+     - 2
+     - ``l5_clk``
+     - west
+     - L5 raw sample, see below
+   * - ``s_i``, ``s_q``
+     - in
+     - 2
+     - ``s_clk``
+     - west
+     - S raw sample
+   * - ``res_valid``
+     - out
+     - 1
+     - ``core_clk``
+     - north
+     - result record valid
+   * - ``res_ready``
+     - in
+     - 1
+     - ``core_clk``
+     - north
+     - result record accepted
+   * - ``res_data``
+     - out
+     - 64
+     - ``core_clk``
+     - north
+     - result record
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1
+     - ``apb_clk``
+     - south
+     - APB controls
+   * - ``apb_paddr``
+     - in
+     - 12
+     - ``apb_clk``
+     - south
+     - byte address, bits 1:0 ignored
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - ``apb_clk``
+     - south
+     - write data
+   * - ``apb_prdata``
+     - out
+     - 32
+     - ``apb_clk``
+     - south
+     - read data
+   * - ``apb_pready``, ``apb_pslverr``
+     - out
+     - 1
+     - ``apb_clk``
+     - south
+     - APB completion and error
+   * - ``rs_req``
+     - out
+     - 1
+     - ``core_clk``
+     - south
+     - restricted-service code wanted
+   * - ``rs_req_id``
+     - out
+     - 6
+     - ``core_clk``
+     - south
+     - satellite of the wanted code
+   * - ``rs_req_band``
+     - out
+     - 1
+     - ``core_clk``
+     - south
+     - band of the wanted code (0 L5, 1 S)
+   * - ``rs_req_tag``
+     - out
+     - 2
+     - ``core_clk``
+     - south
+     - tag of the request, echoed on ``rs_tag``
+   * - ``rs_valid``
+     - in
+     - 1
+     - ``core_clk``
+     - south
+     - chip beat valid
+   * - ``rs_ready``
+     - out
+     - 1
+     - ``core_clk``
+     - south
+     - chip beat accepted
+   * - ``rs_first``
+     - in
+     - 1
+     - ``core_clk``
+     - south
+     - beat carries chips 0 to 7 of a code
+   * - ``rs_tag``
+     - in
+     - 2
+     - ``core_clk``
+     - south
+     - tag of the request that the beat answers
+   * - ``rs_chip``
+     - in
+     - 8
+     - ``core_clk``
+     - south
+     - eight chips, the earliest in bit 0
+   * - ``irq``
+     - out
+     - 1
+     - ``core_clk``
+     - south
+     - interrupt, level
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1
+     - ``core_clk``
+     - south
+     - test controls, 0 in functional use
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8
+     - ``core_clk``
+     - south
+     - scan chains
+
+Raw samples
+-----------
+
+Each band clock edge brings one complex sample. Each of ``I`` and ``Q`` is a
+sign bit (bit 1, set for negative) and a magnitude bit (bit 0, set for 3), so
+the four codes 00, 01, 10 and 11 mean +1, +3, -1 and -3.
+
+Capture packs eight samples into a 32-bit ring word. Sample ``k`` of a word
+(``k`` = 0 is the oldest) sits in bits ``4k+3:4k`` as ``{Q[1:0], I[1:0]}``.
+Ring word ``w`` (0 to 2,047) is stored in macro ``w[0]`` at address ``w >> 1``.
+The ring holds exactly 1 ms.
+
+Windows
+-------
+
+A BPSK window is the whole ring, words 0 to 2,047. A BOC window is half of it,
+words 0 to 1,023 or 1,024 to 2,047. A window is complete at the first
+``core_clk`` cycle in which the synchronized write pointer shows its last word
+written. That cycle's value of the free-running 32-bit stamp counter is the
+window's stamp. The decimator starts streaming a requested window within 16
+cycles of its completion, and streams all 1,024 beats in consecutive cycles.
+
+Decimated samples
+-----------------
+
+A decimated sample is ``{Q[7:0], I[7:0]}``, both signed.
+
+BPSK takes one ring word for each decimated sample:
+``d = 4 * (v0 + v1 + ... + v7)`` on ``I`` and on ``Q`` separately, where
+``vk`` is the value of sample ``k`` of the word. Two words are read a cycle.
+
+BOC shifts one sideband of the raw signal to zero frequency and dumps by 4.
+Raw sample ``r`` of the window (``r`` = 0 is sample 0 of the first word) gets
+the phase ``P(r) = r * F`` modulo 2^32, with ``F`` = 1,340,866,560 for the
+upper sideband and its negative for the lower one. With ``p = P(r) >> 28``,
+``c = C[p]`` and ``s = S[p]`` from
+
+.. list-table::
+   :header-rows: 1
+
+   * - p
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+     - 12
+     - 13
+     - 14
+     - 15
+   * - C
+     - 8
+     - 7
+     - 6
+     - 3
+     - 0
+     - -3
+     - -6
+     - -7
+     - -8
+     - -7
+     - -6
+     - -3
+     - 0
+     - 3
+     - 6
+     - 7
+   * - S
+     - 0
+     - 3
+     - 6
+     - 7
+     - 8
+     - 7
+     - 6
+     - 3
+     - 0
+     - -3
+     - -6
+     - -7
+     - -8
+     - -7
+     - -6
+     - -3
+
+the rotated sample is ``u = (I*c + Q*s) + j(Q*c - I*s)``, and decimated sample
+``n`` is ``(u(4n) + u(4n+1) + u(4n+2) + u(4n+3)) >>> 1`` on each part, where
+``>>>`` is an arithmetic shift. One word is read a cycle, alternating the two
+macros.
+
+Either way a window gives 2,048 decimated samples in 1,024 beats.
+
+Result records
+--------------
+
+A record is presented with ``res_valid`` high and held, unchanged, until a
+cycle with ``res_ready`` high. ``res_valid`` never falls before that.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 63
+     - ``band``
+     - home band of the satellite, 0 L5, 1 S
+   * - 62
+     - ``mode``
+     - 0 SPS (BPSK), 1 restricted service (BOC)
+   * - 61:56
+     - ``sat``
+     - satellite number from ``SAT_CFG``
+   * - 55:54
+     - ``check``
+     - 1 confirmed on the other band, 2 other band stopped, 0 not checked
+   * - 53:43
+     - ``phase``
+     - code phase at the record's first ``res_valid`` cycle, in 1/2,048 of a code period
+   * - 42:19
+     - ``mag``
+     - peak magnitude of the home band's best bin
+   * - 18:0
+     - ``doppler``
+     - refined Doppler word, the NCO word at 2,048 ksps, bits 20:2, signed
+
+The code phase is the position within the code at the first cycle in which
+the record is presented. It is computed from the home window's stamp ``T``
+and the peak's lag ``L`` as ``(2048 - L + ((t - T) * K) >> 32) mod 2048``,
+where ``t`` is that cycle and ``K`` = 83,772,314 (2,048 samples in 105,000
+cycles; twice that for BOC). Tracking channels can therefore start at the
+phase given, counted from the rising ``res_valid``.
+
+Restricted-service code stream
+------------------------------
+
+When a partition needs a restricted-service code, the top raises ``rs_req``
+with ``rs_req_id``, ``rs_req_band`` and a new ``rs_req_tag``, and holds them
+until the code is taken. The security module answers with 128 beats of eight
+chips, chips 0 to 1,022 of the code; bit 7 of the last beat is unused. The
+first beat has ``rs_first`` high. Every beat carries the tag of the request it
+answers.
+
+While ``rs_req`` is high, the top accepts every beat (``rs_ready`` high) and
+discards each until one arrives with ``rs_first`` high and the current tag.
+It then takes that beat and the next 127 beats that carry the same tag, and
+drops ``rs_req`` in the cycle after the last. While ``rs_req`` is low,
+``rs_ready`` is low. A chip of value 0 stands for +1 and 1 for -1, as for SPS
+codes.
+
+Code samples
+------------
+
+A code of 1,023 chips is sampled to 2,048 points: point ``n`` takes chip
+``(n * 1023) >> 11``. SPS codes are made by the code generator from two
+10-stage shift registers, G1 with taps 3 and 10 and G2 with taps 2, 3, 6, 8,
+9 and 10, both shifted toward stage 10, the chip being G1[10] xor G2[10]. G1
+starts as all ones, and G2 from the ``g2`` value of the satellite's
+``SAT_G2`` for the band (bit 0 is stage 1).
+
+APB
+---
+
+Transfers follow AMBA APB with wait states. A transfer ends with
+``apb_pready`` high. Reads and writes of an address that is not listed, and
+every transfer while the core domain is in reset, end with ``apb_pslverr``
+high; such a write changes nothing and such a read returns 0. The first
+transfer that starts once ``core_rst_n`` has been released is served
+normally.
+
+Registers are 32 bits, at word addresses. Bits not named read 0 and are
+ignored on write. RW registers read back what was written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Bits
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x41435131
+     - identifier
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - 0
+     - 0 search enable; 1 L5 enable; 2 S enable; 3 cross-band check enable;
+       4 bump-jump enable
+   * - 0x008
+     - ``STATUS``
+     - RO, W1C
+     - 0
+     - 0 L5 stopped (RO); 1 S stopped (RO); 2 L5 stop event; 3 S stop event;
+       4 result waiting (RO); 5 table full (RO)
+   * - 0x00C
+     - ``IRQ_EN``
+     - RW
+     - 0
+     - enables for ``STATUS`` bits 2, 3 and 4, in the same places
+   * - 0x010
+     - ``NONCOH``
+     - RW
+     - 0
+     - 3:0 windows in a bin less one (1 to 16)
+   * - 0x014
+     - ``FWD_SHIFT``
+     - RW
+     - 0x555
+     - 10:0 forward stages that halve, stage ``s`` in bit ``s``
+   * - 0x018
+     - ``INV_SHIFT``
+     - RW
+     - 0x555
+     - 10:0 inverse stages that halve
+   * - 0x01C
+     - ``CODE_SHIFT``
+     - RW
+     - 0x7FF
+     - 10:0 stages of the code transform that halve
+   * - 0x020
+     - ``PROD_SHIFT``
+     - RW
+     - 12
+     - 3:0 shift after the code product
+   * - 0x024
+     - ``DOP_FIRST``
+     - RW
+     - 0
+     - 31:0 Doppler word of the first bin, signed
+   * - 0x028
+     - ``DOP_STEP``
+     - RW
+     - 0
+     - 31:0 Doppler word from one bin to the next, signed
+   * - 0x02C
+     - ``BINS``
+     - RW
+     - 0
+     - 5:0 bins in a sweep less one (1 to 64)
+   * - 0x030
+     - ``THRESH``
+     - RW
+     - 64
+     - 7:0 detection ratio of peak to mean, in 1/16
+   * - 0x034
+     - ``PHASE_TOL``
+     - RW
+     - 2
+     - 3:0 code phase tolerance of the cross-band check, in samples
+   * - 0x038
+     - ``WINDOWS``
+     - RO
+     - 0
+     - 15:0 L5 windows since its last stop; 31:16 S windows
+   * - 0x03C
+     - ``STAMP``
+     - RO
+     - 0
+     - 31:0 stamp counter
+   * - 0x100 + 8k
+     - ``SAT_CFG`` k
+     - RW
+     - 0
+     - for k = 0 to 15: 0 enable; 1 home band; 2 mode (1 restricted service); 13:8 satellite number
+   * - 0x104 + 8k
+     - ``SAT_G2`` k
+     - RW
+     - 0
+     - 9:0 G2 start on L5; 25:16 G2 start on S
+
+A write to a configuration register while a search runs takes effect at the
+next sweep. Writing a 1 to a W1C bit in the same cycle that its event sets it
+leaves it set. Status bits 0, 1, 4 and 5 read the core domain's state, at most
+four ``apb_clk`` cycles old.
+
+Interrupt
+---------
+
+``irq`` is high while ``STATUS & IRQ_EN`` is not zero for bits 2 to 4.
+
+Operation
+---------
+
+With ``CTRL`` bit 0 set, the scheduler sweeps the enabled satellites in turn,
+lowest ``k`` first. A sweep covers ``BINS + 1`` bins from ``DOP_FIRST`` in
+steps of ``DOP_STEP`` on the satellite's home band, each bin being
+``NONCOH + 1`` windows. A partition whose code spectrum does not match the
+sweep's code first makes it. Before a search bin starts, the sweep holds one
+candidate-table entry for its result; a sweep takes a free entry at its first
+bin, and the scheduler starts no sweep while no entry is free.
+
+When the last bin of a sweep has reported, its entry holds the best peak
+(highest magnitude; the lowest bin on a tie) and the peaks of the bins either
+side of it. If ``mag * 16 >= mean * THRESH`` for the best peak, the entry goes
+to validation, else it is freed.
+
+Validation runs up to two tests. The bump-jump test, for restricted-service
+candidates with ``CTRL`` bit 4 set, correlates 2,048 raw ring samples of the
+home band with the BOC replica at the candidate's phase and at one subcarrier
+half-period (1.6 raw samples, taken as 2) either side. If a side correlation
+is larger than the prompt one, the phase moves to that side and the test runs
+once more; a second such move rejects the candidate. The cross-band check,
+with ``CTRL`` bit 3 set, searches the other band at the scaled Doppler and one
+bin either side, for one window each, and passes if one of the three peaks
+meets the threshold and lies within ``PHASE_TOL`` samples of the carried
+phase. A candidate that passes, or meets a stopped other band, is sent as a
+record; one that fails is freed.
+
+The Doppler is refined before scaling: if the larger neighbour is at least
+half the best peak, the Doppler moves a quarter step toward it. The scaled
+word is ``(F * 138823) >>> 16`` from L5 to S and ``(F * 30939) >>> 16`` from S
+to L5. The carried phase moves the lag by the stamps' difference, converted
+with ``K`` as above.
+
+Band stops
+----------
+
+A band is stopped when its synchronized write pointer has not moved for 64
+``core_clk`` cycles, or while its reset is asserted. The stop sets
+``STATUS`` bits 0 or 1 and the event bit, its window count restarts, and
+partitions that wait for a window of that band are freed. A bin of that band
+restarts its non-coherent sum with the first window that completes after the
+restart. Entries waiting for a cross-band check on the stopped band return to
+the found state, are no longer held, and are searched again on their home
+band before another check. The other band goes on at full rate.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - What it clears
+     - Effect on the other domains
+   * - ``core_rst_n``
+     - 8 ``core_clk`` and 3 ``apb_clk`` cycles
+     - scheduler, table, decimators, partitions, result port, core side of the bridge
+     - APB transfers end with ``apb_pslverr`` until released; band capture goes on
+   * - ``l5_rst_n``, ``s_rst_n``
+     - 4 cycles of its band clock, or any length while that clock is stopped
+     - capture and write pointer of the band
+     - the band is stopped as above; the other band and running searches go on
+   * - ``apb_rst_n``
+     - 4 ``apb_clk`` cycles
+     - APB side of the bridge and the registers
+     - a transfer in flight to the core is finished there and its answer dropped
+
+Each reset asserts at once and is released through two flip-flops of its own
+domain. A port takes no transfer while the logic behind it is in reset.
+
+Search partition ports
+----------------------
+
+Every chain enters on the west side as ``*_in`` and leaves on the east side
+as ``*_out``, except the peak chain, which runs the other way. Each chain is
+registered once in each partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``core_clk``
+     - in
+     - 1
+     - clock
+   * - ``rst_in_n``, ``rst_out_n``
+     - in, out
+     - 1
+     - core reset from the west, retimed once and passed east
+   * - ``test_mode_in``, ``test_mode_out``
+     - in, out
+     - 1
+     - buffered through
+   * - ``scan_en_in``, ``scan_en_out``
+     - in, out
+     - 1
+     - buffered through
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8
+     - scan chains, passed on to the next partition
+   * - ``part_id``
+     - in
+     - 2
+     - this partition's number, tied at the top
+   * - ``smp_in_valid``, ``smp_out_valid``
+     - in, out
+     - 2
+     - beat valid on lane 0 (L5) and lane 1 (S)
+   * - ``smp_in_first``, ``smp_out_first``
+     - in, out
+     - 2
+     - first beat of a window on each lane
+   * - ``smp_in_data``, ``smp_out_data``
+     - in, out
+     - 64
+     - lane 0 in bits 31:0, lane 1 in 63:32; two decimated samples a lane,
+       sample ``2m`` in the low half
+   * - ``cod_in_valid``, ``cod_out_valid``
+     - in, out
+     - 1
+     - code beat valid
+   * - ``cod_in_first``, ``cod_out_first``
+     - in, out
+     - 1
+     - first beat of a code
+   * - ``cod_in_part``, ``cod_out_part``
+     - in, out
+     - 2
+     - partition that takes the code
+   * - ``cod_in_data``, ``cod_out_data``
+     - in, out
+     - 2
+     - two code chips, point ``2m`` in bit 0
+   * - ``cfg_in_valid``, ``cfg_out_valid``
+     - in, out
+     - 1
+     - configuration write valid
+   * - ``cfg_in_part``, ``cfg_out_part``
+     - in, out
+     - 2
+     - partition written
+   * - ``cfg_in_addr``, ``cfg_out_addr``
+     - in, out
+     - 3
+     - register
+   * - ``cfg_in_data``, ``cfg_out_data``
+     - in, out
+     - 32
+     - value
+   * - ``pk_in_valid``, ``pk_out_valid``
+     - in (east), out (west)
+     - 1
+     - record valid
+   * - ``pk_in_data``, ``pk_out_data``
+     - in (east), out (west)
+     - 64
+     - record
+
+Partition configuration
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Addr
+     - Name
+     - Bits
+   * - 0
+     - ``DOPPLER``
+     - 31:0 NCO word of the bin
+   * - 1
+     - ``SHIFTS``
+     - 10:0 forward, 21:11 inverse, 25:22 product shift
+   * - 2
+     - ``CODE_SHIFT``
+     - 10:0
+   * - 3
+     - ``JOB``
+     - 1:0 kind (0 code, 1 window, 2 abort); 2 lane; 3 first window of the bin;
+       4 last window of the bin; 13:8 tag
+   * - 4 to 7
+     - none
+     - ignored
+
+A write to ``JOB`` starts a job; the other registers are read when the job
+starts. A partition runs one job at a time and the top writes ``JOB`` only to
+an idle partition, with one exception: an abort may be written to a partition
+that waits for a window. Every job ends with exactly one peak-chain record.
+
+* A code job takes the 1,024 code beats that follow with ``cod_in_part`` equal
+  to ``part_id``, the first having ``cod_in_first`` high. It transforms them,
+  conjugates the result into ``u_ram_code`` and reports.
+* A window job takes the next window on its lane whose first beat arrives
+  after the job, wipes it off, correlates it and adds it into ``u_ram_mag``
+  (or writes it there for a first window). For a last window it reports the
+  peak and mean, else a plain completion.
+* An abort ends a window job that has not yet seen its first beat, and is
+  ignored otherwise. Either way the window job reports once: aborted, or as
+  usual.
+
+Samples and configuration travel the same number of registers to every
+partition, so a window job written in cycle ``t`` at the top takes the first
+window whose first beat leaves the top after cycle ``t``.
+
+Peak records
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:62
+     - kind: 0 code done, 1 window done, 2 peak, 3 aborted
+   * - 61:60
+     - partition
+   * - 59:54
+     - tag of the job
+   * - 53:30
+     - peak magnitude (``sum >> 8``), kind 2 only, else 0
+   * - 29:19
+     - peak lag ``L``, 0 to 2,047, kind 2 only, else 0
+   * - 18:0
+     - mean magnitude ``>> 8``, at most 2^19 - 1, kind 2 only, else 0
+
+A partition registers the record from the east each cycle. Its own record
+waits in a one-entry buffer and goes west only in a cycle when no record
+arrives from the east. The table therefore takes records in any order.
+
+Partition datapath
+------------------
+
+The arithmetic is exact; the reference model follows it bit for bit. ``>>>``
+is an arithmetic shift (a floor), and ``sat16`` clamps to -32,768 and 32,767.
+A complex point is ``{im[15:0], re[15:0]}`` and memory word ``j`` holds points
+``2j`` (bits 31:0) and ``2j+1``.
+
+CORDIC
+~~~~~~
+
+Angles are 20-bit signed binary turns (2^20 is one turn). The rotator takes
+``(x, y, z)`` as 18-bit, 18-bit and 20-bit signed values. If bits 19 and 18
+of ``z`` differ, it first negates ``x`` and ``y`` and adds 2^19 to ``z``
+modulo 2^20. Then for ``i`` = 0 to 15, with ``d`` = +1 when ``z >= 0`` and -1
+otherwise::
+
+   x' = x - d * (y >>> i)
+   y' = y + d * (x >>> i)
+   z' = z - d * A[i]
+
+where ``A`` = 131072, 77376, 40884, 20753, 10417, 5213, 2607, 1304, 652, 326,
+163, 81, 41, 20, 10, 5. The result is the final ``x`` and ``y`` (kept to 18
+bits during the iterations) clamped by ``sat16``. Its gain is 1.6468.
+
+Twiddles
+~~~~~~~~
+
+``W(e)`` for ``e`` = 0 to 1,023 stands for exp(-j 2 pi e / 2048) times
+2^14. With ``f = e mod 512`` the rotator is given ``x`` = 9,949, ``y`` = 0 and
+``z = -(f * 512)``, and returns ``(c, s)``. For ``e < 512``, ``W = c + js``;
+otherwise ``W = s - jc``.
+
+Wipe-off
+~~~~~~~~
+
+The NCO phase starts at 0 with the first sample of each window and adds
+``DOPPLER`` for every sample: ``P(n) = n * DOPPLER`` modulo 2^32. Sample ``n``
+``(I, Q)`` goes to the rotator as ``x = I * 64``, ``y = Q * 64`` and
+``z = -(P(n) >> 12)`` modulo 2^20; the result is the point ``w(n)``. Each beat
+gives ``w(2m)`` and ``w(2m+1)``, written as word ``m`` of ``u_ram_ping``.
+
+Code input
+~~~~~~~~~~
+
+Code point ``n`` is ``(8192, 0)`` for chip 0 and ``(-8192, 0)`` for chip 1.
+
+Forward transform
+~~~~~~~~~~~~~~~~~
+
+Eleven stages ``s`` = 0 to 10, each over ``k`` = 0 to 1,023, from array ``x``
+to array ``y``::
+
+   a = x[k]            b = x[k + 1024]
+   e = ((k >> s) << s) mod 1024
+   u = a + b           v = (a - b) * W(e)
+   y[2k] = h(u)        y[2k + 1] = h(v)
+
+A product ``(p + jq) * (c + js)`` is ``((p*c - q*s) >>> 14) + j((p*s + q*c) >>> 14)``.
+``h`` halves each part (``>>> 1``) when bit ``s`` of the stage mask is set,
+then applies ``sat16``. The output is in bit-reversed order. The code
+transform uses ``CODE_SHIFT`` and stores ``(re, -im)`` with ``sat16`` in
+``u_ram_code``; the data transform uses the forward mask.
+
+Inverse transform
+~~~~~~~~~~~~~~~~~
+
+Stage 0 first multiplies every point by the stored code point at the same
+index: ``(p + jq) * (c + jd)`` is ``sat16((p*c - q*d) >>> S) + j sat16((p*d +
+q*c) >>> S)`` with ``S`` the product shift. Then eleven stages ``s`` = 0 to
+10, with ``t = 10 - s``::
+
+   a = x[2k]           b = x[2k + 1] * conj(W(e))
+   e = ((k >> t) << t) mod 1024
+   y[k] = h(a + b)     y[k + 1024] = h(a - b)
+
+with the inverse mask for ``h``. ``(p + jq) * conj(c + js)`` is
+``((p*c + q*s) >>> 14) + j((q*c - p*s) >>> 14)``. The output ``z[n]`` is in
+natural order: ``n`` is the lag.
+
+Magnitude sum
+~~~~~~~~~~~~~
+
+``m(n) = (re^2 + im^2) >> 4`` of ``z[n]``, at most 2^27. In the first window
+of a bin ``sum(n) = m(n)``; in later windows ``sum(n) = min(sum(n) + m(n),
+2^32 - 1)``. In the last window the peak is the largest ``sum(n)``, the
+lowest ``n`` on a tie, and the mean is ``(sum(0) + ... + sum(2047)) >> 11``.
+
+Memory use
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Reads
+     - Writes
+   * - load
+     - none
+     - ``u_ram_ping``
+   * - forward stage ``s``
+     - ping if ``s`` is even, else pong
+     - the other one; the code transform's stage 10 writes ``u_ram_code``
+   * - inverse stage ``s``
+     - pong if ``s`` is even, else ping; stage 0 also ``u_ram_code``
+     - the other one
+   * - magnitude
+     - ``u_ram_ping``
+     - ``u_ram_mag`` (read, then write)
+
+Forward stages read words ``j`` and ``j + 512`` and write words ``2j`` and
+``2j + 1`` for butterflies ``2j`` and ``2j + 1``. Inverse stages read words
+``2j`` and ``2j + 1`` and write words ``j`` and ``j + 512``.
