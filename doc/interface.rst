@@ -323,13 +323,15 @@ cycle with ``res_ready`` high. ``res_valid`` never falls before that.
      - peak magnitude of the home band's best bin
    * - 18:0
      - ``doppler``
-     - refined Doppler word, the NCO word at 2,048 ksps, bits 20:2, signed
+     - refined Doppler word of the home band, the NCO word at 2,048 ksps,
+       bits 31:13 (3.9 Hz a step)
 
 The code phase is the position within the code at the first cycle in which
 the record is presented. It is computed from the home window's stamp ``T``
-and the peak's lag ``L`` as ``(2048 - L + ((t - T) * K) >> 32) mod 2048``,
-where ``t`` is that cycle and ``K`` = 83,772,314 (2,048 samples in 105,000
-cycles; twice that for BOC). Tracking channels can therefore start at the
+and the peak's lag ``L`` as ``(2048 - L + (D * K >> 32)) mod 2048``, where
+``D = (t - T) mod 2^32``, ``t`` is that cycle and ``K`` = 83,772,314 (2,048
+samples in 105,000 cycles; twice that for BOC). The stamp counter wraps
+after 40.9 s, far longer than any candidate waits. Tracking channels can therefore start at the
 phase given, counted from the rising ``res_valid``.
 
 Restricted-service code stream
@@ -425,7 +427,7 @@ ignored on write. RW registers read back what was written.
    * - 0x020
      - ``PROD_SHIFT``
      - RW
-     - 12
+     - 9
      - 3:0 shift after the code product
    * - 0x024
      - ``DOP_FIRST``
@@ -445,7 +447,7 @@ ignored on write. RW registers read back what was written.
    * - 0x030
      - ``THRESH``
      - RW
-     - 64
+     - 160
      - 7:0 detection ratio of peak to mean, in 1/16
    * - 0x034
      - ``PHASE_TOL``
@@ -511,11 +513,24 @@ meets the threshold and lies within ``PHASE_TOL`` samples of the carried
 phase. A candidate that passes, or meets a stopped other band, is sent as a
 record; one that fails is freed.
 
+All Doppler registers are NCO words at 2,048 ksps. For a BOC window the top
+writes ``DOPPLER`` as the word ``>>> 1``, because the samples come at 4,096
+ksps.
+
 The Doppler is refined before scaling: if the larger neighbour is at least
-half the best peak, the Doppler moves a quarter step toward it. The scaled
+half the best peak, the Doppler moves by ``DOP_STEP >>> 2`` toward it. Equal
+neighbours count as the lower bin being larger, and a best bin at the edge of
+the sweep has only its one neighbour. The scaled
 word is ``(F * 138823) >>> 16`` from L5 to S and ``(F * 30939) >>> 16`` from S
-to L5. The carried phase moves the lag by the stamps' difference, converted
-with ``K`` as above.
+to L5, kept to 32 bits. The carried lag is ``(L - (D * K >> 32)) mod 2048``
+with ``D`` the stamps' difference, other band's stamp less the home one. The
+code Doppler is left out because it moves the phase by under 0.2 samples in
+the 20 ms that a check takes, well inside ``PHASE_TOL``.
+
+The detection ratio depends on the non-coherent count. With noise alone the
+largest of 2,048 sums is about 7.8 times the mean for one window, 3.8 for
+four and 2.1 for sixteen, so software sets ``THRESH`` above 16 times that
+figure for its ``NONCOH``. The reset value suits one window.
 
 Band stops
 ----------
@@ -673,8 +688,9 @@ Partition configuration
      - none
      - ignored
 
-A write to ``JOB`` starts a job; the other registers are read when the job
-starts. A partition runs one job at a time and the top writes ``JOB`` only to
+Every register resets to 0. A write to ``JOB`` starts a job, and the other
+registers are taken at that write. ``JOB`` kind 3 does nothing and gives no
+record. A partition runs one job at a time and the top writes ``JOB`` only to
 an idle partition, with one exception: an abort may be written to a partition
 that waits for a window. Every job ends with exactly one peak-chain record.
 
@@ -686,8 +702,10 @@ that waits for a window. Every job ends with exactly one peak-chain record.
   (or writes it there for a first window). For a last window it reports the
   peak and mean, else a plain completion.
 * An abort ends a window job that has not yet seen its first beat, and is
-  ignored otherwise. Either way the window job reports once: aborted, or as
-  usual.
+  ignored otherwise. An abort has no record of its own. The window job
+  reports once, with its own tag: aborted (kind 3), or as usual. After an
+  aborted job ``u_ram_mag`` is undefined, so the next window job of that
+  partition is the first of a bin.
 
 Samples and configuration travel the same number of registers to every
 partition, so a window job written in cycle ``t`` at the top takes the first
@@ -712,7 +730,7 @@ Peak records
    * - 29:19
      - peak lag ``L``, 0 to 2,047, kind 2 only, else 0
    * - 18:0
-     - mean magnitude ``>> 8``, at most 2^19 - 1, kind 2 only, else 0
+     - mean magnitude ``>> 8``, clamped to 2^19 - 1, kind 2 only, else 0
 
 A partition registers the record from the east each cycle. Its own record
 waits in a one-entry buffer and goes west only in a cycle when no record
@@ -740,8 +758,9 @@ otherwise::
    z' = z - d * A[i]
 
 where ``A`` = 131072, 77376, 40884, 20753, 10417, 5213, 2607, 1304, 652, 326,
-163, 81, 41, 20, 10, 5. The result is the final ``x`` and ``y`` (kept to 18
-bits during the iterations) clamped by ``sat16``. Its gain is 1.6468.
+163, 81, 41, 20, 10, 5. The result is the final ``x`` and ``y`` clamped by
+``sat16``. During the iterations ``x`` and ``y`` wrap at 18 bits, which no
+legal input reaches. Its gain is 1.6468.
 
 Twiddles
 ~~~~~~~~
