@@ -331,7 +331,9 @@ the record is presented. It is computed from the home window's stamp ``T``
 and the peak's lag ``L`` as ``(2048 - L + (D * K >> 32)) mod 2048``, where
 ``D = (t - T) mod 2^32``, ``t`` is that cycle and ``K`` = 83,772,314 (2,048
 samples in 105,000 cycles; twice that for BOC). The stamp counter wraps
-after 40.9 s, far longer than any candidate waits. Tracking channels can therefore start at the
+after 40.9 s, far longer than any candidate waits. The stamp follows the
+window's last sample by one band cycle and the synchronizer, so the phase can
+read up to one sample late. Tracking channels can therefore start at the
 phase given, counted from the rising ``res_valid``.
 
 Restricted-service code stream
@@ -344,8 +346,11 @@ chips, chips 0 to 1,022 of the code; bit 7 of the last beat is unused. The
 first beat has ``rs_first`` high. Every beat carries the tag of the request it
 answers.
 
-While ``rs_req`` is high, the top accepts every beat (``rs_ready`` high) and
-discards each until one arrives with ``rs_first`` high and the current tag.
+Tags count 0, 1, 2, 3 and wrap, one a request, starting from 0 after a core
+reset. While ``rs_req`` is high, the top accepts every beat (``rs_ready`` high)
+and discards each until one arrives with ``rs_first`` high and the current
+tag. A later beat with ``rs_first`` high and the current tag starts the code
+again from chip 0.
 It then takes that beat and the next 127 beats that carry the same tag, and
 drops ``rs_req`` in the cycle after the last. While ``rs_req`` is low,
 ``rs_ready`` is low. A chip of value 0 stands for +1 and 1 for -1, as for SPS
@@ -366,10 +371,14 @@ APB
 
 Transfers follow AMBA APB with wait states. A transfer ends with
 ``apb_pready`` high. Reads and writes of an address that is not listed, and
-every transfer while the core domain is in reset, end with ``apb_pslverr``
-high; such a write changes nothing and such a read returns 0. The first
-transfer that starts once ``core_rst_n`` has been released is served
-normally.
+transfers refused during a core reset, end with ``apb_pslverr`` high; such a
+write changes nothing and such a read returns 0. A transfer that starts while
+the APB side still sees the core reset waits three ``apb_clk`` cycles. It is
+served if the release has reached the APB side by then and refused
+otherwise, so the first transfer that starts after the release is always
+served, and one that starts in the last three ``apb_clk`` cycles of a core
+reset may end either way. A transfer is never lost, repeated or served
+twice.
 
 Registers are 32 bits, at word addresses. Bits not named read 0 and are
 ignored on write. RW registers read back what was written.
@@ -458,7 +467,7 @@ ignored on write. RW registers read back what was written.
      - ``WINDOWS``
      - RO
      - 0
-     - 15:0 L5 windows since its last stop; 31:16 S windows
+     - 15:0 L5 ring wraps (1 ms each) since its last stop, saturating; 31:16 S
    * - 0x03C
      - ``STAMP``
      - RO
@@ -475,8 +484,11 @@ ignored on write. RW registers read back what was written.
      - 0
      - 9:0 G2 start on L5; 25:16 G2 start on S
 
-A write to a configuration register while a search runs takes effect at the
-next sweep. Writing a 1 to a W1C bit in the same cycle that its event sets it
+The registers are cleared by ``apb_rst_n`` alone, so a core reset leaves
+them as written and the search starts again by itself after it. The event
+bits of ``STATUS`` are core state and are cleared by the core reset. A write
+to a configuration register while a search runs takes effect at the next
+sweep. Writing a 1 to a W1C bit in the same cycle that its event sets it
 leaves it set. Status bits 0, 1, 4 and 5 read the core domain's state, at most
 four ``apb_clk`` cycles old.
 
@@ -485,11 +497,20 @@ Interrupt
 
 ``irq`` is high while ``STATUS & IRQ_EN`` is not zero for bits 2 to 4.
 
+Table size
+----------
+
+The candidate table has ``CAND_ENTRIES`` entries, a parameter of ``acq`` of 16
+(legal values 8 to 24). At most that many satellites are swept or validated
+at once.
+
 Operation
 ---------
 
 With ``CTRL`` bit 0 set, the scheduler sweeps the enabled satellites in turn,
-lowest ``k`` first. A sweep covers ``BINS + 1`` bins from ``DOP_FIRST`` in
+lowest ``k`` first, and starts again from the lowest after the last. A
+satellite whose home band is disabled in ``CTRL`` bits 1 and 2 is passed
+over, and so is one that still has an entry in the table. A sweep covers ``BINS + 1`` bins from ``DOP_FIRST`` in
 steps of ``DOP_STEP`` on the satellite's home band, each bin being
 ``NONCOH + 1`` windows. A partition whose code spectrum does not match the
 sweep's code first makes it. Before a search bin starts, the sweep holds one
@@ -497,21 +518,37 @@ candidate-table entry for its result; a sweep takes a free entry at its first
 bin, and the scheduler starts no sweep while no entry is free.
 
 When the last bin of a sweep has reported, its entry holds the best peak
-(highest magnitude; the lowest bin on a tie) and the peaks of the bins either
-side of it. If ``mag * 16 >= mean * THRESH`` for the best peak, the entry goes
+(highest magnitude; the lowest bin on a tie) and the magnitudes last reported
+for the bins either side of it. Records reach the table in any order, so a
+neighbour that reported before its bin was next to the best counts as 0. If ``mag * 16 >= mean * THRESH`` for the best peak, the entry goes
 to validation, else it is freed.
 
-Validation runs up to two tests. The bump-jump test, for restricted-service
-candidates with ``CTRL`` bit 4 set, correlates 2,048 raw ring samples of the
-home band with the BOC replica at the candidate's phase and at one subcarrier
-half-period (1.6 raw samples, taken as 2) either side. If a side correlation
-is larger than the prompt one, the phase moves to that side and the test runs
-once more; a second such move rejects the candidate. The cross-band check,
-with ``CTRL`` bit 3 set, searches the other band at the scaled Doppler and one
-bin either side, for one window each, and passes if one of the three peaks
-meets the threshold and lies within ``PHASE_TOL`` samples of the carried
-phase. A candidate that passes, or meets a stopped other band, is sent as a
-record; one that fails is freed.
+Validation runs up to two tests, the bump-jump test and then the cross-band
+check. A candidate that passes both, or meets a stopped or disabled other
+band when its check would start, is sent as a record. One that fails is
+freed.
+
+The bump-jump test runs for restricted-service candidates with ``CTRL`` bit 4
+set. It works on the 2,048 raw samples of the home band's ring words
+``W .. W + 255``, where ``W`` is the first word of the newest complete BOC
+window, and on the candidate's code, which it asks for again on the ``rs_``
+port. For a delay of ``R`` raw samples the replica of raw sample ``r`` is the
+code chip times the subcarrier sign, both from 32-bit phase accumulators
+started at ``-R`` times their step: the code steps by 536,346,624 a sample and
+moves to the next chip (modulo 1,023) on each carry, and the subcarrier steps
+by 1,340,866,560 and is negative while its top bit is set. The carrier is
+wiped with ``DOPPLER >>> 3`` a sample and the C and S table above. The score
+of a delay is ``|sum re| + |sum im|`` of the wiped samples times the replica.
+The test starts at ``R = 4 L`` and compares ``R`` with ``R - 3`` and ``R + 3``
+(two subcarrier half-periods, 195 ns). If a side scores higher, ``R`` moves to
+it and the test runs once more; a second move rejects the candidate. The
+record then carries the lag ``(R + 2) >> 2``.
+
+The cross-band check, with ``CTRL`` bit 3 set, searches the other band at the
+scaled Doppler and one ``DOP_STEP`` either side, for one window each, with the
+satellite's code for that band. It passes if one of the three peaks meets the
+threshold and lies within ``PHASE_TOL`` samples of the carried lag, the
+distance being taken modulo 2,048.
 
 All Doppler registers are NCO words at 2,048 ksps. For a BOC window the top
 writes ``DOPPLER`` as the word ``>>> 1``, because the samples come at 4,096
@@ -539,10 +576,11 @@ A band is stopped when its synchronized write pointer has not moved for 64
 ``core_clk`` cycles, or while its reset is asserted. The stop sets
 ``STATUS`` bits 0 or 1 and the event bit, its window count restarts, and
 partitions that wait for a window of that band are freed. A bin of that band
-restarts its non-coherent sum with the first window that completes after the
-restart. Entries waiting for a cross-band check on the stopped band return to
-the found state, are no longer held, and are searched again on their home
-band before another check. The other band goes on at full rate.
+restarts its non-coherent sum with the first window whose words were all
+written after the restart. Entries whose cross-band check on the stopped band
+is under way are freed, so their satellites are swept again on the home band
+in the normal rotation before another check. The other band goes on at full
+rate, and no entry waits on a stopped band.
 
 Resets
 ------
@@ -559,7 +597,7 @@ Resets
      - scheduler, table, decimators, partitions, result port, core side of the bridge
      - APB transfers end with ``apb_pslverr`` until released; band capture goes on
    * - ``l5_rst_n``, ``s_rst_n``
-     - 4 cycles of its band clock, or any length while that clock is stopped
+     - 4 cycles of its band clock, or 100 ns while that clock is stopped
      - capture and write pointer of the band
      - the band is stopped as above; the other band and running searches go on
    * - ``apb_rst_n``
@@ -568,7 +606,11 @@ Resets
      - a transfer in flight to the core is finished there and its answer dropped
 
 Each reset asserts at once and is released through two flip-flops of its own
-domain. A port takes no transfer while the logic behind it is in reset.
+domain. A port takes no transfer while the logic behind it is in reset. A
+core reset drops a record that the result port presents, so ``res_valid``
+falls with it. After a band reset the ring's word boundary is not tied to a
+given band clock edge; result records carry their own phase reference, so
+nothing outside depends on it.
 
 Search partition ports
 ----------------------
@@ -702,7 +744,7 @@ that waits for a window. Every job ends with exactly one peak-chain record.
   (or writes it there for a first window). For a last window it reports the
   peak and mean, else a plain completion.
 * An abort ends a window job that has not yet seen its first beat, and is
-  ignored otherwise. An abort has no record of its own. The window job
+  ignored otherwise. An abort that arrives with the first beat is ignored. An abort has no record of its own. The window job
   reports once, with its own tag: aborted (kind 3), or as usual. After an
   aborted job ``u_ram_mag`` is undefined, so the next window job of that
   partition is the first of a bin.

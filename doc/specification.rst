@@ -1,0 +1,722 @@
+Specification
+=============
+
+Allegheny-ACQ finds NavIC satellites on the L5 and S bands and hands each one
+it has confirmed to the tracking channels. It captures the raw samples of both
+front ends into a 1 ms ring per band, decimates them and broadcasts them to
+four search partitions. Each partition correlates one Doppler bin at a time
+against the satellite's code with a 2,048-point FFT and reports its strongest
+peak. The top keeps the best peaks in a candidate table, rejects BOC side
+peaks with a bump-jump test, confirms each candidate on the other band and
+sends a 64-bit record north.
+
+The engine sits between the tracking channels (north) and the CPU subsystem
+(south), with the two front ends on its west edge. It is built in IHP SG13G2
+at 105 MHz and has two levels. The top, ``acq``, holds capture, the rings,
+the decimators, the code generator, the scheduler, the candidate table,
+validation, the result port and the APB slave. The partition, ``search``, is
+hardened once and placed four times as an abstract, ``u_search_0`` to
+``u_search_3`` from west to east. Every clock other than ``core_clk`` stays
+in the top, so a partition has a single clock.
+
+Ports, registers, records and the datapath arithmetic are given in the
+Interface document. This document explains how the design produces them and
+how it is laid out, clocked and powered.
+
+Data flow
+---------
+
+Normal operation
+~~~~~~~~~~~~~~~~
+
+We follow one SPS satellite on L5 through a search with ``BINS`` = 15 and
+``NONCOH`` = 1, that is 16 Doppler bins of two windows each.
+
+1. Capture packs eight L5 samples into a 32-bit word on ``l5_clk`` and writes
+   it to the L5 ring, one word every 488 ns. The Gray write pointer crosses
+   into ``core_clk``.
+2. The scheduler takes a candidate-table entry for the sweep and has the code
+   generator stream the satellite's L5 code to every partition whose code
+   spectrum does not match. Each of those partitions transforms the code
+   into ``u_ram_code`` (about 12,400 cycles).
+3. The scheduler writes window jobs for bins 0 to 3 to the four partitions.
+   When the next BPSK window is complete, the L5 decimator streams it down
+   the sample chain, 1,024 beats in consecutive cycles. Every partition takes
+   the same window and wipes it off at its own Doppler.
+4. Each partition correlates its window in about 25,900 cycles and adds the
+   magnitudes into ``u_ram_mag``. Its second window is the next ring window,
+   1 ms later, after which it reports peak, lag and mean west along the peak
+   chain.
+5. Bins 4 to 7, 8 to 11 and 12 to 15 follow in the same way, so the sweep
+   takes eight windows, about 8 ms. The entry then holds the best peak and its
+   neighbours and goes to validation if it passes the threshold.
+6. For the cross-band check three partitions first make the satellite's S
+   code spectrum, then each searches one S window at the scaled Doppler or a
+   neighbouring bin. The lag is carried over with the difference of the two
+   windows' stamps.
+7. The record goes out on ``res_data`` with the code phase at its first
+   ``res_valid`` cycle.
+
+Both bands run at once. The sample chain carries an L5 lane and an S lane side
+by side, and a partition takes a job on either lane.
+
+Formats and rates
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Stage
+     - Format
+     - Rate
+   * - raw sample
+     - 2-bit I and 2-bit Q
+     - 16.384 Msps on the band clock
+   * - ring word
+     - eight raw samples, 32 bits
+     - one every 8 band cycles (51.3 core cycles)
+   * - window
+     - 2,048 words (BPSK, 1 ms) or 1,024 words (BOC, 0.5 ms)
+     - one per 1 ms or 0.5 ms and band
+   * - decimated sample
+     - 8-bit I and 8-bit Q
+     - 2.048 Msps (BPSK) or 4.096 Msps (BOC), two per beat on each lane
+   * - partition point
+     - 16-bit I and 16-bit Q, two per SRAM word
+     - one butterfly a cycle
+   * - magnitude sum
+     - 32 bits, two per word of ``u_ram_mag``
+     - one word every two cycles
+   * - peak record
+     - 64 bits on the peak chain
+     - one per job
+   * - result record
+     - 64 bits, valid/ready
+     - one per confirmed satellite
+
+Top units
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 62
+
+   * - Unit
+     - Clock
+     - Work
+   * - capture, per band
+     - band clock
+     - packs samples into words, writes the ring, keeps the Gray write
+       pointer
+   * - ring, per band
+     - both
+     - two ``RM_IHPSG13_2P_1024x32_c2_bm_bist``, even words in one and odd
+       words in the other, written on the band clock and read on
+       ``core_clk``
+   * - decimator, per band
+     - ``core_clk``
+     - BPSK reads two words a cycle and dumps by 8. BOC reads one word a cycle
+       from alternate macros, shifts one sideband by 5.115 MHz and dumps
+       by 4. The mode is latched per window.
+   * - code generator
+     - ``core_clk``
+     - SPS Gold codes, or restricted-service chips from the ``rs_`` stream,
+       sampled to 2,048 points
+   * - scheduler
+     - ``core_clk``
+     - sweeps, jobs for the partitions, window requests, band-stop handling
+   * - candidate table
+     - ``core_clk``
+     - ``CAND_ENTRIES`` flop entries (16 planned, 8 to 24 accepted), one
+       peak record a cycle
+   * - bump-jump test
+     - ``core_clk``
+     - correlates raw ring samples with the BOC replica at the candidate and
+       at its side-peak offsets
+   * - cross-band check
+     - ``core_clk``
+     - refines and scales the Doppler and carries the lag to the other band
+   * - result port
+     - ``core_clk``
+     - holds one record until ``res_ready``
+   * - APB slave
+     - ``apb_clk``
+     - transfers, and a request/acknowledge bridge to the register file in
+       the core domain
+
+The candidate table's update reads an entry, compares the 24-bit magnitude,
+selects and writes back in one cycle, because two bins of one sweep can
+report in consecutive cycles. Each sweep holds its own entry from its first
+bin, so a record's tag names the entry directly and no search over entries
+is needed. This path is one of the two we watch at every timing run (the
+other is the SRAM read path below).
+
+Partition units
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Unit
+     - Work
+   * - chain registers
+     - register samples, code, configuration and the reset once on their way
+       east, and peak records once on their way west
+   * - wipe-off
+     - rotates each decimated sample by the bin's carrier with the CORDIC
+   * - FFT engine
+     - one radix-2 butterfly a cycle in constant geometry, ping-ponged between
+       ``u_ram_ping`` and ``u_ram_pong``, twiddles from a pipelined CORDIC
+   * - code spectrum
+     - the same engine, writing the conjugate spectrum to ``u_ram_code``
+   * - multiply and inverse FFT
+     - the code product is merged into the first inverse stage, which reads
+       ``u_ram_code`` beside the data
+   * - magnitude sum
+     - adds ``(re^2 + im^2) >> 4`` into ``u_ram_mag`` and tracks peak and
+       mean
+   * - peak report
+     - a one-entry buffer that drives the peak chain only in a cycle when
+       nothing arrives from the east
+
+All four partition SRAMs are ``RM_IHPSG13_1P_1024x64_c2_bm_bist``. The order
+of reads and writes for each step is in the Interface, section "Memory use".
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 20 44
+
+   * - Clock
+     - Source
+     - Period
+     - Domain
+   * - ``core_clk``
+     - pad, south edge
+     - 9.524 ns (105 MHz)
+     - partitions, decimators, ring read ports, scheduler, table, validation,
+       result and ``rs_`` ports, register file
+   * - ``l5_clk``
+     - L5 front end, west edge
+     - 61.035 ns (16.384 MHz)
+     - L5 capture and ring write port
+   * - ``s_clk``
+     - S front end, west edge
+     - 61.035 ns (16.384 MHz)
+     - S capture and ring write port
+   * - ``apb_clk``
+     - pad, south edge
+     - 20 ns (50 MHz)
+     - APB slave and its side of the bridge
+
+The four clocks are asynchronous to each other, and there are no generated or
+divided clocks. A band clock may stop at any phase and restart after any
+time.
+
+The constraints have two modes. In ``func`` the four clocks are defined on
+their ports and timed against each other only through the bounds of the
+crossings below. ``test_mode`` and ``scan_en`` are held at 0 by case analysis.
+
+In ``shift`` a test clock mux beside each of the ``l5_clk``, ``s_clk`` and
+``apb_clk`` pins selects ``core_clk`` when ``test_mode`` is 1, so every flop
+runs on the core clock pad at 25 MHz (40 ns). Only ``test_mode`` is held by
+case analysis. ``scan_en`` is left free with its input delay, so shift,
+capture (including capture across the former domain boundaries) and the
+``scan_en`` network itself are timed at 25 MHz. Every reset synchronizer's
+output is forced inactive while ``test_mode`` is 1.
+
+There are eight scan chains. Each enters at ``scan_in``, passes the top's own
+flops, then every partition in turn from west to east, and leaves at
+``scan_out``. Within the top a chain visits the band and APB flops before the
+core flops, with a lockup latch where it moves from one clock tree to the
+next, because in shift those trees still have their own insertion delays.
+Scan flops are swapped in after the floorplan and chained after placement.
+With about 20,000 flops (an estimate) a chain is about 2,500 flops long and
+one load takes about 100 us.
+
+Clock gates, synchronizers, test clock muxes and SRAMs are instantiated
+through wrappers, one module per file. Clock gates are enabled in shift by
+``scan_en``.
+
+Resets
+------
+
+Each domain has its own active-low reset (``core_rst_n``, ``l5_rst_n``,
+``s_rst_n``, ``apb_rst_n``). Each asserts asynchronously and is released by
+one two-flop synchronizer of its own domain in the top. The released core
+reset passes one retiming register in each partition (``rst_in_n`` to
+``rst_out_n``), so its release is timed over one partition and one channel
+rather than along the strip. Assertion passes these registers asynchronously.
+Configuration also passes one register per partition, so the first
+configuration write after a release reaches each partition in the cycle after
+that partition leaves reset.
+
+Other domains see a reset through copies of their own:
+
+* the APB side sees the core reset through a synchronizer in ``apb_clk``,
+* the core side sees each band reset through a synchronizer in ``core_clk``,
+* the register file, which is kept in the core domain, is cleared by the APB
+  reset through a synchronizer in ``core_clk``.
+
+The minimum length of each reset, what it clears and what it does to the
+other domains are in the Interface, section "Resets". Every register with a
+reset pin clears as soon as its reset asserts, so the lengths are set by what
+must see the pulse on another clock:
+
+* The core reset must last three ``apb_clk`` cycles so that the APB side
+  registers it, ends a transfer in flight with ``apb_pslverr`` and lowers its
+  request before the core side restarts. Its eight ``core_clk`` cycles
+  (76 ns, longer than the 60 ns of three ``apb_clk`` cycles at the nominal
+  frequencies) also keep ``rs_req`` and ``res_valid`` low long enough for
+  the security module and the tracking channels to see them withdrawn.
+* A band reset of four band cycles (244 ns, about 25 core cycles) is seen by
+  the core side's watchdog as a stop. While the band clock is stopped there
+  is nothing to flush, and any pulse above the flops' minimum reset pulse
+  width in the kit (well under 1 ns) clears capture and pointer.
+* The APB reset's four ``apb_clk`` cycles let the core side's copy clear the
+  register file and finish a transfer in flight, whose answer is dropped.
+
+A reset of one domain alone works out as follows.
+
+* Core reset: the scheduler, table, decimators, partitions, stamp counter,
+  result port and the core side of the bridge clear. The register file keeps
+  its contents, so a search that was enabled starts again with the first
+  enabled satellite once the reset ends. Capture goes on in both bands and
+  the rings stay valid.
+* Band reset: capture and the write pointer of that band clear, the core side
+  treats the band as stopped and ignores its pointer (see "Band clock stop
+  and restart"). The other band, the partitions and every running search of
+  the other band go on.
+* APB reset: the APB side and the register file clear, which also clears
+  ``CTRL``. A search in progress therefore ends at its next sweep boundary,
+  as for any configuration write.
+
+A transfer that starts while the APB side still sees the core reset waits
+three ``apb_clk`` cycles before it ends. If the release has reached the APB
+side by then the transfer is served, else it ends with ``apb_pslverr``. The
+first transfer that starts after the release at the pin is therefore always
+served. One that starts in the last three ``apb_clk`` cycles of a core reset
+may end either way.
+
+Clock-domain crossings
+----------------------
+
+Every crossing uses one of four schemes. Each is constrained with a maximum
+delay that ignores clock latency, and no hold check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 30 26
+
+   * - Crossing
+     - Direction
+     - Scheme
+     - Bound
+   * - write pointer, per band
+     - band to core
+     - 11-bit Gray pointer, two-flop synchronizer per bit
+     - 9.524 ns, one core period
+   * - ring data, per band
+     - band to core
+     - qualified by the synchronized pointer; the two ports of the macro
+       have no common path
+     - none needed
+   * - band reset, per band
+     - band to core
+     - two-flop synchronizer, asynchronous assertion
+     - 9.524 ns
+   * - core reset
+     - core to APB
+     - two-flop synchronizer, asynchronous assertion
+     - 20 ns, one APB period
+   * - APB reset
+     - APB to core
+     - two-flop synchronizer, asynchronous assertion
+     - 9.524 ns
+   * - request
+     - APB to core
+     - request/acknowledge bridge, four phases, two-flop synchronizer
+     - 9.524 ns
+   * - address, write data, direction
+     - APB to core
+     - qualified data, held from request to acknowledge
+     - 9.524 ns
+   * - acknowledge
+     - core to APB
+     - two-flop synchronizer
+     - 20 ns
+   * - read data and error
+     - core to APB
+     - qualified data, held until the request falls
+     - 20 ns
+   * - reset pins
+     - pad to synchronizers
+     - asynchronous assertion, two-flop release synchronizer
+     - 9.524 ns, because every reset also reaches a synchronizer in
+       ``core_clk``
+
+A bound of one destination period keeps a qualified bus settled before the
+synchronized qualifier can be seen, which takes at least one full
+destination cycle. For the Gray pointer it also keeps the skew between bits
+below one core period, so the core never samples two changed bits at once.
+The pointer moves only once every 51 core cycles, far slower than that.
+
+Capture writes a word into the ring at one band edge and moves the pointer at
+the next, so a word is in the macro a full band cycle before its pointer can
+be seen. The core side takes a request only once it has seen the request low
+after its own reset, so a request that was raised before a core reset is not
+served twice. Status read through the bridge is sampled in the core domain
+when the request arrives, which makes it at most four ``apb_clk`` cycles old
+when the transfer ends.
+
+Band clock stop and restart
+---------------------------
+
+A band clock can stop at any phase, for any time, for example when its band
+powers down. The design keeps four rules.
+
+**Watchdog.** Each band has a watchdog in ``core_clk`` on its synchronized
+pointer. A running band moves its pointer every 51.3 core cycles on average,
+and never more than 53 cycles apart after the synchronizer, so 64 cycles
+leave a margin of 11. A band is stopped when its pointer has not moved for
+64 core cycles, or at once while its reset is asserted. A stop sets the
+band's ``STATUS`` bits and can raise ``irq``, restarts the band's window
+count, frees every partition that waits for a window of that band and returns
+entries waiting for a cross-band check on it to the found state (Interface,
+"Band stops"). A window being streamed is not touched, because streaming
+starts only when a window is complete.
+
+**Pointer ignore window.** A band reset clears all pointer bits at once,
+which is not a Gray step. The core side therefore ignores the pointer from
+the assertion of the band reset, as seen through its synchronizer, until two
+cycles after that synchronizer's release. When the pointer is taken again it
+is the reset value, and counting resumes from word 0.
+
+**Window restart.** After a stop a bin of that band restarts its non-coherent
+sum with the first window that completes after the restart (Interface,
+"Band stops"). Windows of one bin must lie whole code periods apart to add
+at one code phase, and a stop of arbitrary length breaks that spacing.
+
+**No partial word read.** Capture writes only whole words. A stop in the
+middle of a word leaves the partial word in the packing register, and it is
+completed by the samples after the restart. A word is read only after the
+pointer shows it written, and a window only after all its words are written.
+
+After a restart capture takes the next sample at the first band edge. The
+first new word is written within 8 band cycles and the core sees the band
+running again about three core cycles later, well inside the 64 band cycles
+allowed. The other band has its own capture, ring, decimator and lane, so it
+loses no sample.
+
+Example: ``s_clk`` stops in the middle of S word 700 while an L5 bin and an
+S bin run. The S pointer stays at 700, and 64 core cycles later the S band is
+marked stopped. The S partition waiting for its next window is freed, the L5
+partitions go on at full rate, and word 700 stays in the packing register.
+When ``s_clk`` returns, word 700 is finished and written, the pointer moves,
+and the S bin starts a fresh sum with the next window that completes.
+
+Cycle budget
+------------
+
+A bin is one window for one Doppler bin, with the code spectrum already held.
+It may take at most 28,000 core cycles, the specification's limit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Step of one bin
+     - Arithmetic
+     - Cycles
+   * - load with wipe-off, two samples a beat
+     - 2,048 / 2
+     - 1,024
+   * - forward FFT, 11 stages of 1,024 butterflies
+     - 11 x 1,024
+     - 11,264
+   * - code product and inverse FFT
+     - 11 x 1,024
+     - 11,264
+   * - magnitude sum, one word every two cycles (read, then write)
+     - 1,024 x 2
+     - 2,048
+   * - pipeline fill at 23 step boundaries, about 12 each (estimate)
+     - 23 x 12
+     - 276
+   * - total
+     -
+     - 25,876
+
+This leaves 2,124 cycles (7.6%) of the 28,000. The fill is counted at every
+boundary because a constant-geometry stage reads words written late in the
+stage before, so each stage waits for the last write of the previous one.
+BPSK and BOC cost the same, since both deliver 2,048 samples in 1,024 beats.
+
+A code spectrum is a separate step: load 1,024, forward 11,264 and 12
+boundaries of fill (about 144), about 12,430 cycles. It runs once for each
+code, band and mode on a partition and cannot overlap a bin.
+
+These figures fit the window rate. A BOC window arrives every 52,500 core
+cycles, so a partition can take every window of its lane, and a code change
+plus one bin (about 38,300 cycles) still fits between two BOC windows when
+the code arrives at full rate.
+
+Every run of either testbench prints ``FIGURE bin_cycles N`` once, for its
+longest window from the first sample accepted to the last write of
+``u_ram_mag``. Runs that make code spectra also print ``FIGURE code_cycles
+N`` for the longest one, from the first code beat accepted to the last write
+of ``u_ram_code``. The sign-off goal ``bench_max_bin_cycles`` bounds the
+longest ``bin_cycles`` over all runs by 28,000.
+
+SRAM timing
+-----------
+
+The read path leaves the SRAMs almost no time. Within one core period we
+have:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - ns
+   * - period
+     - 9.524
+   * - setup uncertainty, 3% of the period
+     - -0.286
+   * - clock to ``A_DOUT`` at the slow corner, 7.41 ns plus 5% OCV
+     - -7.781
+   * - setup of the capture flop at the slow corner (about)
+     - -0.25
+   * - left for wire and skew between macro and flop
+     - about 1.2
+
+Every SRAM output is therefore registered at once, in a flop placed beside
+the macro, with no logic in between. The SRAM clock pins are balanced with
+the flops, so the 1.2 ns is not spent on an early macro clock.
+
+On the input side the kit's tables ask for 0.3 ns to 1.05 ns of hold on the
+address, data and enable pins. This is closed with delay cells at both
+corners, which the read budget does not see.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The four SRAMs of a partition stand in two columns turned a quarter turn, so
+that their pin edges face the centre. ``u_ram_ping`` stands above
+``u_ram_pong`` on the west edge (R90) and ``u_ram_code`` above ``u_ram_mag``
+on the east edge (R270). A turned macro is 336.46 um wide and 784.48 um tall,
+so each column is 336.46 um wide and 1,568.96 um tall. The datapath fills the
+column between them, next to the pins of all four macros.
+
+A strip 120 um to 170 um tall runs along the south edge under both columns and
+holds the chain registers. Every chain pin is on the west or east edge of this
+strip, and a pin and its partner on the other edge stand at the same height,
+so neighbouring partitions meet straight across a channel. Each of those edges
+carries 188 pins (68 samples, 6 code, 38 configuration, 65 peak, 11 reset
+and test). Spread over Metal3 and Metal5 at two tracks apart (0.96 um on each
+layer) they take about 90 um, inside the strip. The clock pin is at the
+middle of the south edge, beside the two ``part_id`` pins.
+
+Signals use Metal1 to Metal5. The grid uses Metal5 and TopMetal1, with
+TopMetal1 straps crossing the SRAMs' Metal4 supply pins.
+
+Chain ports are budgeted so that a path across a channel is split between
+the two partitions. Outside the partition, an input sees the neighbour's
+clock-to-output, its output buffer and the channel, about 0.7 ns at the slow
+corner plus up to 0.2 ns of skew between taps. We give inputs 25% of the
+period (2.381 ns) and outputs the other 75% (7.143 ns), which adds up to one
+period and covers the flat path across the channel.
+
+Top
+~~~
+
+The top is a strip with a 4:1 outline. At its west end the front-end region
+holds the four ring SRAMs in two quarter-turned columns, one per band, with
+their pins facing the logic. A turned two-port macro is 385.37 um wide and
+685.49 um tall, so the two columns are 771 um wide and 1,371 um tall. The
+capture, decimation, table, validation and APB logic fills the rest of the
+region. The four partitions follow to the east with plain channels of 40 um
+between them, and a 40 um channel under the partitions carries the clock
+trunk and the released core reset. The west pins are at the front-end region,
+the result pins on the north edge above it, and the APB, ``rs_`` and test
+pins on the south edge below it. ``scan_out`` leaves the south edge under
+``u_search_3``. Signals use up to TopMetal1 and power uses TopMetal1 and
+TopMetal2.
+
+Outline
+~~~~~~~
+
+The outline follows from both utilizations at once. Utilization here is the
+placed standard cells (after the clock tree and repair, without fill) plus
+the level's own SRAMs, over the area the level places in. For the top that is
+the core less the partitions and the plain channels, which hold only the
+trunk, repeaters and wires.
+
+* The partition's area ``A`` is its content over 0.53.
+* The strip's area is ``4H^2 = 4A + C / 0.52 + channels``, with ``C`` the
+  top's own content and ``H`` the strip's height.
+* The partition's height is ``H`` less the trunk channel and the core margins,
+  and its width is ``A`` over that height.
+* The front-end region takes what is left of the width.
+* The SRAM stack and the feedthrough strip must fit the partition's height
+  with real halos.
+
+With our estimates, about 19 um² for a cell as placed, 16,000 cells per
+partition and 16,000 of the top's own:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Quantity
+     - Value
+   * - partition cells, 16,000 x 19 um²
+     - 0.304 mm²
+   * - partition SRAMs, 4 x 784.48 x 336.46 um²
+     - 1.056 mm²
+   * - partition area ``A`` = 1.360 / 0.53
+     - 2.566 mm²
+   * - top cells, 16,000 x 19 um²
+     - 0.304 mm²
+   * - ring SRAMs, 4 x 685.49 x 385.37 um²
+     - 1.057 mm²
+   * - front-end region ``C / 0.52`` = 1.361 / 0.52
+     - 2.617 mm²
+   * - channels: four of 40 um beside the partitions, the 40 um trunk
+       channel and a 10 um core margin
+     - 0.706 mm²
+   * - strip ``4H^2`` = 4 x 2.566 + 2.617 + 0.706
+     - 13.585 mm²
+   * - strip, ``W`` x ``H``
+     - 7.37 mm x 1.843 mm
+   * - partition, width x height (1.843 - 0.040 - 0.020 mm)
+     - 1.439 mm x 1.783 mm
+   * - front-end region, width x height
+     - 1.436 mm x 1.823 mm
+
+The channels depend on ``H``, so the last rows are solved together. The
+outline fits:
+
+* The partition needs the SRAM stack (1,569 um), the feedthrough strip (120
+  um to 170 um) and three halos of about 5 um, 1,704 um to 1,754 um, against
+  1,783 um available.
+* Across the partition, two SRAM columns and their halos take about 693 um of
+  the 1,439 um, which leaves a datapath column about 746 um wide.
+* The front-end region holds the 771 um of ring columns and leaves about
+  650 um for its logic, and the 1,371 um ring stack stands in 1,823 um.
+
+All these figures are estimates. At the first synthesis the measured cell
+areas and counts of both levels replace them, and the outline is derived
+again in the same way before the floorplan scripts are run.
+
+Clock tree
+----------
+
+The ``core_clk`` pin is at the middle of the south edge. From it the trunk
+runs east and west along the channel under the partitions, with a tap at the
+middle of each partition's south edge (its clock pin) and a branch into the
+front-end region at the west end. The farthest points, the front-end region
+and ``u_search_3``, are both about 3 mm from the pin, so the trunk is
+balanced by design and the nearer taps get the delay to match.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Part of the ``core_clk`` tree
+     - Insertion
+     - Skew
+   * - trunk, pin to each tap and to the front-end branch
+     - about 2.5 ns
+     - 0.2 ns between taps
+   * - partition tree, tap to every flop and SRAM pin
+     - about 2 ns
+     - 0.3 ns
+   * - front-end region tree
+     - matched to the partitions
+     - 0.2 ns
+   * - whole tree, pad to any flop or SRAM pin, measured flat
+     - at most 6.0 ns
+     - at most 0.7 ns
+
+The split adds up to the flat skew limit, 0.3 + 0.2 + 0.2 = 0.7 ns. SRAM
+clock pins are balanced with the flops rather than pulled early, because the
+read path keeps its 1.2 ns only with a balanced clock. Clock gates stand at
+the root of their branches, so gated and free branches are built alike.
+
+Port registers must also stay within 0.3 ns of their mean clock arrival at
+each level (0.5 ns where macros are involved), which the partition tree's
+0.3 ns provides.
+
+The band and APB trees are small and local to the front-end region. Their
+limits are 3.5 ns insertion and 0.5 ns skew. The band data inputs are timed
+against the band clock at the pin, and their data may change 3 ns after the
+edge. We keep each band tree under about 2.5 ns so that this hold is met
+without delay cells, with the first capture register beside the pins.
+
+Power grid
+----------
+
+The partition's grid uses Metal1 rails, Metal5 straps and TopMetal1 straps.
+TopMetal1 crosses the SRAM columns and connects to the macros' Metal4 supply
+pins. The partition's supply pins are its TopMetal1 straps.
+
+The top's grid uses TopMetal1 in the front-end region and the channels and
+TopMetal2 over the whole strip. TopMetal2 crosses the partitions' TopMetal1
+straps and connects to them, and the chip connects to the top's TopMetal2.
+
+Static IR drop may be 3% per rail in all. The drop in a partition is counted
+from its TopMetal1 pins and the drop in the top from its TopMetal2 pins down to
+those same partition pins, so the two add. We split the limit into 1.5% at
+the top and 1.5% in the partition, and each level is signed off against its
+own share. Strap widths and pitches are set by the first static IR analysis
+on the placed design, with the activity of the sustained workload run.
+
+Targets
+-------
+
+These are the specification's limits. Setup is checked at the slow corner
+(1.08 V, 125 C) and hold at both the slow and the fast corner, with extracted
+parasitics and 5% OCV.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Target
+     - Limit
+   * - setup uncertainty
+     - 3% of each period: 0.286 ns (``core_clk``), 1.831 ns (band clocks),
+       0.6 ns (``apb_clk``), 1.2 ns (shift)
+   * - hold uncertainty
+     - 50 ps
+   * - ``core_clk`` insertion and skew
+     - at most 6.0 ns from the pad to any flop or SRAM pin, skew at most
+       0.7 ns, measured flat
+   * - other clocks
+     - insertion at most 3.5 ns, skew at most 0.5 ns
+   * - recovery and removal
+     - met on every reset pin at both corners
+   * - band clock stop and restart, in simulation
+     - after a stop of any length and a restart, capture resumes within 64
+       band cycles, the other band loses no sample, no running search is
+       disturbed and no partial word is read
+   * - static IR drop
+     - 1.5% at the top and 1.5% in the partition, 3% per rail in all
+   * - bin cycles
+     - at most 28,000 core cycles, longest over all testbench runs
+   * - utilization
+     - 53% in the partition, 52% at the top
+   * - routing layers
+     - partition signals to Metal5 with the grid on Metal5 and TopMetal1, top
+       signals to TopMetal1 with power on TopMetal1 and TopMetal2
+
+Port budgets are in the Integration notes.
