@@ -78,16 +78,14 @@ module search (
   logic signed [15:0] twiddle_im;
 
   logic        source_ping;
-  logic        code_mode;
+  logic        product_mode;
   logic        square_mode;
   logic        butterfly_inverse;
   logic        butterfly_half;
   logic        select_odd;
   logic        write_odd;
-  logic [63:0] product_word;
-  logic [31:0] square_low;
-  logic [31:0] square_high;
   logic [63:0] butterfly_word;
+  logic [27:0] magnitude;
 
   logic        magnitude_clear;
   logic        magnitude_load;
@@ -237,7 +235,7 @@ module search (
     .twiddle_index     (twiddle_index),
     .twiddle_shift     (twiddle_shift),
     .source_ping       (source_ping),
-    .code_mode         (code_mode),
+    .product_mode      (product_mode),
     .square_mode       (square_mode),
     .butterfly_inverse (butterfly_inverse),
     .butterfly_half    (butterfly_half),
@@ -265,36 +263,28 @@ module search (
     .mag_data          (mag_data)
   );
 
-  search_product u_product (
-    .clock         (core_clk),
-    .data_word     (source_ping ? ping_out : pong_out),
-    .code_word     (code_out),
-    .code_mode     (code_mode),
-    .square_mode   (square_mode),
-    .product_shift (product_shift),
-    .product_word  (product_word),
-    .square_low    (square_low),
-    .square_high   (square_high)
-  );
-
   search_butterfly u_butterfly (
-    .clock      (core_clk),
-    .word_in    (product_word),
-    .inverse    (butterfly_inverse),
-    .half       (butterfly_half),
-    .select_odd (select_odd),
-    .write_odd  (write_odd),
-    .twiddle_re (twiddle_re),
-    .twiddle_im (twiddle_im),
-    .word_out   (butterfly_word)
+    .clock         (core_clk),
+    .word_in       (source_ping ? ping_out : pong_out),
+    .code_word     (code_out),
+    .inverse       (butterfly_inverse),
+    .product       (product_mode),
+    .square        (square_mode),
+    .half          (butterfly_half),
+    .product_shift (product_shift),
+    .select_odd    (select_odd),
+    .write_odd     (write_odd),
+    .twiddle_re    (twiddle_re),
+    .twiddle_im    (twiddle_im),
+    .word_out      (butterfly_word),
+    .magnitude     (magnitude)
   );
 
   search_magnitude u_magnitude (
     .clock        (core_clk),
     .reset_n      (reset_n),
     .first_window (job_first),
-    .square_low   (square_low),
-    .square_high  (square_high),
+    .magnitude    (magnitude),
     .stored_word  (mag_out),
     .clear        (magnitude_clear),
     .load         (magnitude_load),

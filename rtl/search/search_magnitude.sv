@@ -1,14 +1,13 @@
 // Non-coherent magnitude sum with peak and mean.
-// Each word of correlation output gives two magnitudes, which are added with
-// saturation to the sums read from u_ram_mag (or replace them in the first
-// window of a bin). The sums then pass one per cycle through the peak search,
-// which keeps the lowest lag on a tie, and into the total for the mean.
+// Magnitudes arrive one a cycle, the even point of a word first. Each pair is
+// added with saturation to the word of sums read from u_ram_mag (or replaces it
+// in the first window of a bin). The sums then pass one per cycle through the
+// peak search, which keeps the lowest lag on a tie, and into the total for the mean.
 module search_magnitude (
   input  logic        clock,
   input  logic        reset_n,
   input  logic        first_window,
-  input  logic [31:0] square_low,
-  input  logic [31:0] square_high,
+  input  logic [27:0] magnitude,
   input  logic [63:0] stored_word,
   input  logic        clear,
   input  logic        load,
@@ -20,11 +19,11 @@ module search_magnitude (
   output logic [42:0] total
 );
 
-  function automatic logic [31:0] accumulate(input logic [31:0] stored, input logic [31:0] square, input logic replace);
+  function automatic logic [31:0] accumulate(input logic [31:0] stored, input logic [27:0] value, input logic replace);
     logic [32:0] widened;
-    widened = {1'b0, stored} + {5'd0, square[31:4]};
+    widened = {1'b0, stored} + {5'd0, value};
     if (replace) begin
-      accumulate = {4'd0, square[31:4]};
+      accumulate = {4'd0, value};
     end else if (widened[32]) begin
       accumulate = 32'hffff_ffff;
     end else begin
@@ -32,14 +31,16 @@ module search_magnitude (
     end
   endfunction
 
+  logic [27:0] magnitude_low;
   logic [31:0] candidate;
   logic [10:0] point;
 
   // saturating sums
   always_ff @(posedge clock) begin
+    magnitude_low <= magnitude;
     if (load) begin
-      sum_word[31:0] <= accumulate(stored_word[31:0], square_low, first_window);
-      sum_word[63:32] <= accumulate(stored_word[63:32], square_high, first_window);
+      sum_word[31:0] <= accumulate(stored_word[31:0], magnitude_low, first_window);
+      sum_word[63:32] <= accumulate(stored_word[63:32], magnitude, first_window);
     end
   end
 

@@ -1,89 +1,101 @@
-// Complex products of the two points of a memory word, in a three-stage pipeline.
-// In the first inverse stage each point is multiplied by the code spectrum and
-// shifted by the product shift. In every other transform stage the second factor
-// is 2^14 with a shift of 14, which passes the point through unchanged, so all
-// stages see the same latency. For the magnitude sum the second factor is the
-// point's own (im, re), and the imaginary sum is then re^2 + im^2.
+// Complex product lane with three multipliers, beside the butterfly's own.
+// In the first inverse stage it multiplies the even point of each butterfly by
+// the code point of the same index, shifts by the product shift and clamps. In
+// the magnitude pass it multiplies a point by its own conjugate, whose real part
+// is re^2 + im^2, and returns that sum shifted right by 4. Otherwise its operands
+// are held at zero so that the multipliers stay still.
 module search_product (
   input  logic        clock,
-  input  logic [63:0] data_word,
-  input  logic [63:0] code_word,
   input  logic        code_mode,
   input  logic        square_mode,
   input  logic [3:0]  product_shift,
-  output logic [63:0] product_word,
-  output logic [31:0] square_low,
-  output logic [31:0] square_high
+  input  logic [31:0] point,
+  input  logic [31:0] code_point,
+  output logic [31:0] result
 );
 
-  function automatic logic signed [15:0] clamp(input logic signed [32:0] value);
+  function automatic logic [15:0] clamp(input logic signed [32:0] value);
     if (value > 33'sd32767) begin
-      clamp = 16'sh7fff;
+      clamp = 16'h7fff;
     end else if (value < -33'sd32768) begin
-      clamp = 16'sh8000;
+      clamp = 16'h8000;
     end else begin
       clamp = value[15:0];
     end
   endfunction
 
-  logic [3:0]         shift_first;
-  logic [3:0]         shift_second;
-  logic signed [15:0] data_re [2];
-  logic signed [15:0] data_im [2];
-  logic signed [15:0] factor_re [2];
-  logic signed [15:0] factor_im [2];
-  logic signed [31:0] product_rr [2];
-  logic signed [31:0] product_ii [2];
-  logic signed [31:0] product_ri [2];
-  logic signed [31:0] product_ir [2];
-  logic signed [32:0] sum_re [2];
-  logic signed [32:0] sum_im [2];
-  logic signed [32:0] shifted_re [2];
-  logic signed [32:0] shifted_im [2];
+  logic signed [15:0] point_re;
+  logic signed [15:0] point_im;
+  logic signed [15:0] code_re;
+  logic signed [15:0] code_im;
 
-  // operands
-  always_comb begin
-    for (int lane = 0; lane < 2; lane++) begin
-      data_re[lane] = data_word[32*lane +: 16];
-      data_im[lane] = data_word[32*lane+16 +: 16];
-      if (square_mode) begin
-        factor_re[lane] = data_word[32*lane+16 +: 16];
-        factor_im[lane] = data_word[32*lane +: 16];
-      end else if (code_mode) begin
-        factor_re[lane] = code_word[32*lane +: 16];
-        factor_im[lane] = code_word[32*lane+16 +: 16];
-      end else begin
-        factor_re[lane] = 16'sd16384;
-        factor_im[lane] = 16'sd0;
-      end
-    end
-  end
+  logic signed [15:0] common_left;
+  logic signed [16:0] common_right;
+  logic signed [15:0] im_left;
+  logic signed [16:0] im_right;
+  logic signed [15:0] re_left;
+  logic signed [16:0] re_right;
+  logic               square_first;
 
-  // partial products, sums, shift and clamp
+  logic signed [32:0] product_common;
+  logic signed [32:0] product_im;
+  logic signed [32:0] product_re;
+  logic               square_second;
+
+  logic signed [32:0] sum_re;
+  logic signed [32:0] sum_im;
+
+  assign point_re = point[15:0];
+  assign point_im = point[31:16];
+  assign code_re = code_point[15:0];
+  assign code_im = code_point[31:16];
+
+  // For (a + jb)(c + jd): k1 = c(a + b), k2 = a(d - c), k3 = b(c + d), exact in integers.
+  // Squaring takes c = a and d = -b, where k2 is not needed.
   always_ff @(posedge clock) begin
-    shift_first <= code_mode ? product_shift : 4'd14;
-    shift_second <= shift_first;
-    for (int lane = 0; lane < 2; lane++) begin
-      product_rr[lane] <= data_re[lane] * factor_re[lane];
-      product_ii[lane] <= data_im[lane] * factor_im[lane];
-      product_ri[lane] <= data_re[lane] * factor_im[lane];
-      product_ir[lane] <= data_im[lane] * factor_re[lane];
-      sum_re[lane] <= 33'(product_rr[lane]) - 33'(product_ii[lane]);
-      sum_im[lane] <= 33'(product_ri[lane]) + 33'(product_ir[lane]);
-      product_word[32*lane +: 16] <= clamp(shifted_re[lane]);
-      product_word[32*lane+16 +: 16] <= clamp(shifted_im[lane]);
+    if (code_mode) begin
+      common_left <= code_re;
+      common_right <= 17'(point_re) + 17'(point_im);
+      im_left <= point_re;
+      im_right <= 17'(code_im) - 17'(code_re);
+      re_left <= point_im;
+      re_right <= 17'(code_re) + 17'(code_im);
+    end else if (square_mode) begin
+      common_left <= point_re;
+      common_right <= 17'(point_re) + 17'(point_im);
+      im_left <= 16'sd0;
+      im_right <= 17'sd0;
+      re_left <= point_im;
+      re_right <= 17'(point_re) - 17'(point_im);
+    end else begin
+      common_left <= 16'sd0;
+      common_right <= 17'sd0;
+      im_left <= 16'sd0;
+      im_right <= 17'sd0;
+      re_left <= 16'sd0;
+      re_right <= 17'sd0;
     end
+    square_first <= square_mode;
   end
 
-  always_comb begin
-    for (int lane = 0; lane < 2; lane++) begin
-      shifted_re[lane] = sum_re[lane] >>> shift_second;
-      shifted_im[lane] = sum_im[lane] >>> shift_second;
-    end
+  // partial products
+  always_ff @(posedge clock) begin
+    product_common <= common_left * common_right;
+    product_im <= im_left * im_right;
+    product_re <= re_left * re_right;
+    square_second <= square_first;
   end
 
-  // The sum of squares is never negative and below 2^31.
-  assign square_low = sum_im[0][31:0];
-  assign square_high = sum_im[1][31:0];
+  // Both sums fit in 33 bits, so they may wrap there.
+  assign sum_re = product_common - product_re;
+  assign sum_im = product_common + product_im;
+
+  always_ff @(posedge clock) begin
+    if (square_second) begin
+      result <= {4'd0, sum_re[31:4]};
+    end else begin
+      result <= {clamp(sum_im >>> product_shift), clamp(sum_re >>> product_shift)};
+    end
+  end
 
 endmodule

@@ -21,7 +21,7 @@ module search_sequencer (
   output logic [9:0]  twiddle_index,
   output logic [3:0]  twiddle_shift,
   output logic        source_ping,
-  output logic        code_mode,
+  output logic        product_mode,
   output logic        square_mode,
   output logic        butterfly_inverse,
   output logic        butterfly_half,
@@ -49,13 +49,13 @@ module search_sequencer (
   output logic [63:0] mag_data
 );
 
-  // A read made at count n reaches the butterfly at n + 6 and its result is
-  // written at n + 11. The twiddle for butterfly k is asked for 6 cycles before
+  // A read made at count n reaches the butterfly at n + 3 and its result is
+  // written at n + 8. The twiddle for butterfly k is asked for 8 cycles before
   // its read, so the twiddle of the next stage starts inside the current one.
-  localparam logic [11:0] STAGE_LAST = 12'd1034;
-  localparam logic [11:0] TWIDDLE_LEAD = 12'd6;
-  localparam logic [11:0] WRITE_DELAY = 12'd11;
-  localparam logic [11:0] MAGNITUDE_LAST = 12'd2052;
+  localparam logic [11:0] STAGE_LAST = 12'd1031;
+  localparam logic [11:0] TWIDDLE_LEAD = 12'd8;
+  localparam logic [11:0] WRITE_DELAY = 12'd8;
+  localparam logic [11:0] MAGNITUDE_LAST = 12'd2055;
 
   typedef enum logic [1:0] {
     IDLE,
@@ -209,19 +209,15 @@ module search_sequencer (
   assign write_address = forward ? write_index : {write_index[0], write_index[9:1]};
   assign code_stage = !job_window && stage == 5'd10;
   assign product_stage = stage == 5'd11;
-  assign mag_read_count = count - 12'd2;
-  assign mag_write_count = count - 12'd5;
+  assign mag_read_count = count - 12'd5;
+  assign mag_write_count = count - 12'd8;
 
-  // The operand controls are registered: a word reaches the product two cycles after its read.
+  // The source is registered: a word leaves its memory two cycles after the read.
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       source_ping <= 1'b1;
-      code_mode <= 1'b0;
-      square_mode <= 1'b0;
     end else begin
       source_ping <= magnitude || !stage[0];
-      code_mode <= product_stage;
-      square_mode <= magnitude;
     end
   end
 
@@ -230,12 +226,14 @@ module search_sequencer (
   assign forward_bits = {5'd0, forward_mask};
   assign inverse_bits = {5'd0, inverse_mask};
   assign butterfly_half = forward ? forward_bits[stage[3:0]] : inverse_bits[inverse_stage];
-  assign select_odd = count[0];
-  assign write_odd = !count[0];
+  assign product_mode = product_stage;
+  assign square_mode = magnitude;
+  assign select_odd = !count[0];
+  assign write_odd = count[0];
   assign magnitude_clear = magnitude && count == 12'd0;
-  assign magnitude_load = magnitude && !count[0] && count >= 12'd4 && count <= 12'd2050;
-  assign magnitude_step = magnitude && count >= 12'd5;
-  assign magnitude_high = !count[0];
+  assign magnitude_load = magnitude && count[0] && count >= 12'd7 && count <= 12'd2053;
+  assign magnitude_step = magnitude && count >= 12'd8;
+  assign magnitude_high = count[0];
 
   // u_ram_ping: load, even stages read, odd stages write, magnitude reads
   always_comb begin
@@ -285,15 +283,16 @@ module search_sequencer (
     end
   endfunction
 
-  assign code_read = stage_read && product_stage;
+  // The code word is read a cycle after its data word, to meet it at the butterfly.
+  assign code_read = transform && product_stage && count >= 12'd1 && count <= 12'd1024;
   assign code_write_enable = stage_write && code_stage;
-  assign code_address = code_stage ? write_address : read_address;
+  assign code_address = code_stage ? write_address : 10'(count - 12'd1);
   assign code_data = {negate(butterfly_word[63:48]), butterfly_word[47:32], negate(butterfly_word[31:16]), butterfly_word[15:0]};
 
-  // u_ram_mag: reads on even counts, writes back three cycles later on odd counts
-  assign mag_read = magnitude && !count[0] && count >= 12'd2 && count <= 12'd2048;
-  assign mag_write = magnitude && count[0] && count >= 12'd5 && count <= 12'd2051;
-  assign mag_address = count[0] ? mag_write_count[10:1] : mag_read_count[10:1];
+  // u_ram_mag: reads on odd counts, writes back three cycles later on even counts
+  assign mag_read = magnitude && count[0] && count >= 12'd5 && count <= 12'd2051;
+  assign mag_write = magnitude && !count[0] && count >= 12'd8 && count <= 12'd2054;
+  assign mag_address = count[0] ? mag_read_count[10:1] : mag_write_count[10:1];
   assign mag_data = magnitude_word;
 
 endmodule

@@ -24,17 +24,17 @@ module search_wipeoff (
   logic [31:0]        phase_even;
   logic [31:0]        phase_odd;
   logic               pair_valid;
-  logic signed [17:0] even_x;
-  logic signed [17:0] even_y;
+  logic signed [15:0] even_x;
+  logic signed [15:0] even_y;
   logic [19:0]        even_z;
-  logic signed [17:0] odd_x;
-  logic signed [17:0] odd_y;
+  logic signed [15:0] odd_x;
+  logic signed [15:0] odd_y;
   logic [19:0]        odd_z;
 
   logic               lane_valid;
   logic [1:0]         lane_tag;
-  logic signed [17:0] lane_x;
-  logic signed [17:0] lane_y;
+  logic signed [15:0] lane_x;
+  logic signed [15:0] lane_y;
   logic [19:0]        lane_z;
 
   logic               even_valid;
@@ -63,19 +63,19 @@ module search_wipeoff (
 
   // rotator operands
   always_ff @(posedge clock) begin
-    even_x <= {{4{sample_pair[7]}}, sample_pair[7:0], 6'd0};
-    even_y <= {{4{sample_pair[15]}}, sample_pair[15:8], 6'd0};
+    even_x <= {{2{sample_pair[7]}}, sample_pair[7:0], 6'd0};
+    even_y <= {{2{sample_pair[15]}}, sample_pair[15:8], 6'd0};
     even_z <= -phase_even[31:12];
-    odd_x <= {{4{sample_pair[23]}}, sample_pair[23:16], 6'd0};
-    odd_y <= {{4{sample_pair[31]}}, sample_pair[31:24], 6'd0};
+    odd_x <= {{2{sample_pair[23]}}, sample_pair[23:16], 6'd0};
+    odd_y <= {{2{sample_pair[31]}}, sample_pair[31:24], 6'd0};
     odd_z <= -phase_odd[31:12];
   end
 
   // The twiddle generator takes the even rotator between windows.
   assign lane_valid = twiddle_valid | pair_valid;
   assign lane_tag = {twiddle_valid, twiddle_upper};
-  assign lane_x = twiddle_valid ? 18'sd9949 : even_x;
-  assign lane_y = twiddle_valid ? 18'sd0 : even_y;
+  assign lane_x = twiddle_valid ? 16'sd9949 : even_x;
+  assign lane_y = twiddle_valid ? 16'sd0 : even_y;
   assign lane_z = twiddle_valid ? twiddle_angle : even_z;
 
   search_cordic #(
