@@ -19,6 +19,7 @@ module acq_band (
   output logic        stopped,
   output logic        stop_event,
   output logic [15:0] windows,
+  output logic [10:0] ptr_gray,
   input  logic        raw_req,
   input  logic [10:0] raw_addr,
   output logic        raw_ready,
@@ -36,7 +37,6 @@ module acq_band (
   logic [9:0]  rd_addr;
   logic [31:0] rd_data_even;
   logic [31:0] rd_data_odd;
-  logic [10:0] ptr_gray;
   logic        ptr_ignore;
   logic        complete_full;
   logic        complete_half;
