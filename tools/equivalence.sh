@@ -1,0 +1,58 @@
+#!/bin/bash
+# tools/equivalence.sh LEVEL TOP FILELIST NETLIST STAGES WORKDIR
+set -euo pipefail
+level=$1 top=$2 file_list=$3 netlist=$4 stages=$5 work=$6
+
+platform=$FLOW_HOME/platforms/ihp-sg13g2
+sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram
+cell_lib=$platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+macro_libs=()
+for name in RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_2P_1024x32_c2_bm_bist; do
+  for folder in $sram/lib; do
+    if [ -f $folder/${name}_slow_1p08V_125C.lib ]; then
+      macro_libs+=($folder/${name}_slow_1p08V_125C.lib)
+      break
+    fi
+  done
+done
+
+# eqcheck refuses links in its path and inputs in its own folder.
+work=$(realpath -m "$work")
+rm -rf "$work"
+mkdir -p "$work/in"
+
+# The chains end in the scan outputs, which the RTL ties low: both sides drop them.
+gatesyn ref --top "$top" --lib "$cell_lib" ${macro_libs[@]/#/--lib } --threads 4 \
+  --remove-port scan_out --findings "$work/in/ref.findings" -o "$work/in/ref.v" $(cat "$file_list")
+sed -E -e 's/^(\s*)output(\s+\[[0-9]+:[0-9]+\])?\s+scan_out;/\1wire\2 scan_out;/' \
+       -e '/^module /,/\);/{s/\bscan_out,\s*//;s/,\s*scan_out\b//}' "$netlist" > "$work/in/net.v"
+cp -r "$stages" "$work/in/stages"
+
+scan_enable=scan_en_in
+[ "$level" = acq ] && scan_enable=scan_en
+clocks="['core_clk']"
+control=""
+[ "$level" = acq ] && clocks="['core_clk', 'l5_clk', 's_clk', 'apb_clk']" && control="control_rule: off"
+libs=$(printf "'%s', " "$cell_lib" "${macro_libs[@]}")
+
+cat > "$work/job.yaml" <<JOB
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
+verilog_design1_top: '$top'
+verilog_design2_top: '$top'
+liberty_files: [${libs%, }]
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: $clocks
+constants: {$scan_enable: 0}
+hints: ['in/stages']
+budget_wall_s: 1200
+threads: 4
+report_json: 'report.json'
+$control
+JOB
+
+cd "$work"
+eqcheck --config job.yaml
