@@ -1,0 +1,149 @@
+# Allegheny-ACQ implementation
+
+include tools/tools.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.SECONDEXPANSION:
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+BUILD := build
+LEVELS := search acq
+
+design = designs/$(1).json
+rtl_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(design))
+flow_sdc = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["flow"]["sdc"][0])' $(design))
+boxes_acq := search
+
+# Stage inputs
+# A stage reruns when the hash of its inputs changes, never on dates alone.
+flow_common := flow/settings.tcl flow/common.tcl
+inputs_synth = tools/synth.tcl flow/settings.tcl $(design) $(call flow_sdc,$(1)) $(wildcard sdc/$(1)_*.sdc) $(rtl_files)
+inputs_floorplan = $(flow_common) flow/$(1)/settings.tcl flow/$(1)/floorplan.tcl $(BUILD)/$(1)/synth.v $(views_$(1))
+inputs_abstract = $(flow_common) flow/$(1)/settings.tcl flow/$(1)/abstract.tcl $(BUILD)/$(1)/5_place.odb
+
+# The top is placed around the placed partition's views.
+views_acq := $(BUILD)/search/search.lef $(BUILD)/search/search_place_slow.lib
+inputs_scan = $(flow_common) flow/scan.tcl flow/$(1)/settings.tcl flow/$(1)/scan_insert.tcl $(BUILD)/$(1)/1_floorplan.odb
+inputs_pdn = $(flow_common) flow/$(1)/settings.tcl flow/$(1)/pdn.tcl $(BUILD)/$(1)/2_scan.odb
+inputs_stitch = $(flow_common) flow/scan.tcl flow/$(1)/settings.tcl flow/$(1)/scan_stitch.tcl $(BUILD)/$(1)/3_pdn.odb
+inputs_place = $(flow_common) flow/$(1)/settings.tcl flow/place.tcl $(BUILD)/$(1)/4_stitch.odb
+
+# Environment of the layout scripts
+layout_env = LEVEL=$(1) BUILD=$(BUILD)/$(1) NETLIST=$(BUILD)/$(1)/synth.v SDC=$(call flow_sdc,$(1))
+top_of = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["top"])' $(design))
+
+define stage_hash
+$(BUILD)/$(1)/$(2).hash: $$(call inputs_$(2),$(1)) $$(wildcard sdc/*.sdc) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $$(filter-out FORCE,$$^) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+define layout_stage
+$(BUILD)/$(1)/$(3).odb: $(BUILD)/$(1)/$(2).hash
+	$$(call layout_env,$(1)) $$(LAYOUT) $(4) 2>&1 | tee $(BUILD)/$(1)/$(3).log > /dev/null
+endef
+
+define level_flow
+$(foreach stage,synth floorplan scan pdn stitch place,$(eval $(call stage_hash,$(1),$(stage))))
+
+$(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.hash
+	printf '%s\n' $$(call rtl_files,$(1)) > $(BUILD)/$(1)/rtl.files
+	rm -rf $(BUILD)/$(1)/stages
+	$$(SYNTHESIS) $(1) $$(call top_of,$(1)) $(BUILD)/$(1)/rtl.files $$(call flow_sdc,$(1)) $(BUILD)/$(1) $$(boxes_$(1)) \
+	  2>&1 | tee $(BUILD)/$(1)/synth.log > /dev/null
+
+$(call layout_stage,$(1),floorplan,1_floorplan,flow/$(1)/floorplan.tcl)
+$(call layout_stage,$(1),scan,2_scan,flow/$(1)/scan_insert.tcl)
+$(call layout_stage,$(1),pdn,3_pdn,flow/$(1)/pdn.tcl)
+$(call layout_stage,$(1),stitch,4_stitch,flow/$(1)/scan_stitch.tcl)
+$(call layout_stage,$(1),place,5_place,flow/place.tcl)
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_flow,$(level))))
+
+$(eval $(call stage_hash,search,abstract))
+$(views_acq) &: $(BUILD)/search/abstract.hash
+	$(call layout_env,search) $(LAYOUT) flow/search/abstract.tcl 2>&1 | tee $(BUILD)/search/abstract.log > /dev/null
+
+FORCE:
+
+# Targets by level and stage
+define level_targets
+$(1)-synth: $(BUILD)/$(1)/synth.v
+$(1)-floorplan: $(BUILD)/$(1)/1_floorplan.odb
+$(1)-scan: $(BUILD)/$(1)/2_scan.odb
+$(1)-pdn: $(BUILD)/$(1)/3_pdn.odb
+$(1)-stitch: $(BUILD)/$(1)/4_stitch.odb
+$(1)-place: $(BUILD)/$(1)/5_place.odb
+
+$(1)-utilization: $(BUILD)/$(1)/5_place.odb
+	$(call layout_env,$(1)) $(LAYOUT) scripts/utilization.tcl
+
+$(1)-check-floorplan: $(BUILD)/$(1)/5_place.odb
+	$(call layout_env,$(1)) ODB=$(BUILD)/$(1)/5_place.odb $(LAYOUT) scripts/check_floorplan.tcl
+
+$(1)-early: $(BUILD)/$(1)/5_place.odb
+	signoff run signoff/$(1).toml --early $(BUILD)/$(1)/5_place.def
+
+$(1)-picture: $(BUILD)/$(1)/5_place.odb
+	QT_QPA_PLATFORM=offscreen LEVEL=$(1) BUILD=$(BUILD)/$(1) openroad -no_splash -exit scripts/picture.tcl
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-scan $(1)-pdn $(1)-stitch $(1)-place $(1)-utilization $(1)-check-floorplan $(1)-early $(1)-picture
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_targets,$(level))))
+
+search-abstract: $(views_acq)
+
+# The top is held to its constraints on the synthesized netlist until the partition's views exist.
+acq-early-synth: $(BUILD)/acq/synth.v
+	signoff run signoff/acq.toml --early $(BUILD)/acq/synth.v
+
+# Equivalence of the partition's placed netlist with its RTL
+search-equivalence: $(BUILD)/search/5_place.odb
+	$(EQUIVALENCE) search search $(BUILD)/search/rtl.files $(BUILD)/search/5_place.v $(BUILD)/search/stages \
+	  $(BUILD)/search/equivalence 2>&1 | tee $(BUILD)/search/equivalence.log
+
+# Outline from the measured areas of the first synthesis
+outline: $(BUILD)/search/synth.v $(BUILD)/acq/synth.v
+	python3 scripts/outline.py $(BUILD)/search/synth.v $(BUILD)/acq/synth.v
+
+# The floorplan check must catch a damaged layout.
+check-floorplan-fails: $(BUILD)/search/5_place.odb
+	mkdir -p $(BUILD)/flowtest
+	$(call layout_env,search) ODB=$(BUILD)/search/5_place.odb OUT=$(BUILD)/flowtest/damaged.odb \
+	  $(LAYOUT) tests/cases/damaged_floorplan.tcl > $(BUILD)/flowtest/damage.log 2>&1
+	if $(call layout_env,search) ODB=$(BUILD)/flowtest/damaged.odb $(LAYOUT) scripts/check_floorplan.tcl \
+	  > $(BUILD)/flowtest/damaged_check.log 2>&1; then \
+	  echo "the floorplan check passed a damaged layout"; exit 1; fi
+	grep -c '^FAIL' $(BUILD)/flowtest/damaged_check.log
+
+# Continuous integration
+ci_steps := signoff-search signoff-acq search-place search-equivalence search-early acq-early-synth \
+  search-check-floorplan check-floorplan-fails
+
+signoff-%:
+	signoff run signoff/$*.toml --only lock,design,bench
+
+ci-flow: search-place search-equivalence search-early search-check-floorplan
+
+ci:
+	@mkdir -p $(BUILD)
+	@passed=0; failed=0; \
+	for step in $(ci_steps); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step > $(BUILD)/ci_$$step.log 2>&1; then \
+	    passed=$$((passed + 1)); verdict=PASS; \
+	  else \
+	    failed=$$((failed + 1)); verdict=FAIL; tail -20 $(BUILD)/ci_$$step.log; \
+	  fi; \
+	  echo "$$verdict $$step ($$(( $$(date +%s) - start )) s)"; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+tool-versions:
+	@$(TOOL_VERSIONS)
+
+.PHONY: FORCE search-abstract outline check-floorplan-fails ci ci-flow search-equivalence acq-early-synth tool-versions

@@ -1,0 +1,45 @@
+# Search partition settings by stage
+
+# Floorplan
+# Outline from scripts/outline.py on the first synthesis of the partition RTL
+# (A = 2.822 mm2 at 53%), held to the 1,755 um ceiling and snapped to whole sites
+# and rows; fixed at RTL freeze.
+set die_width 1608.96
+set die_height 1753.92
+set core_margin_x 4.80
+set core_margin_y 3.78
+
+# The pin side of each SRAM gets the wide halo for its 200-odd pin escapes; the
+# outer side is flush with the core edge.
+set sram_halo_pin 15.0
+set sram_halo_side 10.0
+set strip_min 120.0
+set strip_max 170.0
+
+set west_column {u_ram_ping u_ram_pong}
+set east_column {u_ram_code u_ram_mag}
+
+set pin_layers {Metal3 Metal5}
+set pin_offset 12.0
+set clock_pin_layer Metal4
+set westbound_chains {pk_}
+
+set signal_layers Metal1-Metal5
+
+# Power grid
+set rail_width 0.44
+set strap_layer_h Metal5
+set strap_layer_v TopMetal1
+set strap_width_h 1.8
+set strap_pitch_h 68.04
+# Metal5 straps sit midway between two rails, where they block no rail's via stack to TopMetal1.
+set strap_offset_h 17.01
+set strap_width_v 2.2
+set strap_pitch_v 50.4
+set pin_layer_supply TopMetal1
+
+# Scan
+set sync_first_stage {}
+
+# Placement
+set place_density 0.62

@@ -1,0 +1,127 @@
+# Scan shift check of one level's stitched netlist
+
+proc fail {message} {
+  puts stderr "scan-shift: $message"
+  exit 2
+}
+
+proc run_logged {command log} {
+  set status [catch {exec sh -c "$command > $log 2>&1"} message options]
+  if {!$status} {
+    return 0
+  }
+  set code [lindex [dict get $options -errorcode] end]
+  return [expr {[string is integer -strict $code] ? $code : 2}]
+}
+
+proc read_file {path} {
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  return $text
+}
+
+# Arguments
+# With --bad, the netlist is first damaged by the given script, and the exit is 0 only
+# when the simulation of that copy ran to its end and found the damage.
+set level [lindex $argv 0]
+set damage ""
+if {[llength $argv] == 3 && [lindex $argv 1] eq "--bad"} {
+  set damage [file normalize [lindex $argv 2]]
+} elseif {[llength $argv] != 1} {
+  fail "usage: run.tcl LEVEL ?--bad DAMAGE_SCRIPT?"
+}
+if {![info exists env(SIMULATE_NETLIST)] || $env(SIMULATE_NETLIST) eq ""} {
+  fail "SIMULATE_NETLIST is not set; see tools/tools.mk"
+}
+set netlist [expr {[info exists env(NETLIST)] ? $env(NETLIST) : "build/$level/5_place.v"}]
+set limit [expr {[info exists env(TIME_LIMIT)] ? $env(TIME_LIMIT) : 900}]
+set bench scripts/scan_shift/${level}_shift_tb.sv
+set kit $env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set cells $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+foreach path [list $netlist $bench $cells $kit/sg13g2_stdcell/verilog/sg13g2_udp.v] {
+  if {![file exists $path]} {
+    fail "$path is missing"
+  }
+}
+set root [pwd]
+set work build/checks/scan_shift/[expr {$damage eq "" ? $level : "${level}_bad"}]
+file delete -force $work
+file mkdir $work
+
+# Damaged copy
+if {$damage ne ""} {
+  if {[run_logged "tclsh scripts/scan_shift/chains.tcl $netlist $cells $work/intact" $work/intact.log]} {
+    fail "the intact netlist did not trace; see $work/intact.log"
+  }
+  if {[run_logged "tclsh $damage $netlist $work/intact/order.txt $work/damaged.v" $work/damage.log]} {
+    fail "the damage script failed; see $work/damage.log"
+  }
+  puts "scan-shift: [string trim [read_file $work/damage.log]]"
+  set netlist $work/damaged.v
+}
+
+# Chains
+set start [clock milliseconds]
+set trace [run_logged "tclsh scripts/scan_shift/chains.tcl $netlist $cells $work" $work/chains.log]
+puts [string trim [read_file $work/chains.log]]
+if {$trace > 1 || ![file exists $work/scan_chains.sv]} {
+  fail "the chains could not be traced"
+}
+
+# Models
+# The memories only need to elaborate here; FUNCTIONAL keeps their inputs off the timing checks.
+set models [list $kit/sg13g2_stdcell/verilog/sg13g2_udp.v $cells]
+foreach macro [lsort -unique [regexp -all -inline {RM_IHPSG13_\w+} [read_file $netlist]]] {
+  lappend models $kit/sg13g2_sram/verilog/$macro.v
+  if {[string match RM_IHPSG13_1P_* $macro]} {
+    lappend models $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+  } else {
+    lappend models $kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+  }
+}
+set channel [open $work/defines.sv w]
+puts $channel "`define FUNCTIONAL"
+close $channel
+set channel [open $work/files.f w]
+foreach path [concat [list $work/defines.sv] [lsort -unique $models] [list $netlist $work/scan_chains.sv $bench]] {
+  puts $channel [file normalize $path]
+}
+close $channel
+
+# Simulation
+set top ${level}_shift_tb
+set command [string map [list {{files}} $root/$work/files.f {{top}} $top {{seed}} 1] $env(SIMULATE_NETLIST)]
+set code [run_logged "timeout $limit $command" $work/sim.log]
+set seconds [expr {([clock milliseconds] - $start) / 1000.0}]
+set log [read_file $work/sim.log]
+foreach line [split $log \n] {
+  if {[regexp {^chain|chain \d+, length|SCAN-SHIFT|rror} $line]} {
+    puts "  $line"
+  }
+}
+puts "scan-shift: simulator exit $code, $seconds s with the trace, log in $work/sim.log"
+
+# Verdict
+set passed [regexp -line {^SCAN-SHIFT PASS} $log]
+set failed [regexp -line {^SCAN-SHIFT FAIL} $log]
+if {$code == 124} {
+  fail "time-out after $limit s"
+}
+if {!$passed && !$failed} {
+  fail "the simulation ended without a verdict"
+}
+if {$damage eq ""} {
+  if {$passed && $code == 0 && $trace == 0} {
+    puts "PASS scan-shift $level"
+    exit 0
+  }
+  puts "FAIL scan-shift $level"
+  exit 1
+}
+if {$failed} {
+  puts "PASS scan-shift $level: the damaged chain was caught[expr {$trace ? ", by the trace as well" : ""}]"
+  exit 0
+}
+puts "FAIL scan-shift $level: the damaged netlist passed the simulation"
+exit 1
