@@ -87,11 +87,11 @@ module acq_regs (
       fwd_shift <= 11'h555;
       inv_shift <= 11'h555;
       code_shift <= 11'h7FF;
-      prod_shift <= 4'd12;
+      prod_shift <= 4'd9;
       dop_first <= '0;
       dop_step <= '0;
       bin_count <= '0;
-      thresh <= 8'd64;
+      thresh <= 8'd160;
       phase_tol <= 4'd2;
     end else if (bus_write) begin
       case (bus_addr)

@@ -126,6 +126,7 @@ module search (
   search_chain u_chain (
     .core_clk      (core_clk),
     .rst_in_n      (rst_in_n),
+    .test_mode     (test_mode_in),
     .reset_n       (reset_n),
     .smp_in_valid  (smp_in_valid),
     .smp_in_first  (smp_in_first),

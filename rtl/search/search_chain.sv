@@ -4,6 +4,7 @@
 module search_chain (
   input  logic        core_clk,
   input  logic        rst_in_n,
+  input  logic        test_mode,
   output logic        reset_n,
   input  logic [1:0]  smp_in_valid,
   input  logic [1:0]  smp_in_first,
@@ -29,14 +30,23 @@ module search_chain (
   output logic [31:0] cfg_out_data
 );
 
+  logic clear_n;
+  logic retimed_n;
+
   // Reset asserts at once and is released on a clock edge of this partition.
-  always_ff @(posedge core_clk or negedge rst_in_n) begin
-    if (!rst_in_n) begin
-      reset_n <= 1'b0;
+  // In test mode the retiming flop sits on a scan chain, so its clear and its
+  // output are both held inactive to keep shifting from resetting the partition.
+  assign clear_n = rst_in_n | test_mode;
+
+  always_ff @(posedge core_clk or negedge clear_n) begin
+    if (!clear_n) begin
+      retimed_n <= 1'b0;
     end else begin
-      reset_n <= 1'b1;
+      retimed_n <= 1'b1;
     end
   end
+
+  assign reset_n = retimed_n | test_mode;
 
   always_ff @(posedge core_clk or negedge reset_n) begin
     if (!reset_n) begin
