@@ -12,3 +12,8 @@ LAYOUT = laypnr -threads $(THREADS) -no_splash -exit
 EQUIVALENCE = bash tools/equivalence.sh
 
 TOOL_VERSIONS = gatesyn --version; laypnr -version; eqcheck --version; poppy sim --version 2>&1 | head -1
+
+# Simulation for the project's own checks; the scripts fill in {files}, {top} and {seed}
+SIMULATE_FOUR_STATE = poppy sim --threads $(THREADS) -f {files} --top {top} --seed {seed}
+SIMULATE_NETLIST = poppy sim --threads $(THREADS) -nospecify -f {files} --top {top} --seed {seed}
+export SIMULATE_FOUR_STATE SIMULATE_NETLIST
