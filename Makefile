@@ -119,9 +119,29 @@ check-floorplan-fails: $(BUILD)/search/5_place.odb
 	  echo "the floorplan check passed a damaged layout"; exit 1; fi
 	grep -c '^FAIL' $(BUILD)/flowtest/damaged_check.log
 
+# Four-state reset check of each level's RTL, on three seeds
+four-state:
+	for level in $(LEVELS); do \
+	  for seed in 1 2 3; do SEED=$$seed tclsh scripts/four_state/run.tcl $$level || exit 1; done; \
+	done
+
+# The same check must catch a control register without its reset.
+four-state-bad:
+	for level in $(LEVELS); do \
+	  tclsh scripts/four_state/run.tcl $$level --bad tests/cases/four_state_$${level}_reset.patch || exit 1; \
+	done
+
+# Scan shift through every chain of the stitched partition
+scan-shift: $(BUILD)/search/5_place.odb
+	tclsh scripts/scan_shift/run.tcl search
+
+# The same check must catch a cut chain.
+scan-shift-bad: $(BUILD)/search/5_place.odb
+	tclsh scripts/scan_shift/run.tcl search --bad tests/cases/scan_chain_cut.tcl
+
 # Continuous integration
-ci_steps := signoff-search signoff-acq search-place search-equivalence search-early acq-early-synth \
-  search-check-floorplan check-floorplan-fails
+ci_steps := signoff-search signoff-acq four-state four-state-bad search-place search-equivalence search-early \
+  acq-early-synth search-check-floorplan check-floorplan-fails scan-shift scan-shift-bad
 
 signoff-%:
 	signoff run signoff/$*.toml --only lock,design,bench
@@ -146,4 +166,4 @@ ci:
 tool-versions:
 	@$(TOOL_VERSIONS)
 
-.PHONY: FORCE search-abstract outline check-floorplan-fails ci ci-flow search-equivalence acq-early-synth tool-versions
+.PHONY: four-state four-state-bad scan-shift scan-shift-bad FORCE search-abstract outline check-floorplan-fails ci ci-flow search-equivalence acq-early-synth tool-versions

@@ -1,8 +1,4 @@
-# Four-state reset check of one level's RTL
-# tclsh scripts/four_state/run.tcl LEVEL ?--bad PATCH?
-# Exit 0: no unknown control output. 1: unknowns seen. 2: the run could not be judged.
-# With --bad, the level runs on a copy patched at run time, and the exit is 0 only
-# when that copy ran to its end and showed unknowns.
+# Four-state reset check of one level
 package require json
 
 proc fail {message} {
@@ -11,6 +7,9 @@ proc fail {message} {
 }
 
 # Arguments
+# Exit 1 means unknowns were seen and 2 that the run could not be judged. With --bad, the
+# level runs on a copy patched at run time, and the exit is 0 only when that copy ran to
+# its end and showed unknowns. NETLIST runs a netlist of the level in place of its RTL.
 set level [lindex $argv 0]
 set patch ""
 if {[llength $argv] == 3 && [lindex $argv 1] eq "--bad"} {
@@ -18,8 +17,13 @@ if {[llength $argv] == 3 && [lindex $argv 1] eq "--bad"} {
 } elseif {[llength $argv] != 1} {
   fail "usage: run.tcl LEVEL ?--bad PATCH?"
 }
-if {![info exists env(SIMULATE_FOUR_STATE)] || $env(SIMULATE_FOUR_STATE) eq ""} {
-  fail "SIMULATE_FOUR_STATE is not set; see tools/tools.mk"
+set netlist [expr {[info exists env(NETLIST)] ? $env(NETLIST) : ""}]
+set simulator [expr {$netlist eq "" ? "SIMULATE_FOUR_STATE" : "SIMULATE_NETLIST"}]
+if {![info exists env($simulator)] || $env($simulator) eq ""} {
+  fail "$simulator is not set; see tools/tools.mk"
+}
+if {$netlist ne "" && $patch ne ""} {
+  fail "a patch applies to the RTL, not to a netlist"
 }
 set seed [expr {[info exists env(SEED)] ? $env(SEED) : 1}]
 set limit [expr {[info exists env(TIME_LIMIT)] ? $env(TIME_LIMIT) : 900}]
@@ -36,13 +40,18 @@ set channel [open $design_file]
 set design [json::json2dict [read $channel]]
 close $channel
 
-set work build/checks/four_state/[expr {$patch eq "" ? $level : "${level}_bad"}]
+set work build/checks/four_state/$level[expr {$patch ne "" ? "_bad" : $netlist ne "" ? "_netlist" : ""}]
 file delete -force $work
 file mkdir $work
 
 # Patched copy
 # Only the files that the patch names are copied; the rest are read in place.
-set sources [dict get $design files]
+set sources [expr {$netlist eq "" ? [dict get $design files] : [list $netlist]}]
+foreach source $sources {
+  if {![file exists $source]} {
+    fail "$source is missing"
+  }
+}
 if {$patch ne ""} {
   set copy $work/patched
   set channel [open $patch]
@@ -75,6 +84,9 @@ if {$patch ne ""} {
 }
 
 # Kit models
+if {![info exists env(PDK_ROOT)]} {
+  fail "PDK_ROOT is not set"
+}
 set kit $env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set models {}
 foreach macro [dict get $design macros] {
@@ -117,8 +129,8 @@ close $channel
 
 # Simulation
 set top ${level}_reset_tb
-set command [string map [list {{files}} $root/$work/files.f {{top}} $top {{seed}} $seed] $env(SIMULATE_FOUR_STATE)]
-puts "four-state: $level, seed $seed"
+set command [string map [list {{files}} $root/$work/files.f {{top}} $top {{seed}} $seed] $env($simulator)]
+puts "four-state: $level, seed $seed[expr {$netlist ne "" ? ", netlist $netlist" : ""}]"
 set start [clock milliseconds]
 set status [catch {exec sh -c "timeout $limit $command > $work/sim.log 2>&1"} message options]
 set seconds [expr {([clock milliseconds] - $start) / 1000.0}]
@@ -130,7 +142,7 @@ set channel [open $work/sim.log]
 set log [read $channel]
 close $channel
 foreach line [split $log \n] {
-  if {[regexp {unknown|error|Error|FOUR-STATE|samples} $line]} {
+  if {[regexp {unknown|rror|FOUR-STATE|samples} $line] && ![regexp {^\s*Time:} $line]} {
     puts "  $line"
   }
 }

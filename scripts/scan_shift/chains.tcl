@@ -1,5 +1,4 @@
 # Scan chains of a stitched netlist, traced from each scan_out back to its scan_in
-# tclsh scripts/scan_shift/chains.tcl NETLIST CELL_MODELS OUT_FOLDER
 
 proc net_name {text} {
   set text [string trim $text]

@@ -37,6 +37,9 @@ if {![info exists env(SIMULATE_NETLIST)] || $env(SIMULATE_NETLIST) eq ""} {
 set netlist [expr {[info exists env(NETLIST)] ? $env(NETLIST) : "build/$level/5_place.v"}]
 set limit [expr {[info exists env(TIME_LIMIT)] ? $env(TIME_LIMIT) : 900}]
 set bench scripts/scan_shift/${level}_shift_tb.sv
+if {![info exists env(PDK_ROOT)]} {
+  fail "PDK_ROOT is not set"
+}
 set kit $env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set cells $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 foreach path [list $netlist $bench $cells $kit/sg13g2_stdcell/verilog/sg13g2_udp.v] {
@@ -57,7 +60,11 @@ if {$damage ne ""} {
   if {[run_logged "tclsh $damage $netlist $work/intact/order.txt $work/damaged.v" $work/damage.log]} {
     fail "the damage script failed; see $work/damage.log"
   }
-  puts "scan-shift: [string trim [read_file $work/damage.log]]"
+  set said [string trim [read_file $work/damage.log]]
+  puts "scan-shift: $said"
+  if {![regexp {chain (\d+) cut} $said -> damaged_chain]} {
+    fail "the damage script named no chain"
+  }
   set netlist $work/damaged.v
 }
 
@@ -119,9 +126,9 @@ if {$damage eq ""} {
   puts "FAIL scan-shift $level"
   exit 1
 }
-if {$failed} {
-  puts "PASS scan-shift $level: the damaged chain was caught[expr {$trace ? ", by the trace as well" : ""}]"
+if {[regexp -line "chain $damaged_chain, length \\d+: " $log]} {
+  puts "PASS scan-shift $level: the simulation caught the cut in chain $damaged_chain[expr {$trace ? ", and so did the trace" : ""}]"
   exit 0
 }
-puts "FAIL scan-shift $level: the damaged netlist passed the simulation"
+puts "FAIL scan-shift $level: the simulation passed chain $damaged_chain, which was cut"
 exit 1
