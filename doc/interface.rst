@@ -314,7 +314,9 @@ cycle with ``res_ready`` high. ``res_valid`` never falls before that.
      - satellite number from ``SAT_CFG``
    * - 55:54
      - ``check``
-     - 1 confirmed on the other band, 2 other band stopped, 0 not checked
+     - 1 confirmed on the other band, 2 other band stopped when the check
+       would start, 0 not checked (``CTRL`` bit 3 clear or the other band
+       disabled)
    * - 53:43
      - ``phase``
      - code phase at the record's first ``res_valid`` cycle, in 1/2,048 of a code period
@@ -500,9 +502,11 @@ Interrupt
 Table size
 ----------
 
-The candidate table has ``CAND_ENTRIES`` entries, a parameter of ``acq`` of 16
-(legal values 8 to 24). At most that many satellites are swept or validated
-at once.
+The candidate table has ``CAND_ENTRIES`` entries, a parameter of ``acq`` that
+takes 8 to 24. At most that many satellites are swept or validated at once.
+The default is 8, the value that brings the top's own logic nearest its
+estimate of 16,000 cells (37,304 cells at 8, 42,600 at 16 and 48,145 at 24 in
+trial synthesis).
 
 Operation
 ---------
@@ -529,20 +533,24 @@ band when its check would start, is sent as a record. One that fails is
 freed.
 
 The bump-jump test runs for restricted-service candidates with ``CTRL`` bit 4
-set. It works on the 2,048 raw samples of the home band's ring words
-``W .. W + 255``, where ``W`` is the first word of the newest complete BOC
-window, and on the candidate's code, which it asks for again on the ``rs_``
-port. For a delay of ``R`` raw samples the replica of raw sample ``r`` is the
-code chip times the subcarrier sign, both from 32-bit phase accumulators
-started at ``-R`` times their step: the code steps by 536,346,624 a sample and
-moves to the next chip (modulo 1,023) on each carry, and the subcarrier steps
-by 1,340,866,560 and is negative while its top bit is set. The carrier is
-wiped with ``DOPPLER >>> 3`` a sample and the C and S table above. The score
-of a delay is ``|sum re| + |sum im|`` of the wiped samples times the replica.
-The test starts at ``R = 4 L`` and compares ``R`` with ``R - 3`` and ``R + 3``
-(two subcarrier half-periods, 195 ns). If a side scores higher, ``R`` moves to
-it and the test runs once more; a second move rejects the candidate. The
-record then carries the lag ``(R + 2) >> 2``.
+set. It asks for the candidate's code again on the ``rs_`` port, then waits
+for the next BOC window of the home band to complete and works on the 2,048
+raw samples of that window's ring words ``W .. W + 255``, where ``W`` is its
+first word and raw sample ``r`` = 0 is sample 0 of word ``W``. For a delay of
+``R`` raw samples the replica of raw sample ``r`` is the code chip times the
+subcarrier sign, both from 32-bit phase accumulators started at ``-R`` times
+their step: the code steps by 536,346,624 a sample and moves to the next chip
+(modulo 1,023) on each carry, and the subcarrier steps by 1,340,866,560 and is
+negative while its top bit is set. ``R`` is taken modulo 8,192, one code
+period, which leaves every score unchanged. The carrier is wiped with
+``DOPPLER >>> 3`` a sample, from phase 0 at ``r`` = 0, and the C and S table
+above. The score of a delay is ``|sum re| + |sum im|`` of the wiped samples
+times the replica. The test starts at ``R = 4 L`` and compares ``R`` with
+``R - 3`` and ``R + 3`` (two subcarrier half-periods, 195 ns). If a side
+scores higher, ``R`` moves to the higher side (to ``R - 3`` when both sides
+score the same) and the test runs once more on the next window. A second move
+rejects the candidate. The record then carries the lag
+``((R + 2) mod 8192) >> 2``.
 
 The cross-band check, with ``CTRL`` bit 3 set, searches the other band at the
 scaled Doppler and one ``DOP_STEP`` either side, for one window each, with the

@@ -1,6 +1,6 @@
 // Allegheny-ACQ top: front ends, control units and four search partitions
 module acq #(
-  parameter int CAND_ENTRIES = 16
+  parameter int CAND_ENTRIES = 8
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,
@@ -234,12 +234,17 @@ module acq #(
   logic [5:0] code_sat;
   logic       code_band;
   logic       code_mode;
+  logic       code_keep;
   logic [9:0] code_g2;
   logic [1:0] code_part;
   logic       cod_valid;
   logic       cod_first;
   logic [1:0] cod_part;
   logic [1:0] cod_data;
+  logic       store_hold;
+  logic       store_kept;
+  logic [6:0] store_address;
+  logic [7:0] store_byte;
 
   acq_codegen u_codegen (
     .clk             (core_clk),
@@ -247,6 +252,7 @@ module acq #(
     .code_req_valid  (code_valid),
     .code_req_ready  (code_ready),
     .code_restricted (code_mode),
+    .code_keep       (code_keep),
     .code_g2         (code_g2),
     .code_sat        (code_sat),
     .code_band       (code_band),
@@ -263,7 +269,11 @@ module acq #(
     .rs_valid        (rs_valid),
     .rs_first        (rs_first),
     .rs_tag          (rs_tag),
-    .rs_chip         (rs_chip)
+    .rs_chip         (rs_chip),
+    .store_hold      (store_hold),
+    .store_kept      (store_kept),
+    .store_address   (store_address),
+    .store_byte      (store_byte)
   );
 
   // scheduler
@@ -276,9 +286,7 @@ module acq #(
   logic [3:0]              band_epoch;
   logic                    free_valid;
   logic [4:0]              free_entry;
-  logic                    research_valid;
-  logic [4:0]              research_entry;
-  logic [3:0]              research_k;
+  logic [15:0]             sat_busy;
   logic                    reserve;
   logic [4:0]              reserve_entry;
   logic [1:0]              reserve_slot;
@@ -286,6 +294,7 @@ module acq #(
   logic [5:0]              reserve_sat;
   logic                    reserve_band;
   logic                    reserve_mode;
+  logic                    reserve_single;
   logic [3:0][31:0]        slot_first;
   logic [3:0][31:0]        slot_step;
   logic                    slot_release;
@@ -356,15 +365,14 @@ module acq #(
     .code_sat           (code_sat),
     .code_band          (code_band),
     .code_mode          (code_mode),
+    .code_keep          (code_keep),
     .code_g2            (code_g2),
     .code_part          (code_part),
     .pk_valid           (pk_valid),
     .pk_data            (pk_data),
     .free_valid         (free_valid),
     .free_entry         (free_entry),
-    .research_valid     (research_valid),
-    .research_entry     (research_entry),
-    .research_k         (research_k),
+    .sat_busy           (sat_busy),
     .reserve            (reserve),
     .reserve_entry      (reserve_entry),
     .reserve_slot       (reserve_slot),
@@ -372,6 +380,7 @@ module acq #(
     .reserve_sat        (reserve_sat),
     .reserve_band       (reserve_band),
     .reserve_mode       (reserve_mode),
+    .reserve_single     (reserve_single),
     .slot_first         (slot_first),
     .slot_step          (slot_step),
     .slot_release       (slot_release),
@@ -413,17 +422,10 @@ module acq #(
   logic        test_start;
   logic        check_start;
   logic        send_start;
+  logic        read_valid;
+  logic [1:0]  read_beat;
   logic [4:0]  read_entry;
-  logic [1:0]  read_gen;
-  logic        read_band;
-  logic        read_mode;
-  logic [3:0]  read_k;
-  logic [5:0]  read_sat;
-  logic [1:0]  read_check;
-  logic [23:0] read_mag;
-  logic [11:0] read_lag2;
-  logic [31:0] read_stamp;
-  logic [31:0] read_doppler;
+  logic [31:0] read_word;
   logic        test_ready;
   logic        check_ready;
   logic        send_ready;
@@ -431,7 +433,7 @@ module acq #(
   logic [4:0]  test_done_entry;
   logic [1:0]  test_done_gen;
   logic        test_pass;
-  logic [11:0] test_lag2;
+  logic [10:0] test_lag;
   logic        check_done;
   logic [4:0]  check_done_entry;
   logic [1:0]  check_done_gen;
@@ -447,7 +449,6 @@ module acq #(
     .rst_n              (core_rst_sync_n),
     .ctrl               (ctrl),
     .thresh             (thresh),
-    .sat_enable         (sat_enable),
     .band_stopped       (band_stopped),
     .band_epoch         (band_epoch),
     .reserve            (reserve),
@@ -457,11 +458,10 @@ module acq #(
     .reserve_sat        (reserve_sat),
     .reserve_band       (reserve_band),
     .reserve_mode       (reserve_mode),
+    .reserve_single     (reserve_single),
     .free_valid         (free_valid),
     .free_entry         (free_entry),
-    .research_valid     (research_valid),
-    .research_entry     (research_entry),
-    .research_k         (research_k),
+    .sat_busy           (sat_busy),
     .table_full         (table_full),
     .slot_first         (slot_first),
     .slot_step          (slot_step),
@@ -480,17 +480,10 @@ module acq #(
     .test_start         (test_start),
     .check_start        (check_start),
     .send_start         (send_start),
+    .read_valid         (read_valid),
+    .read_beat          (read_beat),
     .read_entry         (read_entry),
-    .read_gen           (read_gen),
-    .read_band          (read_band),
-    .read_mode          (read_mode),
-    .read_k             (read_k),
-    .read_sat           (read_sat),
-    .read_check         (read_check),
-    .read_mag           (read_mag),
-    .read_lag2          (read_lag2),
-    .read_stamp         (read_stamp),
-    .read_doppler       (read_doppler),
+    .read_word          (read_word),
     .test_ready         (test_ready),
     .check_ready        (check_ready),
     .send_ready         (send_ready),
@@ -498,7 +491,7 @@ module acq #(
     .test_done_entry    (test_done_entry),
     .test_done_gen      (test_done_gen),
     .test_pass          (test_pass),
-    .test_lag2          (test_lag2),
+    .test_lag           (test_lag),
     .check_done         (check_done),
     .check_done_entry   (check_done_entry),
     .check_done_gen     (check_done_gen),
@@ -516,24 +509,23 @@ module acq #(
     .band_stopped    (band_stopped),
     .test_ready      (test_ready),
     .test_start      (test_start),
-    .start_entry     (read_entry),
-    .start_gen       (read_gen),
-    .start_band      (read_band),
-    .start_sat       (read_sat),
-    .start_lag2      (read_lag2),
-    .start_doppler   (read_doppler),
+    .read_valid      (read_valid),
+    .read_beat       (read_beat),
+    .read_entry      (read_entry),
+    .read_word       (read_word),
     .test_done       (test_done),
     .test_done_entry (test_done_entry),
     .test_done_gen   (test_done_gen),
     .test_pass       (test_pass),
-    .test_lag2       (test_lag2),
+    .test_lag        (test_lag),
     .code_request    (bump_request),
     .code_sat        (bump_sat),
     .code_band       (bump_band),
     .code_grant      (bump_grant),
-    .cod_valid       (cod_valid),
-    .cod_first       (cod_first),
-    .cod_data        (cod_data),
+    .store_hold      (store_hold),
+    .store_kept      (store_kept),
+    .store_address   (store_address),
+    .store_byte      (store_byte),
     .ptr_gray        (ptr_gray),
     .raw_req         (raw_req),
     .raw_addr        (raw_addr),
@@ -551,15 +543,10 @@ module acq #(
     .band_stopped     (band_stopped),
     .check_ready      (check_ready),
     .check_start      (check_start),
-    .start_entry      (read_entry),
-    .start_gen        (read_gen),
-    .start_band       (read_band),
-    .start_mode       (read_mode),
-    .start_sat        (read_sat),
-    .start_k          (read_k),
-    .start_lag2       (read_lag2),
-    .start_stamp      (read_stamp),
-    .start_doppler    (read_doppler),
+    .read_valid       (read_valid),
+    .read_beat        (read_beat),
+    .read_entry       (read_entry),
+    .read_word        (read_word),
     .check_done       (check_done),
     .check_done_entry (check_done_entry),
     .check_done_gen   (check_done_gen),
@@ -592,16 +579,10 @@ module acq #(
     .stamp           (stamp),
     .send_ready      (send_ready),
     .send_start      (send_start),
-    .send_entry      (read_entry),
-    .send_gen        (read_gen),
-    .send_band       (read_band),
-    .send_mode       (read_mode),
-    .send_sat        (read_sat),
-    .send_check      (read_check),
-    .send_mag        (read_mag),
-    .send_lag2       (read_lag2),
-    .send_stamp      (read_stamp),
-    .send_doppler    (read_doppler),
+    .read_valid      (read_valid),
+    .read_beat       (read_beat),
+    .read_entry      (read_entry),
+    .read_word       (read_word),
     .send_done       (send_done),
     .send_done_entry (send_done_entry),
     .send_done_gen   (send_done_gen),

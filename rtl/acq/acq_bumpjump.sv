@@ -1,40 +1,38 @@
 // Bump-jump test.
-// We take the satellite's restricted-service code once from the code
-// generator and keep chips 0 to 256 in a ring of flops. Each pass then reads
-// 256 raw words of the home band, one code period after the candidate phase,
-// and correlates them with the BOC replica (chip times subcarrier) after a
-// carrier wipe-off of one rotation per word. Three passes give prompt, early
-// and late power; a stronger side moves the phase two raw samples toward it
-// and the test runs once more, and a second move rejects the candidate.
+// The code generator collects the candidate's restricted-service code and keeps
+// it in its store for us. Each run waits for the next BOC window of the home
+// band to complete and correlates the 2,048 raw samples of its first 256 words,
+// one sample a cycle, with the replica at delays R, R - 3 and R + 3 after the
+// carrier wipe-off. A stronger side moves R to it and the test runs once more,
+// and a second move rejects the candidate.
 module acq_bumpjump (
   input  logic             clk,
   input  logic             rst_n,
   input  logic [1:0]       band_enable,
   input  logic [1:0]       band_stopped,
 
-  // from the table
+  // entry read bus of the table
   output logic             test_ready,
   input  logic             test_start,
-  input  logic [4:0]       start_entry,
-  input  logic [1:0]       start_gen,
-  input  logic             start_band,
-  input  logic [5:0]       start_sat,
-  input  logic [11:0]      start_lag2,
-  input  logic [31:0]      start_doppler,
+  input  logic             read_valid,
+  input  logic [1:0]       read_beat,
+  input  logic [4:0]       read_entry,
+  input  logic [31:0]      read_word,
   output logic             test_done,
   output logic [4:0]       test_done_entry,
   output logic [1:0]       test_done_gen,
   output logic             test_pass,
-  output logic [11:0]      test_lag2,
+  output logic [10:0]      test_lag,
 
-  // code stream, granted by the scheduler
+  // code, collected on request and read from the code generator's store
   output logic             code_request,
   output logic [5:0]       code_sat,
   output logic             code_band,
   input  logic             code_grant,
-  input  logic             cod_valid,
-  input  logic             cod_first,
-  input  logic [1:0]       cod_data,
+  output logic             store_hold,
+  input  logic             store_kept,
+  output logic [6:0]       store_address,
+  input  logic [7:0]       store_byte,
 
   // raw ring read ports of both bands
   input  logic [1:0][10:0] ptr_gray,
@@ -45,107 +43,96 @@ module acq_bumpjump (
   input  logic [1:0][31:0] raw_data
 );
 
-  localparam int Chips = 257;
+  localparam logic [12:0] CodeStep = 13'd1023;
   localparam logic [13:0] SubcarrierStep = 14'd5115;
-  localparam logic [13:0] SubcarrierWord = 14'd8152;
+
+  // Gray codes of word counts 1,024 and 0, where a BOC window completes
+  localparam logic [10:0] GrayHalf = 11'h600;
+  localparam logic [10:0] GrayFull = 11'h000;
 
   typedef enum logic [2:0] {
     BumpIdle,
     BumpRequest,
-    BumpCapture,
+    BumpCode,
+    BumpWindow,
     BumpSetup,
-    BumpRun,
-    BumpPower,
-    BumpDecide
+    BumpFetch,
+    BumpSamples,
+    BumpScore
   } bump_state_t;
 
   bump_state_t state;
-  logic [5:0]  sat;
   logic        band;
-  logic [11:0] lag2;
+  logic [12:0] delay;
   logic [31:0] doppler;
   logic        second_try;
   logic [1:0]  pass;
-  logic [8:0]  captured;
-
-  // chips 0 to 256, chip j at the head while word j is correlated
-  logic [Chips-1:0] chips;
-  logic             previous_chip;
+  logic        upper_half;
 
   // pass state
-  logic [12:0] phase;
-  logic [9:0]  first_word;
-  logic [2:0]  offset;
-  logic [10:0] pointer;
-  logic [8:0]  issued;
-  logic [8:0]  processed;
+  logic [12:0] pass_delay;
+  logic [9:0]  chip;
+  logic [12:0] code_phase;
   logic [13:0] subcarrier;
   logic [31:0] carrier;
-  logic        power_second;
-  logic [35:0] power [3];
-  logic [35:0] power_sum;
-
-  // accumulated correlation of the pass
-  logic signed [17:0] correlation_i;
-  logic signed [17:0] correlation_q;
+  logic [7:0]  word_count;
+  logic [2:0]  sample;
+  logic        requested;
+  logic [31:0] word;
+  logic signed [17:0] sum_re;
+  logic signed [17:0] sum_im;
+  logic [17:0] score_prompt;
+  logic [17:0] score_early;
 
   assign test_ready = state == BumpIdle;
   assign code_request = state == BumpRequest;
-  assign code_sat = sat;
   assign code_band = band;
+  assign store_hold = state != BumpIdle;
 
-  // phase of pass 0 (prompt), 1 (early) and 2 (late), in raw samples
+  // delay of this pass
   always_comb begin
     case (pass)
-      2'd1: phase = {lag2, 1'b0} - 13'd2;
-      2'd2: phase = {lag2, 1'b0} + 13'd2;
-      default: phase = {lag2, 1'b0};
+      2'd1: pass_delay = delay - 13'd3;
+      2'd2: pass_delay = delay + 13'd3;
+      default: pass_delay = delay;
     endcase
   end
 
-  // write pointer in binary
-  logic [10:0] pointer_now;
+  // Start phases at sample 0 for a delay D, taken modulo one code period of
+  // 8,192 samples: the code at point (-D) * 1023 in 1/8,192 chips, the
+  // subcarrier at (-D) * 5115 in 1/16,384 turns.
+  logic [12:0] start_point;
+  logic [22:0] start_code;
+  logic [13:0] start_subcarrier;
 
-  always_comb begin
-    for (int i = 0; i < 11; i++) begin
-      pointer_now[i] = ^(ptr_gray[band] >> i);
+  assign start_point = 13'd0 - pass_delay;
+  assign start_code = {start_point, 10'd0} - {10'd0, start_point};
+  assign start_subcarrier = 14'd0 - (({1'b0, pass_delay} << 12) + ({1'b0, pass_delay} << 10)
+                                     - ({1'b0, pass_delay} << 2) - {1'b0, pass_delay});
+
+  // window completions of the home band
+  logic [10:0] pointer_seen;
+  logic        window_complete;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pointer_seen <= '0;
+    end else begin
+      pointer_seen <= ptr_gray[band];
     end
   end
 
-  // Each code position has two copies in the ring. We read the one among the
-  // last 1,024 complete words, which the writer reaches only after 0.5 ms.
-  logic [9:0] word_index;
+  assign window_complete = ptr_gray[band] != pointer_seen && (ptr_gray[band] == GrayHalf || ptr_gray[band] == GrayFull);
 
-  assign word_index = first_word + 10'(issued);
-  assign raw_addr = {word_index < pointer[9:0] ? pointer[10] : ~pointer[10], word_index};
-  assign raw_req[0] = state == BumpRun && !issued[8] && !band;
-  assign raw_req[1] = state == BumpRun && !issued[8] && band;
+  // raw words W to W + 255
+  assign raw_addr = {upper_half, 2'b00, word_count};
+  assign raw_req[0] = state == BumpFetch && !requested && !band;
+  assign raw_req[1] = state == BumpFetch && !requested && band;
 
-  // replica of the word being read
-  logic        word_valid;
-  logic [31:0] word;
-  logic [7:0]  replica;
+  // chip of the current sample, read from the store one cycle ahead of its use
+  assign store_address = chip[9:3];
 
-  assign word_valid = raw_valid[band] && state == BumpRun;
-  assign word = raw_data[band];
-
-  always_comb begin
-    for (int k = 0; k < 8; k++) begin
-      logic [3:0]  index;
-      logic [13:0] half_period;
-      logic        chip;
-      index = 4'd8 - {1'b0, offset} + 4'(k);
-      half_period = subcarrier + 14'(k * 5115);
-      case (index[3:2])
-        2'd0: chip = previous_chip;
-        2'd3: chip = chips[1];
-        default: chip = chips[0];
-      endcase
-      replica[k] = chip ^ half_period[13];
-    end
-  end
-
-  // correlation pipeline
+  // wipe-off and correlation, one cycle behind the sample
   function automatic logic signed [2:0] level(input logic [1:0] code);
     case (code)
       2'b00: level = 3'sd1;
@@ -169,240 +156,191 @@ module acq_bumpjump (
     endcase
   endfunction
 
-  logic               stage1_valid;
-  logic [31:0]        stage1_word;
-  logic [7:0]         stage1_replica;
-  logic [3:0]         stage1_angle;
-  logic               stage2_valid;
-  logic signed [5:0]  stage2_i;
-  logic signed [5:0]  stage2_q;
-  logic signed [4:0]  stage2_cos;
-  logic signed [4:0]  stage2_sin;
-  logic               stage3_valid;
-  logic signed [9:0]  stage3_i;
-  logic signed [9:0]  stage3_q;
-  logic signed [5:0]  sum_i;
-  logic signed [5:0]  sum_q;
+  logic               pipe_valid;
+  logic [3:0]         pipe_sample;
+  logic [3:0]         pipe_angle;
+  logic               pipe_subcarrier;
+  logic [2:0]         pipe_bit;
+  logic signed [2:0]  value_i;
+  logic signed [2:0]  value_q;
+  logic signed [4:0]  cos_value;
+  logic signed [4:0]  sin_value;
+  logic signed [6:0]  wiped_re;
+  logic signed [6:0]  wiped_im;
+  logic               negative;
 
-  always_comb begin
-    sum_i = '0;
-    sum_q = '0;
-    for (int k = 0; k < 8; k++) begin
-      if (stage1_replica[k]) begin
-        sum_i = sum_i - 6'(level(stage1_word[4*k +: 2]));
-        sum_q = sum_q - 6'(level(stage1_word[4*k+2 +: 2]));
-      end else begin
-        sum_i = sum_i + 6'(level(stage1_word[4*k +: 2]));
-        sum_q = sum_q + 6'(level(stage1_word[4*k+2 +: 2]));
-      end
-    end
-  end
+  assign value_i = level(pipe_sample[1:0]);
+  assign value_q = level(pipe_sample[3:2]);
+  assign cos_value = cosine(pipe_angle);
+  assign sin_value = cosine(pipe_angle - 4'd4);
+  assign wiped_re = 7'(value_i * cos_value) + 7'(value_q * sin_value);
+  assign wiped_im = 7'(value_q * cos_value) - 7'(value_i * sin_value);
+  assign negative = store_byte[pipe_bit] ^ pipe_subcarrier;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      stage1_valid <= 1'b0;
-      stage1_word <= '0;
-      stage1_replica <= '0;
-      stage1_angle <= '0;
-      stage2_valid <= 1'b0;
-      stage2_i <= '0;
-      stage2_q <= '0;
-      stage2_cos <= '0;
-      stage2_sin <= '0;
-      stage3_valid <= 1'b0;
-      stage3_i <= '0;
-      stage3_q <= '0;
-    end else begin
-      stage1_valid <= word_valid;
-      stage1_word <= word;
-      stage1_replica <= replica;
-      stage1_angle <= carrier[31:28];
-      stage2_valid <= stage1_valid;
-      stage2_i <= sum_i;
-      stage2_q <= sum_q;
-      stage2_cos <= cosine(stage1_angle);
-      // sine is the cosine a quarter turn back
-      stage2_sin <= cosine(stage1_angle - 4'd4);
-      stage3_valid <= stage2_valid;
-      stage3_i <= 10'(stage2_i) * 10'(stage2_cos) + 10'(stage2_q) * 10'(stage2_sin);
-      stage3_q <= 10'(stage2_q) * 10'(stage2_cos) - 10'(stage2_i) * 10'(stage2_sin);
-    end
-  end
+  // magnitudes of the sums
+  logic [17:0] magnitude_re;
+  logic [17:0] magnitude_im;
+  logic [17:0] score;
 
-  // power of the pass, one square after the other
-  logic               square_start;
-  logic signed [18:0] square_operand;
-  logic               square_done;
-  logic signed [36:0] square;
+  assign magnitude_re = sum_re < 0 ? 18'(-sum_re) : 18'(sum_re);
+  assign magnitude_im = sum_im < 0 ? 18'(-sum_im) : 18'(sum_im);
+  assign score = magnitude_re + magnitude_im;
 
-  assign square_operand = state == BumpPower ? (correlation_q < 0 ? -19'(correlation_q) : 19'(correlation_q))
-                                             : (correlation_i < 0 ? -19'(correlation_i) : 19'(correlation_i));
+  // code phase step with its chip carry
+  logic [13:0] code_next;
 
-  acq_serial_multiply #(
-    .MULTIPLICAND_WIDTH (19),
-    .MULTIPLIER_WIDTH   (18)
-  ) u_square (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .start        (square_start),
-    .multiplicand (square_operand),
-    .multiplier   (square_operand[17:0]),
-    .busy         (),
-    .done         (square_done),
-    .product      (square)
-  );
-
-  assign square_start = state == BumpRun && processed[8] && !stage1_valid && !stage2_valid && !stage3_valid
-                        || state == BumpPower && square_done && !power_second;
-  assign power_sum = (pass == 2'd0 ? power[0] : pass == 2'd1 ? power[1] : power[2]) + square[35:0];
-
-  // outcome of a try
-  logic side_stronger;
-  logic late_side;
-
-  assign late_side = power[2] > power[1];
-  assign side_stronger = power[1] > power[0] || power[2] > power[0];
+  assign code_next = {1'b0, code_phase} + {1'b0, CodeStep};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= BumpIdle;
-      sat <= '0;
       band <= 1'b0;
-      lag2 <= '0;
+      code_sat <= '0;
+      delay <= '0;
       doppler <= '0;
       second_try <= 1'b0;
       pass <= '0;
-      captured <= '0;
-      chips <= '0;
-      previous_chip <= 1'b0;
-      first_word <= '0;
-      offset <= '0;
-      pointer <= '0;
-      issued <= '0;
-      processed <= '0;
+      upper_half <= 1'b0;
+      chip <= '0;
+      code_phase <= '0;
       subcarrier <= '0;
       carrier <= '0;
-      power_second <= 1'b0;
-      power[0] <= '0;
-      power[1] <= '0;
-      power[2] <= '0;
-      correlation_i <= '0;
-      correlation_q <= '0;
+      word_count <= '0;
+      sample <= '0;
+      requested <= 1'b0;
+      word <= '0;
+      sum_re <= '0;
+      sum_im <= '0;
+      score_prompt <= '0;
+      score_early <= '0;
+      pipe_valid <= 1'b0;
+      pipe_sample <= '0;
+      pipe_angle <= '0;
+      pipe_subcarrier <= 1'b0;
+      pipe_bit <= '0;
       test_done <= 1'b0;
       test_done_entry <= '0;
       test_done_gen <= '0;
       test_pass <= 1'b0;
-      test_lag2 <= '0;
+      test_lag <= '0;
     end else begin
       test_done <= 1'b0;
+      pipe_valid <= state == BumpSamples;
+      pipe_sample <= word[3:0];
+      pipe_angle <= carrier[31:28];
+      pipe_subcarrier <= subcarrier[13];
+      pipe_bit <= chip[2:0];
+
+      if (pipe_valid) begin
+        sum_re <= negative ? sum_re - 18'(wiped_re) : sum_re + 18'(wiped_re);
+        sum_im <= negative ? sum_im - 18'(wiped_im) : sum_im + 18'(wiped_im);
+      end
 
       case (state)
         BumpIdle: begin
+          if (read_valid && read_beat == 2'd0) begin
+            test_done_gen <= read_word[26:25];
+            band <= read_word[22];
+            code_sat <= read_word[16:11];
+            delay <= {read_word[10:0], 2'b00};
+            test_done_entry <= read_entry;
+          end
           if (test_start) begin
-            test_done_entry <= start_entry;
-            test_done_gen <= start_gen;
-            sat <= start_sat;
-            band <= start_band;
-            lag2 <= start_lag2;
-            doppler <= start_doppler;
+            doppler <= read_word;
             second_try <= 1'b0;
             state <= BumpRequest;
           end
         end
 
         BumpRequest: begin
-          captured <= '0;
           if (code_grant) begin
-            state <= BumpCapture;
+            state <= BumpCode;
           end
         end
 
-        BumpCapture: begin
-          if (cod_valid && (cod_first || captured != 9'd0)) begin
-            chips <= {cod_data[1], chips[Chips-1:1]};
-            captured <= captured + 9'd1;
-            if (captured == 9'(Chips - 1)) begin
-              pass <= '0;
-              state <= BumpSetup;
-            end
+        BumpCode: begin
+          if (store_kept) begin
+            state <= BumpWindow;
+          end
+        end
+
+        BumpWindow: begin
+          pass <= '0;
+          if (window_complete) begin
+            upper_half <= ptr_gray[band] == GrayFull;
+            state <= BumpSetup;
           end
         end
 
         BumpSetup: begin
-          // Word 0 of the pass is the word after the one holding the phase, so
-          // that the early replica never reaches before chip 0.
-          first_word <= phase[12:3] + 10'd1;
-          offset <= phase[2:0];
-          pointer <= pointer_now;
-          issued <= '0;
-          processed <= '0;
-          subcarrier <= 14'({10'd0, 4'd8 - {1'b0, phase[2:0]}} * SubcarrierStep);
+          chip <= start_code[22:13];
+          code_phase <= start_code[12:0];
+          subcarrier <= start_subcarrier;
           carrier <= '0;
-          previous_chip <= chips[0];
-          correlation_i <= '0;
-          correlation_q <= '0;
-          power[pass] <= '0;
-          power_second <= 1'b0;
-          state <= BumpRun;
+          word_count <= '0;
+          requested <= 1'b0;
+          sum_re <= '0;
+          sum_im <= '0;
+          state <= BumpFetch;
         end
 
-        BumpRun: begin
+        BumpFetch: begin
           if (raw_req[band] && raw_ready[band]) begin
-            issued <= issued + 9'd1;
+            requested <= 1'b1;
           end
-          if (word_valid) begin
-            processed <= processed + 9'd1;
-            subcarrier <= subcarrier + SubcarrierWord;
-            carrier <= carrier + doppler;
-            previous_chip <= chips[0];
-            chips <= {chips[0], chips[Chips-1:1]};
-          end
-          if (stage3_valid) begin
-            correlation_i <= correlation_i + 18'(stage3_i);
-            correlation_q <= correlation_q + 18'(stage3_q);
-          end
-          if (square_start) begin
-            // one more turn brings chip 0 back to the head
-            chips <= {chips[0], chips[Chips-1:1]};
-            state <= BumpPower;
+          if (raw_valid[band]) begin
+            word <= raw_data[band];
+            sample <= '0;
+            state <= BumpSamples;
           end
         end
 
-        BumpPower: begin
-          if (square_done) begin
-            power[pass] <= power_sum;
-            if (!power_second) begin
-              power_second <= 1'b1;
-            end else if (pass != 2'd2) begin
-              pass <= pass + 2'd1;
-              state <= BumpSetup;
-            end else begin
-              state <= BumpDecide;
-            end
+        BumpSamples: begin
+          word <= {4'd0, word[31:4]};
+          code_phase <= code_next[12:0];
+          if (code_next[13]) begin
+            chip <= chip == 10'd1022 ? 10'd0 : chip + 10'd1;
+          end
+          subcarrier <= subcarrier + SubcarrierStep;
+          carrier <= carrier + 32'($signed(doppler) >>> 3);
+          sample <= sample + 3'd1;
+          if (sample == 3'd7) begin
+            word_count <= word_count + 8'd1;
+            requested <= 1'b0;
+            state <= word_count == 8'd255 ? BumpScore : BumpFetch;
           end
         end
 
         default: begin
-          if (!side_stronger) begin
-            test_done <= 1'b1;
-            test_pass <= 1'b1;
-            test_lag2 <= lag2;
-            state <= BumpIdle;
-          end else if (second_try) begin
-            test_done <= 1'b1;
-            test_pass <= 1'b0;
-            test_lag2 <= lag2;
-            state <= BumpIdle;
-          end else begin
-            lag2 <= late_side ? lag2 + 12'd1 : lag2 - 12'd1;
-            second_try <= 1'b1;
-            pass <= '0;
-            state <= BumpSetup;
+          // one cycle for the last sample's sum
+          if (!pipe_valid) begin
+            if (pass == 2'd0) begin
+              score_prompt <= score;
+              pass <= 2'd1;
+              state <= BumpSetup;
+            end else if (pass == 2'd1) begin
+              score_early <= score;
+              pass <= 2'd2;
+              state <= BumpSetup;
+            end else if (score_early <= score_prompt && score <= score_prompt) begin
+              test_done <= 1'b1;
+              test_pass <= 1'b1;
+              test_lag <= 11'((delay + 13'd2) >> 2);
+              state <= BumpIdle;
+            end else if (second_try) begin
+              test_done <= 1'b1;
+              test_pass <= 1'b0;
+              state <= BumpIdle;
+            end else begin
+              delay <= score > score_early ? delay + 13'd3 : delay - 13'd3;
+              second_try <= 1'b1;
+              state <= BumpWindow;
+            end
           end
         end
       endcase
 
-      // The table returns the entry to the found state on its own.
+      // The table frees the entry on its own.
       if (state != BumpIdle && (band_stopped[band] || !band_enable[band])) begin
         state <= BumpIdle;
       end

@@ -2,12 +2,15 @@
 // Point n takes chip (n * 1023) >> 11, so the chip source advances once a beat except at beat 512,
 // and beat 0 repeats chip 0. SPS chips come from the G1 and G2 registers; restricted-service chips
 // are first collected whole from the rs_ stream, because that stream cannot be held back.
+// A kept job only collects the code, for the bump-jump test, which then reads the store directly;
+// later restricted-service jobs wait until the test lets it go.
 module acq_codegen (
   input  logic       clk,
   input  logic       rst_n,
   input  logic       code_req_valid,
   output logic       code_req_ready,
   input  logic       code_restricted,
+  input  logic       code_keep,
   input  logic [9:0] code_g2,
   input  logic [5:0] code_sat,
   input  logic       code_band,
@@ -24,7 +27,11 @@ module acq_codegen (
   input  logic       rs_valid,
   input  logic       rs_first,
   input  logic [1:0] rs_tag,
-  input  logic [7:0] rs_chip
+  input  logic [7:0] rs_chip,
+  input  logic       store_hold,
+  output logic       store_kept,
+  input  logic [6:0] store_address,
+  output logic [7:0] store_byte
 );
 
   typedef enum logic [1:0] {
@@ -35,6 +42,7 @@ module acq_codegen (
 
   state_t     state;
   logic       restricted;
+  logic       keep;
   logic [9:0] point;
   logic       last_chip;
   logic       chip;
@@ -54,7 +62,7 @@ module acq_codegen (
   logic [7:0] chip_byte;
   logic [2:0] bit_index;
 
-  assign code_req_ready = (state == IDLE);
+  assign code_req_ready = (state == IDLE) && !(store_kept && code_restricted && !code_keep);
   assign rs_ready = rs_req;
 
   // Restricted-service beats: discard until the first beat of the current tag
@@ -101,8 +109,14 @@ module acq_codegen (
     end
   end
 
+  // The bump-jump test reads the store whenever no restricted-service job needs it.
+  logic [6:0] address;
+
+  assign address = (state == COLLECT || (state == STREAM && restricted)) ? read_index : store_address;
+  assign store_byte = next_byte;
+
   always_ff @(posedge clk) begin
-    next_byte <= store[read_index];
+    next_byte <= store[address];
   end
 
   // Chip source
@@ -113,6 +127,8 @@ module acq_codegen (
     if (!rst_n) begin
       state <= IDLE;
       restricted <= 1'b0;
+      keep <= 1'b0;
+      store_kept <= 1'b0;
       cod_part <= '0;
       point <= '0;
       g1 <= '0;
@@ -126,8 +142,15 @@ module acq_codegen (
           point <= '0;
           bit_index <= '0;
           read_index <= '0;
-          if (code_req_valid) begin
+          if (!store_hold) begin
+            store_kept <= 1'b0;
+          end
+          if (code_req_valid && code_req_ready) begin
             restricted <= code_restricted;
+            keep <= code_keep;
+            if (code_restricted) begin
+              store_kept <= 1'b0;
+            end
             cod_part <= code_part;
             g1 <= '1;
             g2 <= code_g2;
@@ -136,10 +159,18 @@ module acq_codegen (
         end
 
         COLLECT: begin
+          if (!store_hold) begin
+            store_kept <= 1'b0;
+          end
           if (store_en && store_index == 7'd127) begin
             chip_byte <= next_byte;
             read_index <= 7'd1;
-            state <= STREAM;
+            if (keep) begin
+              store_kept <= store_hold;
+              state <= IDLE;
+            end else begin
+              state <= STREAM;
+            end
           end
         end
 

@@ -12,18 +12,13 @@ module acq_crossband (
   input  logic [1:0]  band_enable,
   input  logic [1:0]  band_stopped,
 
-  // from the table
+  // entry read bus of the table
   output logic        check_ready,
   input  logic        check_start,
-  input  logic [4:0]  start_entry,
-  input  logic [1:0]  start_gen,
-  input  logic        start_band,
-  input  logic        start_mode,
-  input  logic [5:0]  start_sat,
-  input  logic [3:0]  start_k,
-  input  logic [11:0] start_lag2,
-  input  logic [31:0] start_stamp,
-  input  logic [31:0] start_doppler,
+  input  logic        read_valid,
+  input  logic [1:0]  read_beat,
+  input  logic [4:0]  read_entry,
+  input  logic [31:0] read_word,
   output logic        check_done,
   output logic [4:0]  check_done_entry,
   output logic [1:0]  check_done_gen,
@@ -69,7 +64,7 @@ module acq_crossband (
   check_state_t state;
   logic        home_band;
   logic        mode;
-  logic [11:0] home_lag2;
+  logic [10:0] home_lag;
   logic [31:0] home_stamp;
   logic [31:0] doppler;
   logic [1:0]  issued;
@@ -122,8 +117,8 @@ module acq_crossband (
     case (state)
       CheckIdle: begin
         multiply_start = check_start;
-        multiplicand = {start_doppler[31], start_doppler};
-        multiplier = start_band ? ScaleToL5[31:0] : ScaleToS[31:0];
+        multiplicand = {read_word[31], read_word};
+        multiplier = home_band ? ScaleToL5[31:0] : ScaleToS[31:0];
       end
       CheckRun: begin
         multiply_start = |held;
@@ -138,16 +133,16 @@ module acq_crossband (
     endcase
   end
 
-  // carried lag, in half samples
+  // carried lag and its circular distance
   logic [10:0] advance;
-  logic [11:0] expected;
-  logic [11:0] offset;
-  logic [11:0] distance;
+  logic [10:0] expected;
+  logic [10:0] offset;
+  logic [10:0] distance;
 
   assign advance = mode ? product[41:31] : product[42:32];
-  assign expected = home_lag2 - {advance, 1'b0};
-  assign offset = {current_lag, 1'b0} - expected;
-  assign distance = offset[11] ? -offset : offset;
+  assign expected = home_lag - advance;
+  assign offset = current_lag - expected;
+  assign distance = offset[10] ? -offset : offset;
 
   assign check_ready = state == CheckIdle;
   assign active = state != CheckIdle;
@@ -162,7 +157,7 @@ module acq_crossband (
       state <= CheckIdle;
       home_band <= 1'b0;
       mode <= 1'b0;
-      home_lag2 <= '0;
+      home_lag <= '0;
       home_stamp <= '0;
       doppler <= '0;
       job_entry <= '0;
@@ -202,15 +197,19 @@ module acq_crossband (
 
       case (state)
         CheckIdle: begin
+          if (read_valid && read_beat == 2'd0) begin
+            job_entry <= read_entry;
+            job_gen <= read_word[26:25];
+            home_band <= read_word[22];
+            mode <= read_word[21];
+            job_k <= read_word[20:17];
+            job_sat <= read_word[16:11];
+            home_lag <= read_word[10:0];
+          end
+          if (read_valid && read_beat == 2'd2) begin
+            home_stamp <= read_word;
+          end
           if (check_start) begin
-            job_entry <= start_entry;
-            job_gen <= start_gen;
-            job_sat <= start_sat;
-            job_k <= start_k;
-            home_band <= start_band;
-            mode <= start_mode;
-            home_lag2 <= start_lag2;
-            home_stamp <= start_stamp;
             issued <= '0;
             held <= '0;
             tried <= '0;
@@ -248,7 +247,7 @@ module acq_crossband (
         end
 
         default: begin
-          if (threshold_met && distance <= {7'd0, phase_tol, 1'b0}) begin
+          if (threshold_met && distance <= {7'd0, phase_tol}) begin
             check_done <= 1'b1;
             check_pass <= 1'b1;
             check_done_entry <= job_entry;

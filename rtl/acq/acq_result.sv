@@ -8,19 +8,13 @@ module acq_result (
   input  logic        rst_n,
   input  logic [31:0] stamp,
 
-  // from the table
+  // entry read bus of the table
   output logic        send_ready,
   input  logic        send_start,
-  input  logic [4:0]  send_entry,
-  input  logic [1:0]  send_gen,
-  input  logic        send_band,
-  input  logic        send_mode,
-  input  logic [5:0]  send_sat,
-  input  logic [1:0]  send_check,
-  input  logic [23:0] send_mag,
-  input  logic [11:0] send_lag2,
-  input  logic [31:0] send_stamp,
-  input  logic [31:0] send_doppler,
+  input  logic        read_valid,
+  input  logic [1:0]  read_beat,
+  input  logic [4:0]  read_entry,
+  input  logic [31:0] read_word,
   output logic        send_done,
   output logic [4:0]  send_done_entry,
   output logic [1:0]  send_done_gen,
@@ -43,22 +37,11 @@ module acq_result (
   } result_state_t;
 
   result_state_t state;
-  logic        band;
-  logic        mode;
-  logic [5:0]  sat;
-  logic [1:0]  check;
-  logic [23:0] mag;
-  logic [11:0] lag2;
-  logic [18:0] doppler;
-  logic        start;
+  logic [10:0] lag;
+  logic [31:0] home_stamp;
   logic        done;
   logic signed [60:0] product;
-  logic [31:0] elapsed;
   logic [10:0] advance;
-  logic [11:0] phase2;
-
-  assign start = send_start && state == ResultIdle;
-  assign elapsed = stamp + Lead - send_stamp;
 
   acq_serial_multiply #(
     .MULTIPLICAND_WIDTH (29),
@@ -66,32 +49,25 @@ module acq_result (
   ) u_multiply (
     .clk          (clk),
     .rst_n        (rst_n),
-    .start        (start),
+    .start        (send_start && state == ResultIdle),
     .multiplicand (SamplesPerCycle),
-    .multiplier   (elapsed),
+    .multiplier   (stamp + Lead - home_stamp),
     .busy         (),
     .done         (done),
     .product      (product)
   );
 
   // BOC runs 2,048 samples in half the time, so its phase advances twice as fast.
-  // The lag is kept in half samples after a bump-jump move, and the half is dropped here.
-  assign advance = mode ? product[41:31] : product[42:32];
-  assign phase2 = {advance, 1'b0} - lag2;
-
+  assign advance = res_data[62] ? product[41:31] : product[42:32];
 
   assign send_ready = state == ResultIdle;
 
+  // The record's fields other than the phase are gathered in place while idle.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= ResultIdle;
-      band <= 1'b0;
-      mode <= 1'b0;
-      sat <= '0;
-      check <= '0;
-      mag <= '0;
-      lag2 <= '0;
-      doppler <= '0;
+      lag <= '0;
+      home_stamp <= '0;
       res_valid <= 1'b0;
       res_data <= '0;
       send_done <= 1'b0;
@@ -101,16 +77,22 @@ module acq_result (
       send_done <= 1'b0;
       case (state)
         ResultIdle: begin
+          if (read_valid && read_beat == 2'd0) begin
+            res_data[63:62] <= read_word[22:21];
+            res_data[61:56] <= read_word[16:11];
+            res_data[55:54] <= read_word[24:23];
+            lag <= read_word[10:0];
+            send_done_entry <= read_entry;
+            send_done_gen <= read_word[26:25];
+          end
+          if (read_valid && read_beat == 2'd1) begin
+            res_data[42:19] <= read_word[23:0];
+          end
+          if (read_valid && read_beat == 2'd2) begin
+            home_stamp <= read_word;
+          end
           if (send_start) begin
-            band <= send_band;
-            mode <= send_mode;
-            sat <= send_sat;
-            check <= send_check;
-            mag <= send_mag;
-            lag2 <= send_lag2;
-            doppler <= send_doppler[31:13];
-            send_done_entry <= send_entry;
-            send_done_gen <= send_gen;
+            res_data[18:0] <= read_word[31:13];
             state <= ResultMultiply;
           end
         end
@@ -118,7 +100,7 @@ module acq_result (
         ResultMultiply: begin
           if (done) begin
             res_valid <= 1'b1;
-            res_data <= {band, mode, sat, check, phase2[11:1], mag, doppler};
+            res_data[53:43] <= advance - lag;
             state <= ResultPresent;
           end
         end

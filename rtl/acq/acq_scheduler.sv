@@ -50,6 +50,7 @@ module acq_scheduler #(
   output logic [5:0]              code_sat,
   output logic                    code_band,
   output logic                    code_mode,
+  output logic                    code_keep,
   output logic [9:0]              code_g2,
   output logic [1:0]              code_part,
 
@@ -60,9 +61,7 @@ module acq_scheduler #(
   // table
   input  logic                    free_valid,
   input  logic [4:0]              free_entry,
-  input  logic                    research_valid,
-  input  logic [4:0]              research_entry,
-  input  logic [3:0]              research_k,
+  input  logic [15:0]             sat_busy,
   output logic                    reserve,
   output logic [4:0]              reserve_entry,
   output logic [1:0]              reserve_slot,
@@ -70,6 +69,7 @@ module acq_scheduler #(
   output logic [5:0]              reserve_sat,
   output logic                    reserve_band,
   output logic                    reserve_mode,
+  output logic                    reserve_single,
   output logic [3:0][31:0]        slot_first,
   output logic [3:0][31:0]        slot_step,
   input  logic                    slot_release,
@@ -233,7 +233,6 @@ module acq_scheduler #(
 
   // sweep candidate, one cycle late
   logic        candidate_valid;
-  logic        candidate_research;
   logic [3:0]  candidate_k;
   logic [4:0]  candidate_entry;
 
@@ -375,35 +374,25 @@ module acq_scheduler #(
   assign code_free = code_ready && !code_valid;
   assign record_retry = record_valid && record_kind == RecordAborted && !part_check[record_part];
 
-  // sweep candidate: a found entry first, then the next enabled satellite in turn
-
+  // sweep candidate: the next enabled satellite in turn that has no entry
   always_comb begin
     for (int k = 0; k < 16; k++) begin
-      sweepable[k] = sat_enable[k] && band_available[sat_home[k]] && !current_valid[sat_home[k]];
+      sweepable[k] = sat_enable[k] && !sat_busy[k] && band_available[sat_home[k]] && !current_valid[sat_home[k]];
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       candidate_valid <= 1'b0;
-      candidate_research <= 1'b0;
       candidate_k <= '0;
       candidate_entry <= '0;
     end else begin
       candidate_valid <= 1'b0;
-      candidate_research <= 1'b0;
-      if (research_valid && sweepable[research_k]) begin
-        candidate_valid <= 1'b1;
-        candidate_research <= 1'b1;
-        candidate_k <= research_k;
-        candidate_entry <= research_entry;
-      end else begin
-        candidate_entry <= free_entry;
-        for (int i = 15; i >= 0; i--) begin
-          if (sweepable[4'(next_k + 4'(i))] && free_valid) begin
-            candidate_valid <= 1'b1;
-            candidate_k <= 4'(next_k + 4'(i));
-          end
+      candidate_entry <= free_entry;
+      for (int i = 15; i >= 0; i--) begin
+        if (sweepable[4'(next_k + 4'(i))] && free_valid) begin
+          candidate_valid <= 1'b1;
+          candidate_k <= 4'(next_k + 4'(i));
         end
       end
     end
@@ -466,6 +455,7 @@ module acq_scheduler #(
       code_sat <= '0;
       code_band <= 1'b0;
       code_mode <= 1'b0;
+      code_keep <= 1'b0;
       code_g2 <= '0;
       code_part <= '0;
       bump_grant <= 1'b0;
@@ -477,6 +467,7 @@ module acq_scheduler #(
       reserve_sat <= '0;
       reserve_band <= 1'b0;
       reserve_mode <= 1'b0;
+      reserve_single <= 1'b0;
       asg_check <= 1'b0;
       asg_retry <= 1'b0;
       asg_retry_index <= '0;
@@ -652,6 +643,7 @@ module acq_scheduler #(
             code_sat <= bump_sat;
             code_band <= bump_band;
             code_mode <= 1'b1;
+            code_keep <= 1'b1;
             code_g2 <= '0;
             code_part <= '0;
             bump_grant <= 1'b1;
@@ -697,10 +689,9 @@ module acq_scheduler #(
             reserve_sat <= sat_number[candidate_k];
             reserve_band <= sat_home[candidate_k];
             reserve_mode <= sat_mode[candidate_k];
+            reserve_single <= sweep_bins == 6'd0;
             reserve_hold <= 2'd3;
-            if (!candidate_research) begin
-              next_k <= candidate_k + 4'd1;
-            end
+            next_k <= candidate_k + 4'd1;
             slot_active[first_of_four(~slot_active)] <= 1'b1;
             slot_issuing[first_of_four(~slot_active)] <= 1'b1;
             slot_entry[first_of_four(~slot_active)] <= candidate_entry;
@@ -779,6 +770,7 @@ module acq_scheduler #(
           code_sat <= held_sat[act_part];
           code_band <= held_band[act_part];
           code_mode <= held_mode[act_part];
+          code_keep <= 1'b0;
           code_g2 <= held_g2[act_part];
           code_part <= act_part;
           dispatch_state <= DispIdle;

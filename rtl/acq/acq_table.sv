@@ -1,92 +1,89 @@
 // Candidate table.
-// Each entry follows one satellite from its sweep through validation: a sweep
-// reserves it, every peak of the sweep is merged into it in one cycle, and at
-// the sweep's end the threshold test and Doppler refinement pick its next state.
-// Validation units take entries over one dispatch bus and report with the
-// entry's generation, so that a result for an entry moved meanwhile is dropped.
+// Each entry follows one satellite from its sweep through validation. A sweep
+// reserves an entry and a sweep slot, every peak of the sweep is read,
+// compared and written back in one cycle, and when the last bin has reported
+// the threshold test and the Doppler refinement choose the next state.
+// We keep four sweep slots because four partitions can each hold a bin of a
+// different sweep: only one sweep per band issues bins, but the next sweep of
+// a band starts while the previous one drains, and with one bin a sweep every
+// partition can be running its own sweep. Fewer slots would leave partitions
+// idle with satellites waiting, and a fifth slot could never be given a partition.
+// Validation units read an entry over a 32-bit bus in four beats and report
+// with the entry's generation, so that a result for an entry freed meanwhile
+// is dropped.
 module acq_table #(
   parameter int CAND_ENTRIES = 16
 ) (
-  input  logic                          clk,
-  input  logic                          rst_n,
+  input  logic                    clk,
+  input  logic                    rst_n,
 
   // configuration and band state
-  input  logic [4:0]                    ctrl,
-  input  logic [7:0]                    thresh,
-  input  logic [15:0]                   sat_enable,
-  input  logic [1:0]                    band_stopped,
-  input  logic [3:0]                    band_epoch,
+  input  logic [4:0]              ctrl,
+  input  logic [7:0]              thresh,
+  input  logic [1:0]              band_stopped,
+  input  logic [3:0]              band_epoch,
 
   // sweep reservation from the scheduler
-  input  logic                          reserve,
-  input  logic [4:0]                    reserve_entry,
-  input  logic [1:0]                    reserve_slot,
-  input  logic [3:0]                    reserve_k,
-  input  logic [5:0]                    reserve_sat,
-  input  logic                          reserve_band,
-  input  logic                          reserve_mode,
-  output logic                          free_valid,
-  output logic [4:0]                    free_entry,
-  output logic                          research_valid,
-  output logic [4:0]                    research_entry,
-  output logic [3:0]                    research_k,
-  output logic                          table_full,
+  input  logic                    reserve,
+  input  logic [4:0]              reserve_entry,
+  input  logic [1:0]              reserve_slot,
+  input  logic [3:0]              reserve_k,
+  input  logic [5:0]              reserve_sat,
+  input  logic                    reserve_band,
+  input  logic                    reserve_mode,
+  input  logic                    reserve_single,
+  output logic                    free_valid,
+  output logic [4:0]              free_entry,
+  output logic [15:0]             sat_busy,
+  output logic                    table_full,
 
   // sweep slots
-  input  logic [3:0][31:0]              slot_first,
-  input  logic [3:0][31:0]              slot_step,
-  output logic                          slot_release,
-  output logic [1:0]                    slot_release_index,
+  input  logic [3:0][31:0]        slot_first,
+  input  logic [3:0][31:0]        slot_step,
+  output logic                    slot_release,
+  output logic [1:0]              slot_release_index,
 
   // sweep peaks, registered with the entry decoded
-  input  logic                          peak_valid,
-  input  logic [CAND_ENTRIES-1:0]       peak_select,
-  input  logic [1:0]                    peak_slot,
-  input  logic [5:0]                    peak_bin,
-  input  logic [23:0]                   peak_mag,
-  input  logic [10:0]                   peak_lag,
-  input  logic [18:0]                   peak_mean,
-  input  logic [31:0]                   peak_stamp,
-  input  logic [1:0]                    peak_epoch,
-  input  logic                          peak_last,
+  input  logic                    peak_valid,
+  input  logic [CAND_ENTRIES-1:0] peak_select,
+  input  logic [1:0]              peak_slot,
+  input  logic [5:0]              peak_bin,
+  input  logic [23:0]             peak_mag,
+  input  logic [10:0]             peak_lag,
+  input  logic [18:0]             peak_mean,
+  input  logic [31:0]             peak_stamp,
+  input  logic [1:0]              peak_epoch,
+  input  logic                    peak_last,
 
-  // dispatch bus to the validation units and the result port
-  output logic                          test_start,
-  output logic                          check_start,
-  output logic                          send_start,
-  output logic [4:0]                    read_entry,
-  output logic [1:0]                    read_gen,
-  output logic                          read_band,
-  output logic                          read_mode,
-  output logic [3:0]                    read_k,
-  output logic [5:0]                    read_sat,
-  output logic [1:0]                    read_check,
-  output logic [23:0]                   read_mag,
-  output logic [11:0]                   read_lag2,
-  output logic [31:0]                   read_stamp,
-  output logic [31:0]                   read_doppler,
-  input  logic                          test_ready,
-  input  logic                          check_ready,
-  input  logic                          send_ready,
+  // entry read bus to the validation units and the result port
+  output logic                    test_start,
+  output logic                    check_start,
+  output logic                    send_start,
+  output logic                    read_valid,
+  output logic [1:0]              read_beat,
+  output logic [4:0]              read_entry,
+  output logic [31:0]             read_word,
+  input  logic                    test_ready,
+  input  logic                    check_ready,
+  input  logic                    send_ready,
 
   // validation results
-  input  logic                          test_done,
-  input  logic [4:0]                    test_done_entry,
-  input  logic [1:0]                    test_done_gen,
-  input  logic                          test_pass,
-  input  logic [11:0]                   test_lag2,
-  input  logic                          check_done,
-  input  logic [4:0]                    check_done_entry,
-  input  logic [1:0]                    check_done_gen,
-  input  logic                          check_pass,
-  input  logic                          send_done,
-  input  logic [4:0]                    send_done_entry,
-  input  logic [1:0]                    send_done_gen
+  input  logic                    test_done,
+  input  logic [4:0]              test_done_entry,
+  input  logic [1:0]              test_done_gen,
+  input  logic                    test_pass,
+  input  logic [10:0]             test_lag,
+  input  logic                    check_done,
+  input  logic [4:0]              check_done_entry,
+  input  logic [1:0]              check_done_gen,
+  input  logic                    check_pass,
+  input  logic                    send_done,
+  input  logic [4:0]              send_done_entry,
+  input  logic [1:0]              send_done_gen
 );
 
   localparam logic [2:0] Free = 3'd0;
   localparam logic [2:0] Sweep = 3'd1;
-  localparam logic [2:0] Found = 3'd2;
   localparam logic [2:0] Test = 3'd3;
   localparam logic [2:0] Check = 3'd4;
   localparam logic [2:0] Send = 3'd5;
@@ -103,7 +100,7 @@ module acq_table #(
   logic [3:0]  sat_k [CAND_ENTRIES];
   logic [5:0]  sat [CAND_ENTRIES];
   logic [23:0] mag [CAND_ENTRIES];
-  logic [11:0] lag2 [CAND_ENTRIES];
+  logic [10:0] lag [CAND_ENTRIES];
   logic [31:0] stamp [CAND_ENTRIES];
   logic [31:0] doppler [CAND_ENTRIES];
   logic [1:0]  epoch [CAND_ENTRIES];
@@ -113,17 +110,13 @@ module acq_table #(
   logic [CAND_ENTRIES-1:0] band;
   logic [CAND_ENTRIES-1:0] mode;
 
-  // per slot neighbour tracking
+  // sweep slots: best bin, its mean and its two neighbours
   logic [4:0]  slot_entry [4];
   logic [5:0]  best_bin [4];
-  logic [23:0] left_mag [4];
-  logic [23:0] right_mag [4];
   logic [18:0] best_mean [4];
-  logic [3:0]  left_valid;
-  logic [3:0]  right_valid;
-  logic [23:0] recent_mag [4][8];
-  logic [2:0]  recent_tag [4][8];
-  logic [7:0]  recent_valid [4];
+  logic [23:0] lower_mag [4];
+  logic [23:0] upper_mag [4];
+  logic [3:0]  slot_single;
   logic [3:0]  close_pending;
 
   function automatic logic [4:0] lowest(input logic [CAND_ENTRIES-1:0] vector);
@@ -154,50 +147,44 @@ module acq_table #(
 
   // entry classes
   logic [CAND_ENTRIES-1:0] is_free;
-  logic [CAND_ENTRIES-1:0] is_found;
-  logic [CAND_ENTRIES-1:0] test_waiting;
   logic [CAND_ENTRIES-1:0] test_stale;
+  logic [CAND_ENTRIES-1:0] test_waiting;
   logic [CAND_ENTRIES-1:0] check_waiting;
   logic [CAND_ENTRIES-1:0] send_waiting;
+  logic [CAND_ENTRIES-1:0] abandon;
 
   always_comb begin
     for (int i = 0; i < CAND_ENTRIES; i++) begin
       is_free[i] = state[i] == Free;
-      is_found[i] = state[i] == Found;
       test_stale[i] = state[i] == Test && !taken[i] && epoch[i] != band_epoch[2*band[i] +: 2];
       test_waiting[i] = state[i] == Test && !taken[i] && !test_stale[i];
       check_waiting[i] = state[i] == Check && !taken[i];
       send_waiting[i] = state[i] == Send && !taken[i];
+      abandon[i] = (state[i] == Test && stop_event[band[i]]) || (state[i] == Check && stop_event[~band[i]]) || test_stale[i];
     end
   end
 
-  // free and research candidates, one cycle late
-  logic [IndexWidth-1:0] research_index;
-
-  assign research_index = IndexWidth'(lowest(is_found));
-
+  // free entry and busy satellites, one cycle late
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       free_valid <= 1'b0;
       free_entry <= '0;
-      research_valid <= 1'b0;
-      research_entry <= '0;
-      research_k <= '0;
       table_full <= 1'b0;
+      sat_busy <= '0;
     end else begin
       free_valid <= |is_free;
       free_entry <= lowest(is_free);
       table_full <= ~|is_free;
-      research_valid <= |is_found;
-      research_entry <= lowest(is_found);
-      research_k <= sat_k[research_index];
+      for (int k = 0; k < 16; k++) begin
+        sat_busy[k] <= 1'b0;
+        for (int i = 0; i < CAND_ENTRIES; i++) begin
+          if (!is_free[i] && sat_k[i] == 4'(k)) begin
+            sat_busy[k] <= 1'b1;
+          end
+        end
+      end
     end
   end
-
-  // A found entry whose satellite was disabled is freed, one at a time.
-  logic release_found;
-
-  assign release_found = research_valid && !sat_enable[research_k];
 
   // peak merge
   // The addressed entry is read, compared and written back within the cycle,
@@ -205,10 +192,6 @@ module acq_table #(
   logic [23:0] merge_mag;
   logic        merge_empty;
   logic        better;
-  logic [5:0]  lower_bin;
-  logic [5:0]  upper_bin;
-  logic        lower_hit;
-  logic        upper_hit;
 
   always_comb begin
     merge_mag = '0;
@@ -220,13 +203,8 @@ module acq_table #(
 
   assign better = merge_empty || peak_mag > merge_mag || (peak_mag == merge_mag && peak_bin < best_bin[peak_slot]);
 
-  assign lower_bin = peak_bin - 6'd1;
-  assign upper_bin = peak_bin + 6'd1;
-  assign lower_hit = peak_bin != 6'd0 && recent_valid[peak_slot][lower_bin[2:0]] && recent_tag[peak_slot][lower_bin[2:0]] == lower_bin[5:3];
-  assign upper_hit = peak_bin != 6'd63 && recent_valid[peak_slot][upper_bin[2:0]] && recent_tag[peak_slot][upper_bin[2:0]] == upper_bin[5:3];
-
-  // slot bookkeeping
-  logic       close_write;
+  // A neighbour counts only if it reports after its bin became next to the best.
+  logic close_write;
   logic [1:0] close_slot;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -235,45 +213,27 @@ module acq_table #(
         slot_entry[s] <= '0;
         best_bin[s] <= '0;
         best_mean[s] <= '0;
-        left_mag[s] <= '0;
-        right_mag[s] <= '0;
-        recent_valid[s] <= '0;
-        for (int j = 0; j < 8; j++) begin
-          recent_mag[s][j] <= '0;
-          recent_tag[s][j] <= '0;
-        end
+        lower_mag[s] <= '0;
+        upper_mag[s] <= '0;
       end
-      left_valid <= '0;
-      right_valid <= '0;
+      slot_single <= '0;
       close_pending <= '0;
     end else begin
       if (reserve) begin
         slot_entry[reserve_slot] <= reserve_entry;
-        recent_valid[reserve_slot] <= '0;
-        left_valid[reserve_slot] <= 1'b0;
-        right_valid[reserve_slot] <= 1'b0;
+        slot_single[reserve_slot] <= reserve_single;
       end
 
       if (peak_valid) begin
-        recent_mag[peak_slot][peak_bin[2:0]] <= peak_mag;
-        recent_tag[peak_slot][peak_bin[2:0]] <= peak_bin[5:3];
-        recent_valid[peak_slot][peak_bin[2:0]] <= 1'b1;
         if (better) begin
           best_bin[peak_slot] <= peak_bin;
           best_mean[peak_slot] <= peak_mean;
-          left_mag[peak_slot] <= recent_mag[peak_slot][lower_bin[2:0]];
-          left_valid[peak_slot] <= lower_hit;
-          right_mag[peak_slot] <= recent_mag[peak_slot][upper_bin[2:0]];
-          right_valid[peak_slot] <= upper_hit;
-        end else begin
-          if (peak_bin == best_bin[peak_slot] - 6'd1 && best_bin[peak_slot] != 6'd0) begin
-            left_mag[peak_slot] <= peak_mag;
-            left_valid[peak_slot] <= 1'b1;
-          end
-          if (peak_bin == best_bin[peak_slot] + 6'd1 && best_bin[peak_slot] != 6'd63) begin
-            right_mag[peak_slot] <= peak_mag;
-            right_valid[peak_slot] <= 1'b1;
-          end
+          lower_mag[peak_slot] <= '0;
+          upper_mag[peak_slot] <= '0;
+        end else if (peak_bin == best_bin[peak_slot] - 6'd1) begin
+          lower_mag[peak_slot] <= peak_mag;
+        end else if (peak_bin == best_bin[peak_slot] + 6'd1) begin
+          upper_mag[peak_slot] <= peak_mag;
         end
         if (peak_last) begin
           close_pending[peak_slot] <= 1'b1;
@@ -286,80 +246,124 @@ module acq_table #(
     end
   end
 
+  // read bus: entry fields in four beats
+  logic                    bus_busy;
+  logic [1:0]              bus_beat;
+  logic [IndexWidth-1:0]   bus_index;
+  logic [2:0]              bus_target;
+  logic                    bus_start;
+  logic [IndexWidth-1:0]   start_index;
+  logic [2:0]              start_target;
+  logic [31:0]             bus_value;
+
+  always_comb begin
+    case (bus_beat)
+      2'd0: bus_value = {3'd0, epoch[bus_index], gen[bus_index], check[bus_index], band[bus_index], mode[bus_index],
+                         sat_k[bus_index], sat[bus_index], lag[bus_index]};
+      2'd1: bus_value = {8'd0, mag[bus_index]};
+      2'd2: bus_value = stamp[bus_index];
+      default: bus_value = doppler[bus_index];
+    endcase
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bus_busy <= 1'b0;
+      bus_beat <= '0;
+      bus_index <= '0;
+      bus_target <= '0;
+      read_valid <= 1'b0;
+      read_beat <= '0;
+      read_entry <= '0;
+      read_word <= '0;
+      test_start <= 1'b0;
+      check_start <= 1'b0;
+      send_start <= 1'b0;
+    end else begin
+      read_valid <= bus_busy;
+      read_beat <= bus_beat;
+      read_word <= bus_value;
+      test_start <= bus_busy && bus_beat == 2'd3 && bus_target == 3'd1;
+      check_start <= bus_busy && bus_beat == 2'd3 && bus_target == 3'd2;
+      send_start <= bus_busy && bus_beat == 2'd3 && bus_target == 3'd3;
+      if (bus_start) begin
+        bus_busy <= 1'b1;
+        bus_beat <= '0;
+        bus_index <= start_index;
+        bus_target <= start_target;
+        read_entry <= 5'(start_index);
+      end else if (bus_busy) begin
+        bus_beat <= bus_beat + 2'd1;
+        if (bus_beat == 2'd3) begin
+          bus_busy <= 1'b0;
+        end
+      end
+    end
+  end
+
   // sweep close
   typedef enum logic [2:0] {
     CloseIdle,
     CloseRead,
-    CloseMultiply,
+    CloseThreshold,
+    CloseBin,
     CloseRefine,
     CloseDecide
   } close_state_t;
 
   close_state_t close_state;
-  logic         close_read;
-  logic [4:0]   close_entry;
   logic         close_pass;
   logic [31:0]  close_doppler;
-  logic [2:0]   close_next;
-  logic [1:0]   close_check;
   logic         close_band;
   logic         close_mode;
   logic [1:0]   close_epoch;
   logic [23:0]  close_mag;
+  logic [2:0]   close_next;
+  logic [1:0]   close_check;
+  logic         close_claim;
+  logic [1:0]   pending_slot;
 
-  logic         threshold_done;
-  logic signed [27:0] threshold_product;
-  logic signed [39:0] bin_product;
-  logic         multiply_start;
+  assign pending_slot = close_pending[0] ? 2'd0 : close_pending[1] ? 2'd1 : close_pending[2] ? 2'd2 : 2'd3;
+  assign close_claim = close_state == CloseIdle && |close_pending && !bus_busy && !read_valid;
 
-  // read port
-  logic [4:0]  read_index;
-  logic [1:0]  read_epoch;
+  // one serial multiplier for the threshold and then the bin's Doppler
+  logic               multiply_start;
+  logic signed [31:0] multiplicand;
+  logic [7:0]         multiplier;
+  logic               multiply_done;
+  logic signed [39:0] product;
 
-  acq_serial_multiply #(
-    .MULTIPLICAND_WIDTH (20),
-    .MULTIPLIER_WIDTH   (8)
-  ) u_threshold (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .start        (multiply_start),
-    .multiplicand ({1'b0, best_mean[close_slot]}),
-    .multiplier   (thresh),
-    .busy         (),
-    .done         (threshold_done),
-    .product      (threshold_product)
-  );
+  assign multiply_start = (close_state == CloseRead && read_valid && read_beat == 2'd3) || (close_state == CloseThreshold && multiply_done);
+  assign multiplicand = close_state == CloseRead ? {13'd0, best_mean[close_slot]} : slot_step[close_slot];
+  assign multiplier = close_state == CloseRead ? thresh : {2'b00, best_bin[close_slot]};
 
   acq_serial_multiply #(
     .MULTIPLICAND_WIDTH (32),
     .MULTIPLIER_WIDTH   (8)
-  ) u_bin (
+  ) u_multiply (
     .clk          (clk),
     .rst_n        (rst_n),
     .start        (multiply_start),
-    .multiplicand (slot_step[close_slot]),
-    .multiplier   ({2'b00, best_bin[close_slot]}),
+    .multiplicand (multiplicand),
+    .multiplier   (multiplier),
     .busy         (),
-    .done         (),
-    .product      (bin_product)
+    .done         (multiply_done),
+    .product      (product)
   );
 
-  assign multiply_start = close_state == CloseRead;
-
-  // larger neighbour, the lower bin on a tie
-  logic        neighbour_valid;
+  // larger neighbour, the lower bin on a tie; an edge bin has only one
+  logic        lower_exists;
+  logic        upper_exists;
   logic        neighbour_upper;
   logic [23:0] neighbour_mag;
   logic        refine;
   logic [31:0] quarter_step;
 
-  always_comb begin
-    neighbour_upper = right_valid[close_slot] && (!left_valid[close_slot] || right_mag[close_slot] > left_mag[close_slot]);
-    neighbour_valid = left_valid[close_slot] || right_valid[close_slot];
-    neighbour_mag = neighbour_upper ? right_mag[close_slot] : left_mag[close_slot];
-  end
-
-  assign refine = neighbour_valid && {neighbour_mag, 1'b0} >= {1'b0, close_mag};
+  assign lower_exists = best_bin[close_slot] != 6'd0;
+  assign upper_exists = !(slot_single[close_slot] || (best_bin[close_slot] == 6'd63));
+  assign neighbour_upper = upper_exists && (!lower_exists || upper_mag[close_slot] > lower_mag[close_slot]);
+  assign neighbour_mag = neighbour_upper ? upper_mag[close_slot] : lower_mag[close_slot];
+  assign refine = (lower_exists || upper_exists) && {neighbour_mag, 1'b0} >= {1'b0, close_mag};
   assign quarter_step = $signed(slot_step[close_slot]) >>> 2;
 
   // validation route after a pass
@@ -377,7 +381,6 @@ module acq_table #(
     if (!rst_n) begin
       close_state <= CloseIdle;
       close_slot <= '0;
-      close_entry <= '0;
       close_pass <= 1'b0;
       close_doppler <= '0;
       close_band <= 1'b0;
@@ -387,25 +390,36 @@ module acq_table #(
     end else begin
       case (close_state)
         CloseIdle: begin
-          if (|close_pending) begin
-            close_slot <= close_pending[0] ? 2'd0 : close_pending[1] ? 2'd1 : close_pending[2] ? 2'd2 : 2'd3;
-            close_entry <= slot_entry[close_pending[0] ? 2'd0 : close_pending[1] ? 2'd1 : close_pending[2] ? 2'd2 : 2'd3];
+          if (close_claim) begin
+            close_slot <= pending_slot;
             close_state <= CloseRead;
           end
         end
 
         CloseRead: begin
-          close_mag <= read_mag;
-          close_band <= read_band;
-          close_mode <= read_mode;
-          close_epoch <= read_epoch;
-          close_state <= CloseMultiply;
+          if (read_valid && read_beat == 2'd0) begin
+            close_epoch <= read_word[28:27];
+            close_band <= read_word[22];
+            close_mode <= read_word[21];
+          end
+          if (read_valid && read_beat == 2'd1) begin
+            close_mag <= read_word[23:0];
+          end
+          if (read_valid && read_beat == 2'd3) begin
+            close_state <= CloseThreshold;
+          end
         end
 
-        CloseMultiply: begin
-          if (threshold_done) begin
-            close_pass <= {4'b0000, close_mag, 4'b0000} >= threshold_product;
-            close_doppler <= slot_first[close_slot] + bin_product[31:0];
+        CloseThreshold: begin
+          if (multiply_done) begin
+            close_pass <= {4'd0, close_mag, 4'd0} >= product[31:0];
+            close_state <= CloseBin;
+          end
+        end
+
+        CloseBin: begin
+          if (multiply_done) begin
+            close_doppler <= slot_first[close_slot] + product[31:0];
             close_state <= CloseRefine;
           end
         end
@@ -424,7 +438,6 @@ module acq_table #(
     end
   end
 
-  assign close_read = close_state == CloseIdle && |close_pending;
   assign close_write = close_state == CloseDecide;
 
   always_comb begin
@@ -432,7 +445,7 @@ module acq_table #(
     if (!close_pass) begin
       close_next = Free;
     end else if (close_mode && ctrl[4]) begin
-      close_next = close_epoch == band_epoch[2*close_band +: 2] ? Test : Found;
+      close_next = close_epoch == band_epoch[2*close_band +: 2] ? Test : Free;
     end else begin
       {close_next, close_check} = route_check(close_band, ctrl, band_stopped);
     end
@@ -448,75 +461,36 @@ module acq_table #(
     end
   end
 
-  // dispatch
-  logic [1:0] dispatch_hold;
-  logic       pick_send;
-  logic       pick_check;
-  logic       pick_test;
-  logic [4:0] pick_entry;
+  // dispatch, the sweep close first
+  logic pick_send;
+  logic pick_check;
+  logic pick_test;
 
   always_comb begin
     pick_send = 1'b0;
     pick_check = 1'b0;
     pick_test = 1'b0;
-    pick_entry = '0;
-    if (!close_read && dispatch_hold == 2'd0) begin
+    start_target = 3'd0;
+    start_index = IndexWidth'(slot_entry[pending_slot]);
+    // A unit drops its ready only after its last beat, so the bus rests a cycle then.
+    if (!bus_busy && !read_valid && !close_claim) begin
       if (send_ready && |send_waiting) begin
         pick_send = 1'b1;
-        pick_entry = lowest(send_waiting);
+        start_target = 3'd3;
+        start_index = IndexWidth'(lowest(send_waiting));
       end else if (check_ready && |check_waiting) begin
         pick_check = 1'b1;
-        pick_entry = lowest(check_waiting);
+        start_target = 3'd2;
+        start_index = IndexWidth'(lowest(check_waiting));
       end else if (test_ready && |test_waiting) begin
         pick_test = 1'b1;
-        pick_entry = lowest(test_waiting);
+        start_target = 3'd1;
+        start_index = IndexWidth'(lowest(test_waiting));
       end
     end
   end
 
-  assign read_index = close_read ? (close_pending[0] ? slot_entry[0] : close_pending[1] ? slot_entry[1] : close_pending[2] ? slot_entry[2] : slot_entry[3]) : pick_entry;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      dispatch_hold <= '0;
-      send_start <= 1'b0;
-      check_start <= 1'b0;
-      test_start <= 1'b0;
-      read_entry <= '0;
-      read_gen <= '0;
-      read_band <= 1'b0;
-      read_mode <= 1'b0;
-      read_k <= '0;
-      read_sat <= '0;
-      read_check <= '0;
-      read_mag <= '0;
-      read_lag2 <= '0;
-      read_stamp <= '0;
-      read_doppler <= '0;
-      read_epoch <= '0;
-    end else begin
-      send_start <= pick_send;
-      check_start <= pick_check;
-      test_start <= pick_test;
-      if (pick_send || pick_check || pick_test) begin
-        dispatch_hold <= 2'd2;
-      end else if (dispatch_hold != 2'd0) begin
-        dispatch_hold <= dispatch_hold - 2'd1;
-      end
-      read_entry <= read_index;
-      read_gen <= gen[read_index[IndexWidth-1:0]];
-      read_band <= band[read_index[IndexWidth-1:0]];
-      read_mode <= mode[read_index[IndexWidth-1:0]];
-      read_k <= sat_k[read_index[IndexWidth-1:0]];
-      read_sat <= sat[read_index[IndexWidth-1:0]];
-      read_check <= check[read_index[IndexWidth-1:0]];
-      read_mag <= mag[read_index[IndexWidth-1:0]];
-      read_lag2 <= lag2[read_index[IndexWidth-1:0]];
-      read_stamp <= stamp[read_index[IndexWidth-1:0]];
-      read_doppler <= doppler[read_index[IndexWidth-1:0]];
-      read_epoch <= epoch[read_index[IndexWidth-1:0]];
-    end
-  end
+  assign bus_start = close_claim || pick_send || pick_check || pick_test;
 
   // entry updates
   always_ff @(posedge clk or negedge rst_n) begin
@@ -527,7 +501,7 @@ module acq_table #(
         sat_k[i] <= '0;
         sat[i] <= '0;
         mag[i] <= '0;
-        lag2[i] <= '0;
+        lag[i] <= '0;
         stamp[i] <= '0;
         doppler[i] <= '0;
         epoch[i] <= '0;
@@ -543,7 +517,7 @@ module acq_table #(
         // best peak of the sweep
         if (peak_valid && peak_select[i] && better) begin
           mag[i] <= peak_mag;
-          lag2[i] <= {peak_lag, 1'b0};
+          lag[i] <= peak_lag;
           stamp[i] <= peak_stamp;
           epoch[i] <= peak_epoch;
           empty[i] <= 1'b0;
@@ -559,18 +533,17 @@ module acq_table #(
           mode[i] <= reserve_mode;
           sat_k[i] <= reserve_k;
           sat[i] <= reserve_sat;
-        end else if ((state[i] == Test && stop_event[band[i]]) || (state[i] == Check && stop_event[~band[i]]) || test_stale[i]) begin
-          state[i] <= Found;
-          gen[i] <= gen[i] + 2'd1;
+        end else if (abandon[i]) begin
+          state[i] <= Free;
           taken[i] <= 1'b0;
-        end else if (close_write && close_entry == 5'(i)) begin
+        end else if (close_write && slot_entry[close_slot] == 5'(i)) begin
           state[i] <= close_next;
           check[i] <= close_check;
           doppler[i] <= close_doppler;
         end else if (test_done && test_done_entry == 5'(i) && test_done_gen == gen[i] && state[i] == Test && taken[i]) begin
           taken[i] <= 1'b0;
           if (test_pass) begin
-            lag2[i] <= test_lag2;
+            lag[i] <= test_lag;
             {state[i], check[i]} <= route_check(band[i], ctrl, band_stopped);
           end else begin
             state[i] <= Free;
@@ -586,10 +559,8 @@ module acq_table #(
         end else if (send_done && send_done_entry == 5'(i) && send_done_gen == gen[i] && state[i] == Send && taken[i]) begin
           taken[i] <= 1'b0;
           state[i] <= Free;
-        end else if ((pick_send || pick_check || pick_test) && pick_entry == 5'(i)) begin
+        end else if ((pick_send || pick_check || pick_test) && start_index == IndexWidth'(i)) begin
           taken[i] <= 1'b1;
-        end else if (release_found && research_entry == 5'(i)) begin
-          state[i] <= Free;
         end
       end
     end
