@@ -1,0 +1,30 @@
+# Search partition, scan shift and capture
+
+# Core clock at 25 MHz
+create_clock -name core_clk -period 40.0 [get_ports core_clk]
+set_clock_uncertainty -setup 1.2 [get_clocks core_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
+
+# Test mode on for shift and capture. scan_en_in stays free, so that shift paths, capture paths
+# and the scan enable network are all timed in this mode.
+set_case_analysis 1 [get_ports test_mode_in]
+
+# On-chip variation, on cells and nets
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# Drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports core_clk]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
+set_load 0.020 [all_outputs]
+set_max_fanout 8 [current_design]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+
+# Every port at 40% of the shift period
+# The scan_en_in to scan_en_out feedthrough is bounded by the two budgets together.
+set_input_delay {*}$core -max 16.0 [all_inputs -no_clocks]
+set_input_delay {*}$core -min 0.0 [all_inputs -no_clocks]
+set_output_delay {*}$core -max 16.0 [all_outputs]
+set_output_delay {*}$core -min 0.0 [all_outputs]
