@@ -108,6 +108,7 @@
     "plusargs": [
       "+test=workload",
       "+test=boc",
+      "+test=rs_restart",
       "+test=offset",
       "+test=collide",
       "+test=stop",

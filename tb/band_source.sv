@@ -1,0 +1,164 @@
+// Front end of one band: clock, satellites in noise, 2-bit samples
+`timescale 1ns / 1ps
+
+module band_source
+  import acq_tb_pkg::*;
+#(
+  parameter real CarrierHz = 1176.45e6
+) (
+  input logic rst_n,
+  output logic clk,
+  output logic [1:0] sample_i,
+  output logic [1:0] sample_q
+);
+
+  localparam int MaxSignals = 4;
+
+  // Clock settings
+  real period_ns = 61.035;
+  real start_ns = 0.0;
+  logic go = 1'b0;
+  logic stop_request = 1'b0;
+  logic stop_high = 1'b0;
+  logic stopped = 1'b0;
+  longint edges = 0;
+  longint total_edges = 0;
+  realtime last_edge_ns = 0.0;
+  realtime ring_full_ns = 0.0;
+  realtime ring_half_ns = 0.0;
+
+  // Signals
+  logic signal_on [MaxSignals] = '{default: 1'b0};
+  logic signal_boc [MaxSignals];
+  logic [1022:0] signal_chips [MaxSignals];
+  real signal_doppler [MaxSignals];
+  real signal_chip0 [MaxSignals];
+  real signal_amplitude [MaxSignals];
+  real signal_carrier0 [MaxSignals];
+  real threshold = 1.0;
+  logic noise_on = 1'b1;
+
+  initial begin
+    clk = 1'b0;
+    sample_i = 2'b00;
+    sample_q = 2'b00;
+    wait (go);
+    #(start_ns);
+    forever begin
+      real high_ns;
+      high_ns = $floor(period_ns * 500.0) / 1000.0;
+      clk = 1'b1;
+      #(high_ns);
+      if (stop_request && stop_high) begin
+        stopped = 1'b1;
+        wait (!stop_request);
+        stopped = 1'b0;
+      end
+      clk = 1'b0;
+      #(period_ns - high_ns);
+      if (stop_request && !stop_high) begin
+        stopped = 1'b1;
+        wait (!stop_request);
+        stopped = 1'b0;
+      end
+    end
+  end
+
+  // Signal settings
+  task automatic add_signal(input int index, input logic boc, input logic [1022:0] chips, input real doppler_hz,
+                            input real code_points_at_zero, input real cn0_dbhz);
+    signal_on[index] = 1'b1;
+    signal_boc[index] = boc;
+    signal_chips[index] = chips;
+    signal_doppler[index] = doppler_hz;
+    signal_chip0[index] = code_points_at_zero * 1023.0 / 2048.0;
+    signal_amplitude[index] = $sqrt(2.0 * (10.0 ** (cn0_dbhz / 10.0)) / RawRateHz);
+    signal_carrier0[index] = 2.0 * Pi * real'($urandom % 1000) / 1000.0;
+  endtask
+
+  function automatic real chip_position(input int index, input real time_ns);
+    real rate;
+    rate = signal_boc[index] ? RsChipRate : SpsChipRate;
+    return signal_chip0[index] + time_ns * 1.0e-9 * rate * (1.0 + signal_doppler[index] / CarrierHz);
+  endfunction
+
+  // Code phase in 1/2,048 of a period of the sample taken at time_ns
+  function automatic real code_points(input int index, input real time_ns);
+    return wrap_points(chip_position(index, time_ns) * 2048.0 / 1023.0);
+  endfunction
+
+  function automatic real gauss();
+    real sum;
+    sum = 0.0;
+    for (int k = 0; k < 4; k++)
+      sum += real'($urandom % 65536) / 65536.0 - 0.5;
+    return sum * 1.7320508;
+  endfunction
+
+  function automatic logic [1:0] quantize(input real value);
+    logic [1:0] code;
+    code[1] = value < 0.0;
+    code[0] = (value < 0.0 ? -value : value) >= threshold;
+    return code;
+  endfunction
+
+  // One sample per rising edge, changing 3 ns to 27 ns after it
+  always @(posedge clk) begin
+    real next_ns;
+    real in_phase;
+    real quadrature;
+    realtime delay;
+    if (rst_n !== 1'b1)
+      edges = 0;
+    else
+      edges++;
+    total_edges++;
+    last_edge_ns = $realtime;
+    if (edges > 0 && edges % 8192 == 0)
+      ring_half_ns = $realtime;
+    if (edges > 0 && edges % 16384 == 0)
+      ring_full_ns = $realtime;
+    next_ns = $realtime + period_ns;
+    in_phase = noise_on ? gauss() : 0.0;
+    quadrature = noise_on ? gauss() : 0.0;
+    for (int s = 0; s < MaxSignals; s++) begin
+      if (signal_on[s]) begin
+        real position;
+        real value;
+        real angle;
+        int chip;
+        position = chip_position(s, next_ns);
+        chip = int'($floor(position)) % 1023;
+        if (chip < 0)
+          chip += 1023;
+        value = signal_chips[s][chip] ? -1.0 : 1.0;
+        if (signal_boc[s]) begin
+          real sub;
+          sub = position * SubcarrierHz / RsChipRate;
+          if (sub - $floor(sub) >= 0.5)
+            value = -value;
+        end
+        angle = 2.0 * Pi * signal_doppler[s] * next_ns * 1.0e-9 + signal_carrier0[s];
+        in_phase += signal_amplitude[s] * value * $cos(angle);
+        quadrature += signal_amplitude[s] * value * $sin(angle);
+      end
+    end
+    delay = 3.0 + real'($urandom % 24000) / 1000.0;
+    #(delay);
+    sample_i = quantize(in_phase);
+    sample_q = quantize(quadrature);
+  end
+
+  // Clock control
+  task automatic stop_clock(input logic high);
+    stop_high = high;
+    stop_request = 1'b1;
+    wait (stopped);
+  endtask
+
+  task automatic restart_clock();
+    stop_request = 1'b0;
+    wait (!stopped);
+  endtask
+
+endmodule
