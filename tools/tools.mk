@@ -5,8 +5,10 @@ THREADS := 4
 # Synthesis: LEVEL TOP FILELIST SDC OUTDIR [BLACKBOXES]
 SYNTHESIS = gatesyn tools/synth.tcl
 
-# Layout: one script a run, which stops the run on any Tcl error
-LAYOUT = laypnr -threads $(THREADS) -no_splash -exit
+# Layout: one script a run, which stops the run on any Tcl error. The layout
+# scripts source the steps that only this tool has from hooks/.
+LAYOUT = LAYOUT_HOOKS=tools/hooks laypnr -threads $(THREADS) -no_splash -exit
+LAYOUT_HOOKS := $(wildcard tools/hooks/*.tcl)
 
 # Equivalence of a placed netlist with the RTL: LEVEL TOP FILELIST NETLIST STAGES WORKDIR
 EQUIVALENCE = bash tools/equivalence.sh
