@@ -21,14 +21,30 @@ boxes_acq := search
 flow_common := flow/settings.tcl flow/common.tcl
 inputs_synth = tools/synth.tcl flow/settings.tcl $(design) $(call flow_sdc,$(1)) $(wildcard sdc/$(1)_*.sdc) $(rtl_files)
 inputs_floorplan = $(flow_common) flow/$(1)/settings.tcl flow/$(1)/floorplan.tcl $(BUILD)/$(1)/synth.v $(views_$(1))
-inputs_abstract = $(flow_common) flow/$(1)/settings.tcl flow/$(1)/abstract.tcl $(BUILD)/$(1)/5_place.odb
+inputs_abstract = $(flow_common) flow/$(1)/settings.tcl flow/$(1)/abstract.tcl $(BUILD)/$(1)/final.odb
+inputs_early_views = $(flow_common) flow/$(1)/settings.tcl flow/$(1)/abstract.tcl $(BUILD)/$(1)/5_place.odb
 
-# The top is placed around the placed partition's views.
+# The top is placed around the routed partition's abstract and the placed partition's timing.
 views_acq := $(BUILD)/search/search.lef $(BUILD)/search/search_place_slow.lib
 inputs_scan = $(flow_common) flow/scan.tcl flow/$(1)/settings.tcl flow/$(1)/scan_insert.tcl $(BUILD)/$(1)/1_floorplan.odb
 inputs_pdn = $(flow_common) flow/$(1)/settings.tcl flow/$(1)/pdn.tcl $(BUILD)/$(1)/2_scan.odb
 inputs_stitch = $(flow_common) flow/scan.tcl flow/$(1)/settings.tcl flow/$(1)/scan_stitch.tcl $(BUILD)/$(1)/3_pdn.odb
-inputs_place = $(flow_common) flow/$(1)/settings.tcl flow/place.tcl $(BUILD)/$(1)/4_stitch.odb
+# The top places with a script of its own, which also builds the trees of its scan enable and resets.
+place_script_search := flow/place.tcl
+place_script_acq := flow/acq/place.tcl
+inputs_place = $(flow_common) flow/$(1)/settings.tcl $(place_script_$(1)) $(BUILD)/$(1)/4_stitch.odb
+inputs_cts = $(flow_common) $(LAYOUT_HOOKS) flow/$(1)/settings.tcl flow/cts.tcl $(BUILD)/$(1)/5_place.odb
+inputs_groute = $(flow_common) $(LAYOUT_HOOKS) flow/$(1)/settings.tcl flow/groute.tcl $(BUILD)/$(1)/6_cts.odb
+inputs_route = $(flow_common) $(LAYOUT_HOOKS) flow/$(1)/settings.tcl flow/route.tcl $(BUILD)/$(1)/7_groute.odb
+inputs_finish = $(flow_common) $(LAYOUT_HOOKS) flow/$(1)/settings.tcl flow/finish.tcl $(BUILD)/$(1)/8_route.odb
+inputs_gds = flow/gds.py $(design) $(BUILD)/$(1)/final.odb
+
+# Kit views for the GDS
+kit_platform := $(FLOW_HOME)/platforms/ihp-sg13g2
+kit_srams := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+macros = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["macros"]))' $(design))
+# The SRAMs' layouts hold empty placeholder cells of their own.
+gds_empty_cells := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
 # Environment of the layout scripts
 layout_env = LEVEL=$(1) BUILD=$(BUILD)/$(1) NETLIST=$(BUILD)/$(1)/synth.v SDC=$(call flow_sdc,$(1))
@@ -59,13 +75,32 @@ $(call layout_stage,$(1),floorplan,1_floorplan,flow/$(1)/floorplan.tcl)
 $(call layout_stage,$(1),scan,2_scan,flow/$(1)/scan_insert.tcl)
 $(call layout_stage,$(1),pdn,3_pdn,flow/$(1)/pdn.tcl)
 $(call layout_stage,$(1),stitch,4_stitch,flow/$(1)/scan_stitch.tcl)
-$(call layout_stage,$(1),place,5_place,flow/place.tcl)
+$(call layout_stage,$(1),place,5_place,$(place_script_$(1)))
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_flow,$(level))))
 
-$(eval $(call stage_hash,search,abstract))
-$(views_acq) &: $(BUILD)/search/abstract.hash
-	$(call layout_env,search) $(LAYOUT) flow/search/abstract.tcl 2>&1 | tee $(BUILD)/search/abstract.log > /dev/null
+# Partition from placement to GDS
+$(foreach stage,cts groute route finish gds abstract early_views,$(eval $(call stage_hash,search,$(stage))))
+$(eval $(call layout_stage,search,cts,6_cts,flow/cts.tcl))
+$(eval $(call layout_stage,search,groute,7_groute,flow/groute.tcl))
+$(eval $(call layout_stage,search,route,8_route,flow/route.tcl))
+$(eval $(call layout_stage,search,finish,final,flow/finish.tcl))
+
+$(BUILD)/search/final.gds: $(BUILD)/search/gds.hash
+	klayout -zz -r flow/gds.py -rd DEF=$(BUILD)/search/final.def -rd OUT=$@ \
+	  -rd TECH=$(kit_platform)/sg13g2.lyt -rd MAP=$(kit_platform)/sg13g2.map \
+	  -rd "LEFS=$(kit_platform)/lef/sg13g2_tech.lef $(kit_platform)/lef/sg13g2_stdcell.lef $(foreach macro,$(call macros,search),$(kit_srams)/lef/$(macro).lef)" \
+	  -rd "GDS=$(kit_platform)/gds/sg13g2_stdcell.gds $(foreach macro,$(call macros,search),$(kit_srams)/gds/$(macro).gds)" \
+	  -rd 'ALLOW_EMPTY=$(gds_empty_cells)' 2>&1 | tee $(BUILD)/search/gds.log > /dev/null
+
+# Views for the top, one corner a session
+search_views := $(BUILD)/search/search.lef $(foreach corner,slow typ fast,$(BUILD)/search/search_$(corner).lib)
+$(search_views) &: $(BUILD)/search/abstract.hash
+	$(foreach corner,slow typ fast,CORNER=$(corner) STAGE=final $(call layout_env,search) $(LAYOUT) flow/search/abstract.tcl \
+	  2>&1 | tee $(BUILD)/search/abstract_$(corner).log > /dev/null &&) true
+
+$(BUILD)/search/search_place_slow.lib: $(BUILD)/search/early_views.hash
+	CORNER=slow STAGE=5_place $(call layout_env,search) $(LAYOUT) flow/search/abstract.tcl 2>&1 | tee $(BUILD)/search/early_views.log > /dev/null
 
 FORCE:
 
@@ -94,7 +129,16 @@ $(1)-picture: $(BUILD)/$(1)/5_place.odb
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_targets,$(level))))
 
-search-abstract: $(views_acq)
+search-cts: $(BUILD)/search/6_cts.odb
+search-groute: $(BUILD)/search/7_groute.odb
+search-route: $(BUILD)/search/8_route.odb
+search-finish: $(BUILD)/search/final.odb
+search-gds: $(BUILD)/search/final.gds
+search-abstract: $(search_views) $(BUILD)/search/search_place_slow.lib
+search-final: search-gds search-abstract
+
+search-picture-final: $(BUILD)/search/final.odb
+	QT_QPA_PLATFORM=offscreen LEVEL=search BUILD=$(BUILD)/search STAGE=final openroad -no_splash -exit scripts/picture.tcl
 
 # The top is held to its constraints on the synthesized netlist until the partition's views exist.
 acq-early-synth: $(BUILD)/acq/synth.v

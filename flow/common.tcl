@@ -19,6 +19,37 @@ proc read_kit {} {
   }
 }
 
+# A tool's own steps stand in hook scripts, sourced at the level of the stage script.
+proc run_hook {name} {
+  if {[info exists ::env(LAYOUT_HOOKS)] && [file exists $::env(LAYOUT_HOOKS)/$name.tcl]} {
+    uplevel #0 [list source $::env(LAYOUT_HOOKS)/$name.tcl]
+  }
+}
+
+# The kit at several corners, each with its cells and SRAMs
+proc read_kit_corners {corners} {
+  global tech_lef cell_lef sram_search sram_ring sram_corner threads_large corner_cells corner_srams
+  set_thread_count $threads_large
+  read_lef $tech_lef
+  read_lef $cell_lef
+  foreach macro [list $sram_search $sram_ring] {
+    read_lef [macro_view $macro lef $sram_corner]
+  }
+  define_corners {*}$corners
+  foreach corner $corners {
+    read_liberty -corner $corner $corner_cells($corner)
+    foreach macro [list $sram_search $sram_ring] {
+      read_liberty -corner $corner [macro_view $macro lib $corner_srams($corner)]
+    }
+  }
+}
+
+proc open_stage_corners {name corners} {
+  read_kit_corners $corners
+  read_db $::env(BUILD)/$name.odb
+  read_constraints $::env(SDC)
+}
+
 # Every object that the constraints name must exist, or the run stops.
 proc read_constraints {sdc} {
   global rc_file dont_use
@@ -181,4 +212,117 @@ proc release_read_registers {} {
       $inst setPlacementStatus PLACED
     }
   }
+}
+
+# Clock arrival, the midpoint of early and late, of each register and SRAM
+# clock pin at each corner: {corner {registers {pin time ...} srams {pin time ...}}}
+proc clock_arrivals {clock corners} {
+  set found {}
+  set head "($clock ^) r "
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    set inst [[ord::get_db_block] findInst [get_full_name [$pin instance]]]
+    set kind [expr {[[$inst getMaster] isBlock] ? "srams" : "registers"}]
+    foreach corner $corners {
+      with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+      set at [string first $head $text]
+      if {$at >= 0 && [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] == 2} {
+        dict set found $corner $kind [get_full_name $pin] [expr {($early + $late) / 2}]
+      }
+    }
+  }
+  return $found
+}
+
+# Skew and insertion of the tree at each corner, registers and SRAMs together
+proc report_clock_tree {clock corners} {
+  set summary {}
+  dict for {corner kinds} [clock_arrivals $clock $corners] {
+    set registers [dict values [dict get $kinds registers]]
+    set srams [expr {[dict exists $kinds srams] ? [dict get $kinds srams] : {}}]
+    set all [concat $registers [dict values $srams]]
+    set low [tcl::mathfunc::min {*}$all]
+    set high [tcl::mathfunc::max {*}$all]
+    set mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
+    puts [format "clock %s %s: insertion %.3f to %.3f ns, skew %.3f ns, register mean %.3f ns over %d registers" \
+      $clock $corner $low $high [expr {$high - $low}] $mean [llength $registers]]
+    dict for {pin time} $srams {
+      puts [format "clock %s %s: %s at %.3f ns, %+.3f ns from the register mean" $clock $corner $pin $time [expr {$time - $mean}]]
+    }
+    dict set summary $corner [list $low $high $mean]
+  }
+  return $summary
+}
+
+# The partition's share of the skew budget holds registers and SRAMs together.
+proc check_clock_tree {clock corners limit} {
+  dict for {corner span} [report_clock_tree $clock $corners] {
+    lassign $span low high
+    if {$high - $low > $limit} {
+      error [format "clock %s skew %.3f ns at %s, over %.3f ns" $clock [expr {$high - $low}] $corner $limit]
+    }
+  }
+}
+
+# Hold into the SRAMs gets more margin than elsewhere: a hold uncertainty of
+# its own on each SRAM clock pin, which the repair and reports then meet.
+proc add_sram_hold_margin {uncertainty} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+        if {[string match *_CLK [get_property $pin lib_pin_name]]} {
+          lappend pins $pin
+        }
+      }
+    }
+  }
+  set_clock_uncertainty -hold $uncertainty $pins
+  puts "hold uncertainty [format %.3f $uncertainty] ns on [llength $pins] SRAM clock pins"
+}
+
+# Setup and hold at each corner, area and utilization
+proc report_stage {report corners} {
+  set text {}
+  foreach corner $corners {
+    foreach side {max min} {
+      append text [format "%s %s: worst %.3f ns, total %.3f ns\n" $corner [expr {$side eq "max" ? "setup" : "hold"}] \
+        [worst_slack -$side -scene $corner] [total_negative_slack -$side -scene $corner]]
+    }
+  }
+  puts -nonewline $text
+  set file [open $report w]
+  puts -nonewline $file $text
+  close $file
+  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded >> $report
+  report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $report
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+  report_design_area
+  report_design_area >> $report
+}
+
+# A diode cell on each input port's net, at its pin, for the legalizer to place.
+proc protect_input_ports {diode} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $diode]
+  set sources {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend sources [get_full_name $source]
+    }
+  }
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in $sources} {
+      continue
+    }
+    set inst [odb::dbInst_create $block $master "port_diode_$count"]
+    [$inst findITerm A] connect $net
+    lassign [$bterm getFirstPinLocation] ok x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr count
+  }
+  global_connect
+  puts "port diodes: $count"
 }

@@ -60,3 +60,41 @@ set scan_chains 8
 set place_density 0.62
 set tie_high {sg13g2_tiehi L_HI}
 set tie_low {sg13g2_tielo L_LO}
+
+# Corners from the clock tree on
+# The SRAMs' fast view is characterized at -55 C, the cells' at -40 C; both are the kit's fast corner.
+set corner_cells(slow) $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set corner_cells(typ) $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+set corner_cells(fast) $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+set corner_srams(slow) slow_1p08V_125C
+set corner_srams(typ) typ_1p20V_25C
+set corner_srams(fast) fast_1p32V_m55C
+set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
+# Clock tree, repair and routing run on more threads, fixed here so that runs repeat.
+set threads_large 8
+
+# Clock tree
+# The cells' fanout limit of 8 binds the tree's leaves too.
+set clock_cluster_size 8
+set clock_max_skew 0.2
+set clock_skew_budget 0.3
+
+# Repair
+# SRAM clock pins take a hold uncertainty of their own, the constraints' 50 ps
+# and 0.1 ns more, which hold into IHP's SRAMs needs at sign-off.
+set hold_margin 0.05
+set sram_hold_uncertainty 0.15
+
+# Global route
+# Capacity is held back most on Metal2, where pin escapes crowd, and least above Metal3.
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+
+# Detailed route
+set routed_setup_margin 0.15
+
+# Finish
+# Fill cells only: the kit's decap cells break Metal1 spacing (M1.b).
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -1,4 +1,4 @@
-# Picture of a placed level
+# Picture of a placed or routed level
 source flow/settings.tcl
 read_lef $tech_lef
 read_lef $cell_lef
@@ -10,7 +10,8 @@ foreach lef [glob -nocomplain $::env(BUILD)/../search/search.lef] {
     read_lef $lef
   }
 }
-read_def $::env(BUILD)/5_place.def
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "5_place"}]
+read_def $::env(BUILD)/$stage.def
 
 gui::set_display_controls "Layers/*" visible false
 gui::set_display_controls "Layers/Metal1" visible true
@@ -19,4 +20,6 @@ gui::set_display_controls "Layers/TopMetal1" visible true
 gui::set_display_controls "Layers/TopMetal2" visible true
 gui::set_display_controls "Nets/Power" visible true
 gui::set_display_controls "Nets/Ground" visible true
-save_image -resolution 2.0 $::env(BUILD)/5_place.png
+# Routed wires make a large file, so a routed level is drawn at a coarser scale.
+set microns_per_pixel [expr {$stage eq "5_place" ? 2.0 : 4.0}]
+save_image -resolution $microns_per_pixel $::env(BUILD)/$stage.png

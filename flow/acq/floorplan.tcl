@@ -66,6 +66,14 @@ if {$x - $channel > $core_x1} {
 # No rows stand in the plain channels beside the partitions; the trunk channel keeps its rows for the clock trunk.
 cut_rows -halo_width_x $channel -halo_width_y 0
 
+# The placer drew registers of the table and scheduler under the first partition, where their
+# clock came 0.3 ns late. A soft blockage keeps logic out of the trunk channel, and leaves its
+# rows to the clock tree and the repair buffers, which are placed after it.
+set dbu [$block getDefUnits]
+set trunk_blockage [odb::dbBlockage_create $block [expr {round($front_end_x1 * $dbu)}] [$core yMin] \
+  [$core xMax] [expr {round(($core_y1 - $partition_height) * $dbu)}]]
+$trunk_blockage setSoft
+
 # Ring SRAM columns
 set sram_master [[ord::get_db] findMaster $sram_ring]
 set sram_width [expr {[$sram_master getHeight] / 1000.0}]
@@ -84,6 +92,25 @@ puts [format "front end %.1f um: ring columns at %.1f, partitions from %.1f" $fr
 
 # Halos
 cut_rows -halo_width_x $sram_halo_pin -halo_width_y $sram_halo_side
+
+# Pin faces
+# Global routes overflowed on Metal2 in front of the columns' pins, where the read
+# registers, the pin escapes and the logic met. A band there takes cells only up to a share.
+foreach {names face} [list $west_column west $east_column east] {
+  set boxes {}
+  foreach name $names {
+    lappend boxes [[$block findInst [find_macro $sram_ring $name]] getBBox]
+  }
+  set low [expr {min([[lindex $boxes 0] yMin], [[lindex $boxes 1] yMin]) / 1000.0}]
+  set high [expr {max([[lindex $boxes 0] yMax], [[lindex $boxes 1] yMax]) / 1000.0}]
+  if {$face eq "west"} {
+    set edge [expr {[[lindex $boxes 0] xMin] / 1000.0 - $sram_halo_pin}]
+    create_blockage -region [list [expr {$edge - $pin_face_band}] $low $edge $high] -max_density $pin_face_density
+  } else {
+    set edge [expr {[[lindex $boxes 0] xMax] / 1000.0 + $sram_halo_pin}]
+    create_blockage -region [list $edge $low [expr {$edge + $pin_face_band}] $high] -max_density $pin_face_density
+  }
+}
 
 # Pins by side
 set west {}

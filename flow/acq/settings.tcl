@@ -1,19 +1,22 @@
 # Top level settings by stage
 
 # Floorplan
-# Outline from scripts/outline.py on the first synthesis of both levels: the
-# top's own 2.18 mm2 at 52%, less the channels, sets the front end, and the
-# partition's height the strip's. Fixed at RTL freeze.
-set die_width 8665.60
+# Outline from scripts/outline.py on the synthesis at CAND_ENTRIES = 8: the top's
+# content of 1.888 mm2 over the core less the partitions reads 52%, with the plain
+# and trunk channels counted in that area. The partition's height and the trunk set
+# the strip's height, and the 52% rule its width.
+set die_width 8349.12
 set die_height 1840.86
 # Rows lie on the die's own 3.78 um grid, so the core's y margin is a whole row count.
 set core_margin_x 20.16
 set core_margin_y 22.68
-set front_end_width 2029.44
+set front_end_width 1712.96
 
 set partition search
-# Views of the placed partition until its routed views exist
+# The routed abstract, and the placed partition's timing until the top reads the routed one
 set partition_views [list build/search/search.lef build/search/search_place_slow.lib]
+# Its routed timing at each corner, from the clock tree on
+set partition_timing build/search/search
 set partitions {u_search_0 u_search_1 u_search_2 u_search_3}
 set channel 40.0
 set trunk 40.0
@@ -22,9 +25,11 @@ set trunk 40.0
 # to back with their pins facing the logic on either side.
 set west_column {u_band_l5.*u_ram_odd u_band_l5.*u_ram_even}
 set east_column {u_band_s.*u_ram_odd u_band_s.*u_ram_even}
-set west_logic_share 0.35
+set west_logic_share 0.12
 set sram_halo_pin 15.0
 set sram_halo_side 10.0
+set pin_face_band 40.0
+set pin_face_density 30
 set partition_halo [list $channel 0.0]
 
 set pin_layers_vertical {Metal2 Metal4}
@@ -32,6 +37,9 @@ set pin_layers_horizontal {Metal3 Metal5}
 set clock_pin_layer Metal4
 
 set signal_layers Metal1-TopMetal1
+# Clock wires run above the crowded lower layers at the SRAM pin faces, where their
+# detours in global routing put the south of the front end 0.2 ns behind its north.
+set clock_layers Metal4-Metal5
 
 # Power grid
 set rail_width 0.44
@@ -46,4 +54,22 @@ set ring_offset 4.5
 set sync_first_stage {*.stage1*}
 
 # Placement
-set place_density 0.62
+# At 0.62 the placer packed nearly all the logic east of the ring columns and left
+# the west of the front end empty, and global routes crowded there three times as much.
+set place_density 0.5
+set place_setup_margin 0.3
+# Trees for the scan enable and for every reset of 64 flops or more
+set tree_ports {scan_en}
+set tree_minimum 64
+set tree_buffer sg13g2_buf_4
+set tree_fanout 8
+
+# Clock tree
+# Built to 0.12 ns: global routes added 0.1 ns to a tree built to the 0.2 ns of the
+# front end's share, and took it past that share.
+set clock_max_skew 0.12
+# The front end's share of the core clock's skew, registers and SRAM pins together, and
+# the taps' share; the partition's own tree takes the rest. Other clocks keep their limits.
+array set clock_insertion {core_clk 6.0 l5_clk 3.5 s_clk 3.5 apb_clk 3.5}
+array set clock_skew {core_clk 0.2 l5_clk 0.5 s_clk 0.5 apb_clk 0.5}
+set tap_skew 0.2

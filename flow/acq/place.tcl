@@ -1,0 +1,196 @@
+# Top level placement
+source flow/settings.tcl
+source flow/common.tcl
+source flow/acq/settings.tcl
+
+open_stage 4_stitch
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+global_placement -timing_driven -density $place_density
+
+# Buffer trees
+# Timing-driven placement strings the scan enable and the resets, which have
+# slack to spare, into chains of single buffers up to 66 deep (16 ns on scan_en).
+# Each of these nets loses its buffers and gets a tree built by position instead.
+proc is_buffer {inst} {
+  regexp {^sg13g2_buf_\d+$} [[$inst getMaster] getName]
+}
+
+# Loads past the buffers of a net, which are taken out and their loads joined to the net
+proc strip_buffers {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {![is_buffer $inst]} {
+      lappend loads $iterm
+      continue
+    }
+    set output [$inst findITerm X]
+    set inner [$output getNet]
+    odb::dbInst_destroy $inst
+    if {$inner eq "NULL"} {
+      continue
+    }
+    foreach load [strip_buffers $inner] {
+      $load disconnect
+      $load connect $net
+      lappend loads $load
+    }
+    odb::dbNet_destroy $inner
+  }
+  return $loads
+}
+
+# Groups of at most fanout loads, each {iterm x y}, split at the median across the longer side
+proc split_loads {loads fanout} {
+  if {[llength $loads] <= $fanout} {
+    return [list $loads]
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set tall [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$wide >= $tall ? 1 : 2}] $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]] $fanout] \
+                 [split_loads [lrange $sorted $half end] $fanout]]
+}
+
+proc build_buffer_tree {net master fanout} {
+  set block [ord::get_db_block]
+  set cell [[ord::get_db] findMaster $master]
+  set base [regsub -all {[^A-Za-z0-9_]} [$net getName] {}]
+  set loads {}
+  foreach iterm [strip_buffers $net] {
+    lassign [$iterm getAvgXY] ok x y
+    if {!$ok} {
+      lassign [[$iterm getInst] getLocation] x y
+    }
+    lappend loads [list $iterm $x $y]
+  }
+  set count [llength $loads]
+  set buffers 0
+  for {set level 0} {[llength $loads] > $fanout} {incr level} {
+    set next {}
+    set index 0
+    foreach group [split_loads $loads $fanout] {
+      set name ${base}_tree${level}_$index
+      set buffer [odb::dbInst_create $block $cell $name]
+      set output [odb::dbNet_create $block $name]
+      [$buffer findITerm X] connect $output
+      [$buffer findITerm A] connect $net
+      set sum_x 0
+      set sum_y 0
+      foreach load $group {
+        lassign $load iterm x y
+        $iterm disconnect
+        $iterm connect $output
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set x [expr {$sum_x / [llength $group] - [$cell getWidth] / 2}]
+      set y [expr {$sum_y / [llength $group] - [$cell getHeight] / 2}]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      lappend next [list [$buffer findITerm A] [expr {$x + [$cell getWidth] / 2}] [expr {$y + [$cell getHeight] / 2}]]
+      incr index
+      incr buffers
+    }
+    set loads $next
+  }
+  puts "buffer tree [$net getName]: $count loads, $buffers buffers in $level levels"
+}
+
+# Roots of the reset networks: the first net behind the buffers ahead of each reset pin.
+# Reset pins tied inactive are left to the tie cell repair.
+proc reset_roots {minimum} {
+  global tie_high
+  set count [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set pin [$inst findITerm RESET_B]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+      continue
+    }
+    set net [$pin getNet]
+    while {1} {
+      set driver NULL
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "NULL" || ![is_buffer $driver]} {
+        break
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+    if {$driver eq "NULL" || [[$driver getMaster] getName] ne [lindex $tie_high 0]} {
+      dict incr count [$net getName]
+    }
+  }
+  set roots {}
+  dict for {name pins} $count {
+    if {$pins >= $minimum} {
+      lappend roots $name
+    }
+  }
+  return $roots
+}
+
+# Buffers and nets of a tree, the repeaters of repair included
+proc tree_cone {net} {
+  set objects [list $net]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [is_buffer $inst] && [[$inst findITerm X] getNet] ne "NULL"} {
+      lappend objects $inst {*}[tree_cone [[$inst findITerm X] getNet]]
+    }
+  }
+  return $objects
+}
+
+set block [ord::get_db_block]
+set tree_roots [concat $tree_ports [reset_roots $tree_minimum]]
+foreach name $tree_roots {
+  build_buffer_tree [$block findNet $name] $tree_buffer $tree_fanout
+}
+global_connect
+
+# Repair
+estimate_parasitics -placement
+repair_design
+repair_tie_fanout -separation 5 [lindex $tie_low 0]/[lindex $tie_low 1]
+repair_tie_fanout -separation 5 [lindex $tie_high 0]/[lindex $tie_high 1]
+
+# Timing repair otherwise takes the trees apart again to save area, since their paths have slack.
+foreach name $tree_roots {
+  foreach object [lrange [tree_cone [$block findNet $name]] 1 end] {
+    $object setDoNotTouch 1
+  }
+}
+repair_timing -setup -setup_margin $place_setup_margin -skip_pin_swap
+release_read_registers
+detailed_placement
+check_placement
+
+# Checks
+estimate_parasitics -placement
+check_endpoints
+check_macros
+check_supplies
+
+# Reports
+set report $::env(BUILD)/5_place.rpt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $report
+report_worst_slack -max >> $report
+report_tns >> $report
+report_design_area >> $report
+report_worst_slack -max
+report_tns
+report_design_area
+
+write_verilog $::env(BUILD)/5_place.v
+save_stage 5_place
