@@ -33,8 +33,14 @@ inputs_stitch = $(flow_common) flow/scan.tcl flow/$(1)/settings.tcl flow/$(1)/sc
 place_script_search := flow/place.tcl
 place_script_acq := flow/acq/place.tcl
 inputs_place = $(flow_common) flow/$(1)/settings.tcl $(place_script_$(1)) $(BUILD)/$(1)/4_stitch.odb
-inputs_cts = $(flow_common) $(LAYOUT_HOOKS) flow/$(1)/settings.tcl flow/cts.tcl $(BUILD)/$(1)/5_place.odb
-inputs_groute = $(flow_common) $(LAYOUT_HOOKS) flow/$(1)/settings.tcl flow/groute.tcl $(BUILD)/$(1)/6_cts.odb
+inputs_cts = $(flow_common) $(LAYOUT_HOOKS) flow/$(1)/settings.tcl $(cts_script_$(1)) $(later_views_$(1)) $(BUILD)/$(1)/5_place.odb
+inputs_groute = $(flow_common) $(LAYOUT_HOOKS) flow/$(1)/settings.tcl $(groute_script_$(1)) $(later_views_$(1)) $(BUILD)/$(1)/6_cts.odb
+# The top's later stages read the partition's routed views at each corner, with scripts of their own.
+cts_script_search := flow/cts.tcl
+cts_script_acq := flow/acq/cts.tcl
+groute_script_search := flow/groute.tcl
+groute_script_acq := flow/acq/groute.tcl
+later_views_acq = flow/acq/common.tcl $(search_views)
 inputs_route = $(flow_common) $(LAYOUT_HOOKS) flow/$(1)/settings.tcl flow/route.tcl $(BUILD)/$(1)/7_groute.odb
 inputs_finish = $(flow_common) $(LAYOUT_HOOKS) flow/$(1)/settings.tcl flow/finish.tcl $(BUILD)/$(1)/8_route.odb
 inputs_gds = flow/gds.py $(design) $(BUILD)/$(1)/final.odb
@@ -78,6 +84,11 @@ $(call layout_stage,$(1),stitch,4_stitch,flow/$(1)/scan_stitch.tcl)
 $(call layout_stage,$(1),place,5_place,$(place_script_$(1)))
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_flow,$(level))))
+
+# Top from the clock tree to global route
+$(foreach stage,cts groute,$(eval $(call stage_hash,acq,$(stage))))
+$(eval $(call layout_stage,acq,cts,6_cts,flow/acq/cts.tcl))
+$(eval $(call layout_stage,acq,groute,7_groute,flow/acq/groute.tcl))
 
 # Partition from placement to GDS
 $(foreach stage,cts groute route finish gds abstract early_views,$(eval $(call stage_hash,search,$(stage))))
@@ -128,6 +139,9 @@ $(1)-picture: $(BUILD)/$(1)/5_place.odb
 .PHONY: $(1)-synth $(1)-floorplan $(1)-scan $(1)-pdn $(1)-stitch $(1)-place $(1)-utilization $(1)-check-floorplan $(1)-early $(1)-picture
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_targets,$(level))))
+
+acq-cts: $(BUILD)/acq/6_cts.odb
+acq-groute: $(BUILD)/acq/7_groute.odb
 
 search-cts: $(BUILD)/search/6_cts.odb
 search-groute: $(BUILD)/search/7_groute.odb
@@ -187,8 +201,12 @@ scan-shift-bad: $(BUILD)/search/5_place.odb
 ci_steps := signoff-search signoff-acq four-state four-state-bad search-place search-equivalence search-early \
   acq-early-synth search-check-floorplan check-floorplan-fails scan-shift scan-shift-bad
 
+# The partition's bench passes, so its coverage and mutants run too.
+signoff_checks_search := lock,design,bench,coverage,mutants
+signoff_checks_acq := lock,design,bench
+
 signoff-%:
-	signoff run signoff/$*.toml --only lock,design,bench
+	signoff run signoff/$*.toml --only $(signoff_checks_$*) --out $(BUILD)/signoff/ci_$*
 
 ci-flow: search-place search-equivalence search-early search-check-floorplan
 
@@ -210,4 +228,4 @@ ci:
 tool-versions:
 	@$(TOOL_VERSIONS)
 
-.PHONY: four-state four-state-bad scan-shift scan-shift-bad FORCE search-abstract outline check-floorplan-fails ci ci-flow search-equivalence acq-early-synth tool-versions
+.PHONY: four-state four-state-bad scan-shift scan-shift-bad FORCE search-abstract outline check-floorplan-fails ci ci-flow search-equivalence acq-early-synth tool-versions acq-cts acq-groute

@@ -5,8 +5,13 @@ The plan was reviewed before any design work by reviewers who had only the
 requirements and the plan, and then a second time after the first fixes.
 Each row below gives a case that failed, how bad it was, what changed and the
 test or run that covers it. Findings 1 to 14 come from the first review and
-S1 to S5 from the second. Runs marked planned do not exist yet. Their names
-will be confirmed when the testbenches are written.
+S1 to S5 from the second. Runs of ``search_tb`` check one search partition
+and runs of ``acq_tb`` check the top, as the Testbenches document describes.
+Each entry gives the run's outcome on the current RTL. Every partition run
+passes, and so do the partition's coverage and mutant checks. Two mutants
+survive, one in the configuration address decode of the code-shift register
+write and one in the sequencer's write-delay comparison. Both need a sharper
+test and stay open.
 
 .. list-table::
    :header-rows: 1
@@ -26,8 +31,9 @@ will be confirmed when the testbenches are written.
      - The band reset reaches ``core_clk`` through its own synchronizer. The
        pointer is ignored from its assertion until two cycles after its
        release, and the band counts as stopped.
-     - ``acq_tb +test=band_reset_sweep``, band reset in each band cycle of a
-       word and each core cycle of a stream (planned)
+     - ``acq_tb +test=reset_band`` passes. It resets L5 at each sample of a
+       word, at words 1,365 and 2,047, and at one core cycle of a stream
+       chosen at random.
    * - 2
      - When ``s_clk`` stops, L5 candidates each hold a partition for an S
        check that never gets a window. After four, L5 search stops though L5
@@ -36,8 +42,9 @@ will be confirmed when the testbenches are written.
      - Watchdog per band (64 core cycles, or band reset) with status and
        interrupt. Waiting partitions are freed, the bin's sum restarts and
        checks wait in the table without a partition.
-     - ``acq_tb +test=band_stop``, S stopped while a check waits and while an
-       S bin is between rounds, L5 at full rate (planned)
+     - ``acq_tb +test=stop`` passes, with S stopped while a check waits and
+       L5 at full rate. An S bin stopped between rounds is not run at the
+       top.
    * - 3
      - With 8 entries, a stronger bin of the same satellite overwrites an
        entry during its own validation, so the record carries unchecked
@@ -46,16 +53,19 @@ will be confirmed when the testbenches are written.
      - Entry states and a generation count, updates only to found entries,
        stale results dropped, no new sweep while no entry is free. The
        second review replaced the shadow record (see S4).
-     - ``acq_tb +test=table_busy`` at 8 and 24 entries with ``res_ready``
-       held low (planned)
+     - ``acq_tb +test=table_full`` passes at the default 8 entries. The
+       24-entry table is not run, because the bench cannot override the
+       parameter.
    * - 4
      - A BOC window read at two words a cycle gives four samples a cycle,
        twice what a partition can load.
      - high
      - BOC reads one word a cycle from alternate macros, two samples a
        cycle over 1,024 cycles. The mode is latched per window.
-     - ``acq_tb +test=mode_switch``, BPSK to BOC, every sample checked
-       against the model (planned)
+     - ``acq_tb +test=boc`` and ``acq_tb +test=rs_restart`` check the switch at
+       the ports only, and both fail now, listed among the open sign-off
+       items. The top does not check every decimated sample. The partition
+       vectors and the model's decimator cases cover them instead.
    * - 5
      - A core reset after a status read was done but before it was
        acknowledged leaves ``apb_pready`` low for the whole reset, then the
@@ -65,9 +75,9 @@ will be confirmed when the testbenches are written.
        with ``apb_pslverr`` during it. The core side takes a request only
        after seeing it low, and the reset lasts at least three ``apb_clk``
        cycles.
-     - ``acq_tb +test=apb_core_reset``, reset in each cycle of a read and a
-       write and an access in the first ``apb_clk`` cycle after release
-       (planned)
+     - ``acq_tb +test=reset_apb`` fails now, listed among the open sign-off
+       items. A write cut by a core reset is carried out although the
+       transfer ends with ``apb_pslverr``.
    * - 6
      - The outline could not reach 52% at the top (39.8% in a 7.4 mm by
        1.85 mm strip), and shrinking the strip left no room for the ring
@@ -75,8 +85,11 @@ will be confirmed when the testbenches are written.
      - high
      - Outline derived from both utilizations at once (Specification,
        "Outline"), ring SRAMs in two quarter-turned columns 771 um wide.
-     - floorplan script and the utilization check in CI, run record at the
-       first placement (planned)
+     - The outline script (``make outline``) derives the outline from the
+       measured areas. The partition placed at 53.0%, and its routed
+       sign-off run passed placement. The top's utilization is measured by
+       ``scripts/utilization.tcl`` at placement, and that check is still
+       open.
    * - 7
      - Early SRAM clocks took 0.4 ns of the 0.7 ns skew budget and left
        0.3 ns for every flop in four partitions and the front end.
@@ -84,8 +97,9 @@ will be confirmed when the testbenches are written.
      - SRAM clock pins balanced with the flops, skew split 0.3 ns in a
        partition, 0.2 ns between taps and 0.2 ns in the front end, SRAM
        input hold closed with delay cells.
-     - flat skew and insertion script after clock tree synthesis, both
-       corners (planned)
+     - The partition's clock tree has 0.109 ns skew and 0.92 ns latency in
+       its routed sign-off run. The flat skew and insertion script across
+       the hierarchy is not written yet and stays open.
    * - 8
      - The bin budget left out the code spectrum (about 12,400 cycles), and
        the goal bounded the workload run only, so a slower BOC or
@@ -94,8 +108,10 @@ will be confirmed when the testbenches are written.
      - A bin is one window with the code held. Every run prints its longest
        ``bin_cycles`` and the goal ``bench_max_bin_cycles`` bounds all runs.
        Code spectra print ``code_cycles``.
-     - ``search_tb +test=bin_bpsk``, ``search_tb +test=bin_boc`` and
-       ``acq_tb +test=cross_band``, sign-off goal (planned)
+     - ``search_tb +test=workload`` and ``search_tb +test=boc`` pass, with a
+       longest ``bin_cycles`` of 25,807 and ``code_cycles`` of 12,389.
+       ``acq_tb +test=collide`` passes and gives 25,915 from the ports. The
+       top's sign-off goal check is still open.
    * - 9
      - The cell ceiling of 32,000 lets up to twice the estimate through the
        size check.
@@ -103,45 +119,50 @@ will be confirmed when the testbenches are written.
      - No change. The ceiling is a bar, because synthesis settings alone
        move a count by half. The outline is derived from the measured
        counts.
-     - run record of the first synthesis with counts per level (planned)
+     - The first synthesis counted 30,913 cells in the partition, and 23,721
+       remained after the three-multiplier products. The top's own logic
+       counted 49,639 cells at first synthesis with 16 entries, and 37,304
+       with ``CAND_ENTRIES`` = 8 after the control logic was reduced.
    * - 10
      - The cross-band check searched the first window's code phase, but the S
        window ends 299.5 us after the L5 one, about 613 samples away.
      - medium
      - Every window is stamped with a free-running ``core_clk`` count, and
        the lag is carried by the stamp difference.
-     - ``acq_tb +test=cross_band_offset``, band clocks offset from each
-       other (planned)
+     - ``acq_tb +test=offset`` passes, with the band clocks offset and a
+       satellite confirmed on S at the carried phase.
    * - 11
      - Peak records of two partitions meet on the westbound chain in one
        cycle and one is lost.
      - medium
      - A one-entry buffer per partition, driven only when nothing arrives
        from the east. The table takes records in any order.
-     - ``acq_tb +test=peak_collide``, windows 2, 4 and 6 cycles apart
-       (planned)
+     - ``search_tb +test=noncoh`` and ``acq_tb +test=collide`` pass, with
+       windows 2 to 7 core cycles apart at the top.
    * - 12
      - Half a bin of error on L5 becomes 1.06 bins on S, and the peak falls
        by 4.5 dB to 8.9 dB.
      - medium
      - Doppler refined from the neighbours before scaling, and the scaled
        bin searched with its neighbours.
-     - reference model, and ``acq_tb +test=bin_edge`` (planned)
+     - ``acq_tb +test=offset`` passes. The refinement is not visible in the
+       bench, so the run covers this finding only through the confirmation
+       on the other band (``check`` = 1).
    * - 13
      - 32-bit non-coherent sums wrap after four full-scale passes and a
        weaker neighbour wins.
      - medium
      - Each magnitude is shifted right by 4 before the add, at most 16
        windows are summed and sums saturate.
-     - ``search_tb +test=full_scale``, 16 windows with a full-scale peak
-       (planned)
+     - ``search_tb +test=maxcount`` and ``search_tb +test=saturate`` pass.
    * - 14
      - Running the forward address pattern again does not give an inverse
        transform, so a single delay gives no single peak.
      - medium
      - The inverse runs the transposed pattern and ends in natural order.
        Both patterns are in the Interface, "Partition datapath".
-     - reference model, and ``search_tb +test=single_delay`` (planned)
+     - ``search_tb +test=single_delay`` and the reference model's self-checks
+       pass.
    * - S1
      - A stopped band fills the table with entries waiting for a cross-band
        check, which halts search on the band that still runs. The waiting
@@ -150,7 +171,8 @@ will be confirmed when the testbenches are written.
      - Handled. Entries waiting on a stopped band return to found, are no
        longer held and are searched again on the home band before another
        check (Interface, "Band stops").
-     - ``acq_tb +test=band_stop`` with the table filled (planned)
+     - ``acq_tb +test=stop`` passes without a full table. A stopped band with
+       the table filled is not run at the top.
    * - S2
      - The restricted-service port could not ask for a code or mark where
        one starts, so a core reset in mid-code misaligns every later code.
@@ -159,15 +181,18 @@ will be confirmed when the testbenches are written.
        ``rs_tag`` on the beats, and beats discarded until the first beat
        that answers the current request (Interface, "Restricted-service
        code stream").
-     - ``acq_tb +test=rs_restart``, core reset in mid-code and beats with
-       stale tags (planned)
+     - ``acq_tb +test=boc`` and ``acq_tb +test=rs_restart`` fail now, listed
+       among the open sign-off items. Tags do not restart from 0 after a
+       core reset, a repeated first marker does not restart the code, and a
+       three-bin restricted-service sweep never reports.
    * - S3
      - The result's code phase had no time reference visible at the ports.
      - medium
      - Handled. The phase is that at the first ``res_valid`` cycle,
        computed from the window stamp, and the record is held unchanged
        until accepted (Interface, "Result records").
-     - ``acq_tb +test=result_phase`` with ``res_ready`` held low (planned)
+     - ``acq_tb +test=workload`` passes, with the first record held
+       150 us.
    * - S4
      - Holding new bins does not save the peaks of bins already running when
        the table fills, and one shadow record cannot hold two.
@@ -175,12 +200,14 @@ will be confirmed when the testbenches are written.
      - Handled. Each sweep reserves its entry before its bins start, and a
        held entry never enters validation. The shadow record is gone
        (Interface, "Operation").
-     - ``acq_tb +test=table_busy`` (planned)
+     - ``acq_tb +test=table_full`` passes at the default 8 entries.
    * - S5
      - Scan capture between clock domains was timed in neither mode.
      - medium
      - Handled in the constraints. In shift only ``test_mode`` is held by
        case analysis, and ``scan_en`` is free with its input delay, so
        shift, capture and the ``scan_en`` network are timed at 25 MHz.
-     - sign-off timing in the shift mode, and the scan shift simulation
-       through every chain (planned)
+     - The shift constraints of both levels (``sdc/acq_shift.sdc`` and
+       ``sdc/search_shift.sdc``) are judged by the sign-off timing check in
+       the shift mode once routed. The partition's routed sign-off run passed
+       slack in both modes, and the top is not routed yet.
