@@ -48,6 +48,7 @@
       "+test=single_delay",
       "+test=boc",
       "+test=tie",
+      "+test=registers",
       "+test=chains",
       "+test=abort",
       "+test=reset",

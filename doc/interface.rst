@@ -738,8 +738,10 @@ Partition configuration
      - none
      - ignored
 
-Every register resets to 0. A write to ``JOB`` starts a job, and the other
-registers are taken at that write. ``JOB`` kind 3 does nothing and gives no
+The registers other than ``JOB`` have no reset value. The top writes
+``CODE_SHIFT`` before every code job and ``DOPPLER`` and ``SHIFTS`` before
+every window job. A write to ``JOB`` starts a job, and the other registers are
+taken at that write. ``JOB`` kind 3 does nothing and gives no
 record. A partition runs one job at a time and the top writes ``JOB`` only to
 an idle partition, with one exception: an abort may be written to a partition
 that waits for a window. Every job ends with exactly one peak-chain record.

@@ -186,6 +186,25 @@ def case_reset():
                 note="random code, lag 1000, +200 Hz, default shifts, for a reset in mid-job")
 
 
+def case_registers():
+    points = codegen.sample(random_chips(26))
+    word = doppler.word_from_hz(-600.0)
+    window = synthetic_window(points, 700, 12.0, -600.0, 20.0, seed=27)
+    other_shifts = partition.shifts_word(0x2AA, 0x555, 12)
+
+    # The third code job keeps the CODE_SHIFT written for the second
+    writes = [(partition.CODE_SHIFT, 0x7FF), (partition.DOPPLER, word & 0xFFFFFFFF), (partition.SHIFTS, other_shifts)]
+    writes += [(5, 0x1234_50F0), (partition.JOB, partition.job_word(partition.JOB_CODE, tag=7))]
+    writes += bin_jobs(8, word, 1)
+    writes += [(partition.CODE_SHIFT, 0x3FF), (partition.SHIFTS, other_shifts), (6, 0xFFFF_F800)]
+    writes += [(partition.JOB, partition.job_word(partition.JOB_CODE, tag=9))]
+    writes += bin_jobs(10, word, 1)
+    writes += [(partition.JOB, partition.job_word(partition.JOB_CODE, tag=11))]
+    writes += bin_jobs(12, word, 1)
+    return dict(part_id=3, writes=writes, points=points, windows=[window],
+                note="code shifts 0x7ff then 0x3ff with other writes before each code job, then one kept")
+
+
 SEARCH_CASES = {
     "search_clean": case_clean,
     "search_twowindows": case_twowindows,
@@ -198,6 +217,7 @@ SEARCH_CASES = {
     "search_workload": case_workload,
     "search_noncoh": case_noncoh,
     "search_reset": case_reset,
+    "search_registers": case_registers,
 }
 
 

@@ -683,7 +683,7 @@ module search_tb;
         run_case(0);
       end
 
-      "maxcount", "saturate", "tie", "clean", "twowindows": begin
+      "maxcount", "saturate", "tie", "clean", "twowindows", "registers": begin
         run_case(0);
       end
 
