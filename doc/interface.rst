@@ -486,9 +486,9 @@ ignored on write. RW registers read back what was written.
      - 0
      - 9:0 G2 start on L5; 25:16 G2 start on S
 
-The registers are cleared by ``apb_rst_n`` alone, so a core reset leaves
-them as written and the search starts again by itself after it. The event
-bits of ``STATUS`` are core state and are cleared by the core reset. A write
+The registers, the event bits of ``STATUS`` included, are cleared by
+``apb_rst_n`` alone, so a core reset leaves them as written and the search
+starts again by itself after it. A write
 to a configuration register while a search runs takes effect at the next
 sweep. Writing a 1 to a W1C bit in the same cycle that its event sets it
 leaves it set. Status bits 0, 1, 4 and 5 read the core domain's state, at most
@@ -602,7 +602,8 @@ Resets
      - Effect on the other domains
    * - ``core_rst_n``
      - 8 ``core_clk`` and 3 ``apb_clk`` cycles
-     - scheduler, table, decimators, partitions, result port, core side of the bridge
+     - scheduler, table, decimators, partitions and result port; the bridge
+       refuses requests but keeps the answer of a transfer in flight
      - APB transfers end with ``apb_pslverr`` until released; band capture goes on
    * - ``l5_rst_n``, ``s_rst_n``
      - 4 cycles of its band clock, or 100 ns while that clock is stopped

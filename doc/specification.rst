@@ -282,8 +282,11 @@ must see the pulse on another clock:
 
 A reset of one domain alone works out as follows.
 
-* Core reset: the scheduler, table, decimators, partitions, stamp counter,
-  result port and the core side of the bridge clear. The register file keeps
+* Core reset: the scheduler, table, decimators, partitions, stamp counter
+  and result port clear. The bridge's request synchronizer, pending write and
+  answer are cleared by the APB reset instead, so a transfer in flight still
+  gets its true outcome, and while the core is in reset the bridge answers
+  every request with a refusal. The register file keeps
   its contents, so a search that was enabled starts again with the first
   enabled satellite once the reset ends. Capture goes on in both bands and
   the rings stay valid.
@@ -367,9 +370,10 @@ The pointer moves only once every 51 core cycles, far slower than that.
 
 Capture writes a word into the ring at one band edge and moves the pointer at
 the next, so a word is in the macro a full band cycle before its pointer can
-be seen. The core side takes a request only once it has seen the request low
-after its own reset, so a request that was raised before a core reset is not
-served twice. Status read through the bridge is sampled in the core domain
+be seen. A request that is raised before or during a core reset ends on the core
+side's own answer. The register write and the error answer follow one flop
+(``local_refused``), so a write is either done and served, or not done and
+refused, whatever cycle the reset asserts in. Status read through the bridge is sampled in the core domain
 when the request arrives, which makes it at most four ``apb_clk`` cycles old
 when the transfer ends.
 

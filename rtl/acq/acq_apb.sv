@@ -1,6 +1,7 @@
 // APB slave, APB side of the bridge to core_clk. Each transfer raises a request that the core side
 // answers with an acknowledge, and the next request waits until that acknowledge has fallen again.
-// A transfer that meets the core domain in reset withdraws its request and ends with an error.
+// A transfer that starts while the core domain is in reset ends with an error without a request.
+// A request already raised is always ended by the core side's answer, served or refused.
 module acq_apb (
   input  logic        clk,
   input  logic        rst_n,
@@ -25,6 +26,7 @@ module acq_apb (
   logic       ack_sync;
   logic       access;
   logic       launch;
+  logic       answer;
   logic       refuse;
   logic [1:0] core_up;
   logic [1:0] reset_seen;
@@ -36,8 +38,8 @@ module acq_apb (
     .q     (ack_sync)
   );
 
-  // The core side needs a few core cycles after its release before it takes a request, so we
-  // launch only two cycles after the core reset's release shows here.
+  // The core side refuses requests until its own release, which can trail ours by a few core
+  // cycles, so we launch only two cycles after the core reset's release shows here.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       core_up <= '0;
@@ -61,8 +63,9 @@ module acq_apb (
   end
 
   assign access = apb_psel & apb_penable & ~apb_pready;
-  assign launch = access & (core_up == 2'd2) & ~req & ~ack_sync;
-  assign refuse = access & ~core_rst_apb_n & (reset_seen == 2'd2);
+  assign launch = access & core_rst_apb_n & (core_up == 2'd2) & ~req & ~ack_sync;
+  assign answer = access & req & ack_sync;
+  assign refuse = access & ~req & ~core_rst_apb_n & (reset_seen == 2'd2);
 
   // Transfer held for the core side. Not reset, so that a request cut short by the APB reset
   // still finds its address and data if the core side has caught it.
@@ -82,21 +85,19 @@ module acq_apb (
       apb_prdata <= '0;
     end else begin
       apb_pready <= 1'b0;
-      if (!core_rst_apb_n) begin
-        req <= 1'b0;
-      end else if (launch) begin
+      if (launch) begin
         req <= 1'b1;
-      end else if (access && req && ack_sync) begin
+      end else if (answer) begin
         req <= 1'b0;
       end
-      if (refuse) begin
-        apb_pready <= 1'b1;
-        apb_pslverr <= 1'b1;
-        apb_prdata <= '0;
-      end else if (access && core_rst_apb_n && req && ack_sync) begin
+      if (answer) begin
         apb_pready <= 1'b1;
         apb_pslverr <= resp_error;
         apb_prdata <= resp_rdata;
+      end else if (refuse) begin
+        apb_pready <= 1'b1;
+        apb_pslverr <= 1'b1;
+        apb_prdata <= '0;
       end
     end
   end

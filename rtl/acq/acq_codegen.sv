@@ -53,6 +53,7 @@ module acq_codegen (
   logic       locked;
   logic [6:0] beat_count;
   logic       take;
+  logic [6:0] take_index;
   logic       store_en;
   logic [6:0] store_index;
   logic [7:0] store_chips;
@@ -68,6 +69,9 @@ module acq_codegen (
   // Restricted-service beats: discard until the first beat of the current tag
   assign take = rs_req & rs_valid & (rs_tag == rs_req_tag) & (locked | rs_first);
 
+  // A later first beat of the current tag starts the code again from chip 0
+  assign take_index = rs_first ? 7'd0 : beat_count;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rs_req <= 1'b0;
@@ -80,19 +84,21 @@ module acq_codegen (
       store_index <= '0;
     end else begin
       store_en <= take;
-      store_index <= beat_count;
+      store_index <= take_index;
       if (code_req_valid && code_req_ready && code_restricted) begin
         rs_req <= 1'b1;
         rs_req_id <= code_sat;
         rs_req_band <= code_band;
-        rs_req_tag <= rs_req_tag + 2'd1;
         locked <= 1'b0;
         beat_count <= '0;
       end else if (take) begin
         locked <= 1'b1;
-        beat_count <= beat_count + 7'd1;
-        if (beat_count == 7'd127) begin
+        beat_count <= take_index + 7'd1;
+
+        // Last beat: drop the request, next tag
+        if (take_index == 7'd127) begin
           rs_req <= 1'b0;
+          rs_req_tag <= rs_req_tag + 2'd1;
         end
       end
     end

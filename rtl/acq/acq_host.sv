@@ -84,6 +84,7 @@ module acq_host (
   acq_bridge u_bridge (
     .clk        (core_clk),
     .rst_n      (core_rst_n),
+    .regs_rst_n (regs_rst_n),
     .req        (req),
     .hold_write (hold_write),
     .hold_addr  (hold_addr),

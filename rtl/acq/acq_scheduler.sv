@@ -202,6 +202,7 @@ module acq_scheduler #(
   // lanes
   logic [1:0]  lane_mode;
   logic [4:0]  lane_settle [2];
+  logic [1:0]  lane_served;
   logic [1:0]  stopped_seen;
   logic [1:0]  epoch [2];
 
@@ -289,6 +290,8 @@ module acq_scheduler #(
   logic [3:0] need_drop;
   logic [3:0] need_switch;
   logic [3:0] can_write;
+  logic [1:0] lane_current;
+  logic [1:0] lane_other;
   logic [1:0] lane_blocked;
   logic [3:0] just_written;
 
@@ -305,15 +308,25 @@ module acq_scheduler #(
     end
     for (int b = 0; b < 2; b++) begin
       lane_busy[b] = |lane_user[b];
-      lane_blocked[b] = 1'b0;
+      lane_current[b] = 1'b0;
+      lane_other[b] = 1'b0;
       for (int p = 0; p < 4; p++) begin
-        if (need_window[p] && !need_drop[p] && part_band[p] == 1'(b) && part_mode[p] != lane_mode[b]) begin
-          lane_blocked[b] = 1'b1;
+        if (need_window[p] && !need_drop[p] && part_band[p] == 1'(b)) begin
+          if (part_mode[p] == lane_mode[b]) begin
+            lane_current[b] = 1'b1;
+          end else begin
+            lane_other[b] = 1'b1;
+          end
         end
       end
+
+      // Modes take turns on a shared lane: each switch lets the new mode's jobs
+      // onto the lane until it has taken a window, so neither mode is shut out.
+      lane_blocked[b] = lane_other[b] && lane_served[b];
     end
     for (int p = 0; p < 4; p++) begin
-      need_switch[p] = need_window[p] && !need_drop[p] && part_mode[p] != lane_mode[part_band[p]] && !lane_busy[part_band[p]] && lane_settle[part_band[p]] == 5'd0;
+      need_switch[p] = need_window[p] && !need_drop[p] && part_mode[p] != lane_mode[part_band[p]] && !lane_busy[part_band[p]] && lane_settle[part_band[p]] == 5'd0
+                       && (lane_served[part_band[p]] || !lane_current[part_band[p]]);
       can_write[p] = need_window[p] && !need_drop[p] && part_mode[p] == lane_mode[part_band[p]] && !lane_blocked[part_band[p]] && lane_settle[part_band[p]] == 5'd0;
     end
   end
@@ -485,6 +498,7 @@ module acq_scheduler #(
       lane_mode <= '0;
       lane_settle[0] <= '0;
       lane_settle[1] <= '0;
+      lane_served <= '0;
       stopped_seen <= '0;
       epoch[0] <= '0;
       epoch[1] <= '0;
@@ -551,6 +565,9 @@ module acq_scheduler #(
         end
         if (lane_settle[b] != 5'd0) begin
           lane_settle[b] <= lane_settle[b] - 5'd1;
+        end
+        if (window_taken[b]) begin
+          lane_served[b] <= 1'b1;
         end
       end
 
@@ -628,6 +645,7 @@ module acq_scheduler #(
           end else if (|need_switch) begin
             lane_mode[part_band[first_of_four(need_switch)]] <= part_mode[first_of_four(need_switch)];
             lane_settle[part_band[first_of_four(need_switch)]] <= 5'd31;
+            lane_served[part_band[first_of_four(need_switch)]] <= 1'b0;
           end else if (|can_write) begin
             act_part <= first_of_four(can_write);
             if (part_state[first_of_four(can_write)] == PartNext) begin
