@@ -14,8 +14,12 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks {l5_clk s_clk}]
 
 # Band and APB inputs under the core clock
 # These ports reach core clock registers only through a test clock mux. The shift mode times them
-# at 25 MHz, so at the functional period they are left out here.
-set_false_path -from [get_ports {l5_i* l5_q* s_i* s_q* apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}] -to [get_clocks core_clk]
+# at 25 MHz, so at the functional period their setup is left out here.
+set_false_path -setup -from [get_ports {l5_i* l5_q* s_i* s_q* apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}] -to [get_clocks core_clk]
+# Their hold in the shift mode is the shift mode's own: the band samples come straight into the
+# capture registers, which the core clock reaches late through the mux, and missed hold by up to
+# 64 ps at sign-off while the flow could not see them. They carry that mode's minimum delay too.
+set_input_delay {*}$core -min 0.0 -add_delay [get_ports {l5_i* l5_q* s_i* s_q*}]
 
 # Test ports at the shift rate
 # Scan enable and the chains run through all four partitions and switch only in test, at 25 MHz.

@@ -20,6 +20,18 @@ set_clock_uncertainty -hold 0.05 [get_clocks apb_clk]
 if {![info exists test_controls_free]} {
     # Functional use: test mode and scan enable are low, so each test clock mux passes its own clock.
     set_case_analysis 0 [get_ports {test_mode scan_en}]
+    # Both pass through each partition to the next on buffers, which its timing model gives as
+    # plain arcs that carry no constant, so the later partitions' pins are held low as well.
+    set_case_analysis 0 [get_pins {u_search_1/test_mode_in u_search_2/test_mode_in u_search_3/test_mode_in}]
+    set_case_analysis 0 [get_pins {u_search_1/scan_en_in u_search_2/scan_en_in u_search_3/scan_en_in}]
+    # A scan chain runs from core clock registers into band registers' scan inputs. These take
+    # nothing while scan_en is low, and the cells' checks on them do not follow scan_en, so the
+    # hops are bounded by the band period and have no hold check here; the shift mode times them
+    # on one clock. No other core clock path reaches a band register, since the capture takes
+    # only its band's pins.
+    set band_scan_inputs [get_pins -of_objects [all_registers -clock [get_clocks {l5_clk s_clk}]] -filter "lib_pin_name == SCD"]
+    set_max_delay -ignore_clock_latency 61.035 -from [get_clocks core_clk] -to $band_scan_inputs
+    set_false_path -hold -from [get_clocks core_clk] -to $band_scan_inputs
 }
 
 # On-chip variation, on cells and nets

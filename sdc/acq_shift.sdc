@@ -9,6 +9,9 @@ set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
 # scan_en stays free, so that shift paths, capture paths between the domains and the scan enable
 # network are all timed in this mode.
 set_case_analysis 1 [get_ports test_mode]
+# It passes through each partition to the next on a buffer, which the partition's timing model
+# gives as a plain arc that carries no constant, so the later partitions' pins are held high as well.
+set_case_analysis 1 [get_pins {u_search_1/test_mode_in u_search_2/test_mode_in u_search_3/test_mode_in}]
 
 # On-chip variation, on cells and nets
 set_timing_derate -early 0.95
