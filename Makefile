@@ -40,9 +40,13 @@ cts_script_search := flow/cts.tcl
 cts_script_acq := flow/acq/cts.tcl
 groute_script_search := flow/groute.tcl
 groute_script_acq := flow/acq/groute.tcl
+route_script_search := flow/route.tcl
+route_script_acq := flow/acq/route.tcl
+finish_script_search := flow/finish.tcl
+finish_script_acq := flow/acq/finish.tcl
 later_views_acq = flow/acq/common.tcl $(search_views)
-inputs_route = $(flow_common) $(LAYOUT_HOOKS) flow/$(1)/settings.tcl flow/route.tcl $(BUILD)/$(1)/7_groute.odb
-inputs_finish = $(flow_common) $(LAYOUT_HOOKS) flow/$(1)/settings.tcl flow/finish.tcl $(BUILD)/$(1)/8_route.odb
+inputs_route = $(flow_common) $(LAYOUT_HOOKS) flow/$(1)/settings.tcl $(route_script_$(1)) $(later_views_$(1)) $(BUILD)/$(1)/7_groute.odb
+inputs_finish = $(flow_common) $(LAYOUT_HOOKS) flow/$(1)/settings.tcl $(finish_script_$(1)) $(later_views_$(1)) $(BUILD)/$(1)/8_route.odb
 inputs_gds = flow/gds.py $(design) $(BUILD)/$(1)/final.odb
 
 # Kit views for the GDS
@@ -57,7 +61,7 @@ layout_env = LEVEL=$(1) BUILD=$(BUILD)/$(1) NETLIST=$(BUILD)/$(1)/synth.v SDC=$(
 top_of = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["top"])' $(design))
 
 define stage_hash
-$(BUILD)/$(1)/$(2).hash: $$(call inputs_$(2),$(1)) $$(wildcard sdc/*.sdc) FORCE
+$(BUILD)/$(1)/$(2).hash: $$(call inputs_$(2),$(1)) $$(wildcard sdc/$(1)_*.sdc) FORCE
 	@mkdir -p $$(@D)
 	@sha256sum $$(filter-out FORCE,$$^) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
@@ -85,10 +89,12 @@ $(call layout_stage,$(1),place,5_place,$(place_script_$(1)))
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_flow,$(level))))
 
-# Top from the clock tree to global route
-$(foreach stage,cts groute,$(eval $(call stage_hash,acq,$(stage))))
+# Top from the clock tree to the routed and filled layout
+$(foreach stage,cts groute route finish,$(eval $(call stage_hash,acq,$(stage))))
 $(eval $(call layout_stage,acq,cts,6_cts,flow/acq/cts.tcl))
 $(eval $(call layout_stage,acq,groute,7_groute,flow/acq/groute.tcl))
+$(eval $(call layout_stage,acq,route,8_route,flow/acq/route.tcl))
+$(eval $(call layout_stage,acq,finish,final,flow/acq/finish.tcl))
 
 # Partition from placement to GDS
 $(foreach stage,cts groute route finish gds abstract early_views,$(eval $(call stage_hash,search,$(stage))))
@@ -142,6 +148,8 @@ $(foreach level,$(LEVELS),$(eval $(call level_targets,$(level))))
 
 acq-cts: $(BUILD)/acq/6_cts.odb
 acq-groute: $(BUILD)/acq/7_groute.odb
+acq-route: $(BUILD)/acq/8_route.odb
+acq-finish: $(BUILD)/acq/final.odb
 
 search-cts: $(BUILD)/search/6_cts.odb
 search-groute: $(BUILD)/search/7_groute.odb
@@ -228,4 +236,4 @@ ci:
 tool-versions:
 	@$(TOOL_VERSIONS)
 
-.PHONY: four-state four-state-bad scan-shift scan-shift-bad FORCE search-abstract outline check-floorplan-fails ci ci-flow search-equivalence acq-early-synth tool-versions acq-cts acq-groute
+.PHONY: four-state four-state-bad scan-shift scan-shift-bad FORCE search-abstract outline check-floorplan-fails ci ci-flow search-equivalence acq-early-synth tool-versions acq-cts acq-groute acq-route acq-finish

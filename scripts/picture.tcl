@@ -22,4 +22,8 @@ gui::set_display_controls "Nets/Power" visible true
 gui::set_display_controls "Nets/Ground" visible true
 # Routed wires make a large file, so a routed level is drawn at a coarser scale.
 set microns_per_pixel [expr {$stage eq "5_place" ? 2.0 : 4.0}]
-save_image -resolution $microns_per_pixel $::env(BUILD)/$stage.png
+if {[info exists ::env(MICRONS_PER_PIXEL)]} {
+  set microns_per_pixel $::env(MICRONS_PER_PIXEL)
+}
+set picture [expr {[info exists ::env(PICTURE)] ? $::env(PICTURE) : "$::env(BUILD)/$stage.png"}]
+save_image -resolution $microns_per_pixel $picture

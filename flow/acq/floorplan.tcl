@@ -93,29 +93,11 @@ puts [format "front end %.1f um: ring columns at %.1f, partitions from %.1f" $fr
 # Halos
 cut_rows -halo_width_x $sram_halo_pin -halo_width_y $sram_halo_side
 
-# Pin faces
-# Global routes overflowed on Metal2 in front of the columns' pins, where the read
-# registers, the pin escapes and the logic met. A band there takes cells only up to a share.
-foreach {names face} [list $west_column west $east_column east] {
-  set boxes {}
-  foreach name $names {
-    lappend boxes [[$block findInst [find_macro $sram_ring $name]] getBBox]
-  }
-  set low [expr {min([[lindex $boxes 0] yMin], [[lindex $boxes 1] yMin]) / 1000.0}]
-  set high [expr {max([[lindex $boxes 0] yMax], [[lindex $boxes 1] yMax]) / 1000.0}]
-  if {$face eq "west"} {
-    set edge [expr {[[lindex $boxes 0] xMin] / 1000.0 - $sram_halo_pin}]
-    create_blockage -region [list [expr {$edge - $pin_face_band}] $low $edge $high] -max_density $pin_face_density
-  } else {
-    set edge [expr {[[lindex $boxes 0] xMax] / 1000.0 + $sram_halo_pin}]
-    create_blockage -region [list $edge $low [expr {$edge + $pin_face_band}] $high] -max_density $pin_face_density
-  }
-}
-
 # Pins by side
 set west {}
 set north {}
 set south {}
+set chain_ends {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {$name eq "core_clk"} {
@@ -125,6 +107,8 @@ foreach bterm [$block getBTerms] {
     lappend west $name
   } elseif {[string match res_* $name]} {
     lappend north $name
+  } elseif {[string match scan_out* $name]} {
+    lappend chain_ends $name
   } else {
     lappend south $name
   }
@@ -132,9 +116,16 @@ foreach bterm [$block getBTerms] {
 set middle [expr {round($die_width / 2 / $track_x) * $track_x}]
 place_pin -pin_name core_clk -layer $clock_pin_layer -location [list $middle 0] -pin_size {0.3 1.0} -force_to_die_boundary
 
+# The north and south pins serve the logic east of the ring columns. Spread under the columns
+# too, their wires crowded round the columns' south-east corner in global routing.
+set logic_x0 [expr {$columns_x + 2 * $sram_width + $sram_halo_pin}]
 set_io_pin_constraint -pin_names $west -region left:*
-set_io_pin_constraint -pin_names $north -region [format "top:%.2f-%.2f" $core_x0 $front_end_x1]
-set_io_pin_constraint -pin_names $south -region [format "bottom:%.2f-%.2f" $core_x0 $front_end_x1]
+set_io_pin_constraint -pin_names $north -region [format "top:%.2f-%.2f" $logic_x0 $front_end_x1]
+set_io_pin_constraint -pin_names $south -region [format "bottom:%.2f-%.2f" $logic_x0 $front_end_x1]
+
+# The chains end in the last partition, so their outputs leave the south edge under it.
+set last [[$block findInst [lindex $partitions end]] getBBox]
+set_io_pin_constraint -pin_names $chain_ends -region [format "bottom:%.2f-%.2f" [expr {[$last xMin] / 1000.0}] [expr {[$last xMax] / 1000.0}]]
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -min_distance 2.0
 
 check_macros

@@ -159,6 +159,11 @@ foreach name $tree_roots {
 }
 global_connect
 
+# Port buffers
+# Each port that switches meets a buffer first, so that the level above sees one
+# known load and drive at every pin.
+buffer_ports -inputs -outputs
+
 # Repair
 estimate_parasitics -placement
 repair_design

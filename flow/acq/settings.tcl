@@ -2,15 +2,15 @@
 
 # Floorplan
 # Outline from scripts/outline.py on the synthesis at CAND_ENTRIES = 8: the top's
-# content of 1.888 mm2 over the core less the partitions reads 52%, with the plain
+# content of 1.889 mm2 over the core less the partitions reads 52%, with the plain
 # and trunk channels counted in that area. The partition's height and the trunk set
 # the strip's height, and the 52% rule its width.
-set die_width 8349.12
+set die_width 8351.04
 set die_height 1840.86
 # Rows lie on the die's own 3.78 um grid, so the core's y margin is a whole row count.
 set core_margin_x 20.16
 set core_margin_y 22.68
-set front_end_width 1712.96
+set front_end_width 1714.88
 
 set partition search
 # The routed abstract, and the placed partition's timing until the top reads the routed one
@@ -25,11 +25,12 @@ set trunk 40.0
 # to back with their pins facing the logic on either side.
 set west_column {u_band_l5.*u_ram_odd u_band_l5.*u_ram_even}
 set east_column {u_band_s.*u_ram_odd u_band_s.*u_ram_even}
+# The strip west of the columns holds only the L5 band's logic. At a share of 0.35 the
+# placer filled it with the code generator, whose 600 wires to the registers east of the
+# columns then crowded round them.
 set west_logic_share 0.12
 set sram_halo_pin 15.0
 set sram_halo_side 10.0
-set pin_face_band 40.0
-set pin_face_density 30
 set partition_halo [list $channel 0.0]
 
 set pin_layers_vertical {Metal2 Metal4}
@@ -37,8 +38,8 @@ set pin_layers_horizontal {Metal3 Metal5}
 set clock_pin_layer Metal4
 
 set signal_layers Metal1-TopMetal1
-# Clock wires run above the crowded lower layers at the SRAM pin faces, where their
-# detours in global routing put the south of the front end 0.2 ns behind its north.
+# Clock wires run above the crowded lower layers, whose detours in global routing put
+# the south of the front end 0.2 ns behind its north.
 set clock_layers Metal4-Metal5
 
 # Power grid
@@ -65,8 +66,8 @@ set tree_buffer sg13g2_buf_4
 set tree_fanout 8
 
 # Clock tree
-# Built to 0.12 ns: global routes added 0.1 ns to a tree built to the 0.2 ns of the
-# front end's share, and took it past that share.
+# Built to 0.12 ns, under the front end's 0.2 ns share, because the skew rose by about
+# 0.1 ns from the placement's wires to the global routes.
 set clock_max_skew 0.12
 # The front end's share of the core clock's skew, registers and SRAM pins together, and
 # the taps' share; the partition's own tree takes the rest. Other clocks keep their limits.

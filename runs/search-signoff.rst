@@ -1,0 +1,78 @@
+Partition sign-off
+==================
+
+The partition was taken from synthesis to GDS by ``make search-final`` and
+then through one whole sign-off run, ``signoff run signoff/search.toml
+--record``, on commit f9aa344. The verdict was SIGNOFF PASS, with 29 checks
+passed and frozen, rebuilt, levels, faults and record not applicable. Its
+figures are in ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 80 s
+   PASS  clocks       10 of 10 items passed, 150 s
+   PASS  gatesim      24 of 24 items passed, 357 s
+   PASS  ir           2 of 2 items passed, 357 s
+   PASS  mutants      2 of 2 items passed, 485 s
+           note: survivor 108 (control): rtl/search/search_sequencer.sv:206: 'count >= WRITE_DELAY' stuck at 1
+   PASS  lvs          10 of 10 items passed, 499 s
+   PASS  drc          3 of 3 items passed, 1012 s
+           note: density was not checked
+   SIGNOFF PASS search: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup slack, slow / typical / fast (func)
+     - +0.639 / +1.268 / +1.554 ns
+   * - hold slack, fast / typical / slow
+     - +0.103 / +0.203 / +0.386 ns
+   * - clock latency and skew, slow
+     - 0.923 ns and 0.109 ns
+   * - clock slew at typical
+     - 53 ps
+   * - port skew
+     - 0.055 ns
+   * - utilization
+     - 53.2%
+   * - die
+     - 1,608.96 x 1,753.92 um
+   * - placed cells, cell area
+     - 29,657, 430,276 um2
+   * - router violations, DRC markers
+     - 0, 0
+   * - power on the workload
+     - 41.6 mW
+   * - static drop
+     - 0.075% (0.9 mV)
+   * - coverage
+     - 100% of lines, 99.5% of branches
+   * - mutants
+     - 100% and 95% (control)
+
+Two earlier whole runs on the same layout flow found one layout fault and a
+run of simulation faults. The first showed 166 ports that met logic with no
+buffer (``electrical:port_buffers``), so the clock-tree stage now buffers
+every port and the flow was rerun from there. Gate simulation then failed on
+both the synthesized and the routed netlist while equivalence proved them
+equal to the RTL. The cause was in the bench, which drove its stimulus on
+the rising edge and raced the clock tree's cells; it now drives on the
+falling edge, and every gate run passes.
+
+The static drop is that of the partition alone, fed at its own TopMetal1 pin
+shapes, so it leaves out the top's grid. The drop budget gives 1.5% to each
+level.
+
+What was not checked: density rules (the kit's density deck was not asked
+for), the inside of the SRAM macros (black boxes in DRC and LVS), and the
+scan capture behaviour in simulation (the project's scan shift check covers
+shift only). The control mutant that survives writes words that the same
+stage overwrites before any read, so no run at the ports can tell it apart.
+
+The partition's routed timing report of the flow itself shows a worst
+slack of about -2.5 ns on the path from ``test_mode_in`` to ``rst_out_n``.
+That path exists only in the flow's constraints, where the test controls are
+left free; both sign-off modes hold ``test_mode`` constant and time nothing
+on it.
