@@ -561,65 +561,82 @@ Outline
 The outline follows from both utilizations at once. Utilization here is the
 placed standard cells (after the clock tree and repair, without fill) plus
 the level's own SRAMs, over the area the level places in. For the top that is
-the core less the partitions and the plain channels, which hold only the
-trunk, repeaters and wires.
+the core less the partitions, so the plain channels and the trunk channel
+count as the top's own area.
 
 * The partition's area ``A`` is its content over 0.53.
-* The strip's area is ``4H^2 = 4A + C / 0.52 + channels``, with ``C`` the
-  top's own content and ``H`` the strip's height.
-* The partition's height is ``H`` less the trunk channel and the core margins,
+* The strip's area is ``4A + C / 0.52``, with ``C`` the top's own content. The
+  channels lie inside ``C / 0.52``, because the utilization rule counts them
+  as the top's core.
+* The partition's height is the strip's core height less the trunk channel,
   and its width is ``A`` over that height.
 * The front-end region takes what is left of the width.
 * The SRAM stack and the feedthrough strip must fit the partition's height
   with real halos.
 
-With our estimates, about 19 um² for a cell as placed, 16,000 cells per
-partition and 16,000 of the top's own:
+The plan also stated the strip as ``4A + C / 0.52`` plus the channels. Sized
+that way, the top would read about 43% by the utilization rule, so we keep
+the rule and size the strip without the extra term. With the plan's
+estimates (about 19 um² for a cell as placed, 16,000 cells per partition and
+16,000 of the top's own) this gives:
 
 .. list-table::
    :header-rows: 1
    :widths: 60 40
 
-   * - Quantity
+   * - Quantity (estimate)
      - Value
-   * - partition cells, 16,000 x 19 um²
-     - 0.304 mm²
-   * - partition SRAMs, 4 x 784.48 x 336.46 um²
-     - 1.056 mm²
+   * - partition cells and SRAMs, 0.304 + 1.056 mm²
+     - 1.360 mm²
    * - partition area ``A`` = 1.360 / 0.53
      - 2.566 mm²
-   * - top cells, 16,000 x 19 um²
-     - 0.304 mm²
-   * - ring SRAMs, 4 x 685.49 x 385.37 um²
-     - 1.057 mm²
-   * - front-end region ``C / 0.52`` = 1.361 / 0.52
+   * - top cells and ring SRAMs, 0.304 + 1.057 mm²
+     - 1.361 mm²
+   * - top area ``C / 0.52``
      - 2.617 mm²
-   * - channels: four of 40 um beside the partitions, the 40 um trunk
-       channel and a 10 um core margin
-     - 0.706 mm²
-   * - strip ``4H^2`` = 4 x 2.566 + 2.617 + 0.706
-     - 13.585 mm²
+   * - strip ``4H^2`` = 4 x 2.566 + 2.617
+     - 12.881 mm²
    * - strip, ``W`` x ``H``
-     - 7.37 mm x 1.843 mm
-   * - partition, width x height (1.843 - 0.040 - 0.020 mm)
-     - 1.439 mm x 1.783 mm
-   * - front-end region, width x height
-     - 1.436 mm x 1.823 mm
+     - 7.18 mm x 1.79 mm
 
-The channels depend on ``H``, so the last rows are solved together. The
-outline fits:
+The first synthesis replaced the estimates. The partition came out at 23,721
+cells and the top's own logic at 37,445, so both levels grew, and the
+partition's height is capped at 1.755 mm. The measured outline is derived by
+``make outline`` (``scripts/outline.py``) from the synthesized netlists, with
+scan flops counted as their scan twins and 18% added for the clock tree and
+repair.
 
-* The partition needs the SRAM stack (1,569 um), the feedthrough strip (120
-  um to 170 um) and three halos of about 5 um, 1,704 um to 1,754 um, against
-  1,783 um available.
-* Across the partition, two SRAM columns and their halos take about 693 um of
-  the 1,439 um, which leaves a datapath column about 746 um wide.
-* The front-end region holds the 771 um of ring columns and leaves about
-  650 um for its logic, and the 1,371 um ring stack stands in 1,823 um.
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
 
-All these figures are estimates. At the first synthesis the measured cell
-areas and counts of both levels replace them, and the outline is derived
-again in the same way before the floorplan scripts are run.
+   * - Quantity (measured)
+     - Value
+   * - partition cells as placed, estimated from synthesis
+     - 0.440 mm²
+   * - partition SRAMs
+     - 1.056 mm²
+   * - partition area ``A`` at 53%
+     - 2.822 mm²
+   * - partition, width x height (height capped)
+     - 1,608.96 um x 1,753.92 um
+   * - top content ``C``, cells 0.833 mm² and ring SRAMs 1.057 mm²
+     - 1.889 mm²
+   * - top area ``C / 0.52``
+     - 3.633 mm²
+   * - core height, partition and 40 um trunk in whole rows
+     - 1,795.50 um
+   * - core width, (3.633 + 4 x 2.822) mm² over the core height
+     - 8,310.72 um
+   * - front-end region width
+     - 1,714.88 um
+   * - die
+     - 8,351.04 um x 1,840.86 um (4.54:1)
+
+The strip is longer than 4:1 because the partition cannot grow taller than
+1.755 mm. Reaching 4:1 would need a strip about 1.93 mm tall. The SRAM stack
+(1,568.96 um), the feedthrough strip (167.4 um) and 10 um halos fit the
+partition's 1,753.92 um.
 
 Clock tree
 ----------
