@@ -1,6 +1,9 @@
 include = "signoff/acq.limits.toml"
 design = "designs/acq.json"
 
+# The decks on the 15 mm2 top run several times as long as on the partition.
+patience = 4
+
 # Partition's timing views. An early run may point this at views of a synthesized partition.
 [vars]
 search_timing = "build/search"
@@ -66,3 +69,10 @@ reason = "scan flops are swapped in after the floorplan and chained after placem
 
 [power]
 mode = "func"
+
+# Partition modules carry no mutants here. The partition is hardened and has
+# its own bench, whose mutant run catches 100% and 95% of its draw; the top's
+# bench sees it only through peak records and code phases with a tolerance.
+[[mutants.keep]]
+module = "search*"
+reason = "hardened partition, mutated and caught by its own bench at its own level"
