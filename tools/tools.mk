@@ -19,3 +19,6 @@ TOOL_VERSIONS = gatesyn --version; laypnr -version; eqcheck --version; poppy sim
 SIMULATE_FOUR_STATE = poppy sim --threads $(THREADS) -f {files} --top {top} --seed {seed}
 SIMULATE_NETLIST = poppy sim --threads $(THREADS) -nospecify -f {files} --top {top} --seed {seed}
 export SIMULATE_FOUR_STATE SIMULATE_NETLIST
+
+# Flat timing of the whole hierarchy
+FLAT_TIMING = laypnr -threads $(THREADS) -no_splash -exit
