@@ -47,12 +47,13 @@ finish_script_acq := flow/acq/finish.tcl
 later_views_acq = flow/acq/common.tcl $(search_views)
 inputs_route = $(flow_common) $(LAYOUT_HOOKS) flow/$(1)/settings.tcl $(route_script_$(1)) $(later_views_$(1)) $(BUILD)/$(1)/7_groute.odb
 inputs_finish = $(flow_common) $(LAYOUT_HOOKS) flow/$(1)/settings.tcl $(finish_script_$(1)) $(later_views_$(1)) $(BUILD)/$(1)/8_route.odb
-inputs_gds = flow/gds.py $(design) $(BUILD)/$(1)/final.odb
+inputs_gds = flow/gds.py $(design) $(BUILD)/$(1)/final.odb $(foreach box,$(boxes_$(1)),$(BUILD)/$(box)/final.gds $(BUILD)/$(box)/$(box).lef)
 
 # Kit views for the GDS
 kit_platform := $(FLOW_HOME)/platforms/ihp-sg13g2
 kit_srams := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 macros = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["macros"]))' $(design))
+kit_macros = $(filter-out $(boxes_$(1)),$(call macros,$(1)))
 # The SRAMs' layouts hold empty placeholder cells of their own.
 gds_empty_cells := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
@@ -103,12 +104,19 @@ $(eval $(call layout_stage,search,groute,7_groute,flow/groute.tcl))
 $(eval $(call layout_stage,search,route,8_route,flow/route.tcl))
 $(eval $(call layout_stage,search,finish,final,flow/finish.tcl))
 
-$(BUILD)/search/final.gds: $(BUILD)/search/gds.hash
-	klayout -zz -r flow/gds.py -rd DEF=$(BUILD)/search/final.def -rd OUT=$@ \
+# GDS of each level, the partitions' own GDS merged into the top
+# KLayout finds the LEF files from the DEF's folder, so they are given whole paths.
+define level_gds
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/gds.hash
+	klayout -zz -r flow/gds.py -rd DEF=$(BUILD)/$(1)/final.def -rd OUT=$$@ \
 	  -rd TECH=$(kit_platform)/sg13g2.lyt -rd MAP=$(kit_platform)/sg13g2.map \
-	  -rd "LEFS=$(kit_platform)/lef/sg13g2_tech.lef $(kit_platform)/lef/sg13g2_stdcell.lef $(foreach macro,$(call macros,search),$(kit_srams)/lef/$(macro).lef)" \
-	  -rd "GDS=$(kit_platform)/gds/sg13g2_stdcell.gds $(foreach macro,$(call macros,search),$(kit_srams)/gds/$(macro).gds)" \
-	  -rd 'ALLOW_EMPTY=$(gds_empty_cells)' 2>&1 | tee $(BUILD)/search/gds.log > /dev/null
+	  -rd "LEFS=$(kit_platform)/lef/sg13g2_tech.lef $(kit_platform)/lef/sg13g2_stdcell.lef $$(foreach macro,$$(call kit_macros,$(1)),$(kit_srams)/lef/$$(macro).lef) $(foreach box,$(boxes_$(1)),$(abspath $(BUILD)/$(box)/$(box).lef))" \
+	  -rd "GDS=$(kit_platform)/gds/sg13g2_stdcell.gds $$(foreach macro,$$(call kit_macros,$(1)),$(kit_srams)/gds/$$(macro).gds)" \
+	  -rd "BLOCKS=$(foreach box,$(boxes_$(1)),$(BUILD)/$(box)/final.gds)" \
+	  -rd 'ALLOW_EMPTY=$(gds_empty_cells)' 2>&1 | tee $(BUILD)/$(1)/gds.log > /dev/null
+endef
+$(eval $(call stage_hash,acq,gds))
+$(foreach level,$(LEVELS),$(eval $(call level_gds,$(level))))
 
 # Views for the top, one corner a session
 search_views := $(BUILD)/search/search.lef $(foreach corner,slow typ fast,$(BUILD)/search/search_$(corner).lib)
@@ -150,6 +158,8 @@ acq-cts: $(BUILD)/acq/6_cts.odb
 acq-groute: $(BUILD)/acq/7_groute.odb
 acq-route: $(BUILD)/acq/8_route.odb
 acq-finish: $(BUILD)/acq/final.odb
+acq-gds: $(BUILD)/acq/final.gds
+acq-final: acq-gds
 
 search-cts: $(BUILD)/search/6_cts.odb
 search-groute: $(BUILD)/search/7_groute.odb
@@ -161,6 +171,10 @@ search-final: search-gds search-abstract
 
 search-picture-final: $(BUILD)/search/final.odb
 	QT_QPA_PLATFORM=offscreen LEVEL=search BUILD=$(BUILD)/search STAGE=final openroad -no_splash -exit scripts/picture.tcl
+
+acq-picture-final: $(BUILD)/acq/final.odb
+	QT_QPA_PLATFORM=offscreen LEVEL=acq BUILD=$(BUILD)/acq STAGE=final MICRONS_PER_PIXEL=12 PICTURE=runs/acq-final.png \
+	  openroad -no_splash -exit scripts/picture.tcl
 
 # The top is held to its constraints on the synthesized netlist until the partition's views exist.
 acq-early-synth: $(BUILD)/acq/synth.v
@@ -236,4 +250,85 @@ ci:
 tool-versions:
 	@$(TOOL_VERSIONS)
 
-.PHONY: four-state four-state-bad scan-shift scan-shift-bad FORCE search-abstract outline check-floorplan-fails ci ci-flow search-equivalence acq-early-synth tool-versions acq-cts acq-groute acq-route acq-finish
+# Sign-off of every level, partition first, then the project's own checks
+# Each step runs even when one before it fails, and the target fails at the end.
+SIGNOFF_ARGS := -j 8
+own_checks := four-state four-state-bad scan-shift scan-shift-bad search-check-floorplan acq-check-floorplan \
+  check-floorplan-fails $(if $(wildcard scripts/flat_timing*),flat-timing) $(if $(wildcard scripts/clock_tree*),clock-tree)
+
+signoff:
+	$(MAKE) --no-print-directory search-final acq-final
+	@mkdir -p $(BUILD)/signoff
+	@failed=""; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --out $(BUILD)/signoff/$$level $(SIGNOFF_ARGS) || failed="$$failed signoff-$$level"; \
+	done; \
+	for check in $(own_checks); do \
+	  $(MAKE) --no-print-directory $$check > $(BUILD)/signoff/$$check.log 2>&1 || failed="$$failed $$check"; \
+	  echo "$$check: $$(tail -1 $(BUILD)/signoff/$$check.log)"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+# Views handed on from the routed levels
+# Parasitics come from the sign-off runs, which extract each corner apart.
+handoff_dir := $(BUILD)/handoff
+handoff_corners := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+
+handoff: search-final acq-final
+	rm -rf $(handoff_dir)
+	mkdir -p $(handoff_dir)/acq $(handoff_dir)/search
+	cp $(BUILD)/acq/final.gds $(handoff_dir)/acq/acq.gds
+	cp $(BUILD)/search/final.gds $(handoff_dir)/search/search.gds
+	cp $(BUILD)/search/search.lef $(foreach corner,slow typ fast,$(BUILD)/search/search_$(corner).lib) $(handoff_dir)/search/
+	$(foreach level,$(LEVELS),cp $(BUILD)/$(level)/final.v $(handoff_dir)/$(level)/$(level).v &&) true
+	$(foreach level,$(LEVELS),cp sdc/$(level)_func.sdc sdc/$(level)_shift.sdc $(handoff_dir)/$(level)/ &&) true
+	$(foreach level,$(LEVELS),$(foreach corner,$(handoff_corners), \
+	  cp $(BUILD)/signoff/$(level)/parasitics/$(corner).spef $(handoff_dir)/$(level)/$(level)_$(corner).spef &&)) true
+	cd $(handoff_dir) && find . -type f | sort | xargs sha256sum > SHA256SUMS
+
+.PHONY: four-state four-state-bad scan-shift scan-shift-bad FORCE search-abstract outline check-floorplan-fails ci ci-flow search-equivalence acq-early-synth tool-versions acq-cts acq-groute acq-route acq-finish \
+  acq-gds acq-final acq-picture-final search-cts search-groute search-route search-finish search-gds search-final \
+  search-picture-final signoff handoff
+
+# Flat timing and clock trees of the whole hierarchy
+# Each level's netlist and parasitics come from its sign-off run where that run holds the
+# current layout, else from the flow, whose one extraction then serves both corners.
+SIGNOFF_search ?= $(BUILD)/signoff/search
+SIGNOFF_acq ?= $(BUILD)/signoff/acq
+corner_name_slow := slow_1p08V_125C
+corner_name_fast := fast_1p32V_m40C
+signed_layout = $(shell cmp -s $(SIGNOFF_$(1))/layout/final.def $(BUILD)/$(1)/final.def && echo yes)
+flat_netlist = $(if $(call signed_layout,$(1)),$(SIGNOFF_$(1))/layout/final.v,$(BUILD)/$(1)/final.v)
+flat_spef = $(if $(call signed_layout,$(1)),$(SIGNOFF_$(1))/parasitics/$(corner_name_$(2)).spef,$(BUILD)/$(1)/final.spef)
+flat_env = OUT=$(BUILD)/flat TOP_NETLIST=$(call flat_netlist,acq) PARTITION_NETLIST=$(call flat_netlist,search) \
+  TOP_PARASITICS="slow $(call flat_spef,acq,slow) fast $(call flat_spef,acq,fast)" \
+  PARTITION_PARASITICS="slow $(call flat_spef,search,slow) fast $(call flat_spef,search,fast)"
+
+flat-timing: $(BUILD)/acq/final.odb $(BUILD)/search/final.odb
+	mkdir -p $(BUILD)/flat
+	$(flat_env) $(FLAT_TIMING) scripts/flat_timing.tcl 2>&1 | tee $(BUILD)/flat/flat_timing.log
+
+# The same run must fail with one partition's parasitics four times too heavy.
+flat-timing-bad: $(BUILD)/acq/final.odb $(BUILD)/search/final.odb
+	mkdir -p $(BUILD)/flat/bad
+	$(foreach corner,slow fast,tclsh tests/cases/partition_parasitics_heavy.tcl $(call flat_spef,search,$(corner)) \
+	  $(BUILD)/flat/bad/search_$(corner).spef &&) true
+	if $(flat_env) OUT=$(BUILD)/flat/bad PARASITICS_u_search_2="slow $(BUILD)/flat/bad/search_slow.spef fast $(BUILD)/flat/bad/search_fast.spef" \
+	  $(FLAT_TIMING) scripts/flat_timing.tcl > $(BUILD)/flat/bad/flat_timing.log 2>&1; then \
+	  echo "flat timing passed a partition with wrong parasitics"; exit 1; fi
+	grep '^FAIL flat timing: .* slack -' $(BUILD)/flat/bad/flat_timing.log
+
+clock-tree: $(BUILD)/acq/final.odb $(BUILD)/search/final.odb
+	mkdir -p $(BUILD)/flat
+	$(flat_env) $(FLAT_TIMING) scripts/clock_tree.tcl 2>&1 | tee $(BUILD)/flat/clock_tree.log
+
+# The same measure must fail when one partition's clock tap is a delay cell.
+clock-tree-bad: $(BUILD)/acq/final.odb $(BUILD)/search/final.odb
+	mkdir -p $(BUILD)/flat/bad
+	tclsh tests/cases/clock_tap_delayed.tcl $(call flat_netlist,acq) $(BUILD)/flat/bad/acq_tap_delayed.v u_search_2
+	if $(flat_env) OUT=$(BUILD)/flat/bad TOP_NETLIST=$(BUILD)/flat/bad/acq_tap_delayed.v \
+	  $(FLAT_TIMING) scripts/clock_tree.tcl > $(BUILD)/flat/bad/clock_tree.log 2>&1; then \
+	  echo "the clock tree check passed a delayed partition tap"; exit 1; fi
+	grep '^FAIL clock tree: .*taps skew' $(BUILD)/flat/bad/clock_tree.log
+
+.PHONY: flat-timing flat-timing-bad clock-tree clock-tree-bad

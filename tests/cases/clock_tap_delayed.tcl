@@ -1,0 +1,22 @@
+# Deliberate test fault: the core clock tap of one partition is a delay cell instead of a buffer
+
+lassign $argv netlist out instance
+set cell sg13g2_dlygate4sd3_1
+
+set file [open $netlist]
+set text [read $file]
+close $file
+
+# Tap net, then the buffer that drives it
+if {![regexp "\\ysearch\\s+$instance\\s+\\(\[^;\]*?\\.core_clk\\((\\S+?)\\)" $text -> tap]} {
+  error "no core_clk connection of $instance in $netlist"
+}
+set pattern "(\\n\\s*)(\\S+)(\\s+\\S+\\s*\\(\\.A\\(\[^)\]*\\),\\s*\\.X\\([string map {[ \\[ ] \\] . \\.} $tap]\\)\\);)"
+if {[regsub $pattern $text "\\1$cell\\3" text] != 1} {
+  error "no single buffer drives $tap"
+}
+
+set file [open $out w]
+puts -nonewline $file $text
+close $file
+puts "$instance tap $tap now driven by $cell"
