@@ -1,4 +1,4 @@
-# A placed partition with four faults that the floorplan check must find
+# Deliberate test fault: a placed partition with faults that the floorplan check must find
 source flow/settings.tcl
 read_lef $tech_lef
 read_lef $cell_lef
