@@ -29,9 +29,12 @@ if {![info exists test_controls_free]} {
     # hops are bounded by the band period and have no hold check here; the shift mode times them
     # on one clock. No other core clock path reaches a band register, since the capture takes
     # only its band's pins.
-    set band_scan_inputs [get_pins -of_objects [all_registers -clock [get_clocks {l5_clk s_clk}]] -filter "lib_pin_name == SCD"]
-    set_max_delay -ignore_clock_latency 61.035 -from [get_clocks core_clk] -to $band_scan_inputs
-    set_false_path -hold -from [get_clocks core_clk] -to $band_scan_inputs
+    # Scan flops come in after synthesis, so a netlist without them has no such pins.
+    set band_scan_inputs [get_pins -quiet -of_objects [all_registers -clock [get_clocks {l5_clk s_clk}]] -filter "lib_pin_name == SCD"]
+    if {[llength $band_scan_inputs] > 0} {
+        set_max_delay -ignore_clock_latency 61.035 -from [get_clocks core_clk] -to $band_scan_inputs
+        set_false_path -hold -from [get_clocks core_clk] -to $band_scan_inputs
+    }
 }
 
 # On-chip variation, on cells and nets
