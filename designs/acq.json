@@ -102,7 +102,9 @@
     "inc": [
       "tb"
     ],
-    "data": [],
+    "data": [
+      "tests/cases/acq_constant"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -115,7 +117,8 @@
       "+test=reset_apb",
       "+test=reset_band",
       "+test=reset_all +verilator+rand+reset+2 +verilator+seed+3",
-      "+test=table_full"
+      "+test=table_full",
+      "+test=constant"
     ]
   },
   "spec": "doc/interface.rst",

@@ -8,7 +8,7 @@ import numpy as np
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
-from acqmodel import codegen, decimator, doppler, partition, signal  # noqa: E402
+from acqmodel import capture, codegen, decimator, doppler, partition, record, signal  # noqa: E402
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
@@ -254,6 +254,48 @@ def write_decimators():
               "lower sideband")
 
 
+# Top bench: restricted-service sweeps on a constant L5 input
+
+CONSTANT_SATELLITES = (3, 8, 13, 19, 26, 33, 41, 50)
+CONSTANT_DOP_FIRST = 1_258_288
+CONSTANT_I = 1
+CONSTANT_Q = 2
+CONSTANT_SHIFTS = partition.shifts_word(0x555, 0x555, 5)
+
+
+def security_chips(satellite, band):
+    """The top bench's stand-in for a restricted-service code."""
+    state = 0x2545F491 ^ (((band << 13) | satellite) * 0x9E3779B1 & 0xFFFFFFFF)
+    if state == 0:
+        state = 1
+    chips = np.zeros(codegen.CHIPS, dtype=np.int64)
+    for index in range(codegen.CHIPS):
+        state ^= state << 13 & 0xFFFFFFFF
+        state ^= state >> 17
+        state ^= state << 5 & 0xFFFFFFFF
+        chips[index] = state >> 7 & 1
+    return chips
+
+
+def write_constant():
+    """Peak magnitude and lag of each BOC satellite on a constant window, for either sideband."""
+    codes = np.full(8192, CONSTANT_I, dtype=np.int64), np.full(8192, CONSTANT_Q, dtype=np.int64)
+    words = capture.pack_words(*codes)
+    word = doppler.signed32(CONSTANT_DOP_FIRST) >> 1
+    values = []
+    for satellite in CONSTANT_SATELLITES:
+        points = codegen.sample(security_chips(satellite, 0))
+        for upper in (True, False):
+            writes = code_job(0) + window_job(1, word, CONSTANT_SHIFTS)
+            records, _ = partition.run(0, writes, points, [decimator.boc(words, upper)])
+            peak = record.split_peak_record(records[-1])
+            values += [peak["mag"], peak["lag"]]
+    folder = CASES / "acq_constant"
+    folder.mkdir(parents=True, exist_ok=True)
+    write_hex(folder / "expect.hex", values, 8,
+              "per satellite: mag and lag, upper sideband, then lower; L5 samples I +3, Q -1")
+
+
 # Memory traces for debugging
 
 def write_trace(name, folder):
@@ -297,6 +339,8 @@ def main():
         print(name, " ".join(f"{record:016x}" for record in records))
     write_decimators()
     print("acq_decimator_bpsk acq_decimator_boc")
+    write_constant()
+    print("acq_constant")
 
 
 if __name__ == "__main__":

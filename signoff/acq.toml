@@ -74,5 +74,49 @@ mode = "func"
 # its own bench, whose mutant run catches 100% and 95% of its draw; the top's
 # bench sees it only through peak records and code phases with a tolerance.
 [[mutants.keep]]
-module = "search*"
+module = "search"
+reason = "hardened partition, mutated and caught by its own bench at its own level"
+
+[[mutants.keep]]
+module = "search_chain"
+reason = "hardened partition, mutated and caught by its own bench at its own level"
+
+[[mutants.keep]]
+module = "search_config"
+reason = "hardened partition, mutated and caught by its own bench at its own level"
+
+[[mutants.keep]]
+module = "search_cordic"
+reason = "hardened partition, mutated and caught by its own bench at its own level"
+
+[[mutants.keep]]
+module = "search_wipeoff"
+reason = "hardened partition, mutated and caught by its own bench at its own level"
+
+[[mutants.keep]]
+module = "search_twiddle"
+reason = "hardened partition, mutated and caught by its own bench at its own level"
+
+[[mutants.keep]]
+module = "search_butterfly"
+reason = "hardened partition, mutated and caught by its own bench at its own level"
+
+[[mutants.keep]]
+module = "search_product"
+reason = "hardened partition, mutated and caught by its own bench at its own level"
+
+[[mutants.keep]]
+module = "search_magnitude"
+reason = "hardened partition, mutated and caught by its own bench at its own level"
+
+[[mutants.keep]]
+module = "search_report"
+reason = "hardened partition, mutated and caught by its own bench at its own level"
+
+[[mutants.keep]]
+module = "search_sequencer"
+reason = "hardened partition, mutated and caught by its own bench at its own level"
+
+[[mutants.keep]]
+module = "ram_1p_1024x64"
 reason = "hardened partition, mutated and caught by its own bench at its own level"

@@ -237,6 +237,9 @@ module acq_tb;
   int sat_records [16];
   int sat_check_count [16][3];
   int band_signals [2];
+  logic sat_exact [16];
+  logic [31:0] exact_values [32];
+  int exact_index [16];
   logic [31:0] sweep_first;
   logic [31:0] sweep_step;
   int sweep_bins;
@@ -358,6 +361,10 @@ module acq_tb;
     if (!doppler_ok(k, record[18:0], off_hz))
       error($sformatf("record %h: Doppler field %h is %.0f Hz from the signal at %.0f Hz", record, record[18:0],
                       off_hz, sat_doppler[k]));
+    if (sat_exact[k]) begin
+      check_exact(k, record, first_ns);
+      return;
+    end
     if (!sat_present[k])
       return;
     if (record[42:19] == 24'h0)
@@ -382,6 +389,44 @@ module acq_tb;
       if (cycles > worst_bin_cycles)
         worst_bin_cycles = cycles;
     end
+  endtask
+
+  // Constant L5 input: magnitude and lag as the reference model gives them for either sideband. The
+  // phase is reckoned from the band edge that ends a half ring, which the stamp trails by the capture,
+  // the synchronizer and the word boundary left by the band reset, up to 3 points in all.
+  realtime l5_half_ns [$];
+
+  always @(u_l5.ring_half_ns)
+    l5_half_ns.push_back(u_l5.ring_half_ns);
+
+  task automatic check_exact(input int k, input logic [63:0] record, input realtime first_ns);
+    realtime window_ns;
+    logic matched;
+    window_ns = 0.0;
+    foreach (l5_half_ns[n])
+      if (l5_half_ns[n] <= first_ns)
+        window_ns = l5_half_ns[n];
+    matched = 1'b0;
+    for (int side = 0; side < 2; side++) begin
+      logic [23:0] mag;
+      real lag;
+      real cycles;
+      real expected;
+      real late;
+      mag = exact_values[4 * exact_index[k] + 2 * side][23:0];
+      lag = real'(exact_values[4 * exact_index[k] + 2 * side + 1]);
+      cycles = (first_ns - window_ns) / core_period_ns;
+      expected = wrap_points(2048.0 - lag + cycles * 2.0 * 83772314.0 / 4294967296.0);
+      late = wrap_points(expected - real'(record[53:43]));
+      if (late > 1024.0)
+        late -= 2048.0;
+      if (record[42:19] == mag && late >= -1.0 && late <= 3.0)
+        matched = 1'b1;
+    end
+    checks++;
+    if (!matched)
+      error($sformatf("record %h: magnitude %0d and phase %0d match neither sideband of the constant input", record,
+                      record[42:19], record[53:43]));
   endtask
 
   initial begin
@@ -839,6 +884,43 @@ module acq_tb;
       error("table still full after its records were taken");
   endtask
 
+  // Restricted-service sweeps on a constant L5 input, one in every table entry
+  localparam logic [31:0] ConstantDopFirst = 32'd1258288;
+
+  task automatic run_constant();
+    logic [31:0] status;
+    realtime deadline;
+    logic [5:0] numbers [8] = '{6'd3, 6'd8, 6'd13, 6'd19, 6'd26, 6'd33, 6'd41, 6'd50};
+    $readmemh("tests/cases/acq_constant/expect.hex", exact_values);
+    u_l5.fixed_on = 1'b1;
+    u_l5.fixed_i = 2'b01;
+    u_l5.fixed_q = 2'b10;
+    start_monitors();
+    bring_up();
+    set_sweep(0, ConstantDopFirst, 32'd0, 0, 0);
+    reg_write(RegProdShift, 32'd5);
+    for (int k = 0; k < 8; k++) begin
+      add_satellite(k, numbers[k], 1'b0, 1'b1, 10'h0, 10'h0, 1'b0, 0.0, 0.0);
+      sat_exact[k] = 1'b1;
+      exact_index[k] = k;
+      sat_checks_allowed[k] = 3'b001;
+    end
+    u_sink.hold_off = 1'b1;
+    reg_write(RegCtrl, 32'h03);
+
+    deadline = $realtime + 4.0e6;
+    do begin
+      wait_us(20.0);
+      reg_read(RegStatus, status);
+    end while (!status[5] && $realtime < deadline);
+    checks++;
+    if (!status[5])
+      error("eight restricted-service sweeps did not fill the table");
+    u_sink.hold_off = 1'b0;
+    for (int k = 0; k < 8; k++)
+      wait_records(k, 0, 1, 500.0);
+  endtask
+
   // Core and APB resets against APB transfers, band resets against the APB port
   task automatic run_reset_apb();
     logic [31:0] data;
@@ -998,8 +1080,29 @@ module acq_tb;
       reg_write(RegStatus, 32'h0C);
     end
 
-    // A band reset of 100 ns while its clock is stopped
+    // L5 stopped 64 core cycles after its pointer last moved, the event W1C
+    reg_write(RegIrqEn, 32'h04);
+    expect_irq(1'b0, "L5 running");
     u_l5.stop_clock(1'($urandom));
+    begin
+      realtime edge_ns;
+      edge_ns = u_l5.last_edge_ns;
+      checks++;
+      if (irq !== 1'b0)
+        error("L5 stop flagged before 64 core cycles had passed");
+      while ($realtime < edge_ns + 80.0 * core_period_ns)
+        @(posedge core_clk);
+      checks++;
+      if (irq !== 1'b1)
+        error("L5 stop not flagged 80 core cycles after its last edge");
+    end
+    expect_reg(RegStatus, 32'h05, 32'h05, "L5 clock stopped");
+    reg_write(RegStatus, 32'h04);
+    expect_reg(RegStatus, 32'h05, 32'h01, "L5 stop event cleared");
+    expect_irq(1'b0, "L5 stop event cleared");
+    reg_write(RegIrqEn, 32'h0);
+
+    // A band reset of 100 ns while its clock is stopped
     wait_us(2.0);
     l5_rst_n = 1'b0;
     #(100.5);
@@ -1180,6 +1283,8 @@ module acq_tb;
     sweep_bins = 0;
     for (int k = 0; k < 16; k++) begin
       sat_used[k] = 1'b0;
+      sat_exact[k] = 1'b0;
+      exact_index[k] = 0;
       sat_records[k] = 0;
       for (int c = 0; c < 3; c++)
         sat_check_count[k][c] = 0;
@@ -1209,6 +1314,7 @@ module acq_tb;
       "reset_band": run_reset_band();
       "reset_all": run_reset_all();
       "table_full": run_table_full();
+      "constant": run_constant();
       default: error({"unknown test ", test_name});
     endcase
 

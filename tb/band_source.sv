@@ -38,6 +38,11 @@ module band_source
   real threshold = 1.0;
   logic noise_on = 1'b1;
 
+  // One fixed sample on every edge in place of the signals
+  logic fixed_on = 1'b0;
+  logic [1:0] fixed_i = 2'b00;
+  logic [1:0] fixed_q = 2'b00;
+
   initial begin
     clk = 1'b0;
     sample_i = 2'b00;
@@ -145,8 +150,8 @@ module band_source
     end
     delay = 3.0 + real'($urandom % 24000) / 1000.0;
     #(delay);
-    sample_i = quantize(in_phase);
-    sample_q = quantize(quadrature);
+    sample_i = fixed_on ? fixed_i : quantize(in_phase);
+    sample_q = fixed_on ? fixed_q : quantize(quadrature);
   end
 
   // Clock control
