@@ -7,11 +7,11 @@ Each row below gives a case that failed, how bad it was, what changed and the
 test or run that covers it. Findings 1 to 14 come from the first review and
 S1 to S5 from the second. Runs of ``search_tb`` check one search partition
 and runs of ``acq_tb`` check the top, as the Testbenches document describes.
-Each entry gives the run's outcome on the current RTL. Every partition run
-passes, and so do the partition's coverage and mutant checks. Two mutants
-survive, one in the configuration address decode of the code-shift register
-write and one in the sequencer's write-delay comparison. Both need a sharper
-test and stay open.
+Each entry gives the run's outcome on the current RTL. Every run of both
+benches passes, and so do the partition's coverage and mutant checks. One
+partition mutant survives, in the sequencer's write-delay comparison. It
+writes words that the same stage overwrites before any read, so no run at
+the ports can see it.
 
 .. list-table::
    :header-rows: 1
@@ -63,9 +63,10 @@ test and stay open.
      - BOC reads one word a cycle from alternate macros, two samples a
        cycle over 1,024 cycles. The mode is latched per window.
      - ``acq_tb +test=boc`` and ``acq_tb +test=rs_restart`` check the switch at
-       the ports only, and both fail now, listed among the open sign-off
-       items. The top does not check every decimated sample. The partition
-       vectors and the model's decimator cases cover them instead.
+       the ports and pass. ``acq_tb +test=constant`` checks each BOC
+       record's magnitude exactly against the model. The top does not check
+       every decimated sample. The partition vectors and the model's
+       decimator cases cover them instead.
    * - 5
      - A core reset after a status read was done but before it was
        acknowledged leaves ``apb_pready`` low for the whole reset, then the
@@ -75,9 +76,10 @@ test and stay open.
        with ``apb_pslverr`` during it. The core side takes a request only
        after seeing it low, and the reset lasts at least three ``apb_clk``
        cycles.
-     - ``acq_tb +test=reset_apb`` fails now, listed among the open sign-off
-       items. A write cut by a core reset is carried out although the
-       transfer ends with ``apb_pslverr``.
+     - ``acq_tb +test=reset_apb`` passes. It first found a write cut by a
+       core reset that was carried out although the transfer ended with
+       ``apb_pslverr``. The bridge's state now follows the APB reset and one
+       flop decides both the write and the answer.
    * - 6
      - The outline could not reach 52% at the top (39.8% in a 7.4 mm by
        1.85 mm strip), and shrinking the strip left no room for the ring
@@ -181,10 +183,10 @@ test and stay open.
        ``rs_tag`` on the beats, and beats discarded until the first beat
        that answers the current request (Interface, "Restricted-service
        code stream").
-     - ``acq_tb +test=boc`` and ``acq_tb +test=rs_restart`` fail now, listed
-       among the open sign-off items. Tags do not restart from 0 after a
-       core reset, a repeated first marker does not restart the code, and a
-       three-bin restricted-service sweep never reports.
+     - ``acq_tb +test=boc`` and ``acq_tb +test=rs_restart`` pass. They first
+       found tags that did not restart from 0 after a core reset, a repeated
+       first marker that did not restart the code, and a deadlock between
+       BPSK and BOC jobs waiting on one band, all now fixed.
    * - S3
      - The result's code phase had no time reference visible at the ports.
      - medium
