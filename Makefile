@@ -225,7 +225,7 @@ ci_steps := signoff-search signoff-acq four-state four-state-bad search-place se
 
 # The partition's bench passes, so its coverage and mutants run too.
 signoff_checks_search := lock,design,bench,coverage,mutants
-signoff_checks_acq := lock,design,bench
+signoff_checks_acq := lock,design,bench,coverage,mutants
 
 signoff-%:
 	signoff run signoff/$*.toml --only $(signoff_checks_$*) --out $(BUILD)/signoff/ci_$*
@@ -254,7 +254,10 @@ tool-versions:
 # Each step runs even when one before it fails, and the target fails at the end.
 SIGNOFF_ARGS := -j 8
 own_checks := four-state four-state-bad scan-shift scan-shift-bad search-check-floorplan acq-check-floorplan \
-  check-floorplan-fails $(if $(wildcard scripts/flat_timing*),flat-timing) $(if $(wildcard scripts/clock_tree*),clock-tree)
+  check-floorplan-fails $(if $(wildcard scripts/flat_timing*),flat-timing flat-timing-bad) \
+  $(if $(wildcard scripts/clock_tree*),clock-tree clock-tree-bad)
+# Named through a variable, so that make -n prints the checks and runs none of them.
+check_make = $(MAKE) --no-print-directory
 
 signoff:
 	$(MAKE) --no-print-directory search-final acq-final
@@ -264,7 +267,7 @@ signoff:
 	  signoff run signoff/$$level.toml --out $(BUILD)/signoff/$$level $(SIGNOFF_ARGS) || failed="$$failed signoff-$$level"; \
 	done; \
 	for check in $(own_checks); do \
-	  $(MAKE) --no-print-directory $$check > $(BUILD)/signoff/$$check.log 2>&1 || failed="$$failed $$check"; \
+	  $(check_make) $$check > $(BUILD)/signoff/$$check.log 2>&1 || failed="$$failed $$check"; \
 	  echo "$$check: $$(tail -1 $(BUILD)/signoff/$$check.log)"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi

@@ -75,48 +75,4 @@ mode = "func"
 # bench sees it only through peak records and code phases with a tolerance.
 [[mutants.keep]]
 module = "search"
-reason = "hardened partition, mutated and caught by its own bench at its own level"
-
-[[mutants.keep]]
-module = "search_chain"
-reason = "hardened partition, mutated and caught by its own bench at its own level"
-
-[[mutants.keep]]
-module = "search_config"
-reason = "hardened partition, mutated and caught by its own bench at its own level"
-
-[[mutants.keep]]
-module = "search_cordic"
-reason = "hardened partition, mutated and caught by its own bench at its own level"
-
-[[mutants.keep]]
-module = "search_wipeoff"
-reason = "hardened partition, mutated and caught by its own bench at its own level"
-
-[[mutants.keep]]
-module = "search_twiddle"
-reason = "hardened partition, mutated and caught by its own bench at its own level"
-
-[[mutants.keep]]
-module = "search_butterfly"
-reason = "hardened partition, mutated and caught by its own bench at its own level"
-
-[[mutants.keep]]
-module = "search_product"
-reason = "hardened partition, mutated and caught by its own bench at its own level"
-
-[[mutants.keep]]
-module = "search_magnitude"
-reason = "hardened partition, mutated and caught by its own bench at its own level"
-
-[[mutants.keep]]
-module = "search_report"
-reason = "hardened partition, mutated and caught by its own bench at its own level"
-
-[[mutants.keep]]
-module = "search_sequencer"
-reason = "hardened partition, mutated and caught by its own bench at its own level"
-
-[[mutants.keep]]
-module = "ram_1p_1024x64"
-reason = "hardened partition, mutated and caught by its own bench at its own level"
+reason = "hardened partition, mutated and caught by its own bench at its own level; its submodules are kept with it"
