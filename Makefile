@@ -273,11 +273,13 @@ signoff:
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 # Views handed on from the routed levels
-# Parasitics come from the sign-off runs, which extract each corner apart.
+# Parasitics come from the sign-off runs, which extract each corner apart, and
+# only from a run that judged the layout now built.
 handoff_dir := $(BUILD)/handoff
 handoff_corners := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
 handoff: search-final acq-final
+	$(foreach level,$(LEVELS),cmp $(SIGNOFF_$(level))/layout/final.def $(BUILD)/$(level)/final.def &&) true
 	rm -rf $(handoff_dir)
 	mkdir -p $(handoff_dir)/acq $(handoff_dir)/search
 	cp $(BUILD)/acq/final.gds $(handoff_dir)/acq/acq.gds
@@ -286,7 +288,7 @@ handoff: search-final acq-final
 	$(foreach level,$(LEVELS),cp $(BUILD)/$(level)/final.v $(handoff_dir)/$(level)/$(level).v &&) true
 	$(foreach level,$(LEVELS),cp sdc/$(level)_func.sdc sdc/$(level)_shift.sdc $(handoff_dir)/$(level)/ &&) true
 	$(foreach level,$(LEVELS),$(foreach corner,$(handoff_corners), \
-	  cp $(BUILD)/signoff/$(level)/parasitics/$(corner).spef $(handoff_dir)/$(level)/$(level)_$(corner).spef &&)) true
+	  cp $(SIGNOFF_$(level))/parasitics/$(corner).spef $(handoff_dir)/$(level)/$(level)_$(corner).spef &&)) true
 	cd $(handoff_dir) && find . -type f | sort | xargs sha256sum > SHA256SUMS
 
 .PHONY: four-state four-state-bad scan-shift scan-shift-bad FORCE search-abstract outline check-floorplan-fails ci ci-flow search-equivalence acq-early-synth tool-versions acq-cts acq-groute acq-route acq-finish \

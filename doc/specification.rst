@@ -638,6 +638,33 @@ The strip is longer than 4:1 because the partition cannot grow taller than
 (1,568.96 um), the feedthrough strip (167.4 um) and 10 um halos fit the
 partition's 1,753.92 um.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen from commit 99074dc on. Both benches pass on it, with
+coverage above 90% at both levels, and the layouts of both levels were built
+from it. A later change to the RTL needs a reason from a sign-off report, the
+review table or a failing test.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells at synthesis
+     - Cell area as placed
+     - Outline
+     - Run
+   * - ``search``
+     - 24,824 (23,865 without buffers and ties)
+     - 430,276 um², 53.2% with its SRAMs
+     - 1,608.96 um x 1,753.92 um
+     - partition sign-off, f9aa344
+   * - ``acq`` own logic
+     - 37,445
+     - 50.9% with its ring SRAMs, by the utilization rule
+     - 8,351.04 um x 1,840.86 um
+     - top routing, d076d4a
+
 Clock tree
 ----------
 

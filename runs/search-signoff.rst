@@ -7,6 +7,16 @@ then through one whole sign-off run, ``signoff run signoff/search.toml
 passed and frozen, rebuilt, levels, faults and record not applicable. Its
 figures are in ``runs/signoff.csv``.
 
+It was signed off again so that the top's ``levels`` check finds a passing
+run on the GDS that the top now holds. The rebuild from synthesis gave the
+same DEF, netlists, timing views, abstract and parasitics byte for byte.
+Only the GDS file changed, because it is now written without time stamps,
+and ``strmcmp`` finds its layout equal to the first one. A run on commit
+80425cd passed, but another run was started into the same folder a minute
+after it and stopped, so the whole run was made once more, alone, on commit
+c3fd170 with the stream script's change not yet committed. It passed in
+921 s with the same figures and the same surviving control mutant.
+
 .. code-block:: text
 
    PASS  slack        36 of 36 items passed, 80 s

@@ -67,6 +67,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chained after placement; in the RTL the chains are only ports, and every scan_out is low"
 
+# Ports
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "byte address of word registers, whose bits 1:0 the interface ignores"
+
 [power]
 mode = "func"
 

@@ -79,7 +79,8 @@ proc build_buffer_tree {net master fanout} {
     foreach group [split_loads $loads $fanout] {
       set name ${base}_tree${level}_$index
       set buffer [odb::dbInst_create $block $cell $name]
-      set output [odb::dbNet_create $block $name]
+      # The net is named apart from its buffer, since a Verilog netlist cannot declare one name twice.
+      set output [odb::dbNet_create $block ${name}_output]
       [$buffer findITerm X] connect $output
       [$buffer findITerm A] connect $net
       set sum_x 0

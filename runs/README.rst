@@ -1,0 +1,104 @@
+Runs
+====
+
+Each row is a run that decided something. Slacks are at the slow corner for
+setup and the fast corner for hold, from the flow's own timing unless the
+row says sign-off. Overflow is global-route overflow, DRC the router's and
+the kit deck's markers, area the level's die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - first synthesis (``first-synthesis.rst``)
+     - 4c5c58c, 307ccbb
+     - both
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 30,913 and 49,639 cells
+   * - first placement, partition
+     - 42956fa
+     - ``search``
+     - global placement
+     - +0.01 ns
+     - 0
+     - 
+     - 0
+     - 
+     - 2.822 mm², 52.3%
+   * - first placement, top
+     - 42956fa
+     - ``acq``
+     - global placement
+     - -2.82 ns
+     - -7.18 ns
+     - 
+     - 
+     - 
+     - 49.3%
+   * - smaller RTL (``first-synthesis.rst``)
+     - bf011ce, 2463e1b
+     - both
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 23,721 and 37,304 cells
+   * - partition sign-off (``search-signoff.rst``)
+     - f9aa344
+     - ``search``
+     - GDS, SIGNOFF PASS
+     - +0.639 ns (sign-off)
+     - 0
+     - +0.103 ns
+     - 0
+     - 0
+     - 2.822 mm², 53.2%
+   * - top placement and routing by hand
+     - d076d4a
+     - ``acq``
+     - routed
+     - +1.02 ns placed, +0.635 ns routed (sign-off timing)
+     - 0
+     - +0.073 ns
+     - 0 against physical tracks
+     - 0
+     - 15.37 mm², 50.9%
+   * - top sign-off (``acq-signoff.rst``)
+     - 80425cd, c3fd170
+     - ``acq``
+     - GDS, SIGNOFF FAIL
+     - see the record
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - flat checks (``own-checks.rst``)
+     - 48d4d98 to c3fd170
+     - both
+     - routed
+     - +0.633 ns flat
+     - 0
+     - +0.066 ns flat
+     - 
+     - 
+     - 
+
+``signoff.csv`` holds the figures of the signed-off runs, written by the
+sign-off command with ``--record``.
