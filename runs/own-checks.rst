@@ -3,10 +3,8 @@ The project's own checks
 
 These are the checks that the sign-off command does not make. Each was seen
 to fail once on a planted fault, kept in ``tests/cases/``. The figures below
-come from runs on the routed layouts of both levels built from commit
-99074dc (the top around the partition's views), made between commits
-48d4d98 and c3fd170, whose changes to the scripts do not touch these
-layouts.
+come from runs on the routed layouts of both levels built by make from the
+frozen RTL (commit 99074dc), with the flow of commit 7e354a9.
 
 .. list-table::
    :header-rows: 1
@@ -40,8 +38,11 @@ layouts.
        of tap skew
 
 Flat timing reads the top's netlist with each partition instance linked to
-the partition's routed netlist and its own parasitics, both from the
-sign-off runs' extraction.
+the partition's routed netlist and its own parasitics. The partition's come
+from its sign-off run's extraction. The top's come from the flow's one
+extraction of the rebuilt top (commit 7e354a9, with net names of its own in
+the scan-enable and reset trees), because its sign-off layout differs from
+that rebuild by those names.
 
 .. list-table::
    :header-rows: 1
@@ -50,23 +51,21 @@ sign-off runs' extraction.
      - Setup WNS
      - Hold WNS
    * - func, slow
-     - +0.633 ns
-     - +0.334 ns
+     - +0.638 ns
+     - +0.337 ns
    * - func, fast
-     - +3.317 ns
-     - +0.066 ns
+     - +3.265 ns
+     - +0.090 ns
    * - shift, slow
-     - +11.784 ns
-     - +0.280 ns
+     - +12.178 ns
+     - +0.294 ns
    * - shift, fast
-     - +18.665 ns
-     - +0.066 ns
+     - +18.576 ns
+     - +0.091 ns
 
 The worst func path is inside the top's scheduler, the same one the top's
 sign-off timing reports. The worst hold path runs from ``scan_in[7]`` into
-the register file. Of the paths that cross a partition boundary, the worst
-hold is from ``u_search_0``'s peak record into the scheduler, +0.26 ns at the
-fast corner.
+the register file.
 
 .. list-table::
    :header-rows: 1
@@ -77,39 +76,39 @@ fast corner.
      - Skew, fast
      - Limit
    * - ``core_clk``, all 17,467 flops and 20 SRAM pins
-     - 2.645 ns
-     - 0.309 ns
-     - 0.145 ns
+     - 2.495 ns
+     - 0.275 ns
+     - 0.141 ns
      - 6.0 ns, 0.7 ns
    * - front-end region
-     - 2.645 ns
-     - 0.140 ns
-     - 0.076 ns
+     - 2.451 ns
+     - 0.134 ns
+     - 0.056 ns
      - 0.2 ns
    * - inside each partition
-     -
+     - 2.436 to 2.495 ns
      - 0.216 ns
      - 0.108 ns
      - 0.3 ns
    * - between the partition taps
-     - 1.608 to 1.662 ns
-     - 0.055 ns
-     - 0.037 ns
+     - 1.493 to 1.551 ns
+     - 0.058 ns
+     - 0.033 ns
      - 0.2 ns
    * - ``l5_clk``
-     - 0.739 ns
-     - 0.024 ns
-     - 0.014 ns
+     - 0.714 ns
+     - 0.025 ns
+     - 0.012 ns
      - 3.5 ns, 0.5 ns
    * - ``s_clk``
-     - 0.972 ns
+     - 0.914 ns
      - 0.040 ns
-     - 0.022 ns
+     - 0.020 ns
      - 3.5 ns, 0.5 ns
    * - ``apb_clk``
-     - 0.892 ns
-     - 0.022 ns
-     - 0.018 ns
+     - 0.830 ns
+     - 0.014 ns
+     - 0.010 ns
      - 3.5 ns, 0.5 ns
 
 What is not covered: the scan shift check traces the partition's chains
