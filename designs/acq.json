@@ -103,7 +103,8 @@
       "tb"
     ],
     "data": [
-      "tests/cases/acq_constant"
+      "tests/cases/acq_constant",
+      "tests/cases/acq_pattern"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
@@ -118,7 +119,8 @@
       "+test=reset_band",
       "+test=reset_all +verilator+rand+reset+2 +verilator+seed+3",
       "+test=table_full",
-      "+test=constant"
+      "+test=constant",
+      "+test=pattern"
     ]
   },
   "spec": "doc/interface.rst",

@@ -296,6 +296,46 @@ def write_constant():
               "per satellite: mag and lag, upper sideband, then lower; L5 samples I +3, Q -1")
 
 
+# Top bench: SPS sweeps on a repeating L5 pattern, restricted-service sweeps on a constant S input
+
+PATTERN_SATELLITES = ((4, 0x1B3), (9, 0x2C5), (15, 0x0E9), (22, 0x35A))
+PATTERN_RS_SATELLITES = (6, 17, 30, 44)
+PATTERN_I = (-1, 3, -3, -3, 3, -3, -3, 3, 1, 3, 3, -1, 3, 1, -3, -1)
+PATTERN_Q = (-1, 1, -3, 1, 1, -1, -3, 1, -1, -1, -3, 3, 3, -1, 3, 3)
+
+
+def write_pattern():
+    """Peak magnitude and lag of each L5 satellite for every start within the pattern, and of each S satellite."""
+    codes = {1: 0, 3: 1, -1: 2, -3: 3}
+    pattern_i = np.array([codes[value] for value in PATTERN_I], dtype=np.int64)
+    pattern_q = np.array([codes[value] for value in PATTERN_Q], dtype=np.int64)
+    samples = np.arange(16384, dtype=np.int64)
+    word = doppler.signed32(CONSTANT_DOP_FIRST)
+    values = []
+    for satellite, g2_start in PATTERN_SATELLITES:
+        points = codegen.sample(codegen.sps_chips(g2_start))
+        for start in range(16):
+            words = capture.pack_words(pattern_i[(samples + start) % 16], pattern_q[(samples + start) % 16])
+            writes = code_job(0) + window_job(1, word, CONSTANT_SHIFTS)
+            records, _ = partition.run(0, writes, points, [decimator.bpsk(words)])
+            peak = record.split_peak_record(records[-1])
+            values += [peak["mag"], peak["lag"]]
+    codes_s = np.full(8192, CONSTANT_I, dtype=np.int64), np.full(8192, CONSTANT_Q, dtype=np.int64)
+    words = capture.pack_words(*codes_s)
+    for satellite in PATTERN_RS_SATELLITES:
+        points = codegen.sample(security_chips(satellite, 1))
+        for upper in (True, False):
+            writes = code_job(0) + window_job(1, word >> 1, CONSTANT_SHIFTS, lane=1)
+            records, _ = partition.run(0, writes, points, [decimator.boc(words, upper)])
+            peak = record.split_peak_record(records[-1])
+            values += [peak["mag"], peak["lag"]]
+    folder = CASES / "acq_pattern"
+    folder.mkdir(parents=True, exist_ok=True)
+    write_hex(folder / "expect.hex", values, 8,
+              "per L5 satellite: mag and lag for pattern starts 0 to 15; per S satellite: upper sideband, then "
+              "lower; S samples I +3, Q -1")
+
+
 # Memory traces for debugging
 
 def write_trace(name, folder):
@@ -341,6 +381,8 @@ def main():
     print("acq_decimator_bpsk acq_decimator_boc")
     write_constant()
     print("acq_constant")
+    write_pattern()
+    print("acq_pattern")
 
 
 if __name__ == "__main__":

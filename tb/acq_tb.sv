@@ -238,8 +238,9 @@ module acq_tb;
   int sat_check_count [16][3];
   int band_signals [2];
   logic sat_exact [16];
-  logic [31:0] exact_values [32];
+  logic [31:0] exact_values [144];
   int exact_index [16];
+  int exact_count [16];
   logic [31:0] sweep_first;
   logic [31:0] sweep_step;
   int sweep_bins;
@@ -391,32 +392,50 @@ module acq_tb;
     end
   endtask
 
-  // Constant L5 input: magnitude and lag as the reference model gives them for either sideband. The
-  // phase is reckoned from the band edge that ends a half ring, which the stamp trails by the capture,
-  // the synchronizer and the word boundary left by the band reset, up to 3 points in all.
+  // Known input: magnitude and lag as the reference model gives them for each sideband, or for each start
+  // within a repeating pattern. The phase is reckoned from the band edge that ends a ring (BPSK) or half
+  // ring (BOC), which the stamp trails by the capture, the synchronizer and the word boundary left by the
+  // band reset, up to 3 points in all.
   realtime l5_half_ns [$];
+  realtime l5_full_ns [$];
+  realtime s_half_ns [$];
 
   always @(u_l5.ring_half_ns)
     l5_half_ns.push_back(u_l5.ring_half_ns);
 
+  always @(u_l5.ring_full_ns)
+    l5_full_ns.push_back(u_l5.ring_full_ns);
+
+  always @(u_s.ring_half_ns)
+    s_half_ns.push_back(u_s.ring_half_ns);
+
   task automatic check_exact(input int k, input logic [63:0] record, input realtime first_ns);
     realtime window_ns;
+    realtime ends [$];
+    real rate;
     logic matched;
+    if (!sat_mode[k]) begin
+      ends = l5_full_ns;
+      rate = 83772314.0;
+    end else begin
+      ends = sat_home[k] ? s_half_ns : l5_half_ns;
+      rate = 2.0 * 83772314.0;
+    end
     window_ns = 0.0;
-    foreach (l5_half_ns[n])
-      if (l5_half_ns[n] <= first_ns)
-        window_ns = l5_half_ns[n];
+    foreach (ends[n])
+      if (ends[n] <= first_ns)
+        window_ns = ends[n];
     matched = 1'b0;
-    for (int side = 0; side < 2; side++) begin
+    for (int option = 0; option < exact_count[k]; option++) begin
       logic [23:0] mag;
       real lag;
       real cycles;
       real expected;
       real late;
-      mag = exact_values[4 * exact_index[k] + 2 * side][23:0];
-      lag = real'(exact_values[4 * exact_index[k] + 2 * side + 1]);
+      mag = exact_values[2 * (exact_index[k] + option)][23:0];
+      lag = real'(exact_values[2 * (exact_index[k] + option) + 1]);
       cycles = (first_ns - window_ns) / core_period_ns;
-      expected = wrap_points(2048.0 - lag + cycles * 2.0 * 83772314.0 / 4294967296.0);
+      expected = wrap_points(2048.0 - lag + cycles * rate / 4294967296.0);
       late = wrap_points(expected - real'(record[53:43]));
       if (late > 1024.0)
         late -= 2048.0;
@@ -425,7 +444,7 @@ module acq_tb;
     end
     checks++;
     if (!matched)
-      error($sformatf("record %h: magnitude %0d and phase %0d match neither sideband of the constant input", record,
+      error($sformatf("record %h: magnitude %0d and phase %0d match no case of the known input", record,
                       record[42:19], record[53:43]));
   endtask
 
@@ -573,6 +592,16 @@ module acq_tb;
     // Bits 1:0 of the address are ignored
     reg_write(RegSatG2 + 12'h003, 32'h0155_02AA);
     expect_reg(RegSatG2, '1, 32'h0155_02AA, "byte address bits ignored");
+
+    // The two registers of each satellite
+    for (int k = 0; k < 16; k++) begin
+      reg_write(RegSatCfg + 12'(8 * k), 32'h2A07);
+      reg_write(RegSatG2 + 12'(8 * k), 32'h03FF_03FF);
+      expect_reg(RegSatCfg + 12'(8 * k), '1, 32'h2A07, "SAT_CFG after a write to its SAT_G2");
+      reg_write(RegSatCfg + 12'(8 * k), 32'h0);
+      expect_reg(RegSatG2 + 12'(8 * k), '1, 32'h03FF_03FF, "SAT_G2 after a write to its SAT_CFG");
+      reg_write(RegSatG2 + 12'(8 * k), 32'h0);
+    end
 
     // Read-only registers ignore writes
     reg_write(RegId, 32'h0);
@@ -902,7 +931,8 @@ module acq_tb;
     for (int k = 0; k < 8; k++) begin
       add_satellite(k, numbers[k], 1'b0, 1'b1, 10'h0, 10'h0, 1'b0, 0.0, 0.0);
       sat_exact[k] = 1'b1;
-      exact_index[k] = k;
+      exact_index[k] = 2 * k;
+      exact_count[k] = 2;
       sat_checks_allowed[k] = 3'b001;
     end
     u_sink.hold_off = 1'b1;
@@ -919,6 +949,38 @@ module acq_tb;
     u_sink.hold_off = 1'b0;
     for (int k = 0; k < 8; k++)
       wait_records(k, 0, 1, 500.0);
+  endtask
+
+  // SPS sweeps on a repeating L5 pattern and restricted-service sweeps on a constant S input
+  task automatic run_pattern();
+    logic [5:0] numbers [8] = '{6'd4, 6'd9, 6'd15, 6'd22, 6'd6, 6'd17, 6'd30, 6'd44};
+    logic [9:0] starts [4] = '{10'h1B3, 10'h2C5, 10'h0E9, 10'h35A};
+    logic [1:0] codes_i [16] = '{2'b10, 2'b01, 2'b11, 2'b11, 2'b01, 2'b11, 2'b11, 2'b01,
+                                 2'b00, 2'b01, 2'b01, 2'b10, 2'b01, 2'b00, 2'b11, 2'b10};
+    logic [1:0] codes_q [16] = '{2'b10, 2'b00, 2'b11, 2'b00, 2'b00, 2'b10, 2'b11, 2'b00,
+                                 2'b10, 2'b10, 2'b11, 2'b01, 2'b01, 2'b10, 2'b01, 2'b01};
+    $readmemh("tests/cases/acq_pattern/expect.hex", exact_values);
+    u_l5.pattern_i = codes_i;
+    u_l5.pattern_q = codes_q;
+    u_l5.pattern_on = 1'b1;
+    u_s.fixed_on = 1'b1;
+    u_s.fixed_i = 2'b01;
+    u_s.fixed_q = 2'b10;
+    start_monitors();
+    bring_up();
+    set_sweep(0, ConstantDopFirst, 32'd0, 0, 0);
+    reg_write(RegProdShift, 32'd5);
+    for (int k = 0; k < 8; k++) begin
+      add_satellite(k, numbers[k], k >= 4, k >= 4, k < 4 ? starts[k] : 10'h0, 10'h0, 1'b0, 0.0, 0.0);
+      sat_exact[k] = 1'b1;
+      exact_index[k] = k < 4 ? 16 * k : 64 + 2 * (k - 4);
+      exact_count[k] = k < 4 ? 16 : 2;
+      sat_checks_allowed[k] = 3'b001;
+    end
+    u_sink.ready_percent = 70;
+    reg_write(RegCtrl, 32'h07);
+    for (int k = 0; k < 8; k++)
+      wait_records(k, 0, 1, 3000.0 - $realtime / 1000.0);
   endtask
 
   // Core and APB resets against APB transfers, band resets against the APB port
@@ -1285,6 +1347,7 @@ module acq_tb;
       sat_used[k] = 1'b0;
       sat_exact[k] = 1'b0;
       exact_index[k] = 0;
+      exact_count[k] = 0;
       sat_records[k] = 0;
       for (int c = 0; c < 3; c++)
         sat_check_count[k][c] = 0;
@@ -1315,6 +1378,7 @@ module acq_tb;
       "reset_all": run_reset_all();
       "table_full": run_table_full();
       "constant": run_constant();
+      "pattern": run_pattern();
       default: error({"unknown test ", test_name});
     endcase
 

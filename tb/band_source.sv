@@ -43,6 +43,11 @@ module band_source
   logic [1:0] fixed_i = 2'b00;
   logic [1:0] fixed_q = 2'b00;
 
+  // Or a pattern of 16 samples repeated from the band reset
+  logic pattern_on = 1'b0;
+  logic [1:0] pattern_i [16];
+  logic [1:0] pattern_q [16];
+
   initial begin
     clk = 1'b0;
     sample_i = 2'b00;
@@ -150,8 +155,13 @@ module band_source
     end
     delay = 3.0 + real'($urandom % 24000) / 1000.0;
     #(delay);
-    sample_i = fixed_on ? fixed_i : quantize(in_phase);
-    sample_q = fixed_on ? fixed_q : quantize(quadrature);
+    if (pattern_on) begin
+      sample_i = pattern_i[int'(edges % 16)];
+      sample_q = pattern_q[int'(edges % 16)];
+    end else begin
+      sample_i = fixed_on ? fixed_i : quantize(in_phase);
+      sample_q = fixed_on ? fixed_q : quantize(quadrature);
+    end
   end
 
   // Clock control
