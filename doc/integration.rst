@@ -139,6 +139,9 @@ Open items
 ----------
 
 The list of open items is kept current in ``signoff/pending`` and the
-README. When these notes were written, no synthesis had been run, so every
-size, cell count and timing figure above is an estimate, and none of the
-views listed has been built yet.
+README. ``make handoff`` now builds every view listed above into
+``build/handoff/``. The partition is signed off, and its views are those of
+its signed-off layout. The top is not signed off: its DRC has not completed
+and a few equivalence, gate-simulation and mutant items stay open. Sizes and
+timing figures in the specification that are marked as estimates are
+replaced by the measured ones in the README and in ``runs/``.
