@@ -138,3 +138,25 @@ partition's modules. The open list holds the figures of a later run
 without them. The strict antenna deck of the kit was not run on the top's
 GDS. The partition's abstract carries the antenna areas of its own port
 diodes, and the router's antenna check at the top is clean.
+
+DRC did not finish in the whole run, because three of the kit's extra-rule
+decks (10 to 20 GB each) ran out of memory side by side. The configuration
+now leaves the extra rules out at the top, as a release of over 10,000 cells
+does, and a run of DRC alone on the rebuilt top (commit 7e354a9 and the
+configuration of dbbb458, into ``build/signoff/acq_drc``) found no marker in
+742 s.
+
+.. code-block:: text
+
+   drc          3 of 4 items passed, 742 s
+           note: black boxes, not checked inside: search (passed in build/signoff/search/report.json)
+           note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+           note: density was not checked
+
+The one item that failed was the open row for DRC itself, which is removed.
+The first partition's rewired scan inputs cannot be named in the list of
+inserted scan, which takes only the top's own ports ("matches no port of
+the final netlist" when an instance pin is given), so the equiv and rtl
+rows for them are marked as a limit of the command. No own check stands in
+for them yet.
+
