@@ -210,7 +210,9 @@ Windows
 A BPSK window is the whole ring, words 0 to 2,047. A BOC window is half of it,
 words 0 to 1,023 or 1,024 to 2,047. A window is complete at the first
 ``core_clk`` cycle in which the synchronized write pointer shows its last word
-written. That cycle's value of the free-running 32-bit stamp counter is the
+written, provided that every word of it was written after the band's last
+stop (a word that capture completes after the restart counts as written
+after it). That cycle's value of the free-running 32-bit stamp counter is the
 window's stamp. The decimator starts streaming a requested window within 16
 cycles of its completion, and streams all 1,024 beats in consecutive cycles.
 

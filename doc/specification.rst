@@ -401,9 +401,16 @@ cycles after that synchronizer's release. When the pointer is taken again it
 is the reset value, and counting resumes from word 0.
 
 **Window restart.** After a stop a bin of that band restarts its non-coherent
-sum with the first window that completes after the restart (Interface,
-"Band stops"). Windows of one bin must lie whole code periods apart to add
-at one code phase, and a stop of arbitrary length breaks that spacing.
+sum with the first window whose words were all written after the restart
+(Interface, "Band stops"). Windows of one bin must lie whole code periods
+apart to add at one code phase, and a stop of arbitrary length breaks that
+spacing. A window that straddles the stop would also join samples from either
+side of the gap, so the watchdog withholds its completion. While the band is
+stopped, a half of the ring counts as fresh only if capture will resume at
+its first word, and it becomes fresh again once the pointer enters it there.
+A BPSK window is therefore taken at the second wrap after the restart and a
+BOC window at the second half boundary, unless capture resumes at the first
+word of a half.
 
 **No partial word read.** Capture writes only whole words. A stop in the
 middle of a word leaves the partial word in the packing register, and it is
@@ -420,8 +427,10 @@ Example: ``s_clk`` stops in the middle of S word 700 while an L5 bin and an
 S bin run. The S pointer stays at 700, and 64 core cycles later the S band is
 marked stopped. The S partition waiting for its next window is freed, the L5
 partitions go on at full rate, and word 700 stays in the packing register.
-When ``s_clk`` returns, word 700 is finished and written, the pointer moves,
-and the S bin starts a fresh sum with the next window that completes.
+When ``s_clk`` returns, word 700 is finished and written, and the pointer
+moves. The window that completes at the next wrap holds words 0 to 699 from
+before the stop, so it is withheld, and the S bin starts a fresh sum with the
+BPSK window after it, about 1.66 ms after the restart.
 
 Cycle budget
 ------------

@@ -40,6 +40,7 @@ module acq_band (
   logic        ptr_ignore;
   logic        complete_full;
   logic        complete_half;
+  logic        complete_upper;
 
   acq_capture u_capture (
     .clk        (band_clk),
@@ -84,6 +85,7 @@ module acq_band (
     .ptr_ignore      (ptr_ignore),
     .complete_full   (complete_full),
     .complete_half   (complete_half),
+    .complete_upper  (complete_upper),
     .stopped         (stopped),
     .stop_event      (stop_event),
     .windows         (windows)
@@ -94,6 +96,7 @@ module acq_band (
     .rst_n          (core_rst_n),
     .complete_full  (complete_full),
     .complete_half  (complete_half),
+    .complete_upper (complete_upper),
     .stamp          (stamp),
     .win_req        (win_req),
     .win_mode       (win_mode),

@@ -8,6 +8,7 @@ module acq_decimator (
   input  logic        rst_n,
   input  logic        complete_full,
   input  logic        complete_half,
+  input  logic        complete_upper,
   input  logic [31:0] stamp,
   input  logic        win_req,
   input  logic [1:0]  win_mode,
@@ -71,7 +72,7 @@ module acq_decimator (
   logic [31:0] boc_beat;
 
   // Window take
-  assign take = win_req & ~reading & (complete_full | (win_mode != 2'd0 & complete_half));
+  assign take = win_req & ~reading & ((win_mode == 2'd0) ? complete_full : (complete_half | complete_upper));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -90,7 +91,7 @@ module acq_decimator (
         count <= '0;
         bpsk <= (win_mode == 2'd0);
         lower <= win_mode[1];
-        second_half <= complete_full;
+        second_half <= complete_upper;
         win_stamp <= stamp;
         win_taken_mode <= win_mode;
       end else if (reading) begin

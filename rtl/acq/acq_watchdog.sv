@@ -1,6 +1,7 @@
 // Band watchdog: pointer moves, window completions and the stopped state.
 // A band is stopped after 64 core cycles without a pointer move, or at once while its reset is
-// asserted; a move clears it. The window count restarts at every stop.
+// asserted; a move clears it. The window count restarts at every stop, and a window completes
+// only when every one of its words was written after the last stop.
 module acq_watchdog (
   input  logic        clk,
   input  logic        rst_n,
@@ -9,6 +10,7 @@ module acq_watchdog (
   input  logic        ptr_ignore,
   output logic        complete_full,
   output logic        complete_half,
+  output logic        complete_upper,
   output logic        stopped,
   output logic        stop_event,
   output logic [15:0] windows
@@ -20,6 +22,10 @@ module acq_watchdog (
 
   logic [10:0] ptr_seen;
   logic        moved;
+  logic        wrap;
+  logic        middle;
+  logic        lower_fresh;
+  logic        upper_fresh;
   logic [5:0]  quiet;
   logic        stopped_next;
 
@@ -32,8 +38,8 @@ module acq_watchdog (
   end
 
   assign moved = ~ptr_ignore & (ptr_gray != ptr_seen);
-  assign complete_full = moved & (ptr_gray == GRAY_FULL);
-  assign complete_half = moved & (ptr_gray == GRAY_HALF);
+  assign wrap = moved & (ptr_gray == GRAY_FULL);
+  assign middle = moved & (ptr_gray == GRAY_HALF);
 
   // Stop detection
   assign stopped_next = ~band_rst_core_n | (~moved & (stopped | (quiet == 6'd63)));
@@ -54,13 +60,35 @@ module acq_watchdog (
     end
   end
 
+  // Halves begun after the last stop
+  // A window that straddles a stop joins samples from either side of a gap, so its
+  // completion is withheld. While stopped, a half counts as fresh only if capture will
+  // resume at its first word, and a half becomes fresh again once the pointer enters it there.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lower_fresh <= 1'b1;
+      upper_fresh <= 1'b1;
+    end else if (stopped_next) begin
+      lower_fresh <= (ptr_gray == GRAY_FULL);
+      upper_fresh <= (ptr_gray == GRAY_HALF);
+    end else if (wrap) begin
+      lower_fresh <= 1'b1;
+    end else if (middle) begin
+      upper_fresh <= 1'b1;
+    end
+  end
+
+  assign complete_full = wrap & lower_fresh;
+  assign complete_half = middle & lower_fresh;
+  assign complete_upper = wrap & upper_fresh;
+
   // Whole-ring windows since the last stop
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       windows <= '0;
     end else if (stopped_next & ~stopped) begin
       windows <= '0;
-    end else if (complete_full && windows != 16'hFFFF) begin
+    end else if (wrap && windows != 16'hFFFF) begin
       windows <= windows + 16'd1;
     end
   end
