@@ -229,11 +229,15 @@ capture (including capture across the former domain boundaries) and the
 ``scan_en`` network itself are timed at 25 MHz. Every reset synchronizer's
 output is forced inactive while ``test_mode`` is 1.
 
-There are eight scan chains. Each enters at ``scan_in``, passes the top's own
-flops, then every partition in turn from west to east, and leaves at
-``scan_out``. Within the top a chain visits the band and APB flops before the
-core flops, with a lockup latch where it moves from one clock tree to the
-next, because in shift those trees still have their own insertion delays.
+There are eight scan chains. Each enters at ``scan_in``, passes every
+partition in turn from west to east as the RTL joins them, then the top's
+own flops, and leaves at ``scan_out``. The partitions' scan inputs are
+therefore driven exactly as in the RTL, and only the output ports are
+rewired by stitching. The top's flops are dealt to the chains in vertical
+slices of the placement and ordered in bands, whatever their clock domain.
+In shift every domain runs on ``core_clk`` but each tree keeps its own
+insertion delay, so the hops between trees are held by hold repair in the
+``shift`` mode rather than by lockup latches.
 Scan flops are swapped in after the floorplan and chained after placement.
 With about 20,000 flops (an estimate) a chain is about 2,500 flops long and
 one load takes about 100 us.
@@ -560,8 +564,7 @@ region. The four partitions follow to the east with plain channels of 40 um
 between them, and a 40 um channel under the partitions carries the clock
 trunk and the released core reset. The west pins are at the front-end region,
 the result pins on the north edge above it, and the APB, ``rs_`` and test
-pins on the south edge below it. ``scan_out`` leaves the south edge under
-``u_search_3``. Signals use up to TopMetal1 and power uses TopMetal1 and
+pins on the south edge below it, ``scan_in`` and ``scan_out`` among them. Signals use up to TopMetal1 and power uses TopMetal1 and
 TopMetal2.
 
 Outline

@@ -97,7 +97,6 @@ cut_rows -halo_width_x $sram_halo_pin -halo_width_y $sram_halo_side
 set west {}
 set north {}
 set south {}
-set chain_ends {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {$name eq "core_clk"} {
@@ -107,8 +106,6 @@ foreach bterm [$block getBTerms] {
     lappend west $name
   } elseif {[string match res_* $name]} {
     lappend north $name
-  } elseif {[string match scan_out* $name]} {
-    lappend chain_ends $name
   } else {
     lappend south $name
   }
@@ -123,9 +120,6 @@ set_io_pin_constraint -pin_names $west -region left:*
 set_io_pin_constraint -pin_names $north -region [format "top:%.2f-%.2f" $logic_x0 $front_end_x1]
 set_io_pin_constraint -pin_names $south -region [format "bottom:%.2f-%.2f" $logic_x0 $front_end_x1]
 
-# The chains end in the last partition, so their outputs leave the south edge under it.
-set last [[$block findInst [lindex $partitions end]] getBBox]
-set_io_pin_constraint -pin_names $chain_ends -region [format "bottom:%.2f-%.2f" [expr {[$last xMin] / 1000.0}] [expr {[$last xMax] / 1000.0}]]
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -min_distance 2.0
 
 check_macros

@@ -12,8 +12,10 @@ place_read_registers $sram_halo_pin
 global_placement -density $place_density
 
 # Chains
-# Each chain runs through the top's own flops into the first partition, and on
-# through the partitions in turn, as the RTL joins them, to its output port.
+# Each chain runs from its input port through the partitions in turn, as the RTL
+# joins them, and on through the top's own flops to its output port. The
+# partitions' scan inputs then stay as the RTL drives them, and only the output
+# ports are rewired.
 set block [ord::get_db_block]
 set flops {}
 foreach inst [$block getInsts] {
@@ -21,13 +23,14 @@ foreach inst [$block getInsts] {
     lappend flops $inst
   }
 }
-set first [$block findInst [lindex $partitions 0]]
+set last [$block findInst [lindex $partitions end]]
 set band [expr {int(5 * $row_height * 1000)}]
 set index 0
 foreach slice [chain_slices $flops $scan_chains] {
   set order [keep_off_end [order_chain $slice $band] $sync_first_stage]
-  stitch_chain scan$index $order [port_net "scan_in\[$index\]"] [$first findITerm "scan_in\[$index\]"]
-  puts "scan chain $index: [llength $order] flops, then [llength $partitions] partitions"
+  set partition_out [[$last findITerm "scan_out\[$index\]"] getNet]
+  stitch_chain scan$index $order $partition_out [$block findBTerm "scan_out\[$index\]"]
+  puts "scan chain $index: [llength $partitions] partitions, then [llength $order] flops"
   incr index
 }
 
