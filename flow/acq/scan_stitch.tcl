@@ -29,6 +29,8 @@ set index 0
 foreach slice [chain_slices $flops $scan_chains] {
   set order [keep_off_end [order_chain $slice $band] $sync_first_stage]
   set partition_out [[$last findITerm "scan_out\[$index\]"] getNet]
+  # The net keeps the port's name from synthesis, which would then read as the port's own net.
+  $partition_out rename "scan${index}_partitions"
   stitch_chain scan$index $order $partition_out [$block findBTerm "scan_out\[$index\]"]
   puts "scan chain $index: [llength $partitions] partitions, then [llength $order] flops"
   incr index
