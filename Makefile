@@ -211,13 +211,16 @@ four-state-bad:
 	  tclsh scripts/four_state/run.tcl $$level --bad tests/cases/four_state_$${level}_reset.patch || exit 1; \
 	done
 
-# Scan shift through every chain of the stitched partition
-scan-shift: $(BUILD)/search/5_place.odb
+# Scan shift through every chain of the final netlists, the partition's alone and the
+# top's through its partitions
+scan-shift: $(BUILD)/search/final.odb $(BUILD)/acq/final.odb
 	tclsh scripts/scan_shift/run.tcl search
+	tclsh scripts/scan_shift/run.tcl acq --partition $(BUILD)/search/final.v
 
-# The same check must catch a cut chain.
-scan-shift-bad: $(BUILD)/search/5_place.odb
+# The same check must catch a cut chain at each level.
+scan-shift-bad: $(BUILD)/search/final.odb $(BUILD)/acq/final.odb
 	tclsh scripts/scan_shift/run.tcl search --bad tests/cases/scan_chain_cut.tcl
+	tclsh scripts/scan_shift/run.tcl acq --partition $(BUILD)/search/final.v --bad tests/cases/scan_chain_cut.tcl
 
 # Continuous integration
 ci_steps := signoff-search signoff-acq four-state four-state-bad search-place search-equivalence search-early \

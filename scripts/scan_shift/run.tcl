@@ -22,19 +22,28 @@ proc read_file {path} {
 }
 
 # Arguments
-# With --bad, the netlist is first damaged by the given script, and the exit is 0 only
-# when the simulation of that copy ran to its end and found the damage.
+# A level that holds partitions as black boxes names each partition's netlist with
+# --partition. With --bad, the level's netlist is first damaged by the given script, and
+# the exit is 0 only when the simulation of that copy ran to its end and found the damage.
 set level [lindex $argv 0]
+set partitions {}
 set damage ""
-if {[llength $argv] == 3 && [lindex $argv 1] eq "--bad"} {
-  set damage [file normalize [lindex $argv 2]]
-} elseif {[llength $argv] != 1} {
-  fail "usage: run.tcl LEVEL ?--bad DAMAGE_SCRIPT?"
+set arguments [lrange $argv 1 end]
+while {[llength $arguments] >= 2} {
+  set arguments [lassign $arguments option value]
+  switch -- $option {
+    --partition {lappend partitions $value}
+    --bad {set damage [file normalize $value]}
+    default {set level ""}
+  }
+}
+if {$level eq "" || [llength $arguments]} {
+  fail "usage: run.tcl LEVEL ?--partition NETLIST ...? ?--bad DAMAGE_SCRIPT?"
 }
 if {![info exists env(SIMULATE_NETLIST)] || $env(SIMULATE_NETLIST) eq ""} {
   fail "SIMULATE_NETLIST is not set; see tools/tools.mk"
 }
-set netlist [expr {[info exists env(NETLIST)] ? $env(NETLIST) : "build/$level/5_place.v"}]
+set netlist [expr {[info exists env(NETLIST)] ? $env(NETLIST) : "build/$level/final.v"}]
 set limit [expr {[info exists env(TIME_LIMIT)] ? $env(TIME_LIMIT) : 900}]
 set bench scripts/scan_shift/${level}_shift_tb.sv
 if {![info exists env(PDK_ROOT)]} {
@@ -42,19 +51,20 @@ if {![info exists env(PDK_ROOT)]} {
 }
 set kit $env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set cells $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v
-foreach path [list $netlist $bench $cells $kit/sg13g2_stdcell/verilog/sg13g2_udp.v] {
+foreach path [list $netlist {*}$partitions $bench $cells $kit/sg13g2_stdcell/verilog/sg13g2_udp.v] {
   if {![file exists $path]} {
     fail "$path is missing"
   }
 }
 set root [pwd]
-set work build/checks/scan_shift/[expr {$damage eq "" ? $level : "${level}_bad"}]
+set checks [expr {[info exists env(OUT)] ? $env(OUT) : "build/checks/scan_shift"}]
+set work $checks/[expr {$damage eq "" ? $level : "${level}_bad"}]
 file delete -force $work
 file mkdir $work
 
 # Damaged copy
 if {$damage ne ""} {
-  if {[run_logged "tclsh scripts/scan_shift/chains.tcl $netlist $cells $work/intact" $work/intact.log]} {
+  if {[run_logged "tclsh scripts/scan_shift/chains.tcl $netlist $cells $work/intact $partitions" $work/intact.log]} {
     fail "the intact netlist did not trace; see $work/intact.log"
   }
   if {[run_logged "tclsh $damage $netlist $work/intact/order.txt $work/damaged.v" $work/damage.log]} {
@@ -70,7 +80,7 @@ if {$damage ne ""} {
 
 # Chains
 set start [clock milliseconds]
-set trace [run_logged "tclsh scripts/scan_shift/chains.tcl $netlist $cells $work" $work/chains.log]
+set trace [run_logged "tclsh scripts/scan_shift/chains.tcl $netlist $cells $work $partitions" $work/chains.log]
 puts [string trim [read_file $work/chains.log]]
 if {$trace > 1 || ![file exists $work/scan_chains.sv]} {
   fail "the chains could not be traced"
@@ -79,7 +89,11 @@ if {$trace > 1 || ![file exists $work/scan_chains.sv]} {
 # Models
 # The memories only need to elaborate here; FUNCTIONAL keeps their inputs off the timing checks.
 set models [list $kit/sg13g2_stdcell/verilog/sg13g2_udp.v $cells]
-foreach macro [lsort -unique [regexp -all -inline {RM_IHPSG13_\w+} [read_file $netlist]]] {
+set macros {}
+foreach path [concat [list $netlist] $partitions] {
+  lappend macros {*}[regexp -all -inline {RM_IHPSG13_\w+} [read_file $path]]
+}
+foreach macro [lsort -unique $macros] {
   lappend models $kit/sg13g2_sram/verilog/$macro.v
   if {[string match RM_IHPSG13_1P_* $macro]} {
     lappend models $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
@@ -91,7 +105,7 @@ set channel [open $work/defines.sv w]
 puts $channel "`define FUNCTIONAL"
 close $channel
 set channel [open $work/files.f w]
-foreach path [concat [list $work/defines.sv] [lsort -unique $models] [list $netlist $work/scan_chains.sv $bench]] {
+foreach path [concat [list $work/defines.sv] [lsort -unique $models] $partitions [list $netlist $work/scan_chains.sv $bench]] {
   puts $channel [file normalize $path]
 }
 close $channel

@@ -1,4 +1,4 @@
-# Deliberate test fault: chain 3 is cut at its middle flop, whose scan input is tied low
+# Deliberate test fault: chain 3 is cut at the middle one of the level's own flops, whose scan input is tied low
 
 lassign $argv netlist order out
 set chain 3
