@@ -65,7 +65,7 @@ reason = "a transfer's held words, taken only when the synchronized request or a
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and chained after placement; in the RTL the chains are only ports, and every scan_out is low"
+reason = "scan flops are swapped in after the floorplan and chained after placement; in the RTL each chain runs from scan_in through the four partitions straight to scan_out, and stitching puts the top's flops between the last partition and scan_out"
 
 # Ports
 [[allow]]
