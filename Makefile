@@ -33,11 +33,13 @@ inputs_stitch = $(flow_common) flow/scan.tcl flow/$(1)/settings.tcl flow/$(1)/sc
 place_script_search := flow/place.tcl
 place_script_acq := flow/acq/place.tcl
 inputs_place = $(flow_common) flow/$(1)/settings.tcl $(place_script_$(1)) $(BUILD)/$(1)/4_stitch.odb
-inputs_cts = $(flow_common) $(LAYOUT_HOOKS) flow/$(1)/settings.tcl $(cts_script_$(1)) $(later_views_$(1)) $(BUILD)/$(1)/5_place.odb
-inputs_groute = $(flow_common) $(LAYOUT_HOOKS) flow/$(1)/settings.tcl $(groute_script_$(1)) $(later_views_$(1)) $(BUILD)/$(1)/6_cts.odb
+inputs_cts = $(flow_common) $(LAYOUT_HOOKS) flow/$(1)/settings.tcl $(stage_common_$(1)) $(cts_script_$(1)) $(later_views_$(1)) $(BUILD)/$(1)/5_place.odb
+inputs_groute = $(flow_common) $(LAYOUT_HOOKS) flow/$(1)/settings.tcl $(stage_common_$(1)) $(groute_script_$(1)) $(later_views_$(1)) $(BUILD)/$(1)/6_cts.odb
 # The top's later stages read the partition's routed views at each corner, with scripts of their own.
 cts_script_search := flow/cts.tcl
 cts_script_acq := flow/acq/cts.tcl
+# The top's stages from the clock tree on share procedures of their own.
+stage_common_acq := flow/acq/common.tcl
 groute_script_search := flow/groute.tcl
 groute_script_acq := flow/acq/groute.tcl
 route_script_search := flow/route.tcl
@@ -45,8 +47,8 @@ route_script_acq := flow/acq/route.tcl
 finish_script_search := flow/finish.tcl
 finish_script_acq := flow/acq/finish.tcl
 later_views_acq = flow/acq/common.tcl $(search_views)
-inputs_route = $(flow_common) $(LAYOUT_HOOKS) flow/$(1)/settings.tcl $(route_script_$(1)) $(later_views_$(1)) $(BUILD)/$(1)/7_groute.odb
-inputs_finish = $(flow_common) $(LAYOUT_HOOKS) flow/$(1)/settings.tcl $(finish_script_$(1)) $(later_views_$(1)) $(BUILD)/$(1)/8_route.odb
+inputs_route = $(flow_common) $(LAYOUT_HOOKS) flow/$(1)/settings.tcl $(stage_common_$(1)) $(route_script_$(1)) $(later_views_$(1)) $(BUILD)/$(1)/7_groute.odb
+inputs_finish = $(flow_common) $(LAYOUT_HOOKS) flow/$(1)/settings.tcl $(stage_common_$(1)) $(finish_script_$(1)) $(later_views_$(1)) $(BUILD)/$(1)/8_route.odb
 inputs_gds = flow/gds.py $(design) $(BUILD)/$(1)/final.odb $(foreach box,$(boxes_$(1)),$(BUILD)/$(box)/final.gds $(BUILD)/$(box)/$(box).lef)
 
 # Kit views for the GDS
@@ -340,3 +342,4 @@ clock-tree-bad: $(BUILD)/acq/final.odb $(BUILD)/search/final.odb
 	grep '^FAIL clock tree: .*taps skew' $(BUILD)/flat/bad/clock_tree.log
 
 .PHONY: flat-timing flat-timing-bad clock-tree clock-tree-bad
+

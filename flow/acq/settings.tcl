@@ -69,6 +69,11 @@ set tree_fanout 8
 # Built to 0.12 ns, under the front end's 0.2 ns share, because the skew rose by about
 # 0.1 ns from the placement's wires to the global routes.
 set clock_max_skew 0.12
+# Front-end skew after routing, on the flow's nominal extraction. That read 0.16 ns
+# where the sign-off corner read 0.23, so the target lies well under the 0.2 ns
+# share. One buffer adds about 0.09 ns.
+set front_end_skew_target 0.07
+set skew_step 0.09
 # The front end's share of the core clock's skew, registers and SRAM pins together, and
 # the taps' share; the partition's own tree takes the rest. Other clocks keep their limits.
 array set clock_insertion {core_clk 6.0 l5_clk 3.5 s_clk 3.5 apb_clk 3.5}
