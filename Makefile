@@ -260,7 +260,7 @@ tool-versions:
 SIGNOFF_ARGS := -j 8
 own_checks := four-state four-state-bad scan-shift scan-shift-bad search-check-floorplan acq-check-floorplan \
   check-floorplan-fails $(if $(wildcard scripts/flat_timing*),flat-timing flat-timing-bad) \
-  $(if $(wildcard scripts/clock_tree*),clock-tree clock-tree-bad)
+  $(if $(wildcard scripts/clock_tree*),clock-tree clock-tree-bad) antenna-strict antenna-strict-bad
 # Named through a variable, so that make -n prints the checks and runs none of them.
 check_make = $(MAKE) --no-print-directory
 
@@ -343,3 +343,31 @@ clock-tree-bad: $(BUILD)/acq/final.odb $(BUILD)/search/final.odb
 
 .PHONY: flat-timing flat-timing-bad clock-tree clock-tree-bad
 
+# Strict antenna check
+# The kit's deck takes a gate as protected once any metal joins it to a
+# driver, which hides long wires into the partitions' pins. This copy of the
+# deck, made at run time, counts only diodes as protection. It reads the top's
+# merged GDS, so the partitions are checked inside it as placed.
+kit_decks = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+strict_antenna_sed = -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(\#{var})/area(d) > 0.16 ? 0 : &/' \
+  -e "s|^ *script_dir = .*|script_dir = '$(kit_decks)'|"
+strict_antenna = klayout -b -r $(BUILD)/antenna/strict.drc -rd input=$(abspath $(1)) -rd topcell=$(2) \
+  -rd report=$(abspath $(BUILD)/antenna/$(3).lyrdb) 2>&1 | tee $(BUILD)/antenna/$(3).log > /dev/null
+
+$(BUILD)/antenna/strict.drc: $(kit_decks)/antenna.drc
+	mkdir -p $(@D)
+	sed $(strict_antenna_sed) $< > $@
+	grep -q '"d" => diode' $@
+
+antenna-strict: $(BUILD)/antenna/strict.drc $(BUILD)/acq/final.gds
+	$(call strict_antenna,$(BUILD)/acq/final.gds,acq,acq)
+	$(PYTHON_EXE) scripts/antenna_report.py $(BUILD)/antenna/acq.lyrdb
+
+# The same check must fail on the partition with its antenna diodes taken out.
+antenna-strict-bad: $(BUILD)/antenna/strict.drc $(BUILD)/search/final.gds
+	$(PYTHON_EXE) tests/cases/antenna_diodes_removed.py $(BUILD)/search/final.gds $(BUILD)/antenna/search_bad.gds search
+	$(call strict_antenna,$(BUILD)/antenna/search_bad.gds,search,search_bad)
+	if $(PYTHON_EXE) scripts/antenna_report.py $(BUILD)/antenna/search_bad.lyrdb; then \
+	  echo "the strict antenna check passed a partition without diodes"; exit 1; fi
+
+.PHONY: antenna-strict antenna-strict-bad
