@@ -106,10 +106,11 @@ proc check_top_clock_trees {corners} {
 # Front-end skew balance on extracted wires
 # The tree is built on estimated wires, and the branches of long wire come out
 # late once routed. Each leaf buffer of the top's own core_clk sinks whose
-# earliest sink lies more than the target below the latest is slowed at the slow
-# corner: by one size smaller where it lacks less than a buffer's delay, else by
-# buffers ahead of it, as many as its own latest sink allows. Returns the cells
-# that changed.
+# earliest sink lies more than the target below the latest gets buffers ahead of
+# it at the slow corner, as many as its own latest sink allows with 0.4 of a
+# buffer's delay to spare, since one adds 0.09 to 0.13 ns. The leaf itself
+# keeps its size, since a smaller one breaks the clock slew limit. Returns the
+# cells that changed.
 proc balance_front_end {target step} {
   set_case_analysis 0 [get_ports test_mode]
   set arrivals [dict get [clock_arrivals core_clk slow] slow]
@@ -136,12 +137,12 @@ proc balance_front_end {target step} {
 
   set block [ord::get_db_block]
   set changed {}
-  set smaller {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_1}
   dict for {name span} $leaves {
     lassign $span low high
     set need [expr {$latest - $target - $low}]
     set room [expr {$latest - $high}]
-    if {$need < $step / 4} {
+    set count [expr {min(3, round($need / $step), int($room / (1.4 * $step)))}]
+    if {$count < 1} {
       continue
     }
     set cell [get_property [get_cells $name] ref_name]
@@ -149,15 +150,6 @@ proc balance_front_end {target step} {
       puts [format "skew balance: %s %.3f to %.3f ns, left: not a clock buffer" $name $low $high]
       continue
     }
-    if {$need < $step / 2 || $room < $step} {
-      if {[dict exists $smaller $cell] && $room >= $step / 4} {
-        replace_cell [get_cells $name] [dict get $smaller $cell]
-        lappend changed $name
-        puts [format "skew balance: %s %.3f to %.3f ns, %s made %s" $name $low $high $cell [dict get $smaller $cell]]
-      }
-      continue
-    }
-    set count [expr {min(3, round($need / $step), int($room / $step))}]
     set box [[$block findInst $name] getBBox]
     set location [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
     set input [get_pins $name/A]
@@ -167,9 +159,8 @@ proc balance_front_end {target step} {
       lappend changed [get_full_name $buffer]
       set input [get_pins [get_full_name $buffer]/A]
     }
-    lappend changed $name
     puts [format "skew balance: %s %.3f to %.3f ns, %d buffers ahead" $name $low $high $count]
   }
-  puts [format "skew balance: latest sink %.3f ns, %d cells changed over %d leaf drivers" $latest [llength $changed] [dict size $leaves]]
+  puts [format "skew balance: latest sink %.3f ns, %d buffers added over %d leaf drivers" $latest [llength $changed] [dict size $leaves]]
   return $changed
 }

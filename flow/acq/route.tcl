@@ -17,37 +17,35 @@ set route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top
 detailed_route {*}$route_args -output_drc $::env(BUILD)/8_route_drc.rpt -verbose 1
 
 # Front-end skew on extracted wires
-# Two rounds, each measured on a new extraction. Only the changed cells may move
-# in legalization, and their nets lose their wires and are routed again.
+# Only the new buffers may move in legalization, and the nets that they cut
+# into lose their wires and are routed again.
 set block [ord::get_db_block]
-for {set round 0} {$round < 2} {incr round} {
-  extract_parasitics -ext_model_file $rcx_rules
-  write_spef $::env(BUILD)/8_route_skew.spef
-  read_spef $::env(BUILD)/8_route_skew.spef
-  global_route -start_incremental
-  set changed [balance_front_end $front_end_skew_target $skew_step]
-  set held {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $changed} {
-      $inst setPlacementStatus LOCKED
-      lappend held $inst
-    }
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $::env(BUILD)/8_route_skew.spef
+read_spef $::env(BUILD)/8_route_skew.spef
+global_route -start_incremental
+set changed [balance_front_end $front_end_skew_target $skew_step]
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $changed} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
   }
-  detailed_placement
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
-  }
-  foreach name $changed {
-    foreach iterm [[$block findInst $name] getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ne "POWER" && [$net getSigType] ne "GROUND" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-  }
-  global_route -end_incremental
-  detailed_route {*}$route_args
 }
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+foreach name $changed {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ne "POWER" && [$net getSigType] ne "GROUND" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+global_route -end_incremental
+detailed_route {*}$route_args
 
 # Repair on extracted wires
 run_hook routed_repair

@@ -71,8 +71,9 @@ set tree_fanout 8
 set clock_max_skew 0.12
 # Front-end skew after routing, on the flow's nominal extraction. That read 0.16 ns
 # where the sign-off corner read 0.23, so the target lies well under the 0.2 ns
-# share. One buffer adds about 0.09 ns.
-set front_end_skew_target 0.07
+# share. A buffer ahead of a leaf adds 0.09 to 0.13 ns, too much for leaves that
+# lack less than half of it, so the target is met only in part.
+set front_end_skew_target 0.06
 set skew_step 0.09
 # The front end's share of the core clock's skew, registers and SRAM pins together, and
 # the taps' share; the partition's own tree takes the rest. Other clocks keep their limits.
