@@ -658,6 +658,12 @@ coverage above 90% at both levels, and the layouts of both levels were built
 from it. A later change to the RTL needs a reason from a sign-off report, the
 review table or a failing test.
 
+One change has been made since. The band stop run showed a bin retried after
+an S clock stop taking a window of which 56% was written before the stop,
+against the window restart rule above, so the watchdog now withholds a window
+that straddles a stop (commit efb1408). It changed the top's own logic from
+37,445 to 37,372 cells at synthesis and left the outline as it was.
+
 .. list-table::
    :header-rows: 1
 

@@ -3,8 +3,9 @@ The project's own checks
 
 These are the checks that the sign-off command does not make. Each was seen
 to fail once on a planted fault, kept in ``tests/cases/``. The figures below
-come from runs on the routed layouts of both levels built by make from the
-frozen RTL (commit 99074dc), with the flow of commit 7e354a9.
+come from runs on the routed layouts built by make: the partition's from the
+RTL of commit 99074dc, the top's from the flow and RTL of commit 0868250,
+with the parasitics of that top's whole sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -18,10 +19,12 @@ frozen RTL (commit 99074dc), with the flow of commit 7e354a9.
      - pass, no control output unknown after reset
      - ``four-state-bad``: a register without its reset shows X on
        ``pk_out_valid`` and on ``irq``
-   * - scan shift through every partition chain
+   * - scan shift through every chain, partition alone and top through its
+       partitions
      - ``scan-shift``
-     - pass, 8 chains of 340 or 341 flops
-     - ``scan-shift-bad``: a cut chain 3 is flagged
+     - pass; partition 8 chains of 340 or 341 flops, top 8 chains of 2,215 or
+       2,220 flops (4 partitions and 855 or 856 of the top's own)
+     - ``scan-shift-bad``: a cut chain 3 is flagged at each level
    * - floorplan and scan targets
      - ``search-check-floorplan``, ``acq-check-floorplan``
      - pass at both levels
@@ -34,15 +37,17 @@ frozen RTL (commit 99074dc), with the flow of commit 7e354a9.
    * - flat insertion and skew
      - ``clock-tree``
      - pass, see below
-     - ``clock-tree-bad``: a delay cell as one partition's tap gives 0.673 ns
+     - ``clock-tree-bad``: a delay cell as one partition's tap gives 0.784 ns
        of tap skew
+   * - strict antenna deck on the top's merged GDS
+     - ``antenna-strict``
+     - pass, no marker (see below for the run)
+     - ``antenna-strict-bad``: the partition's GDS without its 190 diodes
+       gives 18 markers on Metal5 and above
 
 Flat timing reads the top's netlist with each partition instance linked to
-the partition's routed netlist and its own parasitics. The partition's come
-from its sign-off run's extraction. The top's come from the flow's one
-extraction of the rebuilt top (commit 7e354a9, with net names of its own in
-the scan-enable and reset trees), because its sign-off layout differs from
-that rebuild by those names.
+the partition's routed netlist and its own parasitics, each level's from its
+sign-off run's extraction at each corner.
 
 .. list-table::
    :header-rows: 1
@@ -52,20 +57,21 @@ that rebuild by those names.
      - Hold WNS
    * - func, slow
      - +0.638 ns
-     - +0.337 ns
+     - +0.303 ns
    * - func, fast
-     - +3.265 ns
-     - +0.090 ns
+     - +3.062 ns
+     - +0.072 ns
    * - shift, slow
-     - +12.178 ns
-     - +0.294 ns
+     - +14.005 ns
+     - +0.198 ns
    * - shift, fast
-     - +18.576 ns
-     - +0.091 ns
+     - +19.402 ns
+     - +0.084 ns
 
-The worst func path is inside the top's scheduler, the same one the top's
-sign-off timing reports. The worst hold path runs from ``scan_in[7]`` into
-the register file.
+The worst func setup slack, +0.638 ns, is within a picosecond of the
+partition's own sign-off figure. The worst core_clk paths across a partition
+boundary keep 3.18 ns of setup slack and 0.69 ns of hold slack at the slow
+corner.
 
 .. list-table::
    :header-rows: 1
@@ -75,47 +81,58 @@ the register file.
      - Skew, slow
      - Skew, fast
      - Limit
-   * - ``core_clk``, all 17,467 flops and 20 SRAM pins
-     - 2.495 ns
-     - 0.275 ns
-     - 0.141 ns
+   * - ``core_clk``, all 17,471 flops and 20 SRAM pins
+     - 2.611 ns
+     - 0.332 ns
+     - 0.182 ns
      - 6.0 ns, 0.7 ns
    * - front-end region
-     - 2.451 ns
-     - 0.134 ns
-     - 0.056 ns
+     - 2.569 ns
+     - 0.181 ns
+     - 0.110 ns
      - 0.2 ns
    * - inside each partition
-     - 2.436 to 2.495 ns
+     - 2.494 to 2.611 ns
      - 0.216 ns
      - 0.108 ns
      - 0.3 ns
    * - between the partition taps
-     - 1.493 to 1.551 ns
-     - 0.058 ns
-     - 0.033 ns
+     - 1.550 to 1.666 ns
+     - 0.115 ns
+     - 0.074 ns
      - 0.2 ns
    * - ``l5_clk``
-     - 0.714 ns
-     - 0.025 ns
-     - 0.012 ns
+     - 0.878 ns
+     - 0.052 ns
+     - 0.023 ns
      - 3.5 ns, 0.5 ns
    * - ``s_clk``
-     - 0.914 ns
-     - 0.040 ns
-     - 0.020 ns
+     - 1.031 ns
+     - 0.064 ns
+     - 0.034 ns
      - 3.5 ns, 0.5 ns
    * - ``apb_clk``
-     - 0.830 ns
+     - 0.876 ns
+     - 0.022 ns
      - 0.014 ns
-     - 0.010 ns
      - 3.5 ns, 0.5 ns
 
-What is not covered: the scan shift check traces the partition's chains
-only, since the top's chains run through the four partitions and the tracer
-does not follow them into the partition netlist, so the top's eight chains
-have not been flushed in simulation. The four-state check reads outputs only
-and follows the RTL simulator's handling of X in branches. Flat timing leaves
-out pulse width, slew and capacitance. The clock-tree check skips the 278
-``core_clk`` pins behind the test clock muxes, which the func constraints
-hold to their own clocks.
+The front end's share needed a step of its own. Before it, the same check
+read 0.225 ns there on the whole run of commit 6aa4767, while the flow's
+nominal extraction read 0.159 ns: branches of long wire come out late at the
+sign-off corner. The route stage now puts buffers ahead of the early leaves
+(``flow/acq/route.tcl``), and the share reads 0.181 ns, within its 0.2 ns
+with little to spare.
+
+The strict antenna deck is the kit's deck, edited at run time so that only
+diodes count as protection. It read the top's GDS of commit 6aa4767 in 25
+minutes and found no marker; its run on the GDS of commit 0868250 is
+recorded in ``runs/acq-signoff.rst``.
+
+What is not covered: the scan shift check shifts only, with the resets held
+inactive, and does not simulate capture. Every traced chain is non-inverting,
+so the tracer's handling of inverters has not been exercised. The four-state
+check reads outputs only and follows the simulator's handling of X in
+branches. Flat timing leaves out pulse width, slew and capacitance. The
+clock-tree check skips the 278 ``core_clk`` pins behind the test clock
+muxes, which the func constraints hold to their own clocks.
