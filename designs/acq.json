@@ -104,22 +104,23 @@
     ],
     "data": [
       "tests/cases/acq_constant",
-      "tests/cases/acq_pattern"
+      "tests/cases/acq_pattern",
+      "tests/cases/acq_crossband"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
       "+test=boc",
-      "+test=rs_restart",
+      "+test=rs_restart +then=reset_apb",
       "+test=offset",
       "+test=collide",
       "+test=stop",
-      "+test=reset_apb",
+      "+test=retry",
       "+test=reset_band",
       "+test=reset_all +verilator+rand+reset+2 +verilator+seed+3",
       "+test=table_full",
-      "+test=constant",
+      "+test=constant +then=threshold",
       "+test=pattern"
     ]
   },

@@ -134,6 +134,7 @@ module acq_tb;
 
   // Run settings
   string test_name;
+  string then_name;
   real core_period_ns = 9.524;
   real apb_period_ns = 20.0;
   int errors;
@@ -235,6 +236,8 @@ module acq_tb;
   real sat_doppler [16];
   logic [2:0] sat_checks_allowed [16];
   int sat_records [16];
+  realtime sat_first_ns [16];
+  logic [23:0] sat_mag [16];
   int sat_check_count [16][3];
   int band_signals [2];
   logic sat_exact [16];
@@ -354,6 +357,8 @@ module acq_tb;
       return;
     end
     sat_records[k]++;
+    sat_first_ns[k] = first_ns;
+    sat_mag[k] = record[42:19];
     if (check == 2'd3 || !sat_checks_allowed[k][check]) begin
       error($sformatf("record %h: check field %0d not expected here", record, check));
       return;
@@ -719,11 +724,12 @@ module acq_tb;
     u_rs.restart_beats = 30;
     u_rs.restart_request = 2;
     u_rs.gap_percent = 25;
-    set_sweep(0, -Step600, Step600, 2, 192);
+    set_sweep(0, -2 * Step600, 2 * Step600, 2, 192);
     add_satellite(0, 6'd9, 1'b0, 1'b0, 10'h26B, 10'h11D, 1'b1, bin_hz(1, 0.0), 50.0);
 
-    // 500 Hz lies in bin 2 at the BOC rate and in bin 1 if the word were not halved
-    add_satellite(1, 6'd17, 1'b0, 1'b1, 10'h0, 10'h0, 1'b1, 500.0, 56.0);
+    // 1,000 Hz lies in bin 2 at the BOC rate and in bin 1 if the word were not halved (steps as in
+    // the restricted-service restart run)
+    add_satellite(1, 6'd17, 1'b0, 1'b1, 10'h0, 10'h0, 1'b1, 1000.0, 56.0);
     sat_checks_allowed[0] = 3'b001;
     sat_checks_allowed[1] = 3'b001;
     u_sink.ready_percent = 60;
@@ -742,10 +748,11 @@ module acq_tb;
     u_rs.stale_beats = 4;
     u_rs.headless_beats = 10;
     u_rs.gap_percent = 10;
-    set_sweep(0, 32'd0, Step600, 1, 192);
-
-    // 500 Hz lies in bin 1 at the BOC rate and in bin 0 if the word were not halved
-    add_satellite(0, 6'd29, 1'b0, 1'b1, 10'h0, 10'h0, 1'b1, 500.0, 56.0);
+    // A BOC window lasts 0.5 ms, so its bins are twice as wide as BPSK ones. With 600 Hz steps the bin
+    // 500 Hz from the signal loses under 1 dB and can win on noise, so we step by 1,200 Hz. 1,000 Hz
+    // then lies in bin 1 at the BOC rate and in bin 0 if the word were not halved.
+    set_sweep(0, 32'd0, 2 * Step600, 1, 192);
+    add_satellite(0, 6'd29, 1'b0, 1'b1, 10'h0, 10'h0, 1'b1, 1000.0, 56.0);
     sat_checks_allowed[0] = 3'b001;
     reg_write(RegCtrl, 32'h13);
 
@@ -762,7 +769,7 @@ module acq_tb;
     checks++;
     if (rs_req !== 1'b0)
       error("rs_req still high just after a core reset");
-    wait_records(0, 0, 1, 3000.0);
+    wait_records(0, 0, 1, 4000.0);
     checks++;
     if (u_rs.answers < 1)
       error("no restricted-service code was taken after the core reset");
@@ -775,10 +782,15 @@ module acq_tb;
     start_monitors();
     bring_up();
     set_sweep(0, -Step600, Step600, 2, 192);
-    add_satellite(0, 6'd14, 1'b0, 1'b0, 10'h3C9, 10'h2A2, 1'b1, bin_hz(1, 0.5), 50.0);
-    sat_checks_allowed[0] = 3'b010;
+
+    // The first satellite is on L5 alone, so its check fails and the next one must still be checked
+    add_satellite(0, 6'd37, 1'b0, 1'b0, 10'h1E6, 10'h0B4, 1'b1, bin_hz(0, 0.0), 50.0);
+    u_s.signal_on[sat_signal[0]] = 1'b0;
+    sat_checks_allowed[0] = 3'b000;
+    add_satellite(1, 6'd14, 1'b0, 1'b0, 10'h3C9, 10'h2A2, 1'b1, bin_hz(1, 0.5), 50.0);
+    sat_checks_allowed[1] = 3'b010;
     reg_write(RegCtrl, 32'h0F);
-    wait_records(0, 1, 1, 7000.0);
+    wait_records(1, 1, 1, 7000.0);
   endtask
 
   // Windows of the two bands 2 to 7 core cycles apart, every sweep reported
@@ -804,6 +816,10 @@ module acq_tb;
   task automatic run_stop();
     realtime stop_ns;
     longint stop_edges;
+    longint fresh_edges;
+    realtime fresh_ns;
+    int s_records;
+    logic [23:0] s_mag;
     logic [31:0] status;
     start_monitors();
     bring_up();
@@ -845,6 +861,13 @@ module acq_tb;
     wait_records(0, 2, 1, 100.0);
     wait_records(1, 1, 1, 1000.0);
 
+    // Without the cross-band check an S record follows its window by one bin
+    reg_write(RegCtrl, 32'h07);
+    sat_checks_allowed[0] = 3'b101;
+    sat_checks_allowed[1] = 3'b001;
+    s_records = sat_records[1];
+    s_mag = sat_mag[1];
+
     // Restart at a random time: capture resumes within 64 band cycles
     wait_us(real'($urandom % 300));
     u_s.restart_clock();
@@ -864,6 +887,82 @@ module acq_tb;
       check_windows(1, stop_edges, "S after its restart");
       wait_us(50.0);
     end
+
+    // The S bins take the first window whose words were all written after the restart. Its ring starts
+    // at the first wrap after the restart, or at the wrap the band stopped on (given 64 edges of slack).
+    fresh_edges = ((stop_edges - 64) / 16384 + 2) * 16384;
+    wait_edges(1, fresh_edges);
+    fresh_ns = $realtime;
+    while (sat_records[1] == s_records && u_s.edges < fresh_edges + 16384)
+      @(posedge core_clk);
+    checks++;
+    if (sat_records[1] == s_records)
+      error("no S record from the first window written after the restart");
+    else if (sat_first_ns[1] < fresh_ns)
+      error($sformatf("S record at %.1f us, before the first window after the restart ended at %.1f us",
+                      sat_first_ns[1] / 1000.0, fresh_ns / 1000.0));
+    else
+      $display("[%0t] S record %.1f us after its window, magnitude %0d, %0d before the stop", $time,
+               (sat_first_ns[1] - fresh_ns) / 1000.0, sat_mag[1], s_mag);
+  endtask
+
+  // S sweeps through band stops, each bin retried with the first window written wholly after the restart
+  task automatic stop_and_retry(input int k, input real stopped_us);
+    longint stop_edges;
+    longint fresh_edges;
+    realtime fresh_ns;
+    int earlier;
+    earlier = sat_records[k];
+    u_s.stop_clock(1'($urandom));
+    stop_edges = u_s.edges;
+    $display("[%0t] S clock stopped at edge %0d", $time, stop_edges);
+    wait_us(stopped_us + real'($urandom % 40));
+    u_s.restart_clock();
+    $display("[%0t] S clock restarted", $time);
+    fresh_edges = ((stop_edges - 64) / 16384 + 2) * 16384;
+    wait_edges(1, fresh_edges);
+    fresh_ns = $realtime;
+    while (sat_records[k] == earlier && u_s.edges < fresh_edges + 16384)
+      @(posedge core_clk);
+    checks++;
+    if (sat_records[k] != earlier + 1)
+      error($sformatf("%0d records of satellite %0d from the first window after the restart, expected 1",
+                      sat_records[k] - earlier, sat_number[k]));
+    else if (sat_first_ns[k] < fresh_ns)
+      error($sformatf("record of satellite %0d at %.1f us, before the first window after the restart ended at %.1f us",
+                      sat_number[k], sat_first_ns[k] / 1000.0,
+                      fresh_ns / 1000.0));
+  endtask
+
+  // Event placement, from a trace of the run
+  localparam longint RetryLeadEdges = 2382;
+  localparam real RetryStopUs = 123.0;
+
+  task automatic run_retry();
+    realtime start_ns;
+    start_monitors();
+    bring_up();
+    set_sweep(0, -2 * Step600, Step600, 3, 160);
+    add_satellite(0, 6'd23, 1'b1, 1'b0, 10'h2F1, 10'h0D7, 1'b1, bin_hz(3, 0.0), 50.0);
+    sat_checks_allowed[0] = 3'b001;
+
+    // The window jobs of the four bins follow the sweep's start by about 118 us, 9.8 us apart. Started
+    // 145 us before the first S ring ends, the first three bins take that window and the last one's job
+    // is written while it streams. The band then stops while that bin waits.
+    wait_edges(1, 16384 - RetryLeadEdges);
+    reg_write(RegCtrl, 32'h05);
+    wait_us(50.0);
+    reg_write(RegSatCfg, {18'h0, 6'd23, 5'h0, 1'b0, 1'b1, 1'b0});
+    wait_edges(1, 16384 + 490);
+    stop_and_retry(0, 60.0);
+
+    // The next sweep stops after its first bin's window job and before the other bins' codes are done
+    add_satellite(1, 6'd14, 1'b1, 1'b0, 10'h3C9, 10'h2A2, 1'b1, bin_hz(0, 0.0), 50.0);
+    sat_checks_allowed[1] = 3'b001;
+    start_ns = $realtime;
+    while ($realtime < start_ns + RetryStopUs * 1000.0)
+      @(posedge core_clk);
+    stop_and_retry(1, 40.0);
   endtask
 
   // The candidate table fills while bins run; no peak may be lost
@@ -981,6 +1080,80 @@ module acq_tb;
     reg_write(RegCtrl, 32'h07);
     for (int k = 0; k < 8; k++)
       wait_records(k, 0, 1, 3000.0 - $realtime / 1000.0);
+  endtask
+
+  // An SPS satellite on constant inputs whose cross-band peak lies one step under THRESH. The reference
+  // model gives both peaks and means, so the check must fail at that THRESH and pass one step lower.
+  localparam int ThresholdSatellite = 27;
+  localparam real ThresholdWaitUs = 3000.0;
+  localparam longint ThresholdStartEdges = 14287;
+  localparam real ThresholdStartNs = 240.0;
+  localparam real ThresholdResetNs = 1183.0;
+
+  task automatic run_threshold();
+    int lead_edges;
+    int edge_thresh;
+    longint home_mag;
+    longint home_mean;
+    longint check_mag;
+    longint check_mean;
+    for (int k = 0; k < 16; k++) begin
+      sat_used[k] = 1'b0;
+      sat_exact[k] = 1'b0;
+    end
+    u_l5.fixed_on = 1'b1;
+    u_l5.fixed_i = 2'b01;
+    u_l5.fixed_q = 2'b10;
+    u_s.fixed_on = 1'b1;
+    u_s.fixed_i = 2'b01;
+    u_s.fixed_q = 2'b10;
+    start_monitors();
+    bring_up();
+    $readmemh("tests/cases/acq_crossband/expect.hex", exact_values);
+    home_mag = longint'(exact_values[0]);
+    home_mean = longint'(exact_values[2]);
+    check_mag = longint'(exact_values[3]);
+    check_mean = longint'(exact_values[5]);
+    edge_thresh = int'(16 * check_mag / check_mean) + 1;
+    checks++;
+    if (edge_thresh > 255 || 16 * home_mag < home_mean * longint'(edge_thresh))
+      error($sformatf("no THRESH between the check peak (%0d, mean %0d) and the home peak (%0d, mean %0d)",
+                      check_mag, check_mean, home_mag, home_mean));
+
+    // Both band clocks run in phase, so S windows end a set number of band edges after L5 ones. Eight
+    // edges move the carried lag by one point, so this lead puts the check peak on the carried lag.
+    lead_edges = 8 * int'((exact_values[1] - exact_values[4]) % 2048);
+    l5_rst_n = 1'b0;
+    s_rst_n = 1'b0;
+    #(ThresholdResetNs);
+    @(posedge l5_clk);
+    #(30.0);
+    l5_rst_n = 1'b1;
+    repeat (lead_edges)
+      @(posedge l5_clk);
+    #(30.0);
+    s_rst_n = 1'b1;
+    wait_us(10.0);
+    reg_write(RegStatus, 32'h0C);
+
+    // Two equal bins. The second bin's window job is written in the cycle of the first L5 window's first
+    // beat, which the first bin takes, so the second bin must ask for the next window.
+    set_sweep(0, ConstantDopFirst, 32'd0, 1, edge_thresh);
+    add_satellite(0, 6'(ThresholdSatellite), 1'b0, 1'b0, 10'h15B, 10'h1DD, 1'b0, 0.0, 0.0);
+    sat_exact[0] = 1'b1;
+    exact_index[0] = 0;
+    exact_count[0] = 1;
+    sat_checks_allowed[0] = 3'b000;
+    wait_edges(0, ThresholdStartEdges);
+    #(ThresholdStartNs);
+    reg_write(RegCtrl, 32'h0F);
+    wait_us(ThresholdWaitUs);
+
+    // One step lower the same peaks confirm the satellite
+    $display("[%0t] THRESH %0d: no record, now %0d", $time, edge_thresh, edge_thresh - 1);
+    sat_checks_allowed[0] = 3'b010;
+    reg_write(RegThresh, edge_thresh - 1);
+    wait_records(0, 1, 1, ThresholdWaitUs);
   endtask
 
   // Core and APB resets against APB transfers, band resets against the APB port
@@ -1355,6 +1528,8 @@ module acq_tb;
     void'($value$plusargs("period_ns=%f", core_period_ns));
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
+    if (!$value$plusargs("then=%s", then_name))
+      then_name = "";
 
     // A random start is judged only after the resets, so they start released
     core_rst_n = test_name == "reset_all";
@@ -1377,9 +1552,18 @@ module acq_tb;
       "reset_band": run_reset_band();
       "reset_all": run_reset_all();
       "table_full": run_table_full();
+      "retry": run_retry();
       "constant": run_constant();
       "pattern": run_pattern();
       default: error({"unknown test ", test_name});
+    endcase
+
+    // A second test runs after the first, from a fresh bring-up
+    case (then_name)
+      "": ;
+      "reset_apb": run_reset_apb();
+      "threshold": run_threshold();
+      default: error({"unknown test ", then_name});
     endcase
 
     $display("records %0d, worst phase error %.2f points", records_checked, worst_phase);
