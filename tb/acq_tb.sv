@@ -182,6 +182,10 @@ module acq_tb;
 
   initial begin
     limit_us = 9000.0;
+
+    // The last retry sweep reports at about 9.4 ms
+    if ($test$plusargs("test=retry"))
+      limit_us = 10500.0;
     void'($value$plusargs("limit_us=%f", limit_us));
     #(limit_us * 1000.0);
     error("watchdog expired");
@@ -937,6 +941,10 @@ module acq_tb;
   // Event placement, from a trace of the run
   localparam longint RetryLeadEdges = 2382;
   localparam real RetryStopUs = 123.0;
+  localparam longint RetryL5Edges = 92341;
+  localparam real RetryL5Ns = 44.0;
+  localparam longint RetryL5SweepEdges = 103424;
+  localparam longint RetryWrapEdges = 7 * 16384;
 
   task automatic run_retry();
     realtime start_ns;
@@ -963,6 +971,38 @@ module acq_tb;
     while ($realtime < start_ns + RetryStopUs * 1000.0)
       @(posedge core_clk);
     stop_and_retry(1, 40.0);
+
+    // The fourth bin of the last sweep waits for the partition of a single L5 bin and makes its code
+    // there. The L5 ring restarts at a set time, so that this bin's window job is written in the cycle of
+    // the first beat that the other three bins take, and the bin waits a whole ring. Satellite 14 has
+    // already started another sweep, which holds every partition until about 6.37 ms.
+    reg_write(RegSatCfg + 12'd8, {18'h0, 6'd14, 5'h0, 1'b0, 1'b1, 1'b0});
+    reg_write(RegCtrl, 32'h04);
+    reg_write(RegBins, 0);
+    add_satellite(2, 6'd37, 1'b0, 1'b0, 10'h1E6, 10'h0B4, 1'b0, 0.0, 0.0);
+    sat_checks_allowed[2] = 3'b001;
+
+    // L5 band reset while its clock is stopped
+    u_l5.stop_clock(1'b0);
+    l5_rst_n = 1'b0;
+    wait_us(1.0);
+    l5_rst_n = 1'b1;
+    wait_edges(1, RetryL5Edges);
+    #(RetryL5Ns);
+    u_l5.restart_clock();
+
+    // L5 bin, then the S sweep
+    wait_edges(1, RetryL5SweepEdges);
+    reg_write(RegCtrl, 32'h07);
+    wait_us(5.0);
+    reg_write(RegSatCfg + 12'd16, {18'h0, 6'd37, 5'h0, 1'b0, 1'b0, 1'b0});
+    reg_write(RegBins, 3);
+    add_satellite(3, 6'd9, 1'b1, 1'b0, 10'h26B, 10'h11D, 1'b1, bin_hz(3, 0.0), 50.0);
+    sat_checks_allowed[3] = 3'b001;
+
+    // S stops while the fourth bin waits, for a time that is not a whole number of rings
+    wait_edges(1, RetryWrapEdges + 4096);
+    stop_and_retry(3, 40.0);
   endtask
 
   // The candidate table fills while bins run; no peak may be lost
