@@ -1,4 +1,18 @@
 name,figure,value
+acq,bench_bin_cycles,25915
+acq,cell_area_um2,800091
+acq,core_area_um2,1.49219e+07
+acq,die_area_um2,1.53731e+07
+acq,excepted_endpoints,1088
+acq,exceptions,15
+acq,hold_slack_ns,0.069536
+acq,max_delays_ns,90.559
+acq,period_ns,9.524
+acq,power_mw,207.27
+acq,setup_slack_ns,0.723276
+acq,synth_cells,37372
+acq,timed_endpoints,41448
+acq,wire_length_um,4.75045e+06
 search,bench_bin_cycles,25807
 search,bench_code_cycles,12389
 search,cell_area_um2,430276
