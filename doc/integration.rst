@@ -138,10 +138,9 @@ core reset. The protocol is given in the Interface, section
 Open items
 ----------
 
-The list of open items is kept current in ``signoff/pending`` and the
-README. ``make handoff`` now builds every view listed above into
-``build/handoff/``. The partition is signed off, and its views are those of
-its signed-off layout. The top is not signed off: its DRC has not completed
-and a few equivalence, gate-simulation and mutant items stay open. Sizes and
-timing figures in the specification that are marked as estimates are
-replaced by the measured ones in the README and in ``runs/``.
+The list of open items is kept in ``signoff/pending`` and is empty. ``make
+handoff`` builds every view listed above into ``build/handoff/``, and both
+levels are signed off, so the views are those of the signed-off layouts.
+The top's DRC was run without the kit's extra rules. Sizes and timing
+figures in the specification that are marked as estimates are replaced by
+the measured ones in the README and in ``runs/``.

@@ -89,8 +89,28 @@ the kit deck's markers, area the level's die.
      - 
      - 
      - 
+   * - partition sign-off after a rebuild (``search-signoff.rst``)
+     - 6d67d99
+     - ``search``
+     - GDS, SIGNOFF PASS
+     - +0.639 ns (sign-off)
+     - 0
+     - +0.103 ns
+     - 0
+     - 0
+     - 2.822 mm², 52.4% placed
+   * - top sign-off (``acq-signoff.rst``)
+     - 1f44cad
+     - ``acq``
+     - GDS, SIGNOFF PASS
+     - +0.723 ns (sign-off)
+     - 0
+     - +0.070 ns
+     - 0
+     - 0
+     - 15.37 mm², 50.4% placed
    * - flat checks (``own-checks.rst``)
-     - 48d4d98 to c3fd170
+     - 48d4d98 to 1f44cad
      - both
      - routed
      - +0.633 ns flat

@@ -5,7 +5,10 @@ These are the checks that the sign-off command does not make. Each was seen
 to fail once on a planted fault, kept in ``tests/cases/``. The figures below
 come from runs on the routed layouts built by make: the partition's from the
 RTL of commit 99074dc, the top's from the flow and RTL of commit 0868250,
-with the parasitics of that top's whole sign-off run.
+with the parasitics of that top's whole sign-off run. After the build
+folder was rebuilt from empty, every check here ran again on commit 1f44cad
+with the parasitics of that commit's signed-off run, and gave the same
+figures to the picosecond and the same planted-fault results.
 
 .. list-table::
    :header-rows: 1

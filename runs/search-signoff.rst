@@ -17,6 +17,13 @@ after it and stopped, so the whole run was made once more, alone, on commit
 c3fd170 with the stream script's change not yet committed. It passed in
 921 s with the same figures and the same surviving control mutant.
 
+After the build folder was lost, the partition was rebuilt by make from an
+empty folder and signed off whole once more on commit 6d67d99, without
+``--record``. It gave SIGNOFF PASS with 30 checks passed, the record check
+among them, so every main figure lies within 2% of the recorded ones. They
+came out equal (setup +0.639 ns, hold +0.103 ns, 41.6 mW). DRC took 1,982 s
+there, because the top's mutant run shared the machine.
+
 .. code-block:: text
 
    PASS  slack        36 of 36 items passed, 80 s
