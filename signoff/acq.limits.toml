@@ -97,3 +97,10 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_max_bin_cycles"
 max = 28000
+
+# Outline at RTL freeze: a 4:1 strip holding four partitions of at most 2,834,000 um2 and
+# the top's own content (800,091 um2 of cells as routed and four 1024x32 two-port SRAMs of
+# 264,167 um2) at 52% over the core less the partitions.
+[[goal]]
+figure = "die_area_um2"
+max = 15340000

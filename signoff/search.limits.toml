@@ -33,3 +33,9 @@ uncertainty_ns = [0.05, 1.2]
 [[goal]]
 figure = "bench_max_bin_cycles"
 max = 28000
+
+# Outline at RTL freeze: 53% utilization of the measured content (430,276 um2 of cells
+# as routed and four 1024x64 SRAMs of 263,946 um2), over a core with its row margins.
+[[goal]]
+figure = "die_area_um2"
+max = 2834000
