@@ -187,9 +187,9 @@ search-equivalence: $(BUILD)/search/5_place.odb
 	$(EQUIVALENCE) search search $(BUILD)/search/rtl.files $(BUILD)/search/5_place.v $(BUILD)/search/stages \
 	  $(BUILD)/search/equivalence 2>&1 | tee $(BUILD)/search/equivalence.log
 
-# Outline from the measured areas of the first synthesis
+# Outline from the cell areas as routed, recorded in runs/signoff.csv, and the SRAMs of each netlist
 outline: $(BUILD)/search/synth.v $(BUILD)/acq/synth.v
-	python3 scripts/outline.py $(BUILD)/search/synth.v $(BUILD)/acq/synth.v
+	python3 scripts/outline.py $(BUILD)/search/synth.v $(BUILD)/acq/synth.v runs/signoff.csv
 
 # The floorplan check must catch a damaged layout.
 check-floorplan-fails: $(BUILD)/search/5_place.odb

@@ -1,5 +1,6 @@
-"""Derive the top's outline from the synthesized netlists and the partition's floorplan."""
+"""Derive the partition's and the top's outline from the measured content of both levels."""
 
+import csv
 import math
 import os
 import re
@@ -7,32 +8,30 @@ import sys
 
 PLATFORM = os.path.expandvars("$FLOW_HOME/platforms/ihp-sg13g2/lef")
 SRAM_KIT = os.path.expandvars("$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef")
-PARTITION_SETTINGS = "flow/search/settings.tcl"
+SETTINGS = {"search": "flow/search/settings.tcl", "acq": "flow/acq/settings.tcl"}
 
 # Targets and margins
 PARTITION_UTILIZATION = 0.53
 TOP_UTILIZATION = 0.52
+ASPECT = 4.0
+ASPECT_TOLERANCE = 0.01
+SETTINGS_TOLERANCE = 0.005
 PARTITIONS = 4
 CHANNEL = 40.0
 TRUNK = 40.0
 TOP_MARGIN_X = 20.16
 TOP_MARGIN_Y = 22.68
+PARTITION_MARGIN_X = 4.80
 PARTITION_MARGIN_Y = 3.78
 SRAM_STACK = 2 * 784.48
-STRIP_MIN = 120.0
 SRAM_HALO = 10.0
+STRIP_MIN = 120.0
 RING_COLUMNS = (771.0, 1371.0)
 ROW = 3.78
 SITE = 0.48
 
-# Scan twins are counted exactly; clock tree and repair add 15 to 20% at this kit.
-SCAN_TWINS = {
-    "sg13g2_dfrbp_1": "sg13g2_sdfrbp_1",
-    "sg13g2_dfrbp_2": "sg13g2_sdfrbp_2",
-    "sg13g2_dfrbpq_1": "sg13g2_sdfrbpq_1",
-    "sg13g2_dfrbpq_2": "sg13g2_sdfrbpq_2",
-}
-GROWTH = 1.18
+# Locked die-area goals
+DIE_AREA_MAX = {"search": 2834000.0, "acq": 15340000.0}
 
 
 def lef_areas(paths):
@@ -44,27 +43,45 @@ def lef_areas(paths):
     return areas
 
 
-def netlist_areas(path, areas):
-    """Synthesized cells, their scan twins' extra area, and SRAMs, in um2."""
-    cells = 0.0
-    scan = 0.0
-    macros = 0.0
-    for master in re.findall(r"^\s*(\w+)\s+\S+\s*\(", open(path).read(), re.M):
-        if master not in areas:
-            continue
-        if master.startswith("RM_"):
-            macros += areas[master]
-        else:
-            cells += areas[master]
-            if master in SCAN_TWINS:
-                scan += areas[SCAN_TWINS[master]] - areas[master]
-    return cells, scan, macros
+def sram_area(path, areas):
+    masters = re.findall(r"^\s*(RM_\w+)\s+\S+\s*\(", open(path).read(), re.M)
+    return sum(areas[master] for master in masters), len(masters)
 
 
-def partition_outline(path):
+def routed_cells(path):
+    cells = {}
+    with open(path) as handle:
+        for row in csv.DictReader(handle):
+            if row["figure"] == "cell_area_um2":
+                cells[row["name"]] = float(row["value"])
+    return cells
+
+
+def settings(path):
     text = open(path).read()
-    values = dict(re.findall(r"^set (die_width|die_height) ([\d.]+)", text, re.M))
-    return float(values["die_width"]), float(values["die_height"])
+    return {name: float(value) for name, value in re.findall(r"^set (\w+) ([\d.]+)$", text, re.M)}
+
+
+def snap_down(value, step):
+    return math.floor(value / step + 1e-9) * step
+
+
+def snap_up(value, step):
+    return math.ceil(value / step - 1e-9) * step
+
+
+def partition_for(core_height, partition_core):
+    """The partition fills the top's core height less the trunk channel, in whole rows."""
+    height = snap_down(core_height - TRUNK, ROW)
+    width = snap_up(partition_core / (height - 2 * PARTITION_MARGIN_Y), SITE) + 2 * PARTITION_MARGIN_X
+    return width, height
+
+
+def free_area(die_height, partition_core):
+    core_height = die_height - 2 * TOP_MARGIN_Y
+    core_width = ASPECT * die_height - 2 * TOP_MARGIN_X
+    width, height = partition_for(core_height, partition_core)
+    return core_width * core_height - PARTITIONS * width * height
 
 
 def main():
@@ -72,63 +89,85 @@ def main():
     lefs += [os.path.join(SRAM_KIT, name + ".lef") for name in
              ("RM_IHPSG13_1P_1024x64_c2_bm_bist", "RM_IHPSG13_2P_1024x32_c2_bm_bist")]
     areas = lef_areas(lefs)
+    cells = routed_cells(sys.argv[3])
 
-    # Partition
-    # Its outline is the one in its floorplan settings; the 53% figure only shows how far it has moved.
-    cells, scan, macros = netlist_areas(sys.argv[1], areas)
-    partition_area = ((cells + scan) * GROWTH + macros) / PARTITION_UTILIZATION
-    partition_width, partition_height = partition_outline(PARTITION_SETTINGS)
-    print(f"partition cells {(cells + scan) * GROWTH:.0f} um2 as placed, SRAMs {macros:.0f} um2, "
-          f"A {partition_area / 1e6:.3f} mm2 at {PARTITION_UTILIZATION:.0%}")
-    print(f"partition outline {partition_width:.2f} x {partition_height:.2f} um "
-          f"({partition_width * partition_height / 1e6:.3f} mm2) from {PARTITION_SETTINGS}")
+    # Content of each level
+    partition_srams, partition_count = sram_area(sys.argv[1], areas)
+    top_srams, top_count = sram_area(sys.argv[2], areas)
+    partition_content = cells["search"] + partition_srams
+    top_content = cells["acq"] + top_srams
+    partition_core = partition_content / PARTITION_UTILIZATION
+    top_free = top_content / TOP_UTILIZATION
+    print(f"partition: cells {cells['search']:.0f} um2 as routed, {partition_count} SRAMs {partition_srams:.0f} um2, "
+          f"core {partition_core:.0f} um2 at {PARTITION_UTILIZATION:.0%}")
+    print(f"top: cells {cells['acq']:.0f} um2 as routed, {top_count} SRAMs {top_srams:.0f} um2, "
+          f"core less partitions {top_free:.0f} um2 at {TOP_UTILIZATION:.0%}")
 
-    # Top content
-    cells, scan, macros = netlist_areas(sys.argv[2], areas)
-    placed = (cells + scan) * GROWTH
-    content = placed + macros
-    print(f"top cells {placed:.0f} um2 as placed ({cells:.0f} synthesized, {scan:.0f} scan, x{GROWTH} tree and repair), "
-          f"ring SRAMs {macros:.0f} um2, content C {content / 1e6:.3f} mm2")
-
-    # Outline by the utilization rule
-    # Utilization is C over the core less the partitions, so the plain channels and the trunk
-    # channel count as the top's own area: C / 0.52 holds the front end and every channel, and
-    # nothing is added for them on top. The core is as tall as a partition and the trunk, in
-    # whole rows, and the 52% rule alone sets its width, so the aspect ends above 4:1. A 4:1
-    # strip of the same area would be about 1.93 mm tall, with a band along the partitions
-    # that is far from the front end and of no use to its logic.
-    free = content / TOP_UTILIZATION
-    core_height = math.ceil((partition_height + TRUNK) / ROW) * ROW
+    # Strip height
+    # The 4:1 die's height H sets the partition's height (H less the margins and the trunk
+    # channel), its width follows from its core area, and the top's free area must then
+    # equal its content over 52%. The free area grows with H, so H is found by bisection.
+    low, high = 1000.0, 4000.0
+    for _ in range(60):
+        middle = (low + high) / 2
+        if free_area(middle, partition_core) < top_free:
+            low = middle
+        else:
+            high = middle
+    die_height = round(high / ROW) * ROW
+    core_height = die_height - 2 * TOP_MARGIN_Y
+    partition_width, partition_height = partition_for(core_height, partition_core)
     blocked = PARTITIONS * partition_width * partition_height
-    core_width = math.ceil((free + blocked) / core_height / SITE) * SITE
-    front_width = core_width - PARTITIONS * (partition_width + CHANNEL)
-    die_width = core_width + 2 * TOP_MARGIN_X
-    die_height = core_height + 2 * TOP_MARGIN_Y
-    plain = PARTITIONS * CHANNEL * core_height
-    trunk = PARTITIONS * partition_width * (core_height - partition_height)
-    core = core_width * core_height
-    print(f"core less partitions at {TOP_UTILIZATION:.0%}: C / {TOP_UTILIZATION} = {free / 1e6:.3f} mm2, channels included")
-    print(f"core height: partition {partition_height:.2f} + trunk {TRUNK:.0f} um in whole rows = {core_height:.2f} um")
-    print(f"core width: ({free / 1e6:.3f} + {PARTITIONS} x {partition_width * partition_height / 1e6:.3f} mm2) / "
-          f"{core_height:.2f} um = {core_width:.2f} um")
-    print(f"front end: {core_width:.2f} - {PARTITIONS} x ({partition_width:.2f} + {CHANNEL:.0f}) = {front_width:.2f} um")
-    print(f"channels: plain {plain / 1e6:.3f} mm2, under the partitions {trunk / 1e6:.3f} mm2, "
-          f"front end {front_width * core_height / 1e6:.3f} mm2")
-    print(f"utilization: {content / 1e6:.3f} / ({core / 1e6:.3f} - {blocked / 1e6:.3f}) mm2 = "
-          f"{100 * content / (core - blocked):.1f}%")
-    print(f"top settings: die_width {die_width:.2f} die_height {die_height:.2f} front_end_width {front_width:.2f}")
-    print(f"strip {die_width:.0f} x {die_height:.0f} um, {die_width / die_height:.2f}:1")
 
+    # Strip width
+    # With the height in whole rows, the 52% rule sets the width in whole sites.
+    core_width = snap_up((top_free + blocked) / core_height, SITE)
+    die_width = core_width + 2 * TOP_MARGIN_X
+    front_width = core_width - PARTITIONS * (partition_width + CHANNEL)
+    trunk = core_height - partition_height
     strip = partition_height - 2 * PARTITION_MARGIN_Y - SRAM_STACK - SRAM_HALO
-    print(f"partition feedthrough strip {strip:.0f} um")
+    partition_die = partition_width * partition_height
+    partition_core_area = (partition_width - 2 * PARTITION_MARGIN_X) * (partition_height - 2 * PARTITION_MARGIN_Y)
+    top_die = die_width * die_height
+    aspect = die_width / die_height
+
+    print(f"partition outline {partition_width:.2f} x {partition_height:.2f} um, die {partition_die:.0f} um2, "
+          f"{100 * partition_content / partition_core_area:.1f}% of its core")
+    print(f"partition feedthrough strip {strip:.1f} um under the SRAM stack of {SRAM_STACK:.2f} um")
+    print(f"top die {die_width:.2f} x {die_height:.2f} um, {aspect:.3f}:1, {top_die:.0f} um2")
+    print(f"top core {core_width:.2f} x {core_height:.2f} um, trunk channel {trunk:.2f} um, "
+          f"front end {front_width:.2f} um")
+    print(f"top utilization {100 * top_content / (core_width * core_height - blocked):.1f}% "
+          f"of the core less the partitions")
+    print(f"search settings: die_width {partition_width:.2f} die_height {partition_height:.2f}")
+    print(f"acq settings: die_width {die_width:.2f} die_height {die_height:.2f} front_end_width {front_width:.2f}")
 
     faults = []
+    if abs(aspect / ASPECT - 1) > ASPECT_TOLERANCE:
+        faults.append(f"the strip is {aspect:.3f}:1, not {ASPECT:.0f}:1 within {ASPECT_TOLERANCE:.0%}")
     if strip < STRIP_MIN:
-        faults.append(f"the strip of {strip:.0f} um is under {STRIP_MIN:.0f} um")
+        faults.append(f"the feedthrough strip of {strip:.0f} um is under {STRIP_MIN:.0f} um")
     if front_width < RING_COLUMNS[0] or core_height < RING_COLUMNS[1]:
         faults.append("the ring SRAM columns do not fit the front end")
+    if partition_die > DIE_AREA_MAX["search"]:
+        faults.append(f"the partition's die of {partition_die:.0f} um2 exceeds {DIE_AREA_MAX['search']:.0f} um2")
+    if top_die > DIE_AREA_MAX["acq"]:
+        faults.append(f"the top's die of {top_die:.0f} um2 exceeds {DIE_AREA_MAX['acq']:.0f} um2")
+
+    # The flow's settings must hold the derived outline. The content is measured as routed, and
+    # a layout on the new outline moves it a little, so each size may differ by 0.5%.
+    derived = {"search": {"die_width": partition_width, "die_height": partition_height},
+               "acq": {"die_width": die_width, "die_height": die_height, "front_end_width": front_width}}
+    for level, values in derived.items():
+        held = settings(SETTINGS[level])
+        for name, value in values.items():
+            if abs(held.get(name, -1.0) - value) > SETTINGS_TOLERANCE * value:
+                faults.append(f"{SETTINGS[level]} has {name} {held.get(name)}, derived {value:.2f}")
+
     for fault in faults:
         print("FAIL", fault)
+    if not faults:
+        print("PASS outline")
     return 1 if faults else 0
 
 

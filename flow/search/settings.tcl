@@ -1,11 +1,10 @@
 # Search partition settings by stage
 
 # Floorplan
-# Outline from scripts/outline.py on the first synthesis of the partition RTL
-# (A = 2.822 mm2 at 53%), held to the 1,755 um ceiling and snapped to whole sites
-# and rows; fixed at RTL freeze.
-set die_width 1608.96
-set die_height 1753.92
+# Outline from scripts/outline.py on the content as routed at RTL freeze: 53% of the
+# core, as tall as the 4:1 top's core less the trunk channel, in whole rows and sites.
+set die_width 1505.76
+set die_height 1863.54
 set core_margin_x 4.80
 set core_margin_y 3.78
 
@@ -13,8 +12,10 @@ set core_margin_y 3.78
 # outer side is flush with the core edge.
 set sram_halo_pin 15.0
 set sram_halo_side 10.0
+# The height that the 4:1 top gives beyond the SRAM stack goes to the feedthrough strip,
+# which joins the datapath's column at its foot and lies next to the chain pins.
 set strip_min 120.0
-set strip_max 170.0
+set strip_max 300.0
 
 set west_column {u_ram_ping u_ram_pong}
 set east_column {u_ram_code u_ram_mag}
