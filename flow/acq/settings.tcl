@@ -1,16 +1,15 @@
 # Top level settings by stage
 
 # Floorplan
-# Outline from scripts/outline.py on the synthesis at CAND_ENTRIES = 8: the top's
-# content of 1.889 mm2 over the core less the partitions reads 52%, with the plain
-# and trunk channels counted in that area. The partition's height and the trunk set
-# the strip's height, and the 52% rule its width.
-set die_width 8351.04
-set die_height 1840.86
+# Outline from scripts/outline.py on the content as routed at RTL freeze: a 4:1 strip
+# whose core less the partitions holds the top's content at 52%, the plain and trunk
+# channels counted in that area.
+set die_width 7806.24
+set die_height 1950.48
 # Rows lie on the die's own 3.78 um grid, so the core's y margin is a whole row count.
 set core_margin_x 20.16
 set core_margin_y 22.68
-set front_end_width 1714.88
+set front_end_width 1582.88
 
 set partition search
 # The routed abstract, and the placed partition's timing until the top reads the routed one
@@ -68,7 +67,7 @@ set tree_fanout 8
 # Clock tree
 # Built to 0.12 ns, under the front end's 0.2 ns share, because the skew rose by about
 # 0.1 ns from the placement's wires to the global routes.
-set clock_max_skew 0.12
+set clock_max_skew 0.08
 # Front-end skew after routing, on the flow's nominal extraction. That read 0.16 ns
 # where the sign-off corner read 0.23, so the target lies well under the 0.2 ns
 # share. A buffer ahead of a leaf adds 0.09 to 0.13 ns, too much for leaves that
