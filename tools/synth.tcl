@@ -30,6 +30,10 @@ set options {}
 foreach box $boxes {
   lappend options -blackbox $box
 }
+# A sizing run keeps the named modules whole, to count cells by unit.
+if {[info exists ::env(KEEP_UNITS)]} {
+  set_keep_hierarchy {*}$::env(KEEP_UNITS)
+}
 read_rtl -top $top {*}$options {*}$files
 
 read_sdc -read_dir /opt/signoff $sdc
