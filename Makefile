@@ -146,13 +146,17 @@ $(1)-utilization: $(BUILD)/$(1)/5_place.odb
 $(1)-check-floorplan: $(BUILD)/$(1)/5_place.odb
 	$(call layout_env,$(1)) ODB=$(BUILD)/$(1)/5_place.odb $(LAYOUT) scripts/check_floorplan.tcl
 
+$(1)-check-floorplan-final: $(BUILD)/$(1)/final.odb
+	$(call layout_env,$(1)) ODB=$(BUILD)/$(1)/final.odb $(LAYOUT) scripts/check_floorplan.tcl
+
 $(1)-early: $(BUILD)/$(1)/5_place.odb
 	signoff run signoff/$(1).toml --early $(BUILD)/$(1)/5_place.def
 
 $(1)-picture: $(BUILD)/$(1)/5_place.odb
 	QT_QPA_PLATFORM=offscreen LEVEL=$(1) BUILD=$(BUILD)/$(1) openroad -no_splash -exit scripts/picture.tcl
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-scan $(1)-pdn $(1)-stitch $(1)-place $(1)-utilization $(1)-check-floorplan $(1)-early $(1)-picture
+.PHONY: $(1)-synth $(1)-floorplan $(1)-scan $(1)-pdn $(1)-stitch $(1)-place $(1)-utilization $(1)-check-floorplan \
+  $(1)-check-floorplan-final $(1)-early $(1)-picture
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_targets,$(level))))
 
@@ -187,6 +191,18 @@ search-equivalence: $(BUILD)/search/5_place.odb
 	$(EQUIVALENCE) search search $(BUILD)/search/rtl.files $(BUILD)/search/5_place.v $(BUILD)/search/stages \
 	  $(BUILD)/search/equivalence 2>&1 | tee $(BUILD)/search/equivalence.log
 
+# Cells by unit, from a synthesis that keeps each unit whole (build/sizing/LEVEL/synth.rpt)
+units_acq := acq_band acq_codegen acq_table acq_scheduler acq_crossband acq_bumpjump acq_result acq_host acq_resets \
+  acq_watchdog acq_stamp
+units_search := search_chain search_config search_cordic search_wipeoff search_twiddle search_butterfly search_product \
+  search_magnitude search_report search_sequencer
+sizing:
+	$(foreach level,$(LEVELS),mkdir -p $(BUILD)/sizing/$(level) && \
+	  printf '%s\n' $(call rtl_files,$(level)) > $(BUILD)/sizing/$(level).files && \
+	  KEEP_UNITS="$(units_$(level))" $(SYNTHESIS) $(level) $(call top_of,$(level)) $(BUILD)/sizing/$(level).files \
+	  $(call flow_sdc,$(level)) $(BUILD)/sizing/$(level) $(boxes_$(level)) > $(BUILD)/sizing/$(level).log 2>&1 && \
+	  awk '/^=== /{unit=$$2} /cells$$/{print "$(level)", unit, $$1, $$2}' $(BUILD)/sizing/$(level)/synth.rpt &&) true
+
 # Outline from the cell areas as routed, recorded in runs/signoff.csv, and the SRAMs of each netlist
 outline: $(BUILD)/search/synth.v $(BUILD)/acq/synth.v
 	python3 scripts/outline.py $(BUILD)/search/synth.v $(BUILD)/acq/synth.v runs/signoff.csv
@@ -200,6 +216,17 @@ check-floorplan-fails: $(BUILD)/search/5_place.odb
 	  > $(BUILD)/flowtest/damaged_check.log 2>&1; then \
 	  echo "the floorplan check passed a damaged layout"; exit 1; fi
 	grep -c '^FAIL' $(BUILD)/flowtest/damaged_check.log
+
+# The same check must fail the routed top on the outline that it had before the 4:1 derivation.
+check-floorplan-old-outline: $(BUILD)/acq/final.odb
+	mkdir -p $(BUILD)/flowtest
+	$(call layout_env,acq) ODB=$(BUILD)/acq/final.odb OUT=$(BUILD)/flowtest/old_outline_final.odb \
+	  $(LAYOUT) tests/cases/old_outline.tcl > $(BUILD)/flowtest/old_outline.log 2>&1
+	if $(call layout_env,acq) ODB=$(BUILD)/flowtest/old_outline_final.odb $(LAYOUT) scripts/check_floorplan.tcl \
+	  > $(BUILD)/flowtest/old_outline_check.log 2>&1; then \
+	  echo "the floorplan check passed the old outline"; exit 1; fi
+	grep '^FAIL aspect' $(BUILD)/flowtest/old_outline_check.log
+	grep '^FAIL utilization' $(BUILD)/flowtest/old_outline_check.log
 
 # Four-state reset check of each level's RTL, on three seeds
 four-state:
@@ -259,7 +286,7 @@ tool-versions:
 # Each step runs even when one before it fails, and the target fails at the end.
 SIGNOFF_ARGS := -j 8
 own_checks := four-state four-state-bad scan-shift scan-shift-bad search-check-floorplan acq-check-floorplan \
-  check-floorplan-fails $(if $(wildcard scripts/flat_timing*),flat-timing flat-timing-bad) \
+  search-check-floorplan-final acq-check-floorplan-final check-floorplan-old-outline check-floorplan-fails $(if $(wildcard scripts/flat_timing*),flat-timing flat-timing-bad) \
   $(if $(wildcard scripts/clock_tree*),clock-tree clock-tree-bad) antenna-strict antenna-strict-bad
 # Named through a variable, so that make -n prints the checks and runs none of them.
 check_make = $(MAKE) --no-print-directory

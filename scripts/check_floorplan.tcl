@@ -70,12 +70,27 @@ proc um {value} {
 }
 
 # Utilization
-# Before the clock tree it may not exceed the target, which the tree and repair
-# then raise by a few points; more than ten points under it means an outline too large.
+# The target holds after the clock tree and repair, to the whole percent. At placement
+# the level may lie up to two points under it, since the tree and repair add about one.
 lassign [level_utilization] percent
 set goal $target($level,utilization)
-verdict [expr {$percent <= $goal && $percent >= $goal - 10.0}] utilization \
-  [format "%.1f%% placed, target %.0f%% after the clock tree" $percent $goal]
+set routed [string match *final.odb $::env(ODB)]
+if {$routed} {
+  verdict [expr {abs($percent - $goal) <= 0.5}] utilization \
+    [format "%.1f%% routed, target %.0f%%" $percent $goal]
+} else {
+  verdict [expr {$percent <= $goal + 0.5 && $percent >= $goal - 2.0}] utilization \
+    [format "%.1f%% placed, target %.0f%% after the clock tree" $percent $goal]
+}
+
+# Outline
+# The top is a 4:1 strip, within 1%.
+set die [$block getDieArea]
+if {$level eq "acq"} {
+  set aspect [expr {double([$die dx]) / [$die dy]}]
+  verdict [expr {abs($aspect / 4.0 - 1.0) <= 0.01}] aspect \
+    [format "die %.2f x %.2f um, %.3f:1, target 4:1" [um [$die dx]] [um [$die dy]] $aspect]
+}
 
 # Routing layers
 set tech [ord::get_db_tech]

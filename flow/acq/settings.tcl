@@ -65,8 +65,9 @@ set tree_buffer sg13g2_buf_4
 set tree_fanout 8
 
 # Clock tree
-# Built to 0.12 ns, under the front end's 0.2 ns share, because the skew rose by about
-# 0.1 ns from the placement's wires to the global routes.
+# Built to 0.08 ns, well under the front end's 0.2 ns share, because the skew rises by
+# 0.07 to 0.14 ns from the placement's wires to the global routes, most east of the S
+# ring column, where the 1.9 mm tall front end routes its clock round the congestion.
 set clock_max_skew 0.08
 # Front-end skew after routing, on the flow's nominal extraction. That read 0.16 ns
 # where the sign-off corner read 0.23, so the target lies well under the 0.2 ns
