@@ -19,7 +19,7 @@ define_pdn_grid -name core -voltage_domains CORE -pins {TopMetal1 TopMetal2}
 add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths $ring_width -spacings $ring_spacing -core_offsets $ring_offset
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $strap_pitch_v -offset [expr {$strap_pitch_v / 4}] -extend_to_core_ring
-add_pdn_stripe -grid core -layer TopMetal2 -width $strap_width -pitch $strap_pitch_h -offset [expr {$strap_pitch_h / 4}] -extend_to_core_ring
+add_pdn_stripe -grid core -layer TopMetal2 -width $strap_width_top -pitch $strap_pitch_h -offset [expr {$strap_pitch_h / 4}] -extend_to_core_ring
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
@@ -34,5 +34,31 @@ define_pdn_grid -name partition -voltage_domains CORE -macro -cells $partition -
 add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}
 
 pdngen
+
+# Supply pins
+# The chip joins the strip at its ring, so only the ring's shapes are pins: the straps
+# inside would otherwise count as fed along their whole length.
+set block [ord::get_db_block]
+foreach name {VDD VSS} {
+  set net [$block findNet $name]
+  set port [lindex [$net getBTerms] 0]
+  foreach pin [$port getBPins] {
+    odb::dbBPin_destroy $pin
+  }
+  set count 0
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getWireShapeType] ne "RING"} {
+        continue
+      }
+      set pin [odb::dbBPin_create $port]
+      odb::dbBox_create $pin [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      $pin setPlacementStatus FIRM
+      incr count
+    }
+  }
+  puts "supply pins of $name: $count ring shapes"
+}
+
 check_supplies
 save_stage 3_pdn

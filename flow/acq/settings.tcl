@@ -46,6 +46,10 @@ set rail_width 0.44
 set strap_width 2.2
 set strap_pitch_v 75.6
 set strap_pitch_h 75.6
+# The chip reaches the strip only at its ring, since no layer lies above TopMetal2, so the
+# TopMetal2 straps carry each partition's current up to 3.9 mm to the ends. At 2.2 um they
+# dropped 2.15% fed that way; the drop falls with their width.
+set strap_width_top 12.0
 set ring_width 5.0
 set ring_spacing 2.0
 set ring_offset 4.5
