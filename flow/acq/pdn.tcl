@@ -36,28 +36,39 @@ add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}
 pdngen
 
 # Supply pins
-# The chip joins the strip at its ring, so only the ring's shapes are pins: the straps
-# inside would otherwise count as fed along their whole length.
+# The chip joins the strip only at its ring, so the pins are the ring's shapes and the
+# ends of the TopMetal2 straps where they cross its west and east sides. Pins on the
+# straps' whole length would count them as fed everywhere.
 set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set end_length [expr {round(($ring_width + $ring_spacing + $ring_width) * $dbu)}]
 foreach name {VDD VSS} {
   set net [$block findNet $name]
   set port [lindex [$net getBTerms] 0]
   foreach pin [$port getBPins] {
     odb::dbBPin_destroy $pin
   }
-  set count 0
+  set shapes {}
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
-      if {[$box isVia] || [$box getWireShapeType] ne "RING"} {
+      if {[$box isVia]} {
         continue
       }
-      set pin [odb::dbBPin_create $port]
-      odb::dbBox_create $pin [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-      $pin setPlacementStatus FIRM
-      incr count
+      set layer [$box getTechLayer]
+      if {[$box getWireShapeType] eq "RING"} {
+        lappend shapes [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      } elseif {[$box getWireShapeType] eq "STRIPE" && [$layer getName] eq "TopMetal2"} {
+        lappend shapes [list $layer [$box xMin] [$box yMin] [expr {[$box xMin] + $end_length}] [$box yMax]]
+        lappend shapes [list $layer [expr {[$box xMax] - $end_length}] [$box yMin] [$box xMax] [$box yMax]]
+      }
     }
   }
-  puts "supply pins of $name: $count ring shapes"
+  foreach shape $shapes {
+    set pin [odb::dbBPin_create $port]
+    odb::dbBox_create $pin {*}$shape
+    $pin setPlacementStatus FIRM
+  }
+  puts "supply pins of $name: [llength $shapes] shapes on the ring and at the strap ends"
 }
 
 check_supplies
