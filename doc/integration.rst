@@ -4,39 +4,117 @@ Integration notes
 Allegheny-ACQ is delivered as one hard block, ``acq``, a strip with a 4:1
 outline that sits between the tracking channels to the north and the CPU
 subsystem to the south, with the L5 and S front ends to the west. Inside it
-the search partition ``search`` is placed four times as a hardened abstract.
-Its ports, registers and records are given in the Interface document, and
-its design in the Specification.
+the search partition ``search`` is placed four times as a hardened abstract
+(``u_search_0`` to ``u_search_3``, west to east). Its ports, registers and
+records are given in the Interface, and its design in the Specification.
 
 Hand-off views
 --------------
 
-The hand-off consists of these views, each built by the Makefile from a clean
-checkout. None has been built yet.
+``make handoff`` collects the views below in ``build/handoff/``, with a
+``SHA256SUMS`` list of every file in it. It first compares each level's
+final DEF with the one that its sign-off run judged, and stops if they
+differ, so every view belongs to a signed-off layout. The parasitics come
+from those sign-off runs, which extract each corner on its own.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 30 30 40
 
    * - View
-     - Contents
-   * - top GDS
-     - the whole block with the four partitions merged in
+     - Files
+     - Made by
+   * - top GDS, with the four partitions and the kit's cells and SRAMs merged in
+     - ``acq/acq.gds``
+     - ``make acq-final`` at <commit>, judged by the top's whole sign-off run
+       (``make signoff``) at <commit>
    * - top abstract (LEF)
-     - outline, pins and blockages of ``acq``
-   * - top timing views (Liberty)
-     - slow (1.08 V, 125 C), typical and fast corners
-   * - netlist (Verilog)
-     - the top with the partitions as instances of ``search``
-   * - parasitics (SPEF)
-     - per level and per corner, from extraction
-   * - constraints (SDC)
-     - the ``func`` and ``shift`` modes for each level
-   * - partition abstract (LEF) and timing views (Liberty)
-     - ``search`` at the same corners, as used inside the top
+     - ``acq/acq.lef``
+     - ``make acq-abstract`` at <commit>, from the same layout
+   * - top timing models (Liberty)
+     - ``acq/acq_slow.lib``, ``acq_typ.lib``, ``acq_fast.lib``
+     - ``make acq-abstract`` at <commit>, on the top's sign-off parasitics
+   * - top netlist (Verilog)
+     - ``acq/acq.v``, the partitions as instances of ``search``
+     - ``make acq-final`` at <commit>
+   * - top parasitics (SPEF)
+     - ``acq/acq_slow_1p08V_125C.spef``, ``acq_typ_1p20V_25C.spef``,
+       ``acq_fast_1p32V_m40C.spef``
+     - the top's sign-off run at <commit>
+   * - top constraints (SDC)
+     - ``acq/acq_func.sdc``, ``acq/acq_shift.sdc``
+     - ``make handoff-constraints`` at <commit>
+   * - partition GDS, abstract (LEF) and timing models (Liberty)
+     - ``search/search.gds``, ``search.lef``, ``search_slow.lib``,
+       ``search_typ.lib``, ``search_fast.lib``
+     - ``make search-final`` at <commit>, judged by the partition's whole
+       sign-off run at <commit>
+   * - partition netlist, parasitics and constraints
+     - ``search/search.v``, ``search_<corner>.spef``, ``search_func.sdc``,
+       ``search_shift.sdc``
+     - ``make search-final``, the partition's sign-off run and ``make
+       handoff-constraints``, at <commit>
+   * - band clock stop and restart simulation of the top's netlist
+     - ``acq/stop_restart_netlist.log``
+     - ``make stop-restart-netlist`` at <commit>
+
+The corners are slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast
+(1.32 V, -40 C). The kit characterizes the SRAMs' fast view at -55 C, and
+that view stands in at the fast corner. ``make handoff RELEASE=1`` also
+requires the stop and restart log, newer than both netlists and ending in a
+pass. Without ``RELEASE`` a missing log is left out with a note.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model is written in a layout session of its own, with only that corner
+loaded, because a fast model written beside the slow libraries takes the
+slow corner's clock-to-output and hides hold misses at the chip. The models
+come from the functional constraints without their driving cells, which
+would otherwise count the clock port's driver into every arc. ``test_mode``
+and ``scan_en`` are therefore held at 0 and have no arcs. The flow's
+constraints, which leave them free, were not used, because a model keeps no
+path exception given with ``-to``. The band and APB inputs would then have
+been checked against ``core_clk`` through the test clock muxes. Scan shift
+at the chip is timed on the netlist with its parasitics and the ``shift``
+constraints.
+
+Each clock pin carries the block's own insertion delay as its minimum and
+maximum clock tree path, so the chip's tree can allow for it. At <commit>
+these were 2.13 ns and 2.49 ns for ``core_clk`` at the slow corner.
+
+Constraints
+~~~~~~~~~~~
+
+The project's constraints take their port budgets from a Tcl file of the
+sign-off command, whose ``at_mean_arrival`` names the register nearest the
+mean clock arrival as the reference pin of each delay. The hand-off files
+hold the result with every value written out, so they read in any timer
+without that file. They are written by the timer from the final layout with
+the sign-off parasitics of all three corners loaded. The reference register
+is then the one nearest the mean at every corner, so one file serves all
+corners. Sign-off, which
+times one corner a session, names the register nearest that corner's mean.
+On the layouts at <commit> the two registers lay about 2 ps apart in clock
+arrival at each corner, so the budgets differ by as much. The files also set
+every clock as propagated, since the trees are built.
+
+``make handoff-constraints`` reads each resolved file back in a new session
+and compares it with the original at the slow and fast corners: the worst
+setup and hold slack of all paths, of the paths from the inputs and of the
+paths to the outputs, to 0.1 ps, and the constraints as the timer writes them
+back, line by line. Any difference fails the target. ``make
+handoff-constraints-bad`` raises the core clock's setup uncertainty by
+0.1 ns in a copy and must see that check fail.
 
 Pins
 ----
+
+Every signal pin stands on the die edge. Pins on the north and south edges
+are on Metal2 and Metal4, those on the west edge on Metal3 and Metal5, and
+``core_clk`` is on Metal4. The north and south pins lie over the front-end
+region east of the ring SRAM columns, and the exact places are those of the
+abstract.
 
 .. list-table::
    :header-rows: 1
@@ -63,18 +141,18 @@ Pins
      - 24
      - 4.8 ns input and output delay, ``core_clk``
    * - south
-     - ``core_clk`` (middle of the edge), ``apb_clk``, the four resets
+     - ``core_clk`` at the middle of the edge, ``apb_clk`` and the four
+       resets below the front-end region
      - 6
      - from their pads, resets asynchronous
-   * - south
-     - ``test_mode``, ``scan_en``, ``scan_in``, and ``scan_out`` under
-       ``u_search_3``
+   * - south, below the front-end region
+     - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
      - 18
      - 40% of the shift period
 
 Every budget except the band data counts from the mean clock arrival at the
 block's port registers, so the block's own clock insertion is inside the
-timing views and the chip times these ports with them. The band data count
+timing models and the chip times these ports with them. The band data count
 from the band clock at the pin. Inputs are assumed driven by a
 ``sg13g2_buf_4`` and outputs to load 20 fF, and clock inputs driven by a
 ``sg13g2_buf_8``. Minimum input and output delays are 0 ns.
@@ -82,31 +160,99 @@ from the band clock at the pin. Inputs are assumed driven by a
 Clocks and resets
 -----------------
 
-``core_clk`` (105 MHz) and ``apb_clk`` (50 MHz) come from pads. ``l5_clk``
-and ``s_clk`` (16.384 MHz) are forwarded from the front ends, each with its
-data. All four are asynchronous to each other and no clock leaves the block.
-Inside, ``core_clk`` reaches every flop and SRAM pin within 6.0 ns and the
-other clocks within 3.5 ns.
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 20 40
+
+   * - Clock
+     - Source
+     - Period
+     - Insertion and skew inside the block
+   * - ``core_clk``
+     - pad
+     - 9.524 ns (105 MHz)
+     - at most 6.0 ns to any flop or SRAM pin, skew at most 0.7 ns
+   * - ``l5_clk``, ``s_clk``
+     - each forwarded from its front end with its data
+     - 61.035 ns (16.384 MHz)
+     - at most 3.5 ns, skew at most 0.5 ns
+   * - ``apb_clk``
+     - pad
+     - 20 ns (50 MHz)
+     - at most 3.5 ns, skew at most 0.5 ns
+
+All four clocks are asynchronous to each other, and no clock leaves the
+block. A band clock may stop at any phase and restart after any time. For
+scan, ``test_mode`` high puts every domain on ``core_clk``, which then runs
+at 25 MHz. ``l5_clk``, ``s_clk`` and ``apb_clk`` are unused in that mode and
+the resets are held inactive inside.
 
 The four resets are active low and asynchronous, and each may be driven from
 any source. They assert at once and are released inside the block through a
-synchronizer of their own domain. Their minimum lengths are in the Interface,
-section "Resets". A band reset may be held for as long as its band is powered
-down.
+two-flop synchronizer of their own domain. Each must be held low for at least
+the time below (Interface, section "Resets").
 
-For scan, ``test_mode`` high puts every domain on ``core_clk``, which then
-runs at 25 MHz. ``l5_clk``, ``s_clk`` and ``apb_clk`` are unused in that
-mode and the resets are held inactive inside.
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Reset
+     - Minimum low time
+   * - ``core_rst_n``
+     - 8 ``core_clk`` cycles and 3 ``apb_clk`` cycles, whichever is longer
+   * - ``l5_rst_n``, ``s_rst_n``
+     - 4 cycles of the band clock, or 100 ns while that clock is stopped
+   * - ``apb_rst_n``
+     - 4 ``apb_clk`` cycles
+
+A band reset may be held for as long as its band is powered down.
 
 Power
 -----
 
-The block's supply pins are its TopMetal2 straps, which run east to west over
-the whole strip. The chip grid connects to them on TopMetal2. The block uses
-every layer up to TopMetal2, so nothing of the chip may be routed over it.
-The static IR drop inside the block, top and partitions together, stays
-within 3% of the supply measured from these pins. The chip's own drop to the
-pins comes on top of that.
+The block's supply pins are its power ring and the ends of its TopMetal2
+straps. The ring runs round the core on TopMetal1 (west and east sides) and
+TopMetal2 (north and south sides), 5 um wide with 2 um between VDD and VSS.
+The TopMetal2 straps, 12 um wide, run east to west over the whole strip with
+VDD and VSS alternating every 37.8 um, and their pins are the 12 um at each
+end where they cross the ring's west and east sides. The chip grid must join
+the ring on all four sides and every strap end: no layer lies above
+TopMetal2, so the grid inside can be reached nowhere else. The drop was
+analysed with the block fed at its TopMetal2 pins alone, that is the north
+and south sides of the ring and the strap ends.
+
+Inside, the top's grid has Metal1 rails, TopMetal1 straps in the front-end
+region and the channels, and the TopMetal2 straps, with a TopMetal1 and
+TopMetal2 ring round the core. Each partition has Metal1 rails with Metal5
+and TopMetal1 straps, and its TopMetal1 straps are its supply pins, joined
+from the top's TopMetal2. The block uses every layer up to TopMetal2, and the
+abstract blocks them all over the die, so nothing of the chip may be routed
+over it.
+
+The static IR drop limit of 3% of the supply is shared between the levels,
+since their drops add: 1.5% in the top, from its ring and strap-end pins down to
+the partitions' TopMetal1 pins, and 1.5% in each partition from there. Each level
+is signed off against its own share. The chip's own drop to the block's pins
+comes on top of the 3%.
+
+Partition abstract
+------------------
+
+The partition is hardened once. The top places its abstract four times and
+routes its own signals round it, in the 40 um channels and the trunk channel
+below, because the abstract blocks every layer that the partition uses
+(Metal1 to TopMetal1). Only TopMetal2, the top's power, runs over it.
+
+The partition's timing models are also written one corner a session, from
+the partition's flow constraints without driving cells, so that the top's
+flow times the shift paths through them as well. The top is placed against
+the model of the placed partition, and from the clock tree on every stage
+reads the routed partition's model at each corner. The top's sign-off run
+reads the same models. Paths that cross a partition's edge are checked once
+more flat, with both levels' netlists and parasitics (``make
+flat-timing``), and so are the clock trees (``make clock-tree``). The
+partition's models rest on the flow's own extraction, not on the sign-off
+run's corner extraction.
 
 Band clock stop
 ---------------
@@ -135,12 +281,24 @@ code for every new tag, and it must accept that ``rs_req`` falls during a
 core reset. The protocol is given in the Interface, section
 "Restricted-service code stream".
 
-Open items
-----------
+What was not checked
+--------------------
 
-The list of open items is kept in ``signoff/pending`` and is empty. ``make
-handoff`` builds every view listed above into ``build/handoff/``, and both
-levels are signed off, so the views are those of the signed-off layouts.
-The top's DRC was run without the kit's extra rules. Sizes and timing
-figures in the specification that are marked as estimates are replaced by
+* The decks' density rules, at either level. The blocks carry filler cells
+  but no metal or active fill, and density is judged after fill, which the
+  chip adds over the whole die.
+* The kit's extra DRC rules at the top. They take 10 to 20 GB a deck on the
+  15 mm² top, more than the build machine holds, and a release run of this
+  size leaves them out as well. The top's main rules and the partition's
+  extra rules were run.
+* The inside of the SRAM macros. They are the kit's black boxes in DRC and
+  LVS, where their pins and the spacing to their metal are checked.
+* Scan capture in simulation. The project's scan shift check covers shift
+  through every chain.
+* The top's timing models against the netlist that they stand for. They were
+  read back in the layout tool and in OpenSTA, but no path through them was
+  compared with the same path timed on the netlist and its parasitics.
+
+The list of open items is kept in ``signoff/pending``. Sizes and timing
+figures in the Specification that are marked as estimates are replaced by
 the measured ones in the README and in ``runs/``.
