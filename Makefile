@@ -176,7 +176,8 @@ search-abstract: $(search_views) $(BUILD)/search/search_place_slow.lib
 search-final: search-gds search-abstract
 
 search-picture-final: $(BUILD)/search/final.odb
-	QT_QPA_PLATFORM=offscreen LEVEL=search BUILD=$(BUILD)/search STAGE=final openroad -no_splash -exit scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen LEVEL=search BUILD=$(BUILD)/search STAGE=final MICRONS_PER_PIXEL=5.5 PICTURE=runs/search-final.png \
+	  openroad -no_splash -exit scripts/picture.tcl
 
 acq-picture-final: $(BUILD)/acq/final.odb
 	QT_QPA_PLATFORM=offscreen LEVEL=acq BUILD=$(BUILD)/acq STAGE=final MICRONS_PER_PIXEL=12 PICTURE=runs/acq-final.png \
@@ -251,6 +252,28 @@ scan-shift-bad: $(BUILD)/search/final.odb $(BUILD)/acq/final.odb
 	tclsh scripts/scan_shift/run.tcl search --bad tests/cases/scan_chain_cut.tcl
 	tclsh scripts/scan_shift/run.tcl acq --partition $(BUILD)/search/final.v --bad tests/cases/scan_chain_cut.tcl
 
+# Band clock stops and restarts of the top, on its RTL and on its final netlist with the
+# partition's. The netlist simulates about 16 times slower, so STOP_RESTART_NETLIST_PLAN=netlist
+# runs five of the stops in place of all 18.
+STOP_RESTART_NETLIST_PLAN ?= full
+
+stop-restart:
+	@mkdir -p $(BUILD)/stop_restart
+	OUT=$(BUILD)/stop_restart tclsh scripts/stop_restart/run.tcl 2>&1 | tee $(BUILD)/stop_restart/rtl.log
+
+stop-restart-netlist: $(BUILD)/search/final.odb $(BUILD)/acq/final.odb
+	@mkdir -p $(BUILD)/stop_restart
+	OUT=$(BUILD)/stop_restart tclsh scripts/stop_restart/run.tcl --netlist $(BUILD)/acq/final.v \
+	  --partition $(BUILD)/search/final.v --plan $(STOP_RESTART_NETLIST_PLAN) 2>&1 | tee $(BUILD)/stop_restart/netlist.log
+
+# The same run must fail on a late resume, on a word of the other band never written, and on a
+# read of the word that capture holds across the stop.
+stop-restart-bad:
+	@mkdir -p $(BUILD)/stop_restart
+	for plant in resume lost partial; do \
+	  OUT=$(BUILD)/stop_restart tclsh scripts/stop_restart/run.tcl --bad $$plant || exit 1; \
+	done 2>&1 | tee $(BUILD)/stop_restart/bad.log
+
 # Continuous integration
 ci_steps := signoff-search signoff-acq four-state four-state-bad search-place search-equivalence search-early \
   acq-early-synth search-check-floorplan check-floorplan-fails scan-shift scan-shift-bad
@@ -309,21 +332,84 @@ signoff:
 # only from a run that judged the layout now built.
 handoff_dir := $(BUILD)/handoff
 handoff_corners := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+handoff_corner_slow := slow_1p08V_125C
+handoff_corner_typ := typ_1p20V_25C
+handoff_corner_fast := fast_1p32V_m40C
+signoff_parasitics = $(SIGNOFF_$(1))/parasitics/$(handoff_corner_$(2)).spef
+check_signed = cmp $(SIGNOFF_$(1))/layout/final.def $(BUILD)/$(1)/final.def
 
-handoff: search-final acq-final
-	$(foreach level,$(LEVELS),cmp $(SIGNOFF_$(level))/layout/final.def $(BUILD)/$(level)/final.def &&) true
+# Top views for the chip, one corner a session, on the sign-off run's extraction
+# The models are written in the functional mode. The flow's constraints leave the test
+# controls free, and the models keep no false path with -to, so the band and APB inputs
+# would be checked against core_clk through the test clock muxes.
+acq_views := $(BUILD)/acq/acq.lef $(foreach corner,slow typ fast,$(BUILD)/acq/acq_$(corner).lib)
+inputs_views = $(call inputs_abstract,$(1)) $(search_views)
+$(eval $(call stage_hash,acq,views))
+# The sign-off folders are named further down, so their parasitics join the hash late.
+$(BUILD)/acq/views.hash: $$(foreach corner,slow typ fast,$$(call signoff_parasitics,acq,$$(corner)))
+
+$(acq_views) &: $(BUILD)/acq/views.hash
+	$(call check_signed,acq)
+	$(foreach corner,slow typ fast,CORNER=$(corner) BUILD=$(BUILD)/acq SDC=sdc/acq_func.sdc PARTITION=$(BUILD)/search \
+	  PARASITICS=$(call signoff_parasitics,acq,$(corner)) $(LAYOUT) flow/acq/abstract.tcl \
+	  2>&1 | tee $(BUILD)/acq/abstract_$(corner).log > /dev/null &&) true
+
+acq-abstract: $(acq_views)
+
+# Constraints of both modes with every value resolved on the final layouts
+# Each is read back and must give the original's slacks at the slow and fast corners.
+constraints_dir := $(BUILD)/constraints
+resolve_env = LEVEL=$(1) MODE=$(2) BUILD=$(constraints_dir) ODB=$(BUILD)/$(1)/final.odb PARTITION=$(BUILD)/search \
+  PARASITICS="$(foreach corner,slow typ fast,$(corner) $(call signoff_parasitics,$(1),$(corner)))" \
+  FIGURES=$(constraints_dir)/$(1)_$(2).figures
+
+handoff-constraints: search-final acq-final $(search_views)
+	$(foreach level,$(LEVELS),$(call check_signed,$(level)) &&) true
+	mkdir -p $(constraints_dir)
+	$(foreach level,$(LEVELS),$(foreach mode,func shift, \
+	  $(call resolve_env,$(level),$(mode)) SDC=sdc/$(level)_$(mode).sdc OUT=$(constraints_dir)/$(level)_$(mode).sdc \
+	    $(LAYOUT) scripts/resolve_sdc.tcl > $(constraints_dir)/$(level)_$(mode)_resolve.log 2>&1 && \
+	  $(call resolve_env,$(level),$(mode)) SDC=$(constraints_dir)/$(level)_$(mode).sdc EXPECT=$(constraints_dir)/$(level)_$(mode).sdc \
+	    $(LAYOUT) scripts/resolve_sdc.tcl 2>&1 | tee $(constraints_dir)/$(level)_$(mode)_check.log | sed -n '/^level /,$$p' &&)) true
+
+# The same check must fail on resolved constraints with one value changed.
+handoff-constraints-bad: handoff-constraints
+	mkdir -p $(constraints_dir)/bad
+	tclsh tests/cases/resolved_sdc_changed.tcl $(constraints_dir)/acq_func.sdc $(constraints_dir)/bad/acq_func.sdc
+	if $(call resolve_env,acq,func) BUILD=$(constraints_dir)/bad SDC=$(constraints_dir)/bad/acq_func.sdc \
+	  EXPECT=$(constraints_dir)/acq_func.sdc $(LAYOUT) scripts/resolve_sdc.tcl > $(constraints_dir)/bad/check.log 2>&1; then \
+	  echo "the constraints check passed a changed value"; exit 1; fi
+	grep '^FAIL resolved constraints acq func: slow setup all' $(constraints_dir)/bad/check.log
+
+# The stop and restart simulation of the top's netlist goes with the views. A release
+# (make handoff RELEASE=1) needs its passing log, newer than both netlists.
+stop_restart_log := $(BUILD)/stop_restart/netlist.log
+
+handoff: search-final acq-final $(acq_views) handoff-constraints handoff-constraints-bad
+	$(foreach level,$(LEVELS),$(call check_signed,$(level)) &&) true
 	rm -rf $(handoff_dir)
 	mkdir -p $(handoff_dir)/acq $(handoff_dir)/search
 	cp $(BUILD)/acq/final.gds $(handoff_dir)/acq/acq.gds
 	cp $(BUILD)/search/final.gds $(handoff_dir)/search/search.gds
+	cp $(acq_views) $(handoff_dir)/acq/
 	cp $(BUILD)/search/search.lef $(foreach corner,slow typ fast,$(BUILD)/search/search_$(corner).lib) $(handoff_dir)/search/
 	$(foreach level,$(LEVELS),cp $(BUILD)/$(level)/final.v $(handoff_dir)/$(level)/$(level).v &&) true
-	$(foreach level,$(LEVELS),cp sdc/$(level)_func.sdc sdc/$(level)_shift.sdc $(handoff_dir)/$(level)/ &&) true
+	$(foreach level,$(LEVELS),cp $(constraints_dir)/$(level)_func.sdc $(constraints_dir)/$(level)_shift.sdc $(handoff_dir)/$(level)/ &&) true
 	$(foreach level,$(LEVELS),$(foreach corner,$(handoff_corners), \
 	  cp $(SIGNOFF_$(level))/parasitics/$(corner).spef $(handoff_dir)/$(level)/$(level)_$(corner).spef &&)) true
-	cd $(handoff_dir) && find . -type f | sort | xargs sha256sum > SHA256SUMS
+	if [ -n "$(RELEASE)" ]; then \
+	  test -f $(stop_restart_log) || { echo "no stop-restart log $(stop_restart_log) for the release"; exit 1; }; \
+	  test $(stop_restart_log) -nt $(BUILD)/acq/final.v -a $(stop_restart_log) -nt $(BUILD)/search/final.v \
+	    || { echo "$(stop_restart_log) is older than the netlists"; exit 1; }; \
+	  grep -q 'BENCH PASS' $(stop_restart_log) || { echo "$(stop_restart_log) does not pass"; exit 1; }; \
+	fi
+	if [ -f $(stop_restart_log) ]; then cp $(stop_restart_log) $(handoff_dir)/acq/stop_restart_netlist.log; \
+	  else echo "note: no stop-restart log $(stop_restart_log), left out of the hand-off"; fi
+	cd $(handoff_dir) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 
-.PHONY: four-state four-state-bad scan-shift scan-shift-bad FORCE search-abstract outline check-floorplan-fails ci ci-flow search-equivalence acq-early-synth tool-versions acq-cts acq-groute acq-route acq-finish \
+.PHONY: acq-abstract handoff-constraints handoff-constraints-bad
+
+.PHONY: sizing check-floorplan-old-outline four-state four-state-bad scan-shift scan-shift-bad stop-restart stop-restart-netlist stop-restart-bad FORCE search-abstract outline check-floorplan-fails ci ci-flow search-equivalence acq-early-synth tool-versions acq-cts acq-groute acq-route acq-finish \
   acq-gds acq-final acq-picture-final search-cts search-groute search-route search-finish search-gds search-final \
   search-picture-final signoff handoff
 
