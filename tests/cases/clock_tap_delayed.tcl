@@ -11,8 +11,11 @@ close $file
 if {![regexp "\\ysearch\\s+$instance\\s+\\(\[^;\]*?\\.core_clk\\((\\S+?)\\)" $text -> tap]} {
   error "no core_clk connection of $instance in $netlist"
 }
-set pattern "(\\n\\s*)(\\S+)(\\s+\\S+\\s*\\(\\.A\\(\[^)\]*\\),\\s*\\.X\\([string map {[ \\[ ] \\] . \\.} $tap]\\)\\);)"
-if {[regsub $pattern $text "\\1$cell\\3" text] != 1} {
+# The netlist may list the buffer's pins in either order.
+set net [string map {[ \\[ ] \\] . \\.} $tap]
+set input_first "(\\n\\s*)(\\S+)(\\s+\\S+\\s*\\(\\.A\\(\[^)\]*\\),\\s*\\.X\\($net\\)\\);)"
+set output_first "(\\n\\s*)(\\S+)(\\s+\\S+\\s*\\(\\.X\\($net\\),\\s*\\.A\\(\[^)\]*\\)\\);)"
+if {[regsub $input_first $text "\\1$cell\\3" text] + [regsub $output_first $text "\\1$cell\\3" text] != 1} {
   error "no single buffer drives $tap"
 }
 
