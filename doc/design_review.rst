@@ -213,3 +213,113 @@ the ports can see it.
        ``sdc/search_shift.sdc``) are judged by the sign-off timing check in
        the shift mode once routed. The partition's routed sign-off run passed
        slack in both modes, and the top is not routed yet.
+
+Floorplan review at the 4:1 outline
+-----------------------------------
+
+The reshaped floorplan was reviewed by an engineer who had only the
+requirements and the floorplan with its numbers (scripts, settings and the
+routed layouts of commit bcd10ed). Rows F1 to F9 are the findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - F1
+     - The top's 52% counts the plain channels (0.298 mm²) and the trunk
+       channel (0.257 mm²), which hold almost no cells. Over the front-end
+       region alone the top reads 61.6%, and its rows 43.7% in cells.
+     - high
+     - None in the layout. The utilization rule of the specification
+       (Floorplan, "Outline") counts the core less the partitions, and the
+       locked die-area goal is derived with it. Counted over the front end
+       alone, 52% would need a front end of about 1.85 mm and a die of about
+       15.8 mm², over the goal. Both figures are now given.
+     - ``make acq-check-floorplan-final`` reads 52.0%. The front-end figure
+       is from the review's own query on the same layout.
+   * - F2
+     - The top's grid was fed over all its TopMetal2 straps, as if the chip
+       could reach them anywhere. No layer lies above TopMetal2, so the chip
+       can join the strip only at its ring. Fed there, the 2.2 um straps
+       dropped 2.15% (VDD) and 1.95% (VSS), over the 1.5% share, worst at
+       ``u_search_2``.
+     - high
+     - The top's supply pins are now the ring's shapes and the TopMetal2
+       straps' ends where they cross its west and east sides, so sign-off
+       feeds the grid where the chip can, and the TopMetal2 straps are
+       12 um wide. The same analysis then reads 0.53% (VDD) and 0.54%
+       (VSS) (commit 30fde72). Pins on the ring alone left only its
+       TopMetal2 sides as sources, which read 1.77%.
+     - The top's sign-off ir check, on its ring pins (``runs/reshape.rst``).
+   * - F3
+     - Quarter-turned R90 SRAMs have short VDD! stripes on Metal4 that no
+       TopMetal1 strap crosses: 8 of 40 shapes joined in each S ring SRAM
+       (56.6% of the pin area), 4 of 68 in ``u_ram_ping`` and ``u_ram_pong``
+       (35.1%). R270 macros and every VSS! and VDDARRAY! pin are fully
+       joined.
+     - medium
+     - None yet. The shapes are one pin, joined inside the macro, and the
+       sign-off grid check finds no pin or shape cut off. The drop analysis
+       warns that it takes the unjoined metal as joined through the macro.
+       A macro grid with TopMetal1 stripes over the pin band would join
+       them, at both levels.
+     - Open. The sign-off grid and ir checks pass at both levels.
+   * - F4
+     - The front end's routing hot spot lies at the S column's south-east
+       corner (187 of 357 overflow tracks in x 800 to 1,000 um, y 100 to
+       400 um, against 99 on the old outline), and the 20 um beside each
+       ring pin face is the densest band (68.0% and 63.1%), with no density
+       limit as the partition has.
+     - medium
+     - None. Every edge keeps free tracks and detailed routing is clean at
+       both outlines. A 60% limit at the pin faces or columns flush with an
+       edge would move the pocket under the columns.
+     - Open. The router's check in the top's sign-off run passes.
+   * - F5
+     - ``rst_in_n`` of ``u_search_0`` is one leaf of the front end's reset
+       tree and arrives about 4.0 ns after the partition's tap, while the
+       partition's budget assumes a register one channel away (2.381 ns).
+     - low
+     - None. The partition retimes the reset at its input, and flat timing
+       of the whole strip meets recovery with 4.66 ns to spare and removal
+       with 2.13 ns (slow) and 0.86 ns (fast).
+     - ``make flat-timing``.
+   * - F6
+     - The flat clock and timing figures quoted were on the flow's single
+       nominal extraction.
+     - low
+     - The project's flat checks read the sign-off runs' parasitics of each
+       corner once those runs judged the layout built, and the figures in
+       ``runs/`` are from those.
+     - ``make clock-tree flat-timing`` after the sign-off runs.
+   * - F7
+     - The tied peak inputs of ``u_search_3`` hang off a buffer with 40
+       loads, against a fanout limit of 8 (RSZ-9473).
+     - low
+     - None yet. The net is a constant, so it times no path, and the
+       sign-off electrical check passes. Tie cells at the pins would remove
+       the buffers.
+     - Open.
+   * - F8
+     - Figures of the review brief did not all follow from the layout: the
+       outline was derived from 415,626 um² of partition cells where
+       420,952 um² are routed, the south edge holds 129 pins with
+       ``core_clk``, the ring columns end at 1,662.04 um, and the S column
+       stands off the site grid (502.97 um).
+     - low
+     - The specification gives the routed figures. ``make outline`` allows
+       the settings 0.5% from the derivation, so the recorded content
+       reproduces the outline. The column's x needs no site grid.
+     - ``make outline``.
+   * - F9
+     - The trunk channel is 41.58 um, not 40 um.
+     - info
+     - None. The partition's height is rounded down to whole rows, and the
+       40 um limit binds the plain channels between partitions, which are
+       39.84 um and 40.0 um.
+     - ``make acq-check-floorplan-final``.

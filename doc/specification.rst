@@ -533,8 +533,11 @@ on the east edge (R270). A turned macro is 336.46 um wide and 784.48 um tall,
 so each column is 336.46 um wide and 1,568.96 um tall. The datapath fills the
 column between them, next to the pins of all four macros.
 
-A strip 120 um to 170 um tall runs along the south edge under both columns and
-holds the chain registers. Every chain pin is on the west or east edge of this
+A strip 277 um tall runs along the south edge under both columns and holds
+the chain registers. The partition's height follows from the 4:1 top, and
+what it leaves above the SRAM stack goes to this strip rather than above the
+columns, because the strip lies next to the chain pins and joins the
+datapath's column at its foot, where the configuration and samples enter. Every chain pin is on the west or east edge of this
 strip, and a pin and its partner on the other edge stand at the same height,
 so neighbouring partitions meet straight across a channel. Each of those edges
 carries 188 pins (68 samples, 6 code, 38 configuration, 65 peak, 11 reset
@@ -611,44 +614,130 @@ estimates (about 19 um² for a cell as placed, 16,000 cells per partition and
    * - strip, ``W`` x ``H``
      - 7.18 mm x 1.79 mm
 
-The first synthesis replaced the estimates. The partition came out at 23,721
-cells and the top's own logic at 37,445, so both levels grew, and the
-partition's height is capped at 1.755 mm. The measured outline is derived by
-``make outline`` (``scripts/outline.py``) from the synthesized netlists, with
-scan flops counted as their scan twins and 18% added for the clock tree and
-repair.
+The first synthesis replaced the estimates, and both levels came out larger
+(see Size below). The outline is derived again by ``make outline``
+(``scripts/outline.py``) from the cell areas as routed, which the sign-off
+runs record, and the SRAMs of each netlist. The strip's height ``H`` is not
+free, because the 4:1 die is fixed by the neighbours' spacing: it sets the
+partition's height (the core height less the trunk channel, in whole rows),
+the partition's width follows from its core area at 53%, and the top's width
+from its content at 52%. The free area grows with ``H``, so ``H`` is found by
+bisection and then snapped to whole rows and sites. The script fails when the
+aspect is off 4:1 by more than 1%, when the feedthrough strip falls under
+120 um, when either die exceeds its area goal, or when the flow's settings
+differ from the derived outline by more than 0.5%.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 40 30 30
 
-   * - Quantity (measured)
-     - Value
-   * - partition cells as placed, estimated from synthesis
-     - 0.440 mm²
+   * - Quantity
+     - Before (partition 6d67d99, top 1f44cad)
+     - After (partition cb80aed, top bcd10ed)
+   * - partition cells as routed
+     - 430,276 um²
+     - 420,952 um²
    * - partition SRAMs
-     - 1.056 mm²
-   * - partition area ``A`` at 53%
-     - 2.822 mm²
-   * - partition, width x height (height capped)
-     - 1,608.96 um x 1,753.92 um
-   * - top content ``C``, cells 0.833 mm² and ring SRAMs 1.057 mm²
-     - 1.889 mm²
-   * - top area ``C / 0.52``
-     - 3.633 mm²
-   * - core height, partition and 40 um trunk in whole rows
-     - 1,795.50 um
-   * - core width, (3.633 + 4 x 2.822) mm² over the core height
-     - 8,310.72 um
-   * - front-end region width
-     - 1,714.88 um
-   * - die
-     - 8,351.04 um x 1,840.86 um (4.54:1)
+     - 1,055,785 um²
+     - 1,055,785 um²
+   * - partition die
+     - 1,608.96 x 1,753.92 um
+     - 1,505.76 x 1,863.54 um
+   * - partition core
+     - 1,599.36 x 1,746.36 um
+     - 1,496.16 x 1,855.98 um
+   * - feedthrough strip
+     - 167.4 um
+     - 277.0 um
+   * - partition utilization, routed
+     - 53.2%
+     - 53.2%
+   * - top content, cells as routed and ring SRAMs
+     - 800,091 + 1,056,669 um²
+     - 799,577 + 1,056,669 um²
+   * - top die
+     - 8,351.04 x 1,840.86 um (4.54:1)
+     - 7,806.24 x 1,950.48 um (4.00:1)
+   * - top core
+     - 8,310.72 x 1,795.50 um
+     - 7,765.92 x 1,905.12 um
+   * - trunk channel
+     - 41.58 um
+     - 41.58 um
+   * - front-end region
+     - 1,714.88 x 1,795.50 um
+     - 1,582.88 x 1,905.12 um
+   * - top utilization, routed, by the utilization rule
+     - 51.1%
+     - 52.0%
 
-The strip is longer than 4:1 because the partition cannot grow taller than
-1.755 mm. Reaching 4:1 would need a strip about 1.93 mm tall. The SRAM stack
-(1,568.96 um), the feedthrough strip (167.4 um) and 10 um halos fit the
-partition's 1,753.92 um.
+The "before" outline held the partition under a 1.755 mm height ceiling,
+which has no physical cause (the SRAM stack and the feedthrough strip only
+set a floor), so the strip came out 4.54:1. The "after" outline was derived
+from the partition's cells as routed on its first layout at the new height,
+with the flow's constraints now holding ``test_mode_in`` low as both modes do,
+and the top's as routed before. Both dies lie under their area goals
+(2,806,044 um² against 2,834,000, and 15,225,915 um² against 15,340,000).
+Each figure of the "after" column is from the flow's routed layout of the
+commit named, and the sign-off runs in ``runs/`` repeat them.
+
+Size
+~~~~
+
+The plan estimated about 16,000 cells per partition and 16,000 of the top's
+own, about 80,000 as placed with 20 SRAMs. Both levels are larger, because
+the estimate counted the arithmetic and left out the state that holds it.
+The counts below are from a synthesis that keeps each unit whole
+(``make sizing``), within 1% of the flat synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Unit
+     - Cells
+     - Share
+   * - partition: butterfly, with its delay lines
+     - 7,253
+     - 30%
+   * - partition: carrier wipe-off, two CORDIC rotators
+     - 7,882
+     - 33%
+   * - partition: spectrum product
+     - 4,770
+     - 20%
+   * - partition: magnitude, sequencer, configuration, report, chain
+     - 3,269
+     - 14%
+   * - partition: twiddle table and glue
+     - 718
+     - 3%
+   * - top: candidate table (8 entries)
+     - 8,480
+     - 23%
+   * - top: scheduler, its slots and retry state
+     - 8,014
+     - 22%
+   * - top: code generators
+     - 5,164
+     - 14%
+   * - top: two bands (capture, decimator, ring port)
+     - 5,661
+     - 15%
+   * - top: cross-band check and bump-jump test
+     - 4,660
+     - 13%
+   * - top: APB host, results, watchdogs, stamp, resets and glue
+     - 5,234
+     - 14%
+
+The corrected plan is therefore about 24,000 cells per partition and 37,000
+of the top's own at synthesis. As placed, with scan, the clock trees, hold
+and repair buffers, taps and antenna diodes, the layouts hold 28,404 cells
+per partition and 45,322 at the top (SRAMs and partitions included), about
+159,000 in all with 20 SRAMs. The limits allow each level 32,000 planned cells, twice
+the plan's estimate, and 48,000 at synthesis, so both levels lie within them. Nothing was added or
+removed to move these figures.
 
 RTL freeze
 ~~~~~~~~~~
@@ -662,26 +751,30 @@ One change has been made since. The band stop run showed a bin retried after
 an S clock stop taking a window of which 56% was written before the stop,
 against the window restart rule above, so the watchdog now withholds a window
 that straddles a stop (commit efb1408). It changed the top's own logic from
-37,445 to 37,372 cells at synthesis and left the outline as it was.
+37,445 to 37,372 cells at synthesis. The outline was derived again at 4:1
+after the freeze (Outline above), with the RTL unchanged.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
      - Cells at synthesis
-     - Cell area as placed
+     - Cells as placed
+     - Utilization, routed
      - Outline
      - Run
    * - ``search``
-     - 24,824 (23,865 without buffers and ties)
-     - 430,276 um², 53.2% with its SRAMs
-     - 1,608.96 um x 1,753.92 um
-     - partition sign-off, f9aa344
+     - 23,918
+     - 28,404
+     - 53.2% with its SRAMs
+     - 1,505.76 um x 1,863.54 um
+     - partition layout, cb80aed
    * - ``acq`` own logic
-     - 37,445
-     - 50.9% with its ring SRAMs, by the utilization rule
-     - 8,351.04 um x 1,840.86 um
-     - top routing, d076d4a
+     - 37,380
+     - 45,322
+     - 52.0% with its ring SRAMs, by the utilization rule
+     - 7,806.24 um x 1,950.48 um
+     - top layout, bcd10ed
 
 Clock tree
 ----------
@@ -736,8 +829,14 @@ TopMetal1 crosses the SRAM columns and connects to the macros' Metal4 supply
 pins. The partition's supply pins are its TopMetal1 straps.
 
 The top's grid uses TopMetal1 in the front-end region and the channels and
-TopMetal2 over the whole strip. TopMetal2 crosses the partitions' TopMetal1
-straps and connects to them, and the chip connects to the top's TopMetal2.
+TopMetal2 over the whole strip, in straps 12 um wide at a 75.6 um pitch
+inside a ring of both layers. TopMetal2 crosses the partitions' TopMetal1
+straps and connects to them. No layer lies above TopMetal2, so the chip can
+join the strip only at its ring. The top's supply pins are therefore the
+ring's shapes and the TopMetal2 straps' ends where they cross its west and
+east sides, and the drop is analysed from those. Each partition's current
+then runs up to 3.9 mm along the TopMetal2 straps, which is why they are
+wide.
 
 Static IR drop may be 3% per rail in all. The drop in a partition is counted
 from its TopMetal1 pins and the drop in the top from its TopMetal2 pins down to

@@ -1,6 +1,80 @@
 Partition sign-off
 ==================
 
+At the 4:1 outline
+------------------
+
+The partition was rebuilt on its new outline (1,505.76 x 1,863.54 um, commit
+cb80aed) and signed off whole with ``signoff run signoff/search.toml
+--record -j 8`` on commit bcd10ed, which changes only the top's settings.
+The verdict was SIGNOFF PASS, 29 checks passed, with frozen, rebuilt, levels,
+faults and record not applicable. It took 27 minutes, the longest check being DRC (1,619 s).
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 179 s
+   PASS  ir           2 of 2 items passed, 661 s
+   PASS  mutants      2 of 2 items passed, 861 s
+           note: survivor 108 (control): rtl/search/search_sequencer.sv:206: 'count >= WRITE_DELAY' stuck at 1
+   PASS  lvs          10 of 10 items passed, 874 s
+   PASS  drc          3 of 3 items passed
+           note: density was not checked
+   SIGNOFF PASS search: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The worst setup path is now a peak output to its pin,
+``u_report.pk_out_data[1]`` to ``pk_out_data[1]`` (+0.429 ns), because the
+west pins lie farther from the report stage in the narrower partition. The
+worst path inside is in the butterfly (+0.606 ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 4:1 outline, cb80aed
+     - before, 6d67d99
+   * - setup slack, slow / typical / fast (func)
+     - +0.429 / +1.098 / +1.475 ns
+     - +0.639 / +1.268 / +1.554 ns
+   * - hold slack, fast / typical / slow
+     - +0.121 / +0.236 / +0.443 ns
+     - +0.103 / +0.203 / +0.386 ns
+   * - shift setup, slow
+     - +6.001 ns
+     -
+   * - clock latency and skew, slow
+     - 0.917 ns and 0.064 ns
+     - 0.923 ns and 0.109 ns
+   * - clock slew at typical, port skew
+     - 42 ps, 0.044 ns
+     - 53 ps, 0.055 ns
+   * - utilization
+     - 53.2%
+     - 53.2%
+   * - die
+     - 1,505.76 x 1,863.54 um
+     - 1,608.96 x 1,753.92 um
+   * - placed cells, cell area
+     - 28,400, 420,952 um2
+     - 29,657, 430,276 um2
+   * - router violations, DRC markers
+     - 0, 0
+     - 0, 0
+   * - power on the workload
+     - 40.7 mW
+     - 41.6 mW
+   * - static drop
+     - 0.085% (1.0 mV)
+     - 0.075% (0.9 mV)
+   * - coverage
+     - 100% of lines, 99.5% of branches
+     - 100% of lines, 99.5% of branches
+   * - mutants
+     - 100% and 95% (control)
+     - 100% and 95% (control)
+
+Earlier runs
+------------
+
 The partition was taken from synthesis to GDS by ``make search-final`` and
 then through one whole sign-off run, ``signoff run signoff/search.toml
 --record``, on commit f9aa344. The verdict was SIGNOFF PASS, with 29 checks
