@@ -119,6 +119,76 @@ the kit deck's markers, area the level's die.
      - 
      - 
      - 
+   * - partition at 4:1, flow (``reshape.rst``)
+     - cb80aed
+     - ``search``
+     - GDS
+     - +0.511 ns
+     - 0
+     - +0.052 ns
+     - 2 tracks
+     - 0
+     - 2.806 mm², 53.2% routed
+   * - top at 4:1, first global route (``reshape.rst``)
+     - cb80aed (settings of bcd10ed, tree at 0.12 ns)
+     - ``acq``
+     - global route, stopped on front-end skew 0.202 ns
+     - 
+     - 
+     - 
+     - 433 tracks over the adjusted capacity
+     - 
+     - 15.23 mm²
+   * - partition sign-off at 4:1 (``search-signoff.rst``)
+     - bcd10ed
+     - ``search``
+     - GDS, SIGNOFF PASS
+     - +0.429 ns (sign-off)
+     - 0
+     - +0.121 ns
+     - 2 tracks
+     - 0
+     - 2.806 mm², 53.2% routed
+   * - top whole run on the strap-fed grid (``acq-signoff.rst``)
+     - 5b9899e
+     - ``acq``
+     - GDS, stopped for finding F2
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 15.23 mm², 52.0% routed
+   * - top whole run on ring pins alone
+     - 251ebce
+     - ``acq``
+     - GDS, stopped: ir read 1.77% on VDD
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 15.23 mm²
+   * - top sign-off at 4:1 (``acq-signoff.rst``)
+     - 30fde72
+     - ``acq``
+     - GDS, SIGNOFF PASS
+     - +0.537 ns (sign-off)
+     - 0
+     - +0.080 ns
+     - 366 tracks over the adjusted capacity, none short
+     - 0
+     - 15.23 mm², 52.0% routed
+   * - flat checks at 4:1 (``own-checks.rst``)
+     - 30fde72
+     - both
+     - routed
+     - +0.536 ns flat
+     - 0
+     - +0.080 ns flat
+     - 
+     - 
+     - 
 
 ``signoff.csv`` holds the figures of the signed-off runs, written by the
 sign-off command with ``--record``.

@@ -7,6 +7,80 @@ corners, each view written in a session of its own. Every run below is
 ``signoff run signoff/acq.toml`` with all checks, into
 ``build/signoff/acq``.
 
+Whole run at the 4:1 outline
+----------------------------
+
+The top was re-floorplanned round the reshaped partition (commit bcd10ed),
+its grid was given the ring feed of the design review's finding F2 (commits
+251ebce and 30fde72), and the whole run with ``--record`` on commit 30fde72
+gave SIGNOFF PASS in 2,645 s at 10 threads. Two earlier whole runs of this
+outline were stopped: one on the grid before F2, and one on the ring pins
+alone, whose drop figure was 1.77%.
+
+.. code-block:: text
+
+   PASS  bench        18 of 18 items passed, 309 s
+           note: the runs took 98 s in all; over 40 s makes gatesim and mutants slow
+   PASS  slack        42 of 42 items passed, 472 s
+   PASS  clocks       19 of 19 items passed, 732 s
+   PASS  gatesim      24 of 24 items passed, 1803 s
+   PASS  ir           2 of 2 items passed, 1935 s
+           note: static, with ideal supplies: VDD over its 52 pin shapes on TopMetal2
+   PASS  drc          3 of 3 items passed, 2252 s
+   PASS  lvs          11 of 11 items passed, 2316 s
+   PASS  mutants      3 of 3 items passed, 2645 s
+   PASS  goals        2 of 2 items passed
+   SIGNOFF PASS acq: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 4:1 outline, 30fde72
+     - before, 1f44cad
+   * - setup slack, slow / typical / fast (func)
+     - +0.537 / +2.284 / +3.059 ns
+     - +0.723 / +2.381 / +3.093 ns
+   * - hold slack, fast / typical / slow (func)
+     - +0.080 / +0.195 / +0.372 ns
+     - +0.070 / +0.157 / +0.293 ns
+   * - shift setup, slow
+     - +13.341 ns
+     - +14.215 ns
+   * - core clock latency, port skew, slow
+     - 2.526 ns, 0.102 ns
+     - 2.483 ns, 0.077 ns
+   * - clock slew at typical
+     - 55 ps
+     - 63 ps
+   * - power on the workload
+     - 205.7 mW
+     - 207.3 mW
+   * - static drop, VDD and VSS
+     - 0.592% and 0.587%, fed at the ring and strap ends
+     - 0.133% and 0.085%, fed over every TopMetal2 strap
+   * - die, core
+     - 15.23 mm², 14.80 mm² (7,806.24 x 1,950.48 um)
+     - 15.37 mm², 14.92 mm² (8,351.04 x 1,840.86 um)
+   * - cell area, placed cells (without the partitions' content)
+     - 800,521 um2, 45,432
+     - 800,091 um2, 45,482
+   * - wire length
+     - 4.76 m
+     - 4.75 m
+   * - bench bin cycles, coverage
+     - 25,915, 98.6% of lines and 97.4% of branches
+     - the same
+   * - mutants
+     - 86.7% (26 of 30) and 70% (14 of 20, control)
+     - the same
+
+The worst setup path is now inside the front end, from the S watchdog's
+``stopped`` flag to the scheduler's assignment registers
+(``u_scheduler.asg_g2[8]``, +0.537 ns), whose wires are longer in the
+taller, narrower front end. The drop rose because the chip can feed the strip
+only at its ring.
+
 Earlier runs
 ------------
 

@@ -1,6 +1,50 @@
 The project's own checks
 ========================
 
+At the 4:1 outline
+------------------
+
+Every check below ran again on the layouts signed off at the 4:1 outline
+(partition of commit cb80aed, top of commit 30fde72), with the parasitics
+of those sign-off runs, and each planted fault still failed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Planted fault
+   * - ``four-state``
+     - pass, both levels, three seeds
+     - caught at both levels
+   * - ``scan-shift``
+     - pass, partition 8 chains of 340 or 341, top 8 chains through the
+       partitions
+     - a cut chain 3 caught at each level
+   * - ``search-check-floorplan-final``, ``acq-check-floorplan-final``
+     - pass, 53.2% and 52.0% routed, top 4.002:1
+     - ``check-floorplan-fails`` finds 5 faults; ``check-floorplan-old-outline``
+       fails the aspect (4.536:1) and the utilization (50.2%)
+   * - ``flat-timing``
+     - pass: func +0.536 ns setup slow, +0.080 ns hold fast; shift
+       +13.146 ns and +0.080 ns
+     - heavy partition parasitics give -11.412 ns
+   * - ``clock-tree``
+     - pass: ``core_clk`` 2.629 ns, skew 0.362 ns (partition 0.214, taps
+       0.104, front end 0.187 ns); other clocks at most 1.117 ns and
+       0.056 ns
+     - a delay cell as a tap gives taps 0.823 ns apart
+   * - ``antenna-strict``
+     - see below
+     - the partition without diodes, as before
+   * - ``stop-restart-netlist``
+     - pass, 18 stops, resume within 8 band cycles
+     - ``stop-restart-bad`` fails on each of three planted faults
+       (``runs/stop-restart.rst``)
+
+Earlier runs
+------------
+
 These are the checks that the sign-off command does not make. Each was seen
 to fail once on a planted fault, kept in ``tests/cases/``. The figures below
 come from runs on the routed layouts built by make: the partition's from the

@@ -1,22 +1,16 @@
 Band clock stop and restart
 ===========================
 
-The stop and restart bench (Testbenches, "Stop and restart run") ran
-on the working tree on top of 30fde72, seed 1, with the full list of 18
-stops. It ran once on the RTL and once on the top's final netlist with the
-partition's final netlist, whose files had the SHA-256 prefixes 46a39a46
-(``build/acq/final.v``) and b8ca79f4 (``build/search/final.v``). Both
-passed. The worst resume was 8 band cycles against the specification's 64,
-and the two logs agree line for line, every record and stop at the same
-time.
-
-The top's layout was rebuilt twice while these runs were made, and its
-final netlist now has the prefix 09efd202, which was not simulated. The
-floorplan and power grid changed, not the function, and an earlier final
-netlist of the top gave the same log line for line, but the hand-off needs a
-run of the netlist that it ships. The run script now names both netlists by
-their SHA-256 in the log and fails, without a verdict, when either changes
-during the run.
+The stop and restart bench (Testbenches, "Stop and restart run") ran with
+seed 1 and the full list of 18 stops, on the RTL and on the top's final
+netlist with the partition's final netlist. The netlist run was made on the
+layouts signed off at the 4:1 outline (commit 30fde72, netlists with the
+SHA-256 prefixes 09efd202 for ``build/acq/final.v`` and b8ca79f4 for
+``build/search/final.v``, both named in the log). Both runs passed. The
+worst resume was 8 band cycles against the specification's 64, and the RTL
+and netlist logs agree line for line, every record and stop at the same
+time. Earlier netlists of the top (two layouts before the power grid
+change) gave the same log.
 
 .. list-table::
    :header-rows: 1
@@ -38,14 +32,14 @@ during the run.
    * - final netlists
      - ``make stop-restart-netlist``
      - 52.5 ms
-     - 1,694 s
+     - 1,687 s
      - 8
      - 197
      - ``BENCH PASS``
 
 The netlist run is the target's recipe with the layout's own targets taken
 as built, so that make would not rebuild the layout under it. Its wall time
-was taken while the sign-off command ran on the same machine. With the
+was taken while other runs shared the machine. With the
 machine otherwise idle, an earlier final netlist of the top took 993 s for
 the same list, about 16 times the RTL.
 
