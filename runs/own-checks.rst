@@ -35,8 +35,9 @@ of those sign-off runs, and each planted fault still failed.
        0.056 ns
      - a delay cell as a tap gives taps 0.823 ns apart
    * - ``antenna-strict``
-     - see below
-     - the partition without diodes, as before
+     - pass, 0 markers on the top's merged GDS (31 rules)
+     - the partition's GDS without its 190 diodes gives 24 markers on Metal5
+       and above
    * - ``stop-restart-netlist``
      - pass, 18 stops, resume within 8 band cycles
      - ``stop-restart-bad`` fails on each of three planted faults
