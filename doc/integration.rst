@@ -26,37 +26,37 @@ from those sign-off runs, which extract each corner on its own.
      - Made by
    * - top GDS, with the four partitions and the kit's cells and SRAMs merged in
      - ``acq/acq.gds``
-     - ``make acq-final`` at <commit>, judged by the top's whole sign-off run
-       (``make signoff``) at <commit>
+     - ``make acq-final`` at 30fde72, judged by the top's whole sign-off run
+       at 30fde72
    * - top abstract (LEF)
      - ``acq/acq.lef``
-     - ``make acq-abstract`` at <commit>, from the same layout
+     - ``make acq-abstract`` at f3f8516, from the same layout
    * - top timing models (Liberty)
      - ``acq/acq_slow.lib``, ``acq_typ.lib``, ``acq_fast.lib``
-     - ``make acq-abstract`` at <commit>, on the top's sign-off parasitics
+     - ``make acq-abstract`` at f3f8516, on the top's sign-off parasitics
    * - top netlist (Verilog)
      - ``acq/acq.v``, the partitions as instances of ``search``
-     - ``make acq-final`` at <commit>
+     - ``make acq-final`` at 30fde72
    * - top parasitics (SPEF)
      - ``acq/acq_slow_1p08V_125C.spef``, ``acq_typ_1p20V_25C.spef``,
        ``acq_fast_1p32V_m40C.spef``
-     - the top's sign-off run at <commit>
+     - the top's sign-off run at 30fde72
    * - top constraints (SDC)
      - ``acq/acq_func.sdc``, ``acq/acq_shift.sdc``
-     - ``make handoff-constraints`` at <commit>
+     - ``make handoff-constraints`` at f3f8516, on the layouts of 30fde72
    * - partition GDS, abstract (LEF) and timing models (Liberty)
      - ``search/search.gds``, ``search.lef``, ``search_slow.lib``,
        ``search_typ.lib``, ``search_fast.lib``
-     - ``make search-final`` at <commit>, judged by the partition's whole
-       sign-off run at <commit>
+     - ``make search-final`` at cb80aed, judged by the partition's whole
+       sign-off run at bcd10ed
    * - partition netlist, parasitics and constraints
      - ``search/search.v``, ``search_<corner>.spef``, ``search_func.sdc``,
        ``search_shift.sdc``
      - ``make search-final``, the partition's sign-off run and ``make
-       handoff-constraints``, at <commit>
+       handoff-constraints``, at bcd10ed and f3f8516
    * - band clock stop and restart simulation of the top's netlist
      - ``acq/stop_restart_netlist.log``
-     - ``make stop-restart-netlist`` at <commit>
+     - ``make stop-restart-netlist`` on the netlists of 30fde72
 
 The corners are slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast
 (1.32 V, -40 C). The kit characterizes the SRAMs' fast view at -55 C, and
@@ -80,8 +80,9 @@ at the chip is timed on the netlist with its parasitics and the ``shift``
 constraints.
 
 Each clock pin carries the block's own insertion delay as its minimum and
-maximum clock tree path, so the chip's tree can allow for it. At <commit>
-these were 2.13 ns and 2.49 ns for ``core_clk`` at the slow corner.
+maximum clock tree path, so the chip's tree can allow for it. On the layout of
+30fde72 these are 2.11 ns and 2.52 ns for ``core_clk`` at the slow corner and
+the smallest input slew.
 
 Constraints
 ~~~~~~~~~~~
@@ -95,7 +96,7 @@ the sign-off parasitics of all three corners loaded. The reference register
 is then the one nearest the mean at every corner, so one file serves all
 corners. Sign-off, which
 times one corner a session, names the register nearest that corner's mean.
-On the layouts at <commit> the two registers lay about 2 ps apart in clock
+On the layouts of 1f44cad the two registers lay about 2 ps apart in clock
 arrival at each corner, so the budgets differ by as much. The files also set
 every clock as propagated, since the trees are built.
 
