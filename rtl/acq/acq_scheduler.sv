@@ -450,6 +450,11 @@ module acq_scheduler #(
 
   assign act_word = act_base + act_product;
 
+  // A BOC window's word is halved with its sign: on its own line, so that the
+  // unsigned word of the other arm cannot make the shift a logical one
+  logic [31:0] act_word_half;
+  assign act_word_half = $signed(act_word) >>> 1;
+
   // main sequencer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -813,7 +818,7 @@ module acq_scheduler #(
           cfg_valid <= 1'b1;
           cfg_part <= act_part;
           cfg_addr <= AddrDoppler;
-          cfg_data <= part_mode[act_part] ? $signed(act_word) >>> 1 : act_word;
+          cfg_data <= part_mode[act_part] ? act_word_half : act_word;
           dispatch_state <= DispWriteShifts;
         end
 
