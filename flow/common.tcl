@@ -326,3 +326,70 @@ proc protect_input_ports {diode} {
   global_connect
   puts "port diodes: $count"
 }
+
+# Offset of the vertical straps that cross the SRAMs
+# Turned a quarter, an SRAM's short VDD! pins run east-west across a band only
+# 39 to 47 um wide at one side of the macro, which straps at the core's pitch
+# can miss. The offset returned puts a VDD strap well inside every such band.
+# pdngen centres the first (ground) strap at the offset from the core's west edge.
+proc sram_strap_offset {pitch width} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set core_x0 [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+  set bands {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match RM_IHPSG13_* [$master getName]]} {
+      continue
+    }
+    set transform [$inst getTransform]
+    set macro_width [expr {[[$inst getBBox] getDX] / double($dbu)}]
+    set x0 {}
+    set x1 {}
+    foreach mpin [[$master findMTerm VDD!] getMPins] {
+      foreach shape [$mpin getGeometry] {
+        set box [odb::Rect]
+        $box init [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+        $transform apply $box
+        set length [expr {[$box dx] / double($dbu)}]
+        if {$length < [expr {$macro_width - 1.0}] && [$box dx] > [$box dy]} {
+          lappend x0 [expr {[$box xMin] / double($dbu)}]
+          lappend x1 [expr {[$box xMax] / double($dbu)}]
+        }
+      }
+    }
+    if {[llength $x0] > 0} {
+      lappend bands [list [$inst getName] [tcl::mathfunc::min {*}$x0] [tcl::mathfunc::max {*}$x1]]
+    }
+  }
+
+  # Widest margin of the worst band, on a 0.1 um step
+  set best_offset 0.0
+  set best_margin -1.0
+  for {set step 0} {$step * 0.1 < $pitch} {incr step} {
+    set offset [expr {$step * 0.1}]
+    set worst 1e9
+    foreach band $bands {
+      lassign $band name left right
+      set first [expr {$core_x0 + $offset + $pitch / 2.0}]
+      set count [expr {floor((($left + $right) / 2.0 - $first) / $pitch)}]
+      set margin -1e9
+      foreach k [list $count [expr {$count + 1}]] {
+        set centre [expr {$first + $k * $pitch}]
+        set inside [expr {min($centre - $width / 2.0 - $left, $right - $centre - $width / 2.0)}]
+        set margin [expr {max($margin, $inside)}]
+      }
+      set worst [expr {min($worst, $margin)}]
+    }
+    if {$worst > $best_margin + 1e-6} {
+      set best_margin $worst
+      set best_offset $offset
+    }
+  }
+  if {$best_margin < 2.0} {
+    error "no strap offset leaves 2 um inside every SRAM's VDD! band (best [format %.2f $best_margin] um)"
+  }
+  puts [format "strap offset %.1f um: a VDD strap lies at least %.1f um inside the VDD! band of %d SRAMs" \
+    $best_offset $best_margin [llength $bands]]
+  return $best_offset
+}

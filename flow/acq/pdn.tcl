@@ -15,16 +15,18 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
+set strap_offset_v [sram_strap_offset $strap_pitch_v $strap_width]
 define_pdn_grid -name core -voltage_domains CORE -pins {TopMetal1 TopMetal2}
 add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths $ring_width -spacings $ring_spacing -core_offsets $ring_offset
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins -extend_to_core_ring
-add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $strap_pitch_v -offset [expr {$strap_pitch_v / 4}] -extend_to_core_ring
+add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $strap_pitch_v -offset $strap_offset_v -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width $strap_width_top -pitch $strap_pitch_h -offset [expr {$strap_pitch_h / 4}] -extend_to_core_ring
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # Ring SRAM grid
 # Quarter-turned, the SRAMs' Metal4 supply pins run east-west under the TopMetal1 straps.
+# The straps' offset puts one on the short VDD! pins as well.
 define_pdn_grid -name ring -voltage_domains CORE -macro -cells $sram_ring -halo {1.0 1.0 1.0 1.0} -grid_over_boundary
 add_pdn_connect -grid ring -layers {Metal4 TopMetal1}
 
