@@ -105,33 +105,40 @@ proc check_top_clock_trees {corners} {
 
 # Front-end skew balance on extracted wires
 # The tree is built on estimated wires, and the branches of long wire come out
-# late once routed. Each leaf buffer of the top's own core_clk sinks whose
+# late once routed. Sinks are read in both values of test_mode, because the band
+# registers and ring SRAMs join core_clk only in test mode, behind their clock
+# muxes, and come out early. Each leaf buffer of the top's own core_clk sinks whose
 # earliest sink lies more than the target below the latest gets buffers ahead of
 # it at the slow corner, as many as its own latest sink allows with 0.4 of a
 # buffer's delay to spare, since one adds 0.09 to 0.13 ns. The leaf itself
 # keeps its size, since a smaller one breaks the clock slew limit. Returns the
 # cells that changed.
 proc balance_front_end {target step} {
-  set_case_analysis 0 [get_ports test_mode]
-  set arrivals [dict get [clock_arrivals core_clk slow] slow]
-  unset_case_analysis [get_ports test_mode]
+  set modes {}
+  foreach test_mode {0 1} {
+    set_case_analysis $test_mode [get_ports test_mode]
+    lappend modes [dict get [clock_arrivals core_clk slow] slow]
+    unset_case_analysis [get_ports test_mode]
+  }
 
   set leaves {}
   set latest 0.0
-  dict for {kind pins} $arrivals {
-    dict for {pin time} $pins {
-      if {[string match u_search_* $pin]} {
-        continue
+  foreach arrivals $modes {
+    dict for {kind pins} $arrivals {
+      dict for {pin time} $pins {
+        if {[string match u_search_* $pin]} {
+          continue
+        }
+        set driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"]
+        set name [get_full_name [$driver instance]]
+        if {[dict exists $leaves $name]} {
+          lassign [dict get $leaves $name] low high
+          dict set leaves $name [list [expr {min($low, $time)}] [expr {max($high, $time)}]]
+        } else {
+          dict set leaves $name [list $time $time]
+        }
+        set latest [expr {max($latest, $time)}]
       }
-      set driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"]
-      set name [get_full_name [$driver instance]]
-      if {[dict exists $leaves $name]} {
-        lassign [dict get $leaves $name] low high
-        dict set leaves $name [list [expr {min($low, $time)}] [expr {max($high, $time)}]]
-      } else {
-        dict set leaves $name [list $time $time]
-      }
-      set latest [expr {max($latest, $time)}]
     }
   }
 
