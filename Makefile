@@ -216,6 +216,7 @@ check-floorplan-fails: $(BUILD)/search/5_place.odb
 	if $(call layout_env,search) ODB=$(BUILD)/flowtest/damaged.odb $(LAYOUT) scripts/check_floorplan.tcl \
 	  > $(BUILD)/flowtest/damaged_check.log 2>&1; then \
 	  echo "the floorplan check passed a damaged layout"; exit 1; fi
+	grep '^FAIL sram_supply_u_ram_code' $(BUILD)/flowtest/damaged_check.log
 	grep -c '^FAIL' $(BUILD)/flowtest/damaged_check.log
 
 # The same check must fail the routed top on the outline that it had before the 4:1 derivation.

@@ -169,6 +169,54 @@ foreach {names edge orientation} $target($level,columns) {
   }
 }
 
+# SRAM supply pins
+# Each Metal4 shape of an SRAM's supply pins must carry a via of the grid, or the
+# macro's own metal feeds it from the others.
+set grid_vias {}
+foreach {name pins} {VDD {VDD! VDDARRAY!} VSS {VSS!}} {
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        continue
+      }
+      set via [$box getBlockVia]
+      if {$via eq "NULL"} {
+        set via [$box getTechVia]
+      }
+      if {[[$via getBottomLayer] getName] eq "Metal4"} {
+        lappend grid_vias [list $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![string match RM_* [$master getName]]} {
+    continue
+  }
+  set transform [$inst getTransform]
+  set joined 0
+  set shapes 0
+  foreach {pin net} {VDD! VDD VDDARRAY! VDD VSS! VSS} {
+    foreach mpin [[$master findMTerm $pin] getMPins] {
+      foreach shape [$mpin getGeometry] {
+        set box [odb::Rect]
+        $box init [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+        $transform apply $box
+        incr shapes
+        foreach via $grid_vias {
+          lassign $via via_net x0 y0 x1 y1
+          if {$via_net eq $net && $x0 < [$box xMax] && $x1 > [$box xMin] && $y0 < [$box yMax] && $y1 > [$box yMin]} {
+            incr joined
+            break
+          }
+        }
+      }
+    }
+  }
+  verdict [expr {$joined == $shapes}] sram_supply_[$inst getName] "$joined of $shapes supply pin shapes joined by the grid"
+}
+
 # Keep-outs
 # No standard cell may stand in a macro's halo or inside a partition's channel.
 set keepouts {}

@@ -39,4 +39,18 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The grid's vias onto one SRAM's supply pins removed
+set code_box [[$block findInst [lindex [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] *u_ram_code*] 0]] getBBox]
+foreach swire [[$block findNet VDD] getSWires] {
+  foreach box [$swire getWires] {
+    if {[$box isVia] && [$box xMin] < [$code_box xMax] && [$box xMax] > [$code_box xMin]
+        && [$box yMin] < [$code_box yMax] && [$box yMax] > [$code_box yMin]} {
+      set via [$box getBlockVia]
+      if {$via ne "NULL" && [[$via getBottomLayer] getName] eq "Metal4"} {
+        odb::dbSBox_destroy $box
+      }
+    }
+  }
+}
+
 write_db $::env(OUT)
