@@ -158,6 +158,22 @@ set tree_roots [concat $tree_ports [reset_roots $tree_minimum]]
 foreach name $tree_roots {
   build_buffer_tree [$block findNet $name] $tree_buffer $tree_fanout
 }
+
+# Tie nets
+# Timing-driven placement buffers the two tie nets too, into trees of some 600
+# buffers that carry constants. They are taken out, and the tie cell repair
+# ahead of the design repair puts a tie cell beside each load, which the design
+# repair then merges into ties of at most the fanout limit.
+set tie_cells [lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] getName] in [list [lindex $tie_high 0] [lindex $tie_low 0]] ? $inst : [continue]}
+}]
+foreach inst $tie_cells {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      puts "tie net [[$iterm getNet] getName]: [llength [strip_buffers [$iterm getNet]]] loads"
+    }
+  }
+}
 global_connect
 
 # Port buffers
@@ -167,9 +183,9 @@ buffer_ports -inputs -outputs
 
 # Repair
 estimate_parasitics -placement
+repair_tie_fanout [lindex $tie_low 0]/[lindex $tie_low 1]
+repair_tie_fanout [lindex $tie_high 0]/[lindex $tie_high 1]
 repair_design
-repair_tie_fanout -separation 5 [lindex $tie_low 0]/[lindex $tie_low 1]
-repair_tie_fanout -separation 5 [lindex $tie_high 0]/[lindex $tie_high 1]
 
 # Timing repair otherwise takes the trees apart again to save area, since their paths have slack.
 foreach name $tree_roots {
