@@ -10,7 +10,7 @@ import numpy as np
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
 from acqmodel import (  # noqa: E402
-    capture, codegen, cordic, decimator, doppler, partition, phase, record, signal, transform,
+    capture, codegen, cordic, decimator, doppler, partition, phase, record, rules, signal, transform,
 )
 import gen_cases  # noqa: E402
 
@@ -281,6 +281,42 @@ def test_committed_vectors():
     boc = root / "acq_decimator_boc"
     for name, upper in (("expect.hex", True), ("expect_lower.hex", False)):
         assert np.array_equal(read(boc / name), decimator.beats(*decimator.boc(read(boc / "raw.hex"), upper)))
+
+
+def test_check_end():
+    assert rules.check_end([True]) == (0, True)
+    assert rules.check_end([False, True]) == (1, True)
+    assert rules.check_end([False, False, False]) == (2, False)
+    assert rules.check_end([False, False, True]) == (2, True)
+    try:
+        rules.check_end([False, False])
+        assert False, "a check of two failed peaks has not ended"
+    except ValueError:
+        pass
+
+
+def test_stale_check_jobs():
+    # first peak passes while the other two jobs wait for a window and make a code
+    end, passed = rules.check_end([True])
+    assert passed
+    assert rules.stale_jobs(["running", "waiting", "code"], end) == [None, "aborted", "dropped once its code is done"]
+    assert rules.stale_jobs(["running", "running", "unwritten"], 1) == [None, None, "dropped"]
+    assert rules.stale_jobs(["running", "running", "running"], 0)[1:] == ["peak ignored", "peak ignored"]
+    # three failed peaks leave no stale job
+    assert rules.stale_jobs(["running"] * 3, rules.check_end([False] * 3)[0]) == [None] * 3
+
+
+def test_stops_before_bump_jump():
+    assert [rules.stops_seen(n) for n in range(9)] == [0, 1, 2, 3, 0, 1, 2, 3, 0]
+    assert rules.bump_jump_fate(0) == "tested"
+    assert rules.bump_jump_fate(0, stops_while_waiting=1) == "freed at stop"
+    for stops in (1, 2, 3, 5, 6, 7):
+        assert rules.bump_jump_fate(stops) == "freed at close", stops
+    for stops in (4, 8):
+        assert rules.bump_jump_fate(stops) == "tested", stops
+    # two L5 resets after the best window of a two-bin sweep: its two codes and no test
+    assert rules.code_requests(2, 2) == 2
+    assert rules.code_requests(2, 0) == 3
 
 
 def main():

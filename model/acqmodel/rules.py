@@ -1,0 +1,54 @@
+"""Validation rules for stale cross-band check jobs and for band stops before a bump-jump test."""
+
+CHECK_PEAKS = 3
+STOP_COUNT_BITS = 2
+
+# What becomes of a check job once its check has ended, by the job's state at that moment
+STALE_JOB = {
+    "waiting": "aborted",
+    "unwritten": "dropped",
+    "code": "dropped once its code is done",
+    "running": "peak ignored",
+}
+
+
+def check_end(peaks_pass):
+    """Peak index at which a cross-band check ends, and whether it passed.
+
+    The check ends at the first peak that passes, or after its third.
+    """
+    for index, passed in enumerate(peaks_pass[:CHECK_PEAKS]):
+        if passed:
+            return index, True
+    if len(peaks_pass) < CHECK_PEAKS:
+        raise ValueError("the check has not ended")
+    return CHECK_PEAKS - 1, False
+
+
+def stale_jobs(job_states, end_index):
+    """Fate of each job of an ended check. Jobs up to the ending peak's own are not stale."""
+    return [None if job <= end_index else STALE_JOB[state] for job, state in enumerate(job_states)]
+
+
+def stops_seen(stops):
+    """Home band stops as the two-bit count sees them."""
+    return stops % (1 << STOP_COUNT_BITS)
+
+
+def bump_jump_fate(stops_since_best, stops_while_waiting=0):
+    """Restricted-service candidate with the bump-jump test on.
+
+    A stop while it waits for the test or is under it frees it. Otherwise a stop
+    since the window of its best peak frees it when its sweep closes, with no code
+    asked for, unless the two-bit count has wrapped back to zero.
+    """
+    if stops_seen(stops_since_best):
+        return "freed at close"
+    if stops_while_waiting:
+        return "freed at stop"
+    return "tested"
+
+
+def code_requests(bins, stops_since_best):
+    """Codes that a restricted-service sweep asks for, its bins each on their own partition."""
+    return bins + (1 if bump_jump_fate(stops_since_best) == "tested" else 0)
