@@ -376,13 +376,16 @@ APB
 Transfers follow AMBA APB with wait states. A transfer ends with
 ``apb_pready`` high. Reads and writes of an address that is not listed, and
 transfers refused during a core reset, end with ``apb_pslverr`` high; such a
-write changes nothing and such a read returns 0. A transfer that starts while
-the APB side still sees the core reset waits three ``apb_clk`` cycles. It is
-served if the release has reached the APB side by then and refused
-otherwise, so the first transfer that starts after the release is always
-served, and one that starts in the last three ``apb_clk`` cycles of a core
-reset may end either way. A transfer is never lost, repeated or served
-twice.
+write changes nothing and such a read returns 0. The APB side sees
+``core_rst_n`` through two flip-flops of ``apb_clk``, so a release is first
+seen at the third rising edge of ``apb_clk`` after it (one edge later if it
+falls inside the first flip-flop's setup window). A transfer that sees the
+core reset at three access edges in a row (rising edges with ``apb_psel``
+and ``apb_penable`` high) before it is passed to the core side is refused at
+the third, and every other transfer is served. A read whose first two access
+edges see the reset and whose third sees the release therefore returns
+``ID``, and the first transfer that starts after the release is always
+served. A transfer is never lost, repeated or served twice.
 
 Registers are 32 bits, at word addresses. Bits not named read 0 and are
 ignored on write. RW registers read back what was written.
@@ -560,6 +563,15 @@ satellite's code for that band. It passes if one of the three peaks meets the
 threshold and lies within ``PHASE_TOL`` samples of the carried lag, the
 distance being taken modulo 2,048.
 
+The check's jobs go to partitions ahead of every sweep bin, also of bins that
+already wait for a partition or for the code generator. A check that starts
+while other work waits therefore gets the next partitions and codes in turn,
+and each job takes the next window of the other band once its code is made.
+The check ends at the first peak that passes, or after its third peak. Its
+other jobs are then stale: one that waits for its window is aborted, one not
+yet written is dropped, one that makes its code is dropped once the code is
+done, and one already running finishes with its peak ignored.
+
 All Doppler registers are NCO words at 2,048 ksps. For a BOC window the top
 writes ``DOPPLER`` as the word ``>>> 1``, because the samples come at 4,096
 ksps.
@@ -589,8 +601,21 @@ partitions that wait for a window of that band are freed. A bin of that band
 restarts its non-coherent sum with the first window whose words were all
 written after the restart. Entries whose cross-band check on the stopped band
 is under way are freed, so their satellites are swept again on the home band
-in the normal rotation before another check. The other band goes on at full
-rate, and no entry waits on a stopped band.
+in the normal rotation before another check. No entry waits on a stopped
+band, and no running search of the other band is disturbed. The scheduler
+runs up to four sweeps at once, each in its own slot, and a sweep of the
+stopped band keeps its slot until its bins have been retried. While the
+stopped band's sweeps hold all four slots, new sweeps of the other band wait
+for one.
+
+A restricted-service candidate that waits for the bump-jump test, or is under
+it, is freed when its home band stops. The test also needs the home band to
+have run without a stop since the window of the candidate's best peak,
+because the lag it starts from is tied to that window. Otherwise the
+candidate is freed when its sweep closes, with no code asked for, and its
+satellite is swept again in turn. The stops are counted in two bits for this,
+so a candidate whose band stopped exactly four times (or a multiple of four)
+since that window is tested as if it had not stopped.
 
 Resets
 ------
