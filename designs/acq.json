@@ -111,7 +111,6 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=boc",
       "+test=rs_restart +then=reset_apb",
       "+test=offset",
       "+test=collide",

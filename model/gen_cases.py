@@ -336,27 +336,27 @@ def write_pattern():
               "lower; S samples I +3, Q -1")
 
 
-# Top bench: an SPS satellite on a constant L5 input, checked on a constant S input at the threshold's edge
+# Top bench: a restricted-service satellite on a constant L5 input, checked on a constant S input at the
+# threshold's edge
 
-CROSSBAND_SATELLITE = (27, 0x15B, 0x1DD)
+CROSSBAND_SATELLITE = 45
 
 
 def write_crossband():
     """Home peak on L5 and the cross-band peak on S at the scaled Doppler, each with its lag and mean."""
-    _, g2_l5, g2_s = CROSSBAND_SATELLITE
-    codes = np.full(16384, CONSTANT_I, dtype=np.int64), np.full(16384, CONSTANT_Q, dtype=np.int64)
-    window = decimator.bpsk(capture.pack_words(*codes))
-    shifts = partition.shifts_word(0x555, 0x555, 9)
+    codes = np.full(8192, CONSTANT_I, dtype=np.int64), np.full(8192, CONSTANT_Q, dtype=np.int64)
+    window = decimator.boc(capture.pack_words(*codes), True)
     values = []
-    for g2_start, word in ((g2_l5, CONSTANT_DOP_FIRST), (g2_s, doppler.scale(CONSTANT_DOP_FIRST, True))):
-        writes = code_job(0) + window_job(1, word, shifts)
-        records, _ = partition.run(0, writes, codegen.sample(codegen.sps_chips(g2_start)), [window])
+    for band, word in ((0, CONSTANT_DOP_FIRST), (1, doppler.scale(CONSTANT_DOP_FIRST, True))):
+        writes = code_job(0) + window_job(1, doppler.signed32(word) >> 1, CONSTANT_SHIFTS)
+        records, _ = partition.run(0, writes, codegen.sample(security_chips(CROSSBAND_SATELLITE, band)), [window])
         peak = record.split_peak_record(records[-1])
         values += [peak["mag"], peak["lag"], peak["mean"]]
     folder = CASES / "acq_crossband"
     folder.mkdir(parents=True, exist_ok=True)
     write_hex(folder / "expect.hex", values, 8,
-              "mag, lag and mean of the L5 bin, then of the S check bin; both inputs I +3, Q -1, PROD_SHIFT 9")
+              "mag, lag and mean of the L5 bin, then of the S check bin, upper sideband; both inputs I +3, Q -1, "
+              "product shift 5")
 
 
 # Memory traces for debugging

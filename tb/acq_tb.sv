@@ -181,11 +181,9 @@ module acq_tb;
   real limit_us;
 
   initial begin
-    limit_us = 9000.0;
-
-    // The last retry sweep reports at about 9.4 ms
-    if ($test$plusargs("test=retry"))
-      limit_us = 10500.0;
+    limit_us = 4000.0;
+    if ($test$plusargs("then=threshold"))
+      limit_us = 5500.0;
     void'($value$plusargs("limit_us=%f", limit_us));
     #(limit_us * 1000.0);
     error("watchdog expired");
@@ -248,6 +246,8 @@ module acq_tb;
   logic [31:0] exact_values [144];
   int exact_index [16];
   int exact_count [16];
+  logic whole_boc_delay = 1'b0;
+  real boc_delay_samples = 0.0;
   logic [31:0] sweep_first;
   logic [31:0] sweep_step;
   int sweep_bins;
@@ -287,6 +287,18 @@ module acq_tb;
     l5_hz = home ? home_hz * L5CarrierHz / SCarrierHz : home_hz;
     s_hz = home ? home_hz : home_hz * SCarrierHz / L5CarrierHz;
     points = real'($urandom % 2048);
+
+    // A restricted-service code whose delay at the home ring's first sample is a whole number of points
+    // and boc_delay_samples raw samples, which sets how the bump-jump test moves from R = 4 L. Ring sample
+    // 0 is taken at the band's second edge after its reset.
+    if (mode && whole_boc_delay) begin
+      real edge2_ns;
+      real samples;
+      edge2_ns = home ? u_s.last_edge_ns - real'(u_s.edges - 2) * u_s.period_ns
+                      : u_l5.last_edge_ns - real'(u_l5.edges - 2) * u_l5.period_ns;
+      samples = edge2_ns * RawRateHz * 1.0e-9 * (1.0 + home_hz / (home ? SCarrierHz : L5CarrierHz));
+      points += (4.0 - (samples - 4.0 * $floor(samples / 4.0)) + boc_delay_samples) / 4.0;
+    end
     if (mode) begin
       u_l5.add_signal(band_signals[0], 1'b1, rs_chips(sat, 1'b0), l5_hz, points, cn0_dbhz);
       u_s.add_signal(band_signals[1], 1'b1, rs_chips(sat, 1'b1), s_hz, points, cn0_dbhz);
@@ -459,7 +471,7 @@ module acq_tb;
 
   initial begin
     forever begin
-      @(posedge core_clk);
+      @(u_sink.record_taken);
       while (u_sink.record_data.size() > 0) begin
         logic [63:0] record;
         realtime first_ns;
@@ -658,8 +670,10 @@ module acq_tb;
   endtask
 
   // Runs
-  // Sweep of 600 Hz bins, a step that divides by four
+  // Sweep of 600 Hz bins, a step that divides by four. A BOC window lasts 0.5 ms, so its bins are twice as
+  // wide and restricted-service sweeps step by 1,200 Hz.
   localparam logic [31:0] Step600 = 32'd1258288;
+  localparam logic [31:0] Step1200 = 32'd2516576;
 
   function automatic real bin_hz(input int bin, input real fraction);
     return (real'(longint'($signed(sweep_first))) + (real'(bin) + fraction) * real'(longint'($signed(sweep_step))))
@@ -670,9 +684,15 @@ module acq_tb;
     #(us * 1000.0);
   endtask
 
+  // Returns just after the band edge that reaches the count
   task automatic wait_edges(input logic band, input longint count);
-    while ((band ? u_s.edges : u_l5.edges) < count)
-      @(posedge core_clk);
+    while ((band ? u_s.edges : u_l5.edges) < count) begin
+      if (band)
+        @(posedge s_clk);
+      else
+        @(posedge l5_clk);
+      #(0.001);
+    end
   endtask
 
   task automatic start_monitors();
@@ -680,7 +700,112 @@ module acq_tb;
     u_rs.monitor_on = 1'b1;
   endtask
 
-  // Sustained search on both bands with the cross-band check, every clock nominal
+  // Band edges and core edges in integer picoseconds. Rising core edge m lies at 2m + 1 half periods.
+  function automatic longint core_half_ps();
+    return longint'(core_period_ns * 500.0);
+  endfunction
+
+  function automatic longint core_edge_ps(input longint index);
+    return (2 * index + 1) * core_half_ps();
+  endfunction
+
+  // First rising core edge strictly after a time. A band flop that moves on that same edge is seen one
+  // edge later, but the two clocks are then in a race, which the runs avoid.
+  function automatic longint core_edge_after(input longint time_ps);
+    return (time_ps - core_half_ps()) / (2 * core_half_ps()) + 1;
+  endfunction
+
+  function automatic logic core_edge_at(input longint time_ps);
+    return (time_ps - core_half_ps()) % (2 * core_half_ps()) == 0;
+  endfunction
+
+  // Time of a band's edge number count (its own count since its reset), while its clock runs until then
+  function automatic longint edge_time_ps(input logic band, input longint count);
+    longint last_ps;
+    longint period_ps;
+    longint now;
+    last_ps = longint'((band ? u_s.last_edge_ns : u_l5.last_edge_ns) * 1000.0);
+    period_ps = longint'((band ? u_s.period_ns : u_l5.period_ns) * 1000.0);
+    now = band ? u_s.edges : u_l5.edges;
+    return last_ps + (count - now) * period_ps;
+  endfunction
+
+  // Design latencies in core cycles, from a trace of the ports and chains. The pointer step that ends half
+  // ring h (h = 1 at the first half after a band reset) comes four band edges after the half's last sample,
+  // and the first beat of that window reaches the partitions eight core cycles after the first core edge
+  // that follows it. The window job of a partition that made a restricted-service code is written
+  // CodeJobCycles after the code's last beat is taken, two cycles more for each partition further east.
+  localparam longint PointerEdges = 4;
+  localparam longint FirstBeatCycles = 8;
+  localparam longint CodeJobCycles = 12404;
+
+  function automatic longint half_edge(input int half);
+    return 8192 * longint'(half) + PointerEdges;
+  endfunction
+
+  function automatic longint first_beat_cycle(input logic band, input int half);
+    return core_edge_after(edge_time_ps(band, half_edge(half))) + FirstBeatCycles;
+  endfunction
+
+  function automatic longint code_release_cycle(input longint job_cycle, input int part);
+    return job_cycle - CodeJobCycles - 2 * longint'(part);
+  endfunction
+
+  // A held last beat must wait for its release and be taken in that very cycle, else the window job placed
+  // from it misses its target. Waits for it until the deadline.
+  task automatic expect_release(input logic band, input logic [5:0] sat, input int match, input string what,
+                                input realtime deadline_ns);
+    int key;
+    longint planned;
+    key = u_rs.hold_key(band, sat, match);
+    planned = u_rs.release_cycle[key];
+    while (!u_rs.hold_taken.exists(key) && $realtime < deadline_ns)
+      wait_us(1.0);
+    checks++;
+    if (!u_rs.hold_taken.exists(key))
+      error($sformatf("%s: the last beat of code %0d of satellite %0d was never taken, planned for cycle %0d", what,
+                      match, sat, planned));
+    else if (u_rs.hold_taken[key] != planned || !u_rs.hold_waited.exists(key) || u_rs.hold_waited[key] != planned - 1)
+      error($sformatf("%s: the last beat of code %0d of satellite %0d was taken at cycle %0d, planned for %0d", what,
+                      match, sat, u_rs.hold_taken[key], planned));
+    else
+      $display("[%0t] %s: last code beat taken at cycle %0d as planned", $time, what, planned);
+  endtask
+
+  // A pause of one nanosecond moves every later edge of the band off a core edge that it would meet
+  task automatic nudge_band(input logic band);
+    if (band) begin
+      u_s.stop_clock(1'b0);
+      #(1.0);
+      u_s.restart_clock();
+    end else begin
+      u_l5.stop_clock(1'b0);
+      #(1.0);
+      u_l5.restart_clock();
+    end
+  endtask
+
+  task automatic keep_off_core_edge(input logic band, input int half);
+    while (core_edge_at(edge_time_ps(band, half_edge(half))))
+      nudge_band(band);
+  endtask
+
+  // A band reset of four band cycles
+  task automatic band_reset(input logic band);
+    if (band)
+      s_rst_n = 1'b0;
+    else
+      l5_rst_n = 1'b0;
+    #(4.0 * 61.035 + 0.5);
+    if (band)
+      s_rst_n = 1'b1;
+    else
+      l5_rst_n = 1'b1;
+  endtask
+
+  // Sustained search on both bands with the cross-band check, every clock nominal. The S ring restarts
+  // 420 us after the L5 one, so that the check of the first L5 candidate finds an S window just after
+  // its codes are made.
   task automatic run_workload();
     start_monitors();
     bring_up();
@@ -698,67 +823,96 @@ module acq_tb;
     u_sink.hold_off = 1'b1;
     u_sink.ready_percent = 35;
     reg_write(RegCtrl, 32'h0F);
+    wait_edges(0, 6881);
+    band_reset(1'b1);
 
     // The first record waits: irq, STATUS and its phase at the first res_valid cycle
-    begin
-      realtime deadline;
-      deadline = $realtime + 6.0e6;
-      while (res_valid !== 1'b1 && $realtime < deadline)
-        @(posedge core_clk);
-    end
-    checks++;
     if (res_valid !== 1'b1)
-      error("no record within 6 ms");
+      @(posedge res_valid);
+    checks++;
+    if ($realtime > 2.5e6)
+      error("no record within 2.5 ms");
     expect_irq(1'b1, "result waiting");
     expect_reg(RegStatus, 32'h10, 32'h10, "result waiting");
     wait_us(150.0 + real'($urandom % 50));
     u_sink.hold_off = 1'b0;
 
-    wait_records(0, 1, 1, 6000.0);
+    wait_records(0, 1, 1, 500.0);
     reg_write(RegIrqEn, 32'h0);
     expect_irq(1'b0, "IRQ_EN cleared");
   endtask
 
-  // BPSK sweep then a restricted-service sweep on the same band, stale beats on the code port
-  task automatic run_boc();
-    start_monitors();
-    bring_up();
-    u_rs.stale_beats = 6;
-    u_rs.headless_beats = 20;
-    u_rs.restart_beats = 30;
-    u_rs.restart_request = 2;
-    u_rs.gap_percent = 25;
-    set_sweep(0, -2 * Step600, 2 * Step600, 2, 192);
-    add_satellite(0, 6'd9, 1'b0, 1'b0, 10'h26B, 10'h11D, 1'b1, bin_hz(1, 0.0), 50.0);
+  // Restricted-service sweep on L5 whose best peak came before two L5 stops, with the bump-jump test on.
+  // The design frees it at the sweep's close, so it asks for no code again and sends no record.
+  int epoch_satellite = -1;
+  int epoch_stops = 0;
+  realtime epoch_close_ns;
 
-    // 1,000 Hz lies in bin 2 at the BOC rate and in bin 1 if the word were not halved (steps as in
-    // the restricted-service restart run)
-    add_satellite(1, 6'd17, 1'b0, 1'b1, 10'h0, 10'h0, 1'b1, 1000.0, 56.0);
-    sat_checks_allowed[0] = 3'b001;
-    sat_checks_allowed[1] = 3'b001;
-    u_sink.ready_percent = 60;
-    reg_write(RegCtrl, 32'h13);
-    wait_records(0, 0, 1, 2500.0);
-    wait_records(1, 0, 1, 3500.0 - $realtime / 1000.0);
-    checks++;
-    if (u_rs.answers < 1)
-      error("no restricted-service code was taken");
+  // The stops are counted in two bits, so a multiple of four looks like none (reference model, rules)
+  function automatic int epoch_requests(input int bin_count, input int stops);
+    return bin_count + (stops % 4 == 0 ? 1 : 0);
+  endfunction
+
+  task automatic start_epoch_sweep(input int k, input logic [5:0] sat);
+    longint first_beat;
+    epoch_satellite = k;
+    u_rs.release_cycle[u_rs.hold_key(1'b0, sat, 1)] = -1;
+    add_satellite(k, sat, 1'b0, 1'b1, 10'h0, 10'h0, 1'b1, bin_hz(0, 0.0), 56.0);
+    sat_checks_allowed[k] = 3'b000;
+
+    // No sweep after this one, which has started once its first code is asked for
+    while (!u_rs.requests_of.exists({1'b0, sat}))
+      wait_us(1.0);
+    reg_write(RegSatCfg + 12'(8 * k), {18'h0, sat, 5'h0, 1'b1, 1'b0, 1'b0});
+
+    // Bin 0 takes the first L5 half; bin 1 makes its code until both L5 resets are over
+    first_beat = first_beat_cycle(1'b0, 1);
+    #((real'(core_edge_ps(first_beat + 2000)) - $realtime * 1000.0) / 1000.0);
+    band_reset(1'b0);
+    wait_us(5.0);
+    band_reset(1'b0);
+    epoch_stops = 2;
+    wait_us(2.0);
+    u_rs.release_cycle[u_rs.hold_key(1'b0, sat, 1)] = core_cycle;
+
+    // Bin 1 takes the first half written after the second reset
+    wait_edges(1'b0, half_edge(1));
+    epoch_close_ns = $realtime + 26000.0 * core_period_ns;
   endtask
 
-  // Core reset in the middle of a restricted-service code, then the search restarts by itself
+  task automatic check_epoch_sweep(input logic [5:0] sat);
+    if (epoch_satellite < 0)
+      return;
+    if ($realtime < epoch_close_ns + 20000.0)
+      #(epoch_close_ns + 20000.0 - $realtime);
+    checks++;
+    if (!u_rs.requests_of.exists({1'b0, sat}) || u_rs.requests_of[{1'b0, sat}] != epoch_requests(2, epoch_stops))
+      error($sformatf("satellite %0d found before two L5 stops: %0d code requests, expected %0d and no test", sat,
+                      u_rs.requests_of.exists({1'b0, sat}) ? u_rs.requests_of[{1'b0, sat}] : 0,
+                      epoch_requests(2, epoch_stops)));
+  endtask
+
+  // Core reset in the middle of a restricted-service code, then the search restarts by itself. On L5, a
+  // candidate found before two stops is freed.
   task automatic run_rs_restart();
     start_monitors();
     bring_up();
     u_rs.stale_beats = 4;
     u_rs.headless_beats = 10;
     u_rs.gap_percent = 10;
-    // A BOC window lasts 0.5 ms, so its bins are twice as wide as BPSK ones. With 600 Hz steps the bin
-    // 500 Hz from the signal loses under 1 dB and can win on noise, so we step by 1,200 Hz. 1,000 Hz
-    // then lies in bin 1 at the BOC rate and in bin 0 if the word were not halved.
-    set_sweep(0, 32'd0, 2 * Step600, 1, 192);
-    add_satellite(0, 6'd29, 1'b0, 1'b1, 10'h0, 10'h0, 1'b1, 1000.0, 56.0);
+
+    // Both bin words are negative, -2,400 and -1,200 Hz, and the signal lies on bin 1. A word not halved
+    // would search -4,800 and -2,400 Hz, and one halved as if unsigned about 1 MHz away.
+    // The code's delay lies one raw sample past a whole point, so the bump-jump test moves once to the
+    // late side and passes on the next window
+    set_sweep(0, -2 * Step1200, Step1200, 1, 192);
+    whole_boc_delay = 1'b1;
+    boc_delay_samples = -1.0;
+    add_satellite(0, 6'd29, 1'b1, 1'b1, 10'h0, 10'h0, 1'b1, bin_hz(1, 0.0), 56.0);
+    whole_boc_delay = 1'b0;
+    boc_delay_samples = 0.0;
     sat_checks_allowed[0] = 3'b001;
-    reg_write(RegCtrl, 32'h13);
+    reg_write(RegCtrl, 32'h17);
 
     wait (rs_req === 1'b1);
     repeat (40 + $urandom % 80)
@@ -773,28 +927,44 @@ module acq_tb;
     checks++;
     if (rs_req !== 1'b0)
       error("rs_req still high just after a core reset");
-    wait_records(0, 0, 1, 4000.0);
+
+    // The L5 sweep starts once both S bins have asked for their codes
+    while (!u_rs.requests_of.exists({1'b1, 6'd29}) || u_rs.requests_of[{1'b1, 6'd29}] < 3)
+      wait_us(1.0);
+    start_epoch_sweep(1, 6'd45);
+    wait_records(0, 0, 1, 1500.0);
     checks++;
     if (u_rs.answers < 1)
       error("no restricted-service code was taken after the core reset");
+    check_epoch_sweep(6'd45);
   endtask
 
-  // S windows end 299.5 us after L5, S a little slow, the satellite at a bin edge
+  // Restricted-service satellites on L5 checked on S, whose windows end 449.5 us after the L5 ones, S 16 ppm
+  // slow. The second satellite lies at a bin edge, and its check follows the failed check of the first,
+  // which is absent on S. That first check starts while a third sweep's bins wait for the code generator.
   task automatic run_offset();
-    u_s.start_ns = 299500.0;
+    u_s.start_ns = 449500.0;
     u_s.period_ns = 61.036;
     start_monitors();
     bring_up();
-    set_sweep(0, -Step600, Step600, 2, 192);
-
-    // The first satellite is on L5 alone, so its check fails and the next one must still be checked
-    add_satellite(0, 6'd37, 1'b0, 1'b0, 10'h1E6, 10'h0B4, 1'b1, bin_hz(0, 0.0), 50.0);
+    set_sweep(0, 32'd0, Step1200, 0, 192);
+    add_satellite(0, 6'd37, 1'b0, 1'b1, 10'h0, 10'h0, 1'b1, bin_hz(0, 0.0), 56.0);
     u_s.signal_on[sat_signal[0]] = 1'b0;
+
+    // Its check ends after the third failed peak and frees the entry. The second check ends at its first
+    // passing peak, and the peaks of its stale jobs are ignored (reference model, rules).
     sat_checks_allowed[0] = 3'b000;
-    add_satellite(1, 6'd14, 1'b0, 1'b0, 10'h3C9, 10'h2A2, 1'b1, bin_hz(1, 0.5), 50.0);
-    sat_checks_allowed[1] = 3'b010;
     reg_write(RegCtrl, 32'h0F);
-    wait_records(1, 1, 1, 7000.0);
+    wait_us(2.0);
+
+    // Three bins for the others, whose sweeps start later
+    reg_write(RegBins, 2);
+    sweep_bins = 2;
+    add_satellite(1, 6'd14, 1'b0, 1'b1, 10'h0, 10'h0, 1'b1, bin_hz(1, 0.5), 56.0);
+    sat_checks_allowed[1] = 3'b010;
+    add_satellite(2, 6'd19, 1'b0, 1'b1, 10'h0, 10'h0, 1'b0, 0.0, 0.0);
+    sat_checks_allowed[2] = 3'b000;
+    wait_records(1, 1, 1, 2000.0);
   endtask
 
   // Windows of the two bands 2 to 7 core cycles apart, every sweep reported
@@ -805,18 +975,19 @@ module acq_tb;
     start_monitors();
     bring_up();
     set_sweep(0, 32'd524288, 32'd0, 0, 0);
-    for (int k = 0; k < 8; k++) begin
-      add_satellite(k, 6'(k * 5 + 2), k >= 4, 1'b0, 10'(k * 97 + 33), 10'(k * 61 + 7), k == 0 || k == 4,
+    for (int k = 0; k < 4; k++) begin
+      add_satellite(k, 6'(k * 5 + 2), k >= 2, 1'b0, 10'(k * 97 + 33), 10'(k * 61 + 7), k == 0 || k == 2,
                     bin_hz(0, 0.0), 50.0);
       sat_checks_allowed[k] = 3'b001;
     end
     measure_bins = 1'b1;
     reg_write(RegCtrl, 32'h07);
-    for (int k = 0; k < 8; k++)
-      wait_records(k, 0, 1, 5000.0);
+    for (int k = 0; k < 4; k++)
+      wait_records(k, 0, 1, 1500.0);
   endtask
 
-  // Band clock stops while a cross-band check waits on the band
+  // Band clock stops while a cross-band check waits on the band. Restricted-service satellites take half
+  // rings, so each window lasts 0.5 ms.
   task automatic run_stop();
     realtime stop_ns;
     longint stop_edges;
@@ -827,16 +998,29 @@ module acq_tb;
     logic [31:0] status;
     start_monitors();
     bring_up();
-    set_sweep(0, -Step600, Step600, 1, 192);
-    add_satellite(0, 6'd11, 1'b0, 1'b0, 10'h3A5, 10'h1C3, 1'b1, bin_hz(1, 0.0), 50.0);
-    add_satellite(1, 6'd23, 1'b1, 1'b0, 10'h2F1, 10'h0D7, 1'b1, bin_hz(0, 0.0), 50.0);
+    set_sweep(0, 32'd0, Step1200, 0, 192);
+    add_satellite(0, 6'd11, 1'b0, 1'b1, 10'h0, 10'h0, 1'b1, bin_hz(0, 0.0), 56.0);
+    add_satellite(1, 6'd23, 1'b1, 1'b1, 10'h0, 10'h0, 1'b1, bin_hz(0, 0.0), 56.0);
     sat_checks_allowed[0] = 3'b110;
     sat_checks_allowed[1] = 3'b110;
     reg_write(RegIrqEn, 32'h0C);
     reg_write(RegCtrl, 32'h0F);
 
-    // S stops while the L5 candidate waits for its S window
-    wait_us(1400.0 + real'($urandom % 200));
+    // A two-bin S sweep with its signal in bin 1. Both bins get their window jobs after the first half has
+    // streamed, so both wait when S stops and are retried after its restart.
+    wait_us(2.0);
+    reg_write(RegBins, 1);
+    sweep_bins = 1;
+    u_rs.release_cycle[u_rs.hold_key(1'b1, 6'd40, 0)] = code_release_cycle(first_beat_cycle(1'b1, 1) + 2000, 2);
+    u_rs.release_cycle[u_rs.hold_key(1'b1, 6'd40, 1)] = code_release_cycle(first_beat_cycle(1'b1, 1) + 3300, 3);
+    add_satellite(2, 6'd40, 1'b1, 1'b1, 10'h0, 10'h0, 1'b1, bin_hz(1, 0.0), 56.0);
+    sat_checks_allowed[2] = 3'b001;
+    while (!u_rs.requests_of.exists({1'b1, 6'd40}))
+      wait_us(1.0);
+    reg_write(RegBins, 0);
+
+    // S stops while the L5 candidate waits for its S window, close to the end of the half
+    wait_edges(1, 16384 - 100 - $urandom % 300);
     u_s.stop_clock(1'($urandom));
     stop_ns = $realtime;
     stop_edges = u_s.edges;
@@ -857,13 +1041,13 @@ module acq_tb;
     expect_reg(RegStatus, 32'h05, 32'h00, "one missing L5 edge");
 
     // L5 keeps its rate and S counts nothing until the candidate meets the stopped band
-    for (int n = 0; n < 20 && sat_check_count[0][2] == 0; n++) begin
+    for (int n = 0; n < 50 && sat_check_count[0][2] == 0; n++) begin
       check_windows(0, 0, "L5 while S is stopped");
       check_windows(1, stop_edges, "S while stopped");
-      wait_us(100.0);
+      wait_us(40.0);
     end
     wait_records(0, 2, 1, 100.0);
-    wait_records(1, 1, 1, 1000.0);
+    wait_records(1, 1, 1, 300.0);
 
     // Without the cross-band check an S record follows its window by one bin
     reg_write(RegCtrl, 32'h07);
@@ -873,7 +1057,7 @@ module acq_tb;
     s_mag = sat_mag[1];
 
     // Restart at a random time: capture resumes within 64 band cycles
-    wait_us(real'($urandom % 300));
+    wait_us(real'($urandom % 50));
     u_s.restart_clock();
     $display("[%0t] S clock restarted after %.1f us", $time, ($realtime - stop_ns) / 1000.0);
     begin
@@ -892,13 +1076,13 @@ module acq_tb;
       wait_us(50.0);
     end
 
-    // The S bins take the first window whose words were all written after the restart. Its ring starts
-    // at the first wrap after the restart, or at the wrap the band stopped on (given 64 edges of slack).
-    fresh_edges = ((stop_edges - 64) / 16384 + 2) * 16384;
+    // The S bin takes the first half whose words were all written after the restart. It starts at the
+    // first half boundary after the restart, or at the one the band stopped on (given 64 edges of slack).
+    fresh_edges = ((stop_edges - 64) / 8192 + 2) * 8192;
     wait_edges(1, fresh_edges);
     fresh_ns = $realtime;
-    while (sat_records[1] == s_records && u_s.edges < fresh_edges + 16384)
-      @(posedge core_clk);
+    while (sat_records[1] == s_records && u_s.edges < fresh_edges + 8192)
+      wait_us(1.0);
     checks++;
     if (sat_records[1] == s_records)
       error("no S record from the first window written after the restart");
@@ -908,127 +1092,114 @@ module acq_tb;
     else
       $display("[%0t] S record %.1f us after its window, magnitude %0d, %0d before the stop", $time,
                (sat_first_ns[1] - fresh_ns) / 1000.0, sat_mag[1], s_mag);
+    wait_records(2, 0, 1, 100.0);
+    checks++;
+    if (sat_records[2] > 0 && sat_first_ns[2] < fresh_ns)
+      error("two-bin S sweep reported before the first window after the restart");
   endtask
 
-  // S sweeps through band stops, each bin retried with the first window written wholly after the restart
-  task automatic stop_and_retry(input int k, input real stopped_us);
-    longint stop_edges;
+  // A four-bin S sweep of half rings, its signal in bin 2. Bin 0 takes the first half. Bin 1's window job
+  // is written while that half streams and bin 2's in the cycle of the second half's first beat, so both
+  // take the half after; each is placed there from the band edges and the latencies above, whatever the
+  // seed. Bin 3 takes the second half on the partition of bin 0. The band then stops while bin 2 waits and
+  // the bin of a second sweep makes its code, for a time that is not a whole number of rings.
+  // Partition 0 first holds an L5 bin, which an L5 reset frees early, so that bin 2 makes its code there.
+  task automatic run_retry();
+    longint stop_edge;
+    longint stop_ps;
     longint fresh_edges;
+    realtime stop_ns;
     realtime fresh_ns;
     int earlier;
-    earlier = sat_records[k];
-    u_s.stop_clock(1'($urandom));
-    stop_edges = u_s.edges;
-    $display("[%0t] S clock stopped at edge %0d", $time, stop_edges);
-    wait_us(stopped_us + real'($urandom % 40));
-    u_s.restart_clock();
-    $display("[%0t] S clock restarted", $time);
-    fresh_edges = ((stop_edges - 64) / 16384 + 2) * 16384;
-    wait_edges(1, fresh_edges);
-    fresh_ns = $realtime;
-    while (sat_records[k] == earlier && u_s.edges < fresh_edges + 16384)
-      @(posedge core_clk);
-    checks++;
-    if (sat_records[k] != earlier + 1)
-      error($sformatf("%0d records of satellite %0d from the first window after the restart, expected 1",
-                      sat_records[k] - earlier, sat_number[k]));
-    else if (sat_first_ns[k] < fresh_ns)
-      error($sformatf("record of satellite %0d at %.1f us, before the first window after the restart ended at %.1f us",
-                      sat_number[k], sat_first_ns[k] / 1000.0,
-                      fresh_ns / 1000.0));
-  endtask
-
-  // Event placement, from a trace of the run
-  localparam longint RetryLeadEdges = 2382;
-  localparam real RetryStopUs = 123.0;
-  localparam longint RetryL5Edges = 92341;
-  localparam real RetryL5Ns = 44.0;
-  localparam longint RetryL5SweepEdges = 103424;
-  localparam longint RetryWrapEdges = 7 * 16384;
-
-  task automatic run_retry();
-    realtime start_ns;
     start_monitors();
     bring_up();
-    set_sweep(0, -2 * Step600, Step600, 3, 160);
-    add_satellite(0, 6'd23, 1'b1, 1'b0, 10'h2F1, 10'h0D7, 1'b1, bin_hz(3, 0.0), 50.0);
+    set_sweep(0, 32'd0, Step1200, 0, 160);
+    add_satellite(2, 6'd5, 1'b0, 1'b0, 10'h15B, 10'h36E, 1'b0, 0.0, 0.0);
+    sat_checks_allowed[2] = 3'b000;
+    reg_write(RegCtrl, 32'h07);
+    wait_us(1.0);
+    reg_write(RegSatCfg + 12'd16, {18'h0, 6'd5, 5'h0, 1'b0, 1'b0, 1'b0});
+
+    reg_write(RegBins, 3);
+    sweep_bins = 3;
+    u_rs.release_cycle[u_rs.hold_key(1'b1, 6'd23, 1)] = -1;
+    u_rs.release_cycle[u_rs.hold_key(1'b1, 6'd23, 2)] = -1;
+    u_rs.release_cycle[u_rs.hold_key(1'b1, 6'd31, 0)] = -1;
+    add_satellite(0, 6'd23, 1'b1, 1'b1, 10'h0, 10'h0, 1'b1, bin_hz(2, 0.0), 56.0);
     sat_checks_allowed[0] = 3'b001;
 
-    // The window jobs of the four bins follow the sweep's start by about 118 us, 9.8 us apart. Started
-    // 145 us before the first S ring ends, the first three bins take that window and the last one's job
-    // is written while it streams. The band then stops while that bin waits.
-    wait_edges(1, 16384 - RetryLeadEdges);
-    reg_write(RegCtrl, 32'h05);
-    wait_us(50.0);
-    reg_write(RegSatCfg, {18'h0, 6'd23, 5'h0, 1'b0, 1'b1, 1'b0});
-    wait_edges(1, 16384 + 490);
-    stop_and_retry(0, 60.0);
-
-    // The next sweep stops after its first bin's window job and before the other bins' codes are done
-    add_satellite(1, 6'd14, 1'b1, 1'b0, 10'h3C9, 10'h2A2, 1'b1, bin_hz(0, 0.0), 50.0);
-    sat_checks_allowed[1] = 3'b001;
-    start_ns = $realtime;
-    while ($realtime < start_ns + RetryStopUs * 1000.0)
-      @(posedge core_clk);
-    stop_and_retry(1, 40.0);
-
-    // The fourth bin of the last sweep waits for the partition of a single L5 bin and makes its code
-    // there. The L5 ring restarts at a set time, so that this bin's window job is written in the cycle of
-    // the first beat that the other three bins take, and the bin waits a whole ring. Satellite 14 has
-    // already started another sweep, which holds every partition until about 6.37 ms.
-    reg_write(RegSatCfg + 12'd8, {18'h0, 6'd14, 5'h0, 1'b0, 1'b1, 1'b0});
-    reg_write(RegCtrl, 32'h04);
+    // The second sweep has one bin and starts once the first has issued its bins
+    wait_us(2.0);
     reg_write(RegBins, 0);
-    add_satellite(2, 6'd37, 1'b0, 1'b0, 10'h1E6, 10'h0B4, 1'b0, 0.0, 0.0);
-    sat_checks_allowed[2] = 3'b001;
+    add_satellite(1, 6'd31, 1'b1, 1'b1, 10'h0, 10'h0, 1'b0, 0.0, 0.0);
+    sat_checks_allowed[1] = 3'b001;
 
-    // L5 band reset while its clock is stopped
-    u_l5.stop_clock(1'b0);
+    keep_off_core_edge(1'b1, 2);
+    u_rs.release_cycle[u_rs.hold_key(1'b1, 6'd23, 1)] = code_release_cycle(first_beat_cycle(1'b1, 1) + 512, 2);
+    u_rs.release_cycle[u_rs.hold_key(1'b1, 6'd23, 2)] = code_release_cycle(first_beat_cycle(1'b1, 2), 0);
+    stop_edge = half_edge(3) - 100 - $urandom % 200;
+    stop_ps = edge_time_ps(1'b1, stop_edge);
+    u_rs.release_cycle[u_rs.hold_key(1'b1, 6'd31, 0)] = code_release_cycle(core_edge_after(stop_ps + 64'd15000000),
+                                                                            3);
+    $display("[%0t] bin 1 written at cycle %0d, bin 2 at %0d, the first beat of the second half", $time,
+             first_beat_cycle(1'b1, 1) + 512, first_beat_cycle(1'b1, 2));
+
+    // The L5 bin waits for its window until an L5 reset frees its partition. The reset lasts until bins 1
+    // and 3 have reported, so the retried L5 bin takes a partition before the S stop.
+    wait_us(300.0);
     l5_rst_n = 1'b0;
-    wait_us(1.0);
+    wait_us(1000.0);
     l5_rst_n = 1'b1;
-    wait_edges(1, RetryL5Edges);
-    #(RetryL5Ns);
-    u_l5.restart_clock();
 
-    // L5 bin, then the S sweep
-    wait_edges(1, RetryL5SweepEdges);
-    reg_write(RegCtrl, 32'h07);
-    wait_us(5.0);
-    reg_write(RegSatCfg + 12'd16, {18'h0, 6'd37, 5'h0, 1'b0, 1'b0, 1'b0});
-    reg_write(RegBins, 3);
-    add_satellite(3, 6'd9, 1'b1, 1'b0, 10'h26B, 10'h11D, 1'b1, bin_hz(3, 0.0), 50.0);
-    sat_checks_allowed[3] = 3'b001;
+    // Both placements must have been met before the stop
+    expect_release(1'b1, 6'd23, 1, "bin 1, job while the half streams", real'(stop_ps) / 1000.0);
+    expect_release(1'b1, 6'd23, 2, "bin 2, job at the first beat", real'(stop_ps) / 1000.0);
 
-    // S stops while the fourth bin waits, for a time that is not a whole number of rings
-    wait_edges(1, RetryWrapEdges + 4096);
-    stop_and_retry(3, 40.0);
+    wait_edges(1, stop_edge);
+    earlier = sat_records[0];
+    u_s.stop_clock(1'($urandom));
+    stop_ns = $realtime;
+    $display("[%0t] S clock stopped at edge %0d", $time, u_s.edges);
+    wait_us(40.3 + real'($urandom % 20));
+    u_s.restart_clock();
+    $display("[%0t] S clock restarted after %.1f us", $time, ($realtime - stop_ns) / 1000.0);
+    expect_release(1'b1, 6'd31, 0, "second sweep, code during the stop", $realtime);
+
+    // Every retried bin takes the first window written wholly after the restart
+    fresh_edges = ((u_s.edges - 64) / 8192 + 2) * 8192;
+    wait_edges(1, fresh_edges);
+    fresh_ns = $realtime;
+    while (sat_records[0] == earlier && u_s.edges < fresh_edges + 8192)
+      wait_us(1.0);
+    checks++;
+    if (sat_records[0] != earlier + 1)
+      error($sformatf("%0d records of satellite %0d from the first window after the restart, expected 1",
+                      sat_records[0] - earlier, sat_number[0]));
+    else if (sat_first_ns[0] < fresh_ns)
+      error($sformatf("record of satellite %0d at %.1f us, before the first window after the restart ended at %.1f us",
+                      sat_number[0], sat_first_ns[0] / 1000.0, fresh_ns / 1000.0));
   endtask
 
   // The candidate table fills while bins run; no peak may be lost
   task automatic run_table_full();
     logic [31:0] status;
-    realtime deadline;
     realtime full_ns;
     int held;
-    u_s.start_ns = 500000.0;
     start_monitors();
     bring_up();
     set_sweep(0, 32'd524288, 32'd0, 0, 0);
     for (int k = 0; k < 8; k++) begin
-      add_satellite(k, 6'(k * 7 + 1), k[0], 1'b0, 10'(k * 89 + 21), 10'(k * 53 + 11), k >= 6,
-                    bin_hz(0, 0.0), 50.0);
+      add_satellite(k, 6'(k * 7 + 1), k[0], 1'b1, 10'h0, 10'h0, k >= 6, bin_hz(0, 0.0), 56.0);
       sat_checks_allowed[k] = 3'b001;
     end
     u_sink.hold_off = 1'b1;
     reg_write(RegIrqEn, 32'h10);
     reg_write(RegCtrl, 32'h07);
 
-    deadline = $realtime + 5.0e6;
     do begin
       wait_us(20.0);
       reg_read(RegStatus, status);
-    end while (!status[5] && $realtime < deadline);
+    end while (!status[5] && $realtime < 1.5e6);
     full_ns = $realtime;
     checks++;
     if (!status[5])
@@ -1039,11 +1210,11 @@ module acq_tb;
     expect_irq(1'b1, "result waiting with a full table");
 
     // S bins start after the table filled and must still report
-    wait_us(400.0);
+    wait_us(300.0);
     $display("[%0t] table full since %.1f us, res_ready released", $time, full_ns / 1000.0);
     u_sink.hold_off = 1'b0;
     for (int k = 0; k < 8; k++)
-      wait_records(k, 0, 1, 1000.0);
+      wait_records(k, 0, 1, 500.0);
     held = records_checked;
     $display("%0d records once released", held);
     reg_read(RegStatus, status);
@@ -1057,7 +1228,6 @@ module acq_tb;
 
   task automatic run_constant();
     logic [31:0] status;
-    realtime deadline;
     logic [5:0] numbers [8] = '{6'd3, 6'd8, 6'd13, 6'd19, 6'd26, 6'd33, 6'd41, 6'd50};
     $readmemh("tests/cases/acq_constant/expect.hex", exact_values);
     u_l5.fixed_on = 1'b1;
@@ -1077,22 +1247,22 @@ module acq_tb;
     u_sink.hold_off = 1'b1;
     reg_write(RegCtrl, 32'h03);
 
-    deadline = $realtime + 4.0e6;
     do begin
       wait_us(20.0);
       reg_read(RegStatus, status);
-    end while (!status[5] && $realtime < deadline);
+    end while (!status[5] && $realtime < 1.5e6);
     checks++;
     if (!status[5])
       error("eight restricted-service sweeps did not fill the table");
     u_sink.hold_off = 1'b0;
     for (int k = 0; k < 8; k++)
-      wait_records(k, 0, 1, 500.0);
+      wait_records(k, 0, 1, 800.0);
   endtask
 
-  // SPS sweeps on a repeating L5 pattern and restricted-service sweeps on a constant S input
+  // Restricted-service sweeps on a constant S input, then SPS sweeps on a repeating L5 pattern. The S
+  // satellites take every partition first, so the L5 ones are enabled once their bins are issued.
   task automatic run_pattern();
-    logic [5:0] numbers [8] = '{6'd4, 6'd9, 6'd15, 6'd22, 6'd6, 6'd17, 6'd30, 6'd44};
+    logic [5:0] numbers [8] = '{6'd6, 6'd17, 6'd30, 6'd44, 6'd4, 6'd9, 6'd15, 6'd22};
     logic [9:0] starts [4] = '{10'h1B3, 10'h2C5, 10'h0E9, 10'h35A};
     logic [1:0] codes_i [16] = '{2'b10, 2'b01, 2'b11, 2'b11, 2'b01, 2'b11, 2'b11, 2'b01,
                                  2'b00, 2'b01, 2'b01, 2'b10, 2'b01, 2'b00, 2'b11, 2'b10};
@@ -1109,26 +1279,27 @@ module acq_tb;
     bring_up();
     set_sweep(0, ConstantDopFirst, 32'd0, 0, 0);
     reg_write(RegProdShift, 32'd5);
+    u_sink.ready_percent = 70;
     for (int k = 0; k < 8; k++) begin
-      add_satellite(k, numbers[k], k >= 4, k >= 4, k < 4 ? starts[k] : 10'h0, 10'h0, 1'b0, 0.0, 0.0);
+      if (k == 4) begin
+        reg_write(RegCtrl, 32'h07);
+        wait_us(60.0);
+      end
+      add_satellite(k, numbers[k], k < 4, k < 4, k >= 4 ? starts[k - 4] : 10'h0, 10'h0, 1'b0, 0.0, 0.0);
       sat_exact[k] = 1'b1;
-      exact_index[k] = k < 4 ? 16 * k : 64 + 2 * (k - 4);
-      exact_count[k] = k < 4 ? 16 : 2;
+      exact_index[k] = k >= 4 ? 16 * (k - 4) : 64 + 2 * k;
+      exact_count[k] = k >= 4 ? 16 : 2;
       sat_checks_allowed[k] = 3'b001;
     end
-    u_sink.ready_percent = 70;
-    reg_write(RegCtrl, 32'h07);
     for (int k = 0; k < 8; k++)
-      wait_records(k, 0, 1, 3000.0 - $realtime / 1000.0);
+      wait_records(k, 0, 1, 1500.0 - $realtime / 1000.0);
   endtask
 
-  // An SPS satellite on constant inputs whose cross-band peak lies one step under THRESH. The reference
-  // model gives both peaks and means, so the check must fail at that THRESH and pass one step lower.
-  localparam int ThresholdSatellite = 27;
-  localparam real ThresholdWaitUs = 3000.0;
-  localparam longint ThresholdStartEdges = 14287;
-  localparam real ThresholdStartNs = 240.0;
-  localparam real ThresholdResetNs = 1183.0;
+  // Two table entries of one restricted-service satellite on constant L5 and S inputs, whose S check peak
+  // lies one step under THRESH by the reference model. The first is checked at THRESH and sends no record;
+  // THRESH then drops one step and the second, checked next on the same peaks with the codes still held,
+  // is confirmed. Records name the satellite, so both count as entry 0 here.
+  localparam logic [5:0] ThresholdSatellite = 6'd45;
 
   task automatic run_threshold();
     int lead_edges;
@@ -1148,7 +1319,16 @@ module acq_tb;
     u_s.fixed_i = 2'b01;
     u_s.fixed_q = 2'b10;
     start_monitors();
-    bring_up();
+
+    // Core and APB resets alone: the L5 ring goes on with the same constant input
+    core_rst_n = 1'b0;
+    apb_rst_n = 1'b0;
+    s_rst_n = 1'b0;
+    #(core_reset_ns());
+    core_rst_n = 1'b1;
+    apb_rst_n = 1'b1;
+    repeat (4)
+      @(posedge apb_clk);
     $readmemh("tests/cases/acq_crossband/expect.hex", exact_values);
     home_mag = longint'(exact_values[0]);
     home_mean = longint'(exact_values[2]);
@@ -1160,40 +1340,36 @@ module acq_tb;
       error($sformatf("no THRESH between the check peak (%0d, mean %0d) and the home peak (%0d, mean %0d)",
                       check_mag, check_mean, home_mag, home_mean));
 
-    // Both band clocks run in phase, so S windows end a set number of band edges after L5 ones. Eight
-    // edges move the carried lag by one point, so this lead puts the check peak on the carried lag.
-    lead_edges = 8 * int'((exact_values[1] - exact_values[4]) % 2048);
-    l5_rst_n = 1'b0;
-    s_rst_n = 1'b0;
-    #(ThresholdResetNs);
-    @(posedge l5_clk);
-    #(30.0);
-    l5_rst_n = 1'b1;
-    repeat (lead_edges)
-      @(posedge l5_clk);
-    #(30.0);
-    s_rst_n = 1'b1;
-    wait_us(10.0);
-    reg_write(RegStatus, 32'h0C);
-
-    // Two equal bins. The second bin's window job is written in the cycle of the first L5 window's first
-    // beat, which the first bin takes, so the second bin must ask for the next window.
-    set_sweep(0, ConstantDopFirst, 32'd0, 1, edge_thresh);
-    add_satellite(0, 6'(ThresholdSatellite), 1'b0, 1'b0, 10'h15B, 10'h1DD, 1'b0, 0.0, 0.0);
+    set_sweep(0, ConstantDopFirst, 32'd0, 0, edge_thresh);
+    reg_write(RegProdShift, 32'd5);
+    for (int k = 0; k < 2; k++)
+      add_satellite(k, ThresholdSatellite, 1'b0, 1'b1, 10'h0, 10'h0, 1'b0, 0.0, 0.0);
     sat_exact[0] = 1'b1;
     exact_index[0] = 0;
     exact_count[0] = 1;
     sat_checks_allowed[0] = 3'b000;
-    wait_edges(0, ThresholdStartEdges);
-    #(ThresholdStartNs);
     reg_write(RegCtrl, 32'h0F);
-    wait_us(ThresholdWaitUs);
 
-    // One step lower the same peaks confirm the satellite
+    // Both band clocks run in phase, so S halves end a set number of band edges after L5 ones. Four
+    // edges move the carried lag by one point. The first S half after this reset ends 449 us after an L5
+    // half, just after the first check's codes are made.
+    lead_edges = 4 * int'((exact_values[1] - exact_values[4]) % 2048);
+    do begin
+      @(posedge l5_clk);
+      #(1.0);
+    end while (u_l5.edges % 8192 != longint'(lead_edges));
+    #(29.0);
+    s_rst_n = 1'b1;
+    wait_us(10.0);
+    reg_write(RegStatus, 32'h0C);
+
+    // The first check takes the first S half and ends a bin later
+    wait_edges(1, half_edge(1));
+    wait_us(300.0);
     $display("[%0t] THRESH %0d: no record, now %0d", $time, edge_thresh, edge_thresh - 1);
     sat_checks_allowed[0] = 3'b010;
     reg_write(RegThresh, edge_thresh - 1);
-    wait_records(0, 1, 1, ThresholdWaitUs);
+    wait_records(0, 1, 1, 800.0);
   endtask
 
   // Core and APB resets against APB transfers, band resets against the APB port
@@ -1285,6 +1461,35 @@ module acq_tb;
       if (failed || data !== previous)
         error($sformatf("first read after core reset: pslverr %b data %h, expected %h", failed, data, previous));
     end
+
+    // The APB side sees the release of core_rst_n at the third rising apb_clk edge after it. A transfer
+    // whose first two access edges see the reset and whose third sees the release is served; one that
+    // sees the reset at its first three is refused.
+    for (int pass = 0; pass < 2; pass++) begin
+      logic [31:0] result;
+      core_rst_n = 1'b0;
+      repeat (6)
+        @(posedge apb_clk);
+      @(negedge apb_clk);
+      fork
+        u_apb.transfer(1'b0, RegId, 32'h0, 1'b1, result, failed, cycles);
+        begin
+          // Setup edge after half a period, access edges after 1.5, 2.5 and 3.5
+          #((pass == 0 ? 1.25 : 2.25) * apb_period_ns);
+          core_rst_n = 1'b1;
+        end
+      join
+      checks++;
+      if (pass == 0 && (failed || result !== 32'h41435131))
+        error($sformatf("transfer with the release before its first access edge: pslverr %b data %h", failed,
+                        result));
+      if (pass == 1 && (!failed || result !== 32'h0))
+        error($sformatf("transfer with the release after its first access edge: pslverr %b data %h", failed,
+                        result));
+      repeat (4)
+        @(posedge apb_clk);
+    end
+
 
     // APB reset alone in mid-transfer; registers return to their reset values
     for (int d = 0; d <= length; d += 2) begin
@@ -1420,20 +1625,65 @@ module acq_tb;
     expect_reg(RegId, '1, 32'h41435131, "ID after all resets");
   endtask
 
-  // Band resets across a word's sample phases, a stream and the pointer's worst Gray values
+  // L5 resets at the pointer's worst Gray values, across a word's sample phases and during a stream. S runs
+  // a BPSK sweep and then a three-bin restricted-service sweep with the bump-jump test, with stale beats,
+  // a stale first marker, beats of the current tag before the first marker, gaps, and a second first
+  // marker that restarts a code.
   task automatic run_reset_band();
     start_monitors();
     bring_up();
-    set_sweep(0, -Step600, Step600, 0, 192);
-    add_satellite(0, 6'd23, 1'b1, 1'b0, 10'h2F1, 10'h0D7, 1'b1, bin_hz(0, 0.0), 50.0);
-    add_satellite(1, 6'd11, 1'b0, 1'b0, 10'h3A5, 10'h1C3, 1'b1, bin_hz(0, 0.0), 50.0);
-    sat_checks_allowed[0] = 3'b001;
-    sat_checks_allowed[1] = 3'b001;
-    reg_write(RegCtrl, 32'h07);
+    u_rs.stale_beats = 6;
+    u_rs.headless_beats = 20;
+    u_rs.restart_beats = 30;
+    u_rs.restart_request = 2;
+    u_rs.gap_percent = 25;
 
-    // During the stream of the first L5 window
-    wait_edges(0, 16384 + 2);
-    repeat ($urandom % 1030)
+    // One L5 bin, which waits for every L5 window
+    set_sweep(0, 32'd0, Step1200, 0, 192);
+    add_satellite(0, 6'd11, 1'b0, 1'b0, 10'h3A5, 10'h1C3, 1'b1, bin_hz(0, 0.0), 50.0);
+    sat_checks_allowed[0] = 3'b001;
+    reg_write(RegCtrl, 32'h17);
+    wait_us(2.0);
+
+    // 1,000 Hz lies in bin 1 at the BOC rate and in bin 0 if the word were not halved. The BPSK satellite
+    // is swept once. Bin 1 of the restricted-service sweep gets its window job while the half that bins 0
+    // and 2 take streams, so it takes the half after.
+    reg_write(RegBins, 2);
+    sweep_bins = 2;
+    add_satellite(1, 6'd9, 1'b1, 1'b0, 10'h26B, 10'h11D, 1'b1, bin_hz(1, 0.0), 50.0);
+    wait_us(2.0);
+    reg_write(RegSatCfg + 12'd8, {18'h0, 6'd9, 5'h0, 1'b0, 1'b1, 1'b0});
+    sat_checks_allowed[1] = 3'b001;
+
+    // Pointer at word 2,047, then at word 1,365 (Gray all ones)
+    wait_edges(0, longint'(2047 * 8 + $urandom % 8));
+    band_reset_at_phase(0, -1);
+    check_windows(0, 0, "L5 after a reset at word 2047");
+
+    // The restricted-service sweep starts once the L5 bin has its partition back
+    wait_us(5.0);
+    u_rs.release_cycle[u_rs.hold_key(1'b1, 6'd17, 1)] = code_release_cycle(first_beat_cycle(1'b1, 3) + 512, 2);
+    whole_boc_delay = 1'b1;
+    add_satellite(2, 6'd17, 1'b1, 1'b1, 10'h0, 10'h0, 1'b1, 1000.0, 56.0);
+    whole_boc_delay = 1'b0;
+    sat_checks_allowed[2] = 3'b001;
+
+    // Half a turn of carrier phase at time 0 sets the signs of the bump-jump test's imaginary sums, so
+    // that a fault in their magnitudes changes its outcome
+    u_s.signal_carrier0[sat_signal[2]] = Pi;
+
+    wait_edges(0, longint'(1365 * 8 + $urandom % 8));
+    band_reset_at_phase(0, -1);
+    check_windows(0, 0, "L5 after a reset at word 1365");
+
+    // No window before a whole ring, then one
+    wait_edges(0, 16384 - 200);
+    check_windows(0, 0, "L5 just before its first whole ring");
+    wait_edges(0, 16384 + 40);
+    check_windows(0, 0, "L5 after its first whole ring");
+
+    // During the stream of that window, then at each sample of a word
+    repeat ($urandom % 600)
       @(posedge core_clk);
     band_reset_at_phase(0, $urandom % 8);
     for (int phase = 0; phase < 8; phase++) begin
@@ -1442,20 +1692,12 @@ module acq_tb;
       check_windows(0, 0, $sformatf("L5 after a reset at sample %0d of a word", phase));
     end
 
-    // Pointer at word 1,365 (Gray all ones), then at word 2,047
-    wait_edges(0, longint'(1365 * 8 + $urandom % 8));
-    band_reset_at_phase(0, -1);
-    check_windows(0, 0, "L5 after a reset at word 1365");
-    wait_edges(0, longint'(2047 * 8 + $urandom % 8));
-    band_reset_at_phase(0, -1);
-    check_windows(0, 0, "L5 after a reset at word 2047");
-    wait_edges(0, 16384 - 200);
-    check_windows(0, 0, "L5 just before its first whole ring");
-    wait_edges(0, 16384 + 300);
-    check_windows(0, 0, "L5 after its first whole ring");
-
     // S went on all along
-    wait_records(0, 0, 2, 1000.0);
+    wait_records(1, 0, 1, 500.0);
+    wait_records(2, 0, 1, 1000.0);
+    checks++;
+    if (u_rs.answers < 1)
+      error("no restricted-service code was taken");
   endtask
 
   // Band reset for four band cycles, starting at the given sample of a word (-1 where it falls)
@@ -1464,15 +1706,7 @@ module acq_tb;
       while (((band ? u_s.edges : u_l5.edges) % 8) != longint'(phase))
         @(posedge core_clk);
     #(real'($urandom % 60));
-    if (band)
-      s_rst_n = 1'b0;
-    else
-      l5_rst_n = 1'b0;
-    #(4.0 * 61.035 + 0.5);
-    if (band)
-      s_rst_n = 1'b1;
-    else
-      l5_rst_n = 1'b1;
+    band_reset(band);
   endtask
 
   // Random start state, every reset together, then a core reset alone in mid-search
@@ -1517,14 +1751,14 @@ module acq_tb;
     expect_reg(RegThresh, '1, 32'd160, "THRESH after all resets");
     expect_reg(RegSatCfg, '1, 32'h0, "SAT_CFG 0 after all resets");
 
-    set_sweep(0, -Step600, Step600, 0, 192);
-    add_satellite(0, 6'd11, 1'b0, 1'b0, 10'h3A5, 10'h1C3, 1'b1, bin_hz(0, 0.0), 50.0);
+    set_sweep(0, 32'd0, Step1200, 0, 192);
+    add_satellite(0, 6'd11, 1'b0, 1'b1, 10'h0, 10'h0, 1'b1, bin_hz(0, 0.0), 56.0);
     sat_checks_allowed[0] = 3'b001;
-    reg_write(RegCtrl, 32'h07);
-    wait_records(0, 0, 1, 2500.0);
+    reg_write(RegCtrl, 32'h03);
+    wait_records(0, 0, 1, 1000.0);
 
     // Core reset alone while the search runs: registers stay, the search resumes
-    wait_us(real'($urandom % 400));
+    wait_us(real'($urandom % 50));
     @(posedge core_clk);
     #(real'($urandom % 90) / 10.0);
     core_rst_n = 1'b0;
@@ -1532,7 +1766,7 @@ module acq_tb;
     core_rst_n = 1'b1;
     u_apb.transfer(1'b0, RegCtrl, 32'h0, 1'b1, data, failed, cycles);
     checks++;
-    if (failed || data !== 32'h07)
+    if (failed || data !== 32'h03)
       error($sformatf("first read after core reset: pslverr %b CTRL %h", failed, data));
     begin
       logic [31:0] stamp;
@@ -1543,7 +1777,7 @@ module acq_tb;
       if (real'(stamp) > ($realtime - released_ns) / core_period_ns + 100.0)
         error($sformatf("STAMP %0d soon after a core reset", stamp));
     end
-    wait_records(0, 0, 2, 2500.0);
+    wait_records(0, 0, 2, 800.0);
   endtask
 
   initial begin
@@ -1583,7 +1817,6 @@ module acq_tb;
 
     case (test_name)
       "workload": run_workload();
-      "boc": run_boc();
       "rs_restart": run_rs_restart();
       "offset": run_offset();
       "collide": run_collide();

@@ -14,6 +14,8 @@ module result_sink (
   logic monitor_on = 1'b0;
 
   int errors = 0;
+  int taken = 0;
+  event record_taken;
   logic [63:0] record_data [$];
   realtime record_first_ns [$];
   realtime record_taken_ns [$];
@@ -57,6 +59,8 @@ module result_sink (
         record_data.push_back(res_data);
         record_first_ns.push_back(pending_first_ns);
         record_taken_ns.push_back($realtime);
+        taken++;
+        -> record_taken;
         pending = 1'b0;
       end
     end
