@@ -15,15 +15,15 @@ acq,timed_endpoints,41448
 acq,wire_length_um,4.75509e+06
 search,bench_bin_cycles,25807
 search,bench_code_cycles,12389
-search,cell_area_um2,420952
+search,cell_area_um2,420683
 search,core_area_um2,2.77684e+06
 search,die_area_um2,2.80604e+06
 search,excepted_endpoints,0
 search,exceptions,2
-search,hold_slack_ns,0.120646
+search,hold_slack_ns,0.125038
 search,period_ns,9.524
-search,power_mw,40.6819
-search,setup_slack_ns,0.429218
+search,power_mw,40.6771
+search,setup_slack_ns,0.526218
 search,synth_cells,23914
 search,timed_endpoints,15029
-search,wire_length_um,2.03902e+06
+search,wire_length_um,2.03939e+06
