@@ -263,12 +263,14 @@ routed layouts of commit bcd10ed). Rows F1 to F9 are the findings.
        (35.1%). R270 macros and every VSS! and VDDARRAY! pin are fully
        joined.
      - medium
-     - None yet. The shapes are one pin, joined inside the macro, and the
-       sign-off grid check finds no pin or shape cut off. The drop analysis
-       warns that it takes the unjoined metal as joined through the macro.
-       A macro grid with TopMetal1 stripes over the pin band would join
-       them, at both levels.
-     - Open. The sign-off grid and ir checks pass at both levels.
+     - Fixed (commit 620cfca). Each level derives its TopMetal1 strap offset
+       from the placed SRAMs, so that a VDD strap lies at least 15.7 um
+       (partition) and 6.3 um (top) inside every band of short VDD! pins.
+     - ``make search-check-floorplan-final acq-check-floorplan-final``: every
+       supply pin shape of all SRAMs carries a via of the grid (200 of 200
+       in each partition SRAM, 112 of 112 in each ring SRAM);
+       ``make check-floorplan-fails`` shows the check failing when the vias
+       onto one SRAM are removed.
    * - F4
      - The front end's routing hot spot lies at the S column's south-east
        corner (187 of 357 overflow tracks in x 800 to 1,000 um, y 100 to
@@ -299,12 +301,16 @@ routed layouts of commit bcd10ed). Rows F1 to F9 are the findings.
      - ``make clock-tree flat-timing`` after the sign-off runs.
    * - F7
      - The tied peak inputs of ``u_search_3`` hang off a buffer with 40
-       loads, against a fanout limit of 8 (RSZ-9473).
+       loads, against a fanout limit of 8 (RSZ-9473). Both tie nets of the
+       top (968 and 1,796 loads) had been buffered by timing-driven
+       placement into trees of 203 and 411 buffers, some chains 21 deep.
      - low
-     - None yet. The net is a constant, so it times no path, and the
-       sign-off electrical check passes. Tie cells at the pins would remove
-       the buffers.
-     - Open.
+     - Fixed at the top (commit efa2d8c). The buffers on tie nets are taken
+       out after global placement and the tie cells are split before the
+       design repair, which merges them into 1,422 tie cells of at most 8
+       loads. In the partition one tie net still reaches 65 loads through 10
+       buffers, which times no path.
+     - The top's placement log lists each tie net's loads.
    * - F8
      - Figures of the review brief did not all follow from the layout: the
        outline was derived from 415,626 um² of partition cells where

@@ -754,6 +754,14 @@ that straddles a stop (commit efb1408). It changed the top's own logic from
 37,445 to 37,372 cells at synthesis. The outline was derived again at 4:1
 after the freeze (Outline above), with the RTL unchanged.
 
+A second change came from the top bench. A restricted-service bin whose
+Doppler word is negative was searched about 1 MHz away, because the
+scheduler halved the word with a logical shift where the Interface
+(Operation) and the reference model shift with the sign. The halved word
+now has its own signed assignment (commit edd5fdc), and ``+test=rs_restart``
+sweeps negative words. The top's own logic went from 37,372 to 37,336 cells
+at synthesis, and the top was laid out and signed off again.
+
 .. list-table::
    :header-rows: 1
 

@@ -219,10 +219,11 @@ slots, so no L5 sweep could start: the last L5 records before the stop came
 at 2.248 ms, the S bins reported at 5.114 ms on their first window written
 after the restart, and the next L5 records came at 6.247 ms. No running L5
 search was disturbed, which is what the requirement asks, but the Interface
-("Band stops") says that the other band goes on at full rate, and that does
-not hold while the stopped band holds every slot. The RTL is frozen, so the
-bench now alternates the bands in ``SAT_CFG``, and the point stays open
-against the Interface's sentence.
+("Band stops") said that the other band goes on at full rate, and that does
+not hold while the stopped band holds every slot. The Interface now says
+that a stopped band's sweeps keep their slots until retried, so new sweeps
+of the other band can wait for one. The bench alternates the bands in
+``SAT_CFG``, so that most stops find sweeps of both bands running.
 
 Not checked
 -----------
