@@ -112,7 +112,7 @@
     "plusargs": [
       "+test=workload",
       "+test=rs_restart +then=reset_apb",
-      "+test=offset",
+      "+test=offset +then=held_code",
       "+test=collide",
       "+test=stop",
       "+test=retry",

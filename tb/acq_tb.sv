@@ -967,6 +967,58 @@ module acq_tb;
     wait_records(1, 1, 1, 2000.0);
   endtask
 
+  // One restricted-service satellite entered on both bands. The S entry is swept once, so a partition keeps
+  // its S code; the L5 entry is then found and checked on S. A third sweep holds the code generator all
+  // along and its second bin waits for it, so the check must take the partition that holds its code.
+  localparam logic [5:0] HeldSatellite = 6'd27;
+  localparam logic [5:0] BlockingSatellite = 6'd52;
+
+  task automatic run_held_code();
+    for (int k = 0; k < 16; k++) begin
+      sat_used[k] = 1'b0;
+      sat_exact[k] = 1'b0;
+      sat_records[k] = 0;
+      for (int c = 0; c < 3; c++)
+        sat_check_count[k][c] = 0;
+    end
+    for (int s = 0; s < 4; s++) begin
+      u_l5.signal_on[s] = 1'b0;
+      u_s.signal_on[s] = 1'b0;
+    end
+    band_signals[0] = 0;
+    band_signals[1] = 0;
+    start_monitors();
+    bring_up();
+
+    // Every check job searches the bin of the home peak
+    set_sweep(0, 32'd0, 32'd0, 0, 192);
+    u_rs.release_cycle[u_rs.hold_key(1'b0, BlockingSatellite, 0)] = -1;
+    add_satellite(0, HeldSatellite, 1'b1, 1'b1, 10'h0, 10'h0, 1'b0, 0.0, 0.0);
+    sat_checks_allowed[0] = 3'b000;
+    add_satellite(1, HeldSatellite, 1'b0, 1'b1, 10'h0, 10'h0, 1'b1, 0.0, 56.0);
+    sat_checks_allowed[1] = 3'b010;
+    u_s.signal_on[sat_signal[1]] = 1'b0;
+    reg_write(RegCtrl, 32'h0F);
+
+    // No second sweep of the S entry, then two bins for the blocking sweep
+    while (!u_rs.requests_of.exists({1'b1, HeldSatellite}) || !u_rs.requests_of.exists({1'b0, HeldSatellite}))
+      wait_us(1.0);
+    reg_write(RegSatCfg, {18'h0, HeldSatellite, 5'h0, 1'b1, 1'b1, 1'b0});
+    reg_write(RegBins, 1);
+    add_satellite(2, BlockingSatellite, 1'b0, 1'b1, 10'h0, 10'h0, 1'b0, 0.0, 0.0);
+    sat_checks_allowed[2] = 3'b000;
+
+    // The S entry's bin takes the first S half and finds nothing
+    wait_edges(1'b1, half_edge(1));
+    u_s.signal_on[sat_signal[1]] = 1'b1;
+    wait_records(1, 1, 1, 1000.0);
+    checks++;
+    if (u_rs.requests_of[{1'b1, HeldSatellite}] != 1)
+      error($sformatf("the check asked for its S code again, %0d requests in all",
+                      u_rs.requests_of[{1'b1, HeldSatellite}]));
+    u_rs.release_cycle[u_rs.hold_key(1'b0, BlockingSatellite, 0)] = core_cycle;
+  endtask
+
   // Windows of the two bands 2 to 7 core cycles apart, every sweep reported
   task automatic run_collide();
     u_s.start_ns = 2.0 * core_period_ns;
@@ -1836,6 +1888,7 @@ module acq_tb;
       "": ;
       "reset_apb": run_reset_apb();
       "threshold": run_threshold();
+      "held_code": run_held_code();
       default: error({"unknown test ", then_name});
     endcase
 
