@@ -7,6 +7,77 @@ corners, each view written in a session of its own. Every run below is
 ``signoff run signoff/acq.toml`` with all checks, into
 ``build/signoff/acq``.
 
+Whole run after the scheduler fix, the SRAM straps and the tie cells
+--------------------------------------------------------------------
+
+Three changes came after the run below. The scheduler now halves a BOC
+window's Doppler word with its sign (commit edd5fdc), the TopMetal1 straps
+cross every SRAM's short VDD! pins (commit 620cfca, the design review's F3),
+and the tie cells stand beside their loads in place of 614 buffers on
+constants (commit efa2d8c, F7). The new strap offset left the band registers,
+which join core_clk only in test mode, 0.09 ns ahead of the rest once routed,
+and the route stage stopped on a test-mode skew of 0.206 ns. The skew balance
+now reads both modes (commit 929982e). The whole run with ``--record`` on
+commit 1394761, with the faster bench, gave SIGNOFF PASS in 1,185 s at 8
+threads.
+
+.. code-block:: text
+
+   PASS  bench        17 of 17 items passed, 130 s
+   PASS  slack        42 of 42 items passed, 200 s
+   PASS  clocks       19 of 19 items passed, 527 s
+   PASS  ir           2 of 2 items passed, 783 s
+           note: static, with ideal supplies: VDD over its 52 pin shapes on TopMetal2
+   PASS  lvs          11 of 11 items passed, 941 s
+   PASS  gatesim      24 of 24 items passed, 964 s
+   PASS  drc          3 of 3 items passed, 1052 s
+   PASS  mutants      3 of 3 items passed, 1185 s
+   SIGNOFF PASS acq: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1394761
+     - before, 30fde72
+   * - setup slack, slow / typical / fast (func)
+     - +0.894 / +2.410 / +3.110 ns
+     - +0.537 / +2.284 / +3.059 ns
+   * - hold slack, fast / typical / slow (func)
+     - +0.040 / +0.128 / +0.298 ns
+     - +0.080 / +0.195 / +0.372 ns
+   * - shift setup, slow
+     - +13.943 ns
+     - +13.341 ns
+   * - core clock latency, port skew, slow
+     - 2.558 ns, 0.103 ns
+     - 2.526 ns, 0.102 ns
+   * - clock slew at typical
+     - 54 ps
+     - 55 ps
+   * - power on the workload
+     - 205.5 mW
+     - 205.7 mW
+   * - static drop, VDD and VSS
+     - 0.595% and 0.629%
+     - 0.592% and 0.587%
+   * - cell area, placed cells (without the partitions' content)
+     - 802,393 um2, 45,694
+     - 800,521 um2, 45,432
+   * - bench bin cycles, coverage
+     - 25,991, 98.7% of lines and 97.6% of branches
+     - 25,915, 98.6% and 97.4%
+   * - mutants
+     - 86.7% (26 of 30) and 80% (16 of 20, control)
+     - 86.7% and 70% (14 of 20)
+
+The worst setup path is now in the candidate table, from ``close_state`` to
+the serial multiplier's operand (+0.894 ns). The worst hold path is a scan
+input of the S capture fed from the L5 capture (+0.040 ns at the fast
+corner), which the chains' order puts one after the other. The bench's runs
+took about 20 s, and the gate-level and mutant checks fell from 1,803 s and
+2,645 s to 964 s and 1,185 s into the run.
+
 Whole run at the 4:1 outline
 ----------------------------
 
