@@ -26,37 +26,37 @@ from those sign-off runs, which extract each corner on its own.
      - Made by
    * - top GDS, with the four partitions and the kit's cells and SRAMs merged in
      - ``acq/acq.gds``
-     - ``make acq-final`` at 30fde72, judged by the top's whole sign-off run
-       at 30fde72
+     - ``make acq-final`` in the release run (a clean checkout of c91e69e),
+       judged by that run's top sign-off
    * - top abstract (LEF)
      - ``acq/acq.lef``
-     - ``make acq-abstract`` at f3f8516, from the same layout
+     - ``make acq-abstract`` after the release run, from the same layout
    * - top timing models (Liberty)
      - ``acq/acq_slow.lib``, ``acq_typ.lib``, ``acq_fast.lib``
-     - ``make acq-abstract`` at f3f8516, on the top's sign-off parasitics
+     - ``make acq-abstract`` after the release run, on its top parasitics
    * - top netlist (Verilog)
      - ``acq/acq.v``, the partitions as instances of ``search``
-     - ``make acq-final`` at 30fde72
+     - ``make acq-final`` in the release run
    * - top parasitics (SPEF)
      - ``acq/acq_slow_1p08V_125C.spef``, ``acq_typ_1p20V_25C.spef``,
        ``acq_fast_1p32V_m40C.spef``
-     - the top's sign-off run at 30fde72
+     - the release run's top sign-off
    * - top constraints (SDC)
      - ``acq/acq_func.sdc``, ``acq/acq_shift.sdc``
-     - ``make handoff-constraints`` at f3f8516, on the layouts of 30fde72
+     - ``make handoff-constraints`` after the release run, on its layouts
    * - partition GDS, abstract (LEF) and timing models (Liberty)
      - ``search/search.gds``, ``search.lef``, ``search_slow.lib``,
        ``search_typ.lib``, ``search_fast.lib``
-     - ``make search-final`` at cb80aed, judged by the partition's whole
-       sign-off run at bcd10ed
+     - ``make search-final`` in the release run, judged by that run's
+       partition sign-off
    * - partition netlist, parasitics and constraints
      - ``search/search.v``, ``search_<corner>.spef``, ``search_func.sdc``,
        ``search_shift.sdc``
      - ``make search-final``, the partition's sign-off run and ``make
-       handoff-constraints``, at bcd10ed and f3f8516
+       handoff-constraints``, in and after the release run
    * - band clock stop and restart simulation of the top's netlist
      - ``acq/stop_restart_netlist.log``
-     - ``make stop-restart-netlist`` on the netlists of 30fde72
+     - ``make stop-restart-netlist`` on the release run's netlists
 
 The corners are slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast
 (1.32 V, -40 C). The kit characterizes the SRAMs' fast view at -55 C, and
@@ -81,8 +81,8 @@ constraints.
 
 Each clock pin carries the block's own insertion delay as its minimum and
 maximum clock tree path, so the chip's tree can allow for it. On the layout of
-30fde72 these are 2.11 ns and 2.52 ns for ``core_clk`` at the slow corner and
-the smallest input slew.
+release 1.0 these are 2.20 ns and 2.55 ns for ``core_clk`` at the slow corner
+and the smallest input slew.
 
 Constraints
 ~~~~~~~~~~~
@@ -228,13 +228,16 @@ TopMetal2 ring round the core. Each partition has Metal1 rails with Metal5
 and TopMetal1 straps, and its TopMetal1 straps are its supply pins, joined
 from the top's TopMetal2. The block uses every layer up to TopMetal2, and the
 abstract blocks them all over the die, so nothing of the chip may be routed
-over it.
+over it. At both levels the TopMetal1 straps are offset so that a VDD strap
+crosses the short VDD! pins of every quarter-turned SRAM, and every supply
+pin shape of the 20 SRAMs carries a via of the grid.
 
 The static IR drop limit of 3% of the supply is shared between the levels,
 since their drops add: 1.5% in the top, from its ring and strap-end pins down to
 the partitions' TopMetal1 pins, and 1.5% in each partition from there. Each level
-is signed off against its own share. The chip's own drop to the block's pins
-comes on top of the 3%.
+is signed off against its own share: in release 1.0 the top reads 0.629%
+and the partition 0.087%. The chip's own drop to the block's pins comes on
+top of the 3%.
 
 Partition abstract
 ------------------

@@ -189,6 +189,46 @@ the kit deck's markers, area the level's die.
      - 
      - 
      - 
+   * - top route after the new strap offset (``acq-signoff.rst``)
+     - 620cfca
+     - ``acq``
+     - detailed route, stopped on test-mode skew 0.206 ns
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 15.23 mm²
+   * - partition sign-off, every SRAM pin strapped (``search-signoff.rst``)
+     - 85eabd3
+     - ``search``
+     - GDS, SIGNOFF PASS
+     - +0.526 ns (sign-off)
+     - 0
+     - +0.125 ns
+     - 1 track, none short
+     - 0
+     - 2.806 mm², 53.2% routed
+   * - top sign-off after the scheduler fix (``acq-signoff.rst``)
+     - 1394761
+     - ``acq``
+     - GDS, SIGNOFF PASS
+     - +0.894 ns (sign-off)
+     - 0
+     - +0.040 ns
+     - 614 tracks over the adjusted capacity, none short
+     - 0
+     - 15.23 mm², 52.1% routed
+   * - release 1.0, clean checkout (``own-checks.rst``)
+     - c91e69e
+     - both
+     - GDS, SIGNOFF PASS with the release bars, own checks pass
+     - +0.526 and +0.894 ns, +0.675 ns flat
+     - 0
+     - +0.125 and +0.040 ns, +0.040 ns flat
+     - as the two rows above
+     - 0
+     - as the two rows above
 
 ``signoff.csv`` holds the figures of the signed-off runs, written by the
 sign-off command with ``--record``.

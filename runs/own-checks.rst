@@ -1,6 +1,69 @@
 The project's own checks
 ========================
 
+At release 1.0
+--------------
+
+The release run was ``make signoff SIGNOFF_ARGS="-j 14 --release"`` from a
+clean checkout of commit c91e69e, alone on the machine, in 66 minutes. It
+rebuilt both levels from RTL to GDS, and both sign-off runs passed with the
+release bars, their figures within the recorded ones:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  drc          3 of 3 items passed, 460 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS search: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  mutants      3 of 3 items passed, 992 s
+   PASS  drc          3 of 3 items passed, 1068 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS acq: 31 passed; not applicable: frozen, rebuilt, faults
+
+Every check below then ran in the same run, on the layouts that it rebuilt
+and with the parasitics of its own sign-off runs, and each planted fault
+still failed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Planted fault
+   * - ``four-state``
+     - pass, both levels, three seeds
+     - caught at both levels
+   * - ``scan-shift``
+     - pass, partition 8 chains of 340 or 341, top 8 chains through the
+       partitions
+     - a cut chain 3 caught at each level
+   * - ``search-check-floorplan-final``, ``acq-check-floorplan-final``
+     - pass, 53.2% and 52.1% routed, top 4.002:1, every supply pin shape of
+       the 20 SRAMs joined by the grid
+     - ``check-floorplan-fails`` finds 7 faults, among them the SRAM whose
+       grid vias were removed (68 of 200 shapes joined);
+       ``check-floorplan-old-outline`` fails the aspect (4.536:1) and the
+       utilization (50.3%)
+   * - ``flat-timing``
+     - pass: func +0.675 ns setup slow, +0.040 ns hold fast; shift
+       +13.779 ns and +0.037 ns
+     - heavy partition parasitics give -10.288 ns
+   * - ``clock-tree``
+     - pass: ``core_clk`` 2.639 ns, skew 0.293 ns (partition 0.198, taps
+       0.025, front end 0.180 ns); other clocks at most 1.152 ns and
+       0.114 ns
+     - a delay cell as a tap gives taps 0.919 ns apart
+   * - ``antenna-strict``
+     - pass, 0 markers on the top's merged GDS (31 rules)
+     - the partition's GDS without its 191 diodes gives 24 markers on Metal5
+       and above
+   * - ``stop-restart-netlist``
+     - pass, 18 stops on the release run's netlists, resume within 8 band
+       cycles (and 8 on the RTL)
+     - ``stop-restart-bad`` fails on each of three planted faults
+       (``runs/stop-restart.rst``)
+
 At the 4:1 outline
 ------------------
 

@@ -3,14 +3,14 @@ Band clock stop and restart
 
 The stop and restart bench (Testbenches, "Stop and restart run") ran with
 seed 1 and the full list of 18 stops, on the RTL and on the top's final
-netlist with the partition's final netlist. The netlist run was made on the
-layouts signed off at the 4:1 outline (commit 30fde72, netlists with the
-SHA-256 prefixes 09efd202 for ``build/acq/final.v`` and b8ca79f4 for
-``build/search/final.v``, both named in the log). Both runs passed. The
-worst resume was 8 band cycles against the specification's 64, and the RTL
-and netlist logs agree line for line, every record and stop at the same
-time. Earlier netlists of the top (two layouts before the power grid
-change) gave the same log.
+netlist with the partition's final netlist. The last runs were made after
+the release run, in its clean checkout of commit c91e69e, on the netlists
+that it rebuilt (SHA-256 prefixes ebcd08b1 for ``build/acq/final.v`` and
+da0ab012 for ``build/search/final.v``, both named in the log). Both runs
+passed. The worst resume was 8 band cycles against the specification's 64,
+and the RTL and netlist simulation logs are identical, every record and
+stop at the same time. The netlists of the layouts signed off at commit
+30fde72 gave the same stops and the same figure.
 
 .. list-table::
    :header-rows: 1
@@ -25,14 +25,14 @@ change) gave the same log.
    * - RTL
      - ``make stop-restart``
      - 52.5 ms
-     - 62 s
+     - 27 s
      - 8
      - 197
      - ``BENCH PASS``
    * - final netlists
      - ``make stop-restart-netlist``
      - 52.5 ms
-     - 1,687 s
+     - 762 s
      - 8
      - 197
      - ``BENCH PASS``
