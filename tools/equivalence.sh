@@ -22,10 +22,14 @@ rm -rf "$work"
 mkdir -p "$work/in"
 
 # The chains end in the scan outputs, which the RTL ties low: both sides drop them.
-gatesyn ref --top "$top" --lib "$cell_lib" ${macro_libs[@]/#/--lib } --threads 4 \
+# The top compares its partitions at their pins.
+boxes=()
+[ "$level" = acq ] && boxes=(--blackbox search)
+gatesyn ref --top "$top" "${boxes[@]}" --lib "$cell_lib" ${macro_libs[@]/#/--lib } --threads 4 \
   --remove-port scan_out --findings "$work/in/ref.findings" -o "$work/in/ref.v" $(cat "$file_list")
 sed -E -e 's/^(\s*)output(\s+\[[0-9]+:[0-9]+\])?\s+scan_out;/\1wire\2 scan_out;/' \
-       -e '/^module /,/\);/{s/\bscan_out,\s*//;s/,\s*scan_out\b//}' "$netlist" > "$work/in/net.v"
+       -e '/^module /,/\);/{s/\bscan_out,\s*//;s/,\s*scan_out\b//}' "$netlist" |
+  sed -z -E 's/,\s*scan_out\);/);/' > "$work/in/net.v"
 cp -r "$stages" "$work/in/stages"
 
 scan_enable=scan_en_in
