@@ -312,9 +312,10 @@ routed layouts of commit bcd10ed). Rows F1 to F9 are the findings.
        buffers, which times no path.
      - The top's placement log lists each tie net's loads.
    * - F8
-     - Figures of the review brief did not all follow from the layout: the
-       outline was derived from 415,626 um² of partition cells where
-       420,952 um² are routed, the south edge holds 129 pins with
+     - Figures of the Floorplan section, as the review was given it, did
+       not all follow from the layout: the outline was derived from
+       415,626 um² of partition cells where 420,952 um² are routed, the
+       south edge holds 129 pins with
        ``core_clk``, the ring columns end at 1,662.04 um, and the S column
        stands off the site grid (502.97 um).
      - low

@@ -47,7 +47,7 @@ foreach macro [list $sram_search $sram_ring] {
   read_lef [macro_view $macro lef $sram_corner]
 }
 if {$level eq "acq"} {
-  read_lef $::env(BUILD)/../search/search.lef
+  read_lef $::env(PARTITION)/search.lef
 }
 read_db $::env(ODB)
 set block [ord::get_db_block]

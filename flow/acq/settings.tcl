@@ -12,10 +12,11 @@ set core_margin_y 22.68
 set front_end_width 1582.88
 
 set partition search
-# The routed abstract, and the placed partition's timing until the top reads the routed one
-set partition_views [list build/search/search.lef build/search/search_place_slow.lib]
+# The routed abstract, and the placed partition's timing until the top reads the routed one,
+# from the partition's folder of the build that runs the stage
+set partition_views [list $::env(PARTITION)/search.lef $::env(PARTITION)/search_place_slow.lib]
 # Its routed timing at each corner, from the clock tree on
-set partition_timing build/search/search
+set partition_timing $::env(PARTITION)/search
 set partitions {u_search_0 u_search_1 u_search_2 u_search_3}
 set channel 40.0
 set trunk 40.0
