@@ -60,7 +60,7 @@ kit_macros = $(filter-out $(boxes_$(1)),$(call macros,$(1)))
 gds_empty_cells := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
 # Environment of the layout scripts
-layout_env = LEVEL=$(1) BUILD=$(BUILD)/$(1) NETLIST=$(BUILD)/$(1)/synth.v SDC=$(call flow_sdc,$(1))
+layout_env = LEVEL=$(1) BUILD=$(BUILD)/$(1) NETLIST=$(BUILD)/$(1)/synth.v SDC=$(call flow_sdc,$(1)) PARTITION=$(BUILD)/search
 top_of = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["top"])' $(design))
 
 define stage_hash
@@ -108,14 +108,16 @@ $(eval $(call layout_stage,search,finish,final,flow/finish.tcl))
 
 # GDS of each level, the partitions' own GDS merged into the top
 # KLayout finds the LEF files from the DEF's folder, so they are given whole paths.
+gds_merge = klayout -zz -r flow/gds.py -rd DEF=$(1)/final.def -rd OUT=$(1)/final.gds \
+  -rd TECH=$(kit_platform)/sg13g2.lyt -rd MAP=$(kit_platform)/sg13g2.map \
+  -rd "LEFS=$(kit_platform)/lef/sg13g2_tech.lef $(kit_platform)/lef/sg13g2_stdcell.lef $(foreach macro,$(call kit_macros,$(2)),$(kit_srams)/lef/$(macro).lef) $(foreach box,$(boxes_$(2)),$(abspath $(BUILD)/$(box)/$(box).lef))" \
+  -rd "GDS=$(kit_platform)/gds/sg13g2_stdcell.gds $(foreach macro,$(call kit_macros,$(2)),$(kit_srams)/gds/$(macro).gds)" \
+  -rd "BLOCKS=$(foreach box,$(boxes_$(2)),$(BUILD)/$(box)/final.gds)" \
+  -rd 'ALLOW_EMPTY=$(gds_empty_cells)' 2>&1 | tee $(1)/gds.log > /dev/null
+
 define level_gds
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/gds.hash
-	klayout -zz -r flow/gds.py -rd DEF=$(BUILD)/$(1)/final.def -rd OUT=$$@ \
-	  -rd TECH=$(kit_platform)/sg13g2.lyt -rd MAP=$(kit_platform)/sg13g2.map \
-	  -rd "LEFS=$(kit_platform)/lef/sg13g2_tech.lef $(kit_platform)/lef/sg13g2_stdcell.lef $$(foreach macro,$$(call kit_macros,$(1)),$(kit_srams)/lef/$$(macro).lef) $(foreach box,$(boxes_$(1)),$(abspath $(BUILD)/$(box)/$(box).lef))" \
-	  -rd "GDS=$(kit_platform)/gds/sg13g2_stdcell.gds $$(foreach macro,$$(call kit_macros,$(1)),$(kit_srams)/gds/$$(macro).gds)" \
-	  -rd "BLOCKS=$(foreach box,$(boxes_$(1)),$(BUILD)/$(box)/final.gds)" \
-	  -rd 'ALLOW_EMPTY=$(gds_empty_cells)' 2>&1 | tee $(BUILD)/$(1)/gds.log > /dev/null
+	$$(call gds_merge,$(BUILD)/$(1),$(1))
 endef
 $(eval $(call stage_hash,acq,gds))
 $(foreach level,$(LEVELS),$(eval $(call level_gds,$(level))))
@@ -276,12 +278,15 @@ stop-restart-bad:
 	done 2>&1 | tee $(BUILD)/stop_restart/bad.log
 
 # Continuous integration
-ci_steps := signoff-search signoff-acq four-state four-state-bad search-place search-equivalence search-early \
+ci_steps := signoff-search signoff-acq signoff-acq_eco four-state four-state-bad search-place search-equivalence search-early \
   acq-early-synth search-check-floorplan check-floorplan-fails scan-shift scan-shift-bad
 
 # The partition's bench passes, so its coverage and mutants run too.
 signoff_checks_search := lock,design,bench,coverage,mutants
 signoff_checks_acq := lock,design,bench,coverage,mutants
+# The ECO's design and bench run on the patched copies.
+signoff_checks_acq_eco := lock,design,bench
+signoff-acq_eco: eco-src
 
 signoff-%:
 	signoff run signoff/$*.toml --only $(signoff_checks_$*) --out $(BUILD)/signoff/ci_$*
@@ -315,14 +320,17 @@ own_checks := four-state four-state-bad scan-shift scan-shift-bad search-check-f
 # Named through a variable, so that make -n prints the checks and runs none of them.
 check_make = $(MAKE) --no-print-directory
 
+# Release 1.0's levels and then the ECO'd top of release 1.1, each with its own checks
+signoff_configs := search acq acq_eco
+
 signoff:
-	$(MAKE) --no-print-directory search-final acq-final
+	$(MAKE) --no-print-directory search-final acq-final eco-final
 	@mkdir -p $(BUILD)/signoff
 	@failed=""; \
-	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --out $(BUILD)/signoff/$$level $(SIGNOFF_ARGS) || failed="$$failed signoff-$$level"; \
+	for config in $(signoff_configs); do \
+	  signoff run signoff/$$config.toml --out $(BUILD)/signoff/$$config $(SIGNOFF_ARGS) || failed="$$failed signoff-$$config"; \
 	done; \
-	for check in $(own_checks); do \
+	for check in $(own_checks) $(eco_checks); do \
 	  $(check_make) $$check > $(BUILD)/signoff/$$check.log 2>&1 || failed="$$failed $$check"; \
 	  echo "$$check: $$(tail -1 $(BUILD)/signoff/$$check.log)"; \
 	done; \
@@ -330,77 +338,102 @@ signoff:
 
 # Views handed on from the routed levels
 # Parasitics come from the sign-off runs, which extract each corner apart, and
-# only from a run that judged the layout now built.
+# only from a run that judged the layout now built. A layout is named by its key:
+# search, acq (the top of release 1.0) or eco (the top of release 1.1).
 handoff_dir := $(BUILD)/handoff
 handoff_corners := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 handoff_corner_slow := slow_1p08V_125C
 handoff_corner_typ := typ_1p20V_25C
 handoff_corner_fast := fast_1p32V_m40C
+SIGNOFF_search ?= $(BUILD)/signoff/search
+SIGNOFF_acq ?= $(BUILD)/signoff/acq
+SIGNOFF_eco ?= $(BUILD)/signoff/acq_eco
+layout_dir_search = $(BUILD)/search
+layout_dir_acq = $(BUILD)/acq
+layout_dir_eco = $(BUILD)/eco
+level_of_search := search
+level_of_acq := acq
+level_of_eco := acq
 signoff_parasitics = $(SIGNOFF_$(1))/parasitics/$(handoff_corner_$(2)).spef
-check_signed = cmp $(SIGNOFF_$(1))/layout/final.def $(BUILD)/$(1)/final.def
+check_signed = cmp $(SIGNOFF_$(1))/layout/final.def $(layout_dir_$(1))/final.def
 
 # Top views for the chip, one corner a session, on the sign-off run's extraction
 # The models are written in the functional mode. The flow's constraints leave the test
 # controls free, and the models keep no false path with -to, so the band and APB inputs
 # would be checked against core_clk through the test clock muxes.
-acq_views := $(BUILD)/acq/acq.lef $(foreach corner,slow typ fast,$(BUILD)/acq/acq_$(corner).lib)
-inputs_views = $(call inputs_abstract,$(1)) $(search_views)
-$(eval $(call stage_hash,acq,views))
-# The sign-off folders are named further down, so their parasitics join the hash late.
-$(BUILD)/acq/views.hash: $$(foreach corner,slow typ fast,$$(call signoff_parasitics,acq,$$(corner)))
+top_views = $(layout_dir_$(1))/acq.lef $(foreach corner,slow typ fast,$(layout_dir_$(1))/acq_$(corner).lib)
 
-$(acq_views) &: $(BUILD)/acq/views.hash
-	$(call check_signed,acq)
-	$(foreach corner,slow typ fast,CORNER=$(corner) BUILD=$(BUILD)/acq SDC=sdc/acq_func.sdc PARTITION=$(BUILD)/search \
-	  PARASITICS=$(call signoff_parasitics,acq,$(corner)) $(LAYOUT) flow/acq/abstract.tcl \
-	  2>&1 | tee $(BUILD)/acq/abstract_$(corner).log > /dev/null &&) true
+define top_views_rule
+$(layout_dir_$(1))/views.hash: $(flow_common) flow/acq/settings.tcl flow/acq/abstract.tcl $(layout_dir_$(1))/final.odb \
+  $(search_views) $$$$(foreach corner,slow typ fast,$$$$(call signoff_parasitics,$(1),$$$$(corner))) FORCE
+	@sha256sum $$(filter-out FORCE,$$^) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
-acq-abstract: $(acq_views)
+$(call top_views,$(1)) &: $(layout_dir_$(1))/views.hash
+	$$(call check_signed,$(1))
+	$$(foreach corner,slow typ fast,CORNER=$$(corner) BUILD=$(layout_dir_$(1)) SDC=sdc/acq_func.sdc PARTITION=$(BUILD)/search \
+	  PARASITICS=$$(call signoff_parasitics,$(1),$$(corner)) $$(LAYOUT) flow/acq/abstract.tcl \
+	  2>&1 | tee $(layout_dir_$(1))/abstract_$$(corner).log > /dev/null &&) true
+endef
+$(foreach key,acq eco,$(eval $(call top_views_rule,$(key))))
+
+acq-abstract: $(call top_views,acq)
+eco-abstract: $(call top_views,eco)
+
+# Release whose views make handoff builds: 1.1 by default, VIEWS=1.0 for the first
+VIEWS ?= 1.1
+handoff_top := $(if $(filter 1.0,$(VIEWS)),acq,eco)
+handoff_keys := search $(handoff_top)
 
 # Constraints of both modes with every value resolved on the final layouts
 # Each is read back and must give the original's slacks at the slow and fast corners.
 constraints_dir := $(BUILD)/constraints
-resolve_env = LEVEL=$(1) MODE=$(2) BUILD=$(constraints_dir) ODB=$(BUILD)/$(1)/final.odb PARTITION=$(BUILD)/search \
+resolve_env = LEVEL=$(level_of_$(1)) MODE=$(2) BUILD=$(constraints_dir) ODB=$(layout_dir_$(1))/final.odb PARTITION=$(BUILD)/search \
   PARASITICS="$(foreach corner,slow typ fast,$(corner) $(call signoff_parasitics,$(1),$(corner)))" \
   FIGURES=$(constraints_dir)/$(1)_$(2).figures
 
-handoff-constraints: search-final acq-final $(search_views)
-	$(foreach level,$(LEVELS),$(call check_signed,$(level)) &&) true
+handoff-constraints: $(foreach key,$(handoff_keys),$(layout_dir_$(key))/final.odb) $(search_views)
+	$(foreach key,$(handoff_keys),$(call check_signed,$(key)) &&) true
 	mkdir -p $(constraints_dir)
-	$(foreach level,$(LEVELS),$(foreach mode,func shift, \
-	  $(call resolve_env,$(level),$(mode)) SDC=sdc/$(level)_$(mode).sdc OUT=$(constraints_dir)/$(level)_$(mode).sdc \
-	    $(LAYOUT) scripts/resolve_sdc.tcl > $(constraints_dir)/$(level)_$(mode)_resolve.log 2>&1 && \
-	  $(call resolve_env,$(level),$(mode)) SDC=$(constraints_dir)/$(level)_$(mode).sdc EXPECT=$(constraints_dir)/$(level)_$(mode).sdc \
-	    $(LAYOUT) scripts/resolve_sdc.tcl 2>&1 | tee $(constraints_dir)/$(level)_$(mode)_check.log | sed -n '/^level /,$$p' &&)) true
+	$(foreach key,$(handoff_keys),$(foreach mode,func shift, \
+	  $(call resolve_env,$(key),$(mode)) SDC=sdc/$(level_of_$(key))_$(mode).sdc OUT=$(constraints_dir)/$(key)_$(mode).sdc \
+	    $(LAYOUT) scripts/resolve_sdc.tcl > $(constraints_dir)/$(key)_$(mode)_resolve.log 2>&1 && \
+	  $(call resolve_env,$(key),$(mode)) SDC=$(constraints_dir)/$(key)_$(mode).sdc EXPECT=$(constraints_dir)/$(key)_$(mode).sdc \
+	    $(LAYOUT) scripts/resolve_sdc.tcl 2>&1 | tee $(constraints_dir)/$(key)_$(mode)_check.log | sed -n '/^level /,$$p' &&)) true
 
 # The same check must fail on resolved constraints with one value changed.
 handoff-constraints-bad: handoff-constraints
 	mkdir -p $(constraints_dir)/bad
-	tclsh tests/cases/resolved_sdc_changed.tcl $(constraints_dir)/acq_func.sdc $(constraints_dir)/bad/acq_func.sdc
-	if $(call resolve_env,acq,func) BUILD=$(constraints_dir)/bad SDC=$(constraints_dir)/bad/acq_func.sdc \
-	  EXPECT=$(constraints_dir)/acq_func.sdc $(LAYOUT) scripts/resolve_sdc.tcl > $(constraints_dir)/bad/check.log 2>&1; then \
+	tclsh tests/cases/resolved_sdc_changed.tcl $(constraints_dir)/$(handoff_top)_func.sdc $(constraints_dir)/bad/acq_func.sdc
+	if $(call resolve_env,$(handoff_top),func) BUILD=$(constraints_dir)/bad SDC=$(constraints_dir)/bad/acq_func.sdc \
+	  EXPECT=$(constraints_dir)/$(handoff_top)_func.sdc $(LAYOUT) scripts/resolve_sdc.tcl > $(constraints_dir)/bad/check.log 2>&1; then \
 	  echo "the constraints check passed a changed value"; exit 1; fi
 	grep '^FAIL resolved constraints acq func: slow setup all' $(constraints_dir)/bad/check.log
 
 # The stop and restart simulation of the top's netlist goes with the views. A release
 # (make handoff RELEASE=1) needs its passing log, newer than both netlists.
-stop_restart_log := $(BUILD)/stop_restart/netlist.log
+stop_restart_log_acq := $(BUILD)/stop_restart/netlist.log
+stop_restart_log_eco := $(BUILD)/stop_restart_eco/netlist.log
+stop_restart_log := $(stop_restart_log_$(handoff_top))
+handoff_top_dir := $(layout_dir_$(handoff_top))
 
-handoff: search-final acq-final $(acq_views) handoff-constraints handoff-constraints-bad
-	$(foreach level,$(LEVELS),$(call check_signed,$(level)) &&) true
+handoff: search-final $(handoff_top_dir)/final.gds $(call top_views,$(handoff_top)) handoff-constraints handoff-constraints-bad
+	$(foreach key,$(handoff_keys),$(call check_signed,$(key)) &&) true
 	rm -rf $(handoff_dir)
 	mkdir -p $(handoff_dir)/acq $(handoff_dir)/search
-	cp $(BUILD)/acq/final.gds $(handoff_dir)/acq/acq.gds
+	echo "release $(VIEWS)" > $(handoff_dir)/RELEASE
+	cp $(handoff_top_dir)/final.gds $(handoff_dir)/acq/acq.gds
 	cp $(BUILD)/search/final.gds $(handoff_dir)/search/search.gds
-	cp $(acq_views) $(handoff_dir)/acq/
+	cp $(call top_views,$(handoff_top)) $(handoff_dir)/acq/
 	cp $(BUILD)/search/search.lef $(foreach corner,slow typ fast,$(BUILD)/search/search_$(corner).lib) $(handoff_dir)/search/
-	$(foreach level,$(LEVELS),cp $(BUILD)/$(level)/final.v $(handoff_dir)/$(level)/$(level).v &&) true
-	$(foreach level,$(LEVELS),cp $(constraints_dir)/$(level)_func.sdc $(constraints_dir)/$(level)_shift.sdc $(handoff_dir)/$(level)/ &&) true
-	$(foreach level,$(LEVELS),$(foreach corner,$(handoff_corners), \
-	  cp $(SIGNOFF_$(level))/parasitics/$(corner).spef $(handoff_dir)/$(level)/$(level)_$(corner).spef &&)) true
+	$(foreach key,$(handoff_keys),cp $(layout_dir_$(key))/final.v $(handoff_dir)/$(level_of_$(key))/$(level_of_$(key)).v &&) true
+	$(foreach key,$(handoff_keys),cp $(constraints_dir)/$(key)_func.sdc $(handoff_dir)/$(level_of_$(key))/$(level_of_$(key))_func.sdc && \
+	  cp $(constraints_dir)/$(key)_shift.sdc $(handoff_dir)/$(level_of_$(key))/$(level_of_$(key))_shift.sdc &&) true
+	$(foreach key,$(handoff_keys),$(foreach corner,$(handoff_corners), \
+	  cp $(SIGNOFF_$(key))/parasitics/$(corner).spef $(handoff_dir)/$(level_of_$(key))/$(level_of_$(key))_$(corner).spef &&)) true
 	if [ -n "$(RELEASE)" ]; then \
 	  test -f $(stop_restart_log) || { echo "no stop-restart log $(stop_restart_log) for the release"; exit 1; }; \
-	  test $(stop_restart_log) -nt $(BUILD)/acq/final.v -a $(stop_restart_log) -nt $(BUILD)/search/final.v \
+	  test $(stop_restart_log) -nt $(handoff_top_dir)/final.v -a $(stop_restart_log) -nt $(BUILD)/search/final.v \
 	    || { echo "$(stop_restart_log) is older than the netlists"; exit 1; }; \
 	  grep -q 'BENCH PASS' $(stop_restart_log) || { echo "$(stop_restart_log) does not pass"; exit 1; }; \
 	fi
@@ -408,7 +441,7 @@ handoff: search-final acq-final $(acq_views) handoff-constraints handoff-constra
 	  else echo "note: no stop-restart log $(stop_restart_log), left out of the hand-off"; fi
 	cd $(handoff_dir) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 
-.PHONY: acq-abstract handoff-constraints handoff-constraints-bad
+.PHONY: acq-abstract eco-abstract handoff-constraints handoff-constraints-bad
 
 .PHONY: sizing check-floorplan-old-outline four-state four-state-bad scan-shift scan-shift-bad stop-restart stop-restart-netlist stop-restart-bad FORCE search-abstract outline check-floorplan-fails ci ci-flow search-equivalence acq-early-synth tool-versions acq-cts acq-groute acq-route acq-finish \
   acq-gds acq-final acq-picture-final search-cts search-groute search-route search-finish search-gds search-final \
@@ -417,40 +450,39 @@ handoff: search-final acq-final $(acq_views) handoff-constraints handoff-constra
 # Flat timing and clock trees of the whole hierarchy
 # Each level's netlist and parasitics come from its sign-off run where that run holds the
 # current layout, else from the flow, whose one extraction then serves both corners.
-SIGNOFF_search ?= $(BUILD)/signoff/search
-SIGNOFF_acq ?= $(BUILD)/signoff/acq
 corner_name_slow := slow_1p08V_125C
 corner_name_fast := fast_1p32V_m40C
-signed_layout = $(shell cmp -s $(SIGNOFF_$(1))/layout/final.def $(BUILD)/$(1)/final.def && echo yes)
-flat_netlist = $(if $(call signed_layout,$(1)),$(SIGNOFF_$(1))/layout/final.v,$(BUILD)/$(1)/final.v)
-flat_spef = $(if $(call signed_layout,$(1)),$(SIGNOFF_$(1))/parasitics/$(corner_name_$(2)).spef,$(BUILD)/$(1)/final.spef)
-flat_env = OUT=$(BUILD)/flat TOP_NETLIST=$(call flat_netlist,acq) PARTITION_NETLIST=$(call flat_netlist,search) \
-  TOP_PARASITICS="slow $(call flat_spef,acq,slow) fast $(call flat_spef,acq,fast)" \
+signed_layout = $(shell cmp -s $(SIGNOFF_$(1))/layout/final.def $(layout_dir_$(1))/final.def && echo yes)
+flat_netlist = $(if $(call signed_layout,$(1)),$(SIGNOFF_$(1))/layout/final.v,$(layout_dir_$(1))/final.v)
+flat_spef = $(if $(call signed_layout,$(1)),$(SIGNOFF_$(1))/parasitics/$(corner_name_$(2)).spef,$(layout_dir_$(1))/final.spef)
+# The top is release 1.0's (acq) or the ECO's (eco).
+flat_env = OUT=$(BUILD)/flat PARTITION=$(BUILD)/search TOP_NETLIST=$(call flat_netlist,$(1)) PARTITION_NETLIST=$(call flat_netlist,search) \
+  TOP_PARASITICS="slow $(call flat_spef,$(1),slow) fast $(call flat_spef,$(1),fast)" \
   PARTITION_PARASITICS="slow $(call flat_spef,search,slow) fast $(call flat_spef,search,fast)"
 
 flat-timing: $(BUILD)/acq/final.odb $(BUILD)/search/final.odb
 	mkdir -p $(BUILD)/flat
-	$(flat_env) $(FLAT_TIMING) scripts/flat_timing.tcl 2>&1 | tee $(BUILD)/flat/flat_timing.log
+	$(call flat_env,acq) $(FLAT_TIMING) scripts/flat_timing.tcl 2>&1 | tee $(BUILD)/flat/flat_timing.log
 
 # The same run must fail with one partition's parasitics four times too heavy.
 flat-timing-bad: $(BUILD)/acq/final.odb $(BUILD)/search/final.odb
 	mkdir -p $(BUILD)/flat/bad
 	$(foreach corner,slow fast,tclsh tests/cases/partition_parasitics_heavy.tcl $(call flat_spef,search,$(corner)) \
 	  $(BUILD)/flat/bad/search_$(corner).spef &&) true
-	if $(flat_env) OUT=$(BUILD)/flat/bad PARASITICS_u_search_2="slow $(BUILD)/flat/bad/search_slow.spef fast $(BUILD)/flat/bad/search_fast.spef" \
+	if $(call flat_env,acq) OUT=$(BUILD)/flat/bad PARASITICS_u_search_2="slow $(BUILD)/flat/bad/search_slow.spef fast $(BUILD)/flat/bad/search_fast.spef" \
 	  $(FLAT_TIMING) scripts/flat_timing.tcl > $(BUILD)/flat/bad/flat_timing.log 2>&1; then \
 	  echo "flat timing passed a partition with wrong parasitics"; exit 1; fi
 	grep '^FAIL flat timing: .* slack -' $(BUILD)/flat/bad/flat_timing.log
 
 clock-tree: $(BUILD)/acq/final.odb $(BUILD)/search/final.odb
 	mkdir -p $(BUILD)/flat
-	$(flat_env) $(FLAT_TIMING) scripts/clock_tree.tcl 2>&1 | tee $(BUILD)/flat/clock_tree.log
+	$(call flat_env,acq) $(FLAT_TIMING) scripts/clock_tree.tcl 2>&1 | tee $(BUILD)/flat/clock_tree.log
 
 # The same measure must fail when one partition's clock tap is a delay cell.
 clock-tree-bad: $(BUILD)/acq/final.odb $(BUILD)/search/final.odb
 	mkdir -p $(BUILD)/flat/bad
 	tclsh tests/cases/clock_tap_delayed.tcl $(call flat_netlist,acq) $(BUILD)/flat/bad/acq_tap_delayed.v u_search_2
-	if $(flat_env) OUT=$(BUILD)/flat/bad TOP_NETLIST=$(BUILD)/flat/bad/acq_tap_delayed.v \
+	if $(call flat_env,acq) OUT=$(BUILD)/flat/bad TOP_NETLIST=$(BUILD)/flat/bad/acq_tap_delayed.v \
 	  $(FLAT_TIMING) scripts/clock_tree.tcl > $(BUILD)/flat/bad/clock_tree.log 2>&1; then \
 	  echo "the clock tree check passed a delayed partition tap"; exit 1; fi
 	grep '^FAIL clock tree: .*taps skew' $(BUILD)/flat/bad/clock_tree.log
@@ -485,3 +517,137 @@ antenna-strict-bad: $(BUILD)/antenna/strict.drc $(BUILD)/search/final.gds
 	  echo "the strict antenna check passed a partition without diodes"; exit 1; fi
 
 .PHONY: antenna-strict antenna-strict-bad
+
+# Release 1.1: the ECO
+# The frozen design's RTL, bench and model stay as released, so that acq-final still rebuilds
+# release 1.0. The ECO works on copies with the patches in eco/ applied, each part on its own,
+# so that a new bench patch leaves the RTL copy and the netlist built from it alone.
+eco_dir := $(BUILD)/eco
+eco_parts := rtl tb model
+part_files = $(shell find $(1) -type f ! -path '*/__pycache__/*' | sort)
+
+define eco_part
+$(eco_dir)/src/$(1).hash: $$(call part_files,$(1)) $$(wildcard eco/$(1).patch) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $$(filter-out FORCE,$$^) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(eco_dir)/src/$(1)/.patched: $(eco_dir)/src/$(1).hash
+	rm -rf $(eco_dir)/src/$(1)
+	mkdir -p $(eco_dir)/src/$(1)
+	tar -C . --exclude=__pycache__ -cf - $(1) | tar -C $(eco_dir)/src -xf -
+	$$(if $$(wildcard eco/$(1).patch),patch -p1 -s -d $(eco_dir)/src --no-backup-if-mismatch < eco/$(1).patch)
+	touch $$@
+endef
+$(foreach part,$(eco_parts),$(eval $(call eco_part,$(part))))
+
+eco-src: $(foreach part,$(eco_parts),$(eco_dir)/src/$(part)/.patched)
+
+.PHONY: eco-src
+
+# Synthesis of the patched RTL, which the sign-off's equivalence check compares with the
+# ECO's netlist
+eco_rtl_files = $(patsubst rtl/%,$(eco_dir)/src/rtl/%,$(call rtl_files,acq))
+$(eco_dir)/synth.hash: tools/synth.tcl flow/settings.tcl sdc/acq_flow.sdc $(eco_dir)/src/rtl/.patched $$(eco_rtl_files) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(eco_dir)/synth.v: $(eco_dir)/synth.hash
+	printf '%s\n' $(eco_rtl_files) > $(eco_dir)/rtl.files
+	rm -rf $(eco_dir)/stages
+	$(SYNTHESIS) acq acq $(eco_dir)/rtl.files sdc/acq_flow.sdc $(eco_dir) search 2>&1 | tee $(eco_dir)/synth.log > /dev/null
+
+eco-synth: $(eco_dir)/synth.v
+
+.PHONY: eco-synth
+
+# The ECO stage on release 1.0's routed top: netlist change, placement, routing and fill,
+# each saved as it ends
+eco_env = LEVEL=acq BUILD=$(eco_dir) START=$(BUILD)/acq/final.odb SDC=$(call flow_sdc,acq) PARTITION=$(BUILD)/search
+$(eco_dir)/layout.hash: $(flow_common) $(LAYOUT_HOOKS) flow/acq/settings.tcl flow/acq/common.tcl flow/acq/eco.tcl \
+  $(BUILD)/acq/final.odb $(search_views) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(eco_dir)/final.odb: $(eco_dir)/layout.hash
+	$(eco_env) $(LAYOUT) flow/acq/eco.tcl 2>&1 | tee $(eco_dir)/eco.log > /dev/null
+
+eco-layout: $(eco_dir)/final.odb
+
+.PHONY: eco-layout
+
+# GDS of the ECO'd top, with the partition as released
+$(eco_dir)/gds.hash: flow/gds.py $(call design,acq) $(eco_dir)/final.odb $(BUILD)/search/final.gds $(BUILD)/search/search.lef FORCE
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(eco_dir)/final.gds: $(eco_dir)/gds.hash
+	$(call gds_merge,$(eco_dir),acq)
+
+eco-final: $(eco_dir)/final.gds
+
+# Equivalence of the ECO's final netlist with the patched RTL
+eco-equivalence: $(eco_dir)/final.odb $(eco_dir)/synth.v
+	$(EQUIVALENCE) acq acq $(eco_dir)/rtl.files $(eco_dir)/final.v $(eco_dir)/stages $(eco_dir)/equivalence \
+	  2>&1 | tee $(eco_dir)/equivalence.log
+
+.PHONY: eco-final eco-equivalence
+
+# The same proof must fail on the ECO's netlist with one new gate changed.
+eco-equivalence-bad: $(eco_dir)/final.odb $(eco_dir)/synth.v
+	sed -E '/^ *sg13g2_nor2_1 eco_entry_3_level_nor /s/sg13g2_nor2_1/sg13g2_nand2_1/' $(eco_dir)/final.v \
+	  > $(eco_dir)/final_gate_changed.v
+	! cmp -s $(eco_dir)/final.v $(eco_dir)/final_gate_changed.v
+	if $(EQUIVALENCE) acq acq $(eco_dir)/rtl.files $(eco_dir)/final_gate_changed.v $(eco_dir)/stages \
+	  $(eco_dir)/equivalence_bad > $(eco_dir)/equivalence_bad.log 2>&1; then \
+	  echo "the proof passed a netlist with a changed gate"; exit 1; fi
+	grep -m 1 'Verdict' $(eco_dir)/equivalence_bad.log
+
+.PHONY: eco-equivalence-bad
+
+# Own checks on the ECO's layout, as on release 1.0's
+eco_checks := eco-four-state eco-equivalence eco-equivalence-bad eco-check-floorplan-final eco-scan-shift \
+  eco-flat-timing eco-clock-tree eco-antenna-strict
+
+eco-four-state: $(eco_dir)/src/rtl/.patched
+	for seed in 1 2 3; do DESIGN=designs/acq_eco.json SEED=$$seed tclsh scripts/four_state/run.tcl acq || exit 1; done
+
+eco-check-floorplan-final: $(eco_dir)/final.odb
+	$(call layout_env,acq) ODB=$(eco_dir)/final.odb $(LAYOUT) scripts/check_floorplan.tcl
+
+eco-scan-shift: $(BUILD)/search/final.odb $(eco_dir)/final.odb
+	NETLIST=$(eco_dir)/final.v OUT=$(BUILD)/checks/scan_shift_eco tclsh scripts/scan_shift/run.tcl acq \
+	  --partition $(BUILD)/search/final.v
+
+eco-flat-timing: $(eco_dir)/final.odb $(BUILD)/search/final.odb
+	mkdir -p $(BUILD)/flat_eco
+	$(call flat_env,eco) OUT=$(BUILD)/flat_eco $(FLAT_TIMING) scripts/flat_timing.tcl 2>&1 | tee $(BUILD)/flat_eco/flat_timing.log
+
+eco-clock-tree: $(eco_dir)/final.odb $(BUILD)/search/final.odb
+	mkdir -p $(BUILD)/flat_eco
+	$(call flat_env,eco) OUT=$(BUILD)/flat_eco $(FLAT_TIMING) scripts/clock_tree.tcl 2>&1 | tee $(BUILD)/flat_eco/clock_tree.log
+
+eco-antenna-strict: $(BUILD)/antenna/strict.drc $(eco_dir)/final.gds
+	$(call strict_antenna,$(eco_dir)/final.gds,acq,acq_eco)
+	$(PYTHON_EXE) scripts/antenna_report.py $(BUILD)/antenna/acq_eco.lyrdb
+
+# Band clock stops and restarts on the patched RTL and on the ECO's final netlist
+eco-stop-restart: $(eco_dir)/src/rtl/.patched
+	@mkdir -p $(BUILD)/stop_restart_eco
+	DESIGN=designs/acq_eco.json OUT=$(BUILD)/stop_restart_eco tclsh scripts/stop_restart/run.tcl 2>&1 \
+	  | tee $(BUILD)/stop_restart_eco/rtl.log
+
+eco-stop-restart-netlist: $(BUILD)/search/final.odb $(eco_dir)/final.odb
+	@mkdir -p $(BUILD)/stop_restart_eco
+	OUT=$(BUILD)/stop_restart_eco tclsh scripts/stop_restart/run.tcl --netlist $(eco_dir)/final.v \
+	  --partition $(BUILD)/search/final.v --plan $(STOP_RESTART_NETLIST_PLAN) 2>&1 | tee $(BUILD)/stop_restart_eco/netlist.log
+
+.PHONY: $(eco_checks) eco-stop-restart eco-stop-restart-netlist
+
+eco-picture: $(eco_dir)/final.odb
+	QT_QPA_PLATFORM=offscreen BUILD=$(eco_dir) PARTITION=$(BUILD)/search PICTURE=runs/acq-eco-cells.png \
+	  openroad -gui -no_splash -exit scripts/eco_picture.tcl
+
+.PHONY: eco-picture

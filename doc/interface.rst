@@ -613,9 +613,10 @@ it, is freed when its home band stops. The test also needs the home band to
 have run without a stop since the window of the candidate's best peak,
 because the lag it starts from is tied to that window. Otherwise the
 candidate is freed when its sweep closes, with no code asked for, and its
-satellite is swept again in turn. The stops are counted in two bits for this,
-so a candidate whose band stopped exactly four times (or a multiple of four)
-since that window is tested as if it had not stopped.
+satellite is swept again in turn. This holds for any number of stops from
+release 1.1 on. Release 1.0 counts the stops in two bits for this, so there a
+candidate whose band stopped exactly four times (or a multiple of four) since
+that window is tested as if it had not stopped.
 
 Resets
 ------

@@ -762,6 +762,13 @@ now has its own signed assignment (commit edd5fdc), and ``+test=rs_restart``
 sweeps negative words. The top's own logic went from 37,372 to 37,336 cells
 at synthesis, and the top was laid out and signed off again.
 
+A third fault was found after release 1.0: a restricted-service candidate
+whose home band stopped four times since its best window was tested as if
+the band had run on (Interface, Band stops). Release 1.0 keeps its RTL, and
+the fix is made as a functional ECO on its routed top for release 1.1 (ECO
+for release 1.1 below). The RTL, bench and model changes stand as patches in
+``eco/``, which the build applies to copies.
+
 .. list-table::
    :header-rows: 1
 
@@ -893,3 +900,72 @@ parasitics and 5% OCV.
        signals to TopMetal1 with power on TopMetal1 and TopMetal2
 
 Port budgets are in the Integration notes.
+
+ECO for release 1.1
+-------------------
+
+Release 1.0 counts band stops in two bits for each band (the scheduler's
+``epoch``). A partition takes its band's count when its window starts
+(``part_epoch``), its peak record carries that count into the candidate
+entry it improves, and the entry keeps it. A candidate whose home band
+stopped four times, or a multiple of four, since that window therefore
+looked fresh, and its bump-jump test started from a lag that no longer
+held. Release 1.1 adds one statement to each of the two places that keep a
+count: a partition's window count or an entry's count that differs from
+its band's is set to one below the band's. One stop leaves the count one
+behind, and each later stop leaves it one or two behind, so it never comes
+level again. A window start or a peak write still takes priority, and no
+register is added, so the clock tree and the scan chains stay as released.
+
+The counts are read only where a peak record is written, by the sweep's
+close and by the wait for the test, so holding them behind changes nothing
+else that can be seen. Two places hold a count for a short time without the
+new rule. The peak record's count waits one cycle in the scheduler, and a
+close reads the entry's count and compares it with the band's about 20
+cycles later. A stop is seen only after 64 cycles without a write, so at
+most one stop falls into either, and one stop always shows.
+
+The change is written into release 1.0's routed database by query
+(``flow/acq/eco.tcl``). Each count register takes its old next-state logic
+with its own output replaced by the new value, which eight gates compute
+from the count, its band bit and the two band counts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Number
+     - Use
+   * - ``sg13g2_buf_2``
+     - 8
+     - two copies of each band count bit, one for the 8 entries and one for
+       the 4 partitions, since 12 more loads on its 4 would break the fanout
+       limit of 8
+   * - ``sg13g2_mux2_1``
+     - 24
+     - the band count of each entry and window, by its band bit
+   * - ``sg13g2_xor2_1``
+     - 36
+     - bits that differ, and the new bit 1 (the band's bit 1 flipped by a
+       borrow)
+   * - ``sg13g2_nor2_1``
+     - 24
+     - counts level, and the borrow when they are not
+   * - ``sg13g2_xnor2_1``
+     - 12
+     - the new bit 0
+
+The 104 cells touch 144 nets: the 4 band count bits, their 8 copies, the 12
+band bits, the 24 count bits and 96 new nets inside the groups. Each group
+of eight gates starts at the middle of its count registers and the gates
+that read them, and each set of buffers at the middle of the groups it
+feeds. Fill within 20 um and 13 um of each point is taken out, every other
+cell is locked, and the detailed placer puts the new cells on free sites.
+The touched nets lose their wires and are routed again by incremental global
+and detailed routing, and fill goes back into the gaps.
+
+The ECO's sign-off holds release 1.0's ports, pin shapes, pin order,
+outline, placement and clock tree unchanged, and its goals follow from the
+change: 104 cells added, none removed, resized or moved, and at most 288
+nets routed again, twice the nets touched, because the router may move a
+neighbour of each to make way.

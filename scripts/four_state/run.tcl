@@ -29,7 +29,8 @@ set seed [expr {[info exists env(SEED)] ? $env(SEED) : 1}]
 set limit [expr {[info exists env(TIME_LIMIT)] ? $env(TIME_LIMIT) : 900}]
 
 set root [pwd]
-set design_file designs/$level.json
+# DESIGN names another design file of the level, such as the ECO's patched copy.
+set design_file [expr {[info exists env(DESIGN)] ? $env(DESIGN) : "designs/$level.json"}]
 set bench scripts/four_state/${level}_reset_tb.sv
 foreach path [list $design_file $bench] {
   if {![file exists $path]} {

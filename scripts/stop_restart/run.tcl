@@ -55,7 +55,7 @@ file delete -force $work
 file mkdir $work
 
 # Sources
-set channel [open designs/acq.json]
+set channel [open [expr {[info exists env(DESIGN)] ? $env(DESIGN) : "designs/acq.json"}]]
 set design [json::json2dict [read $channel]]
 close $channel
 set sources [expr {$netlist eq "" ? [dict get $design files] : [list $partition $netlist]}]
