@@ -11,11 +11,15 @@ records are given in the Interface, and its design in the Specification.
 Hand-off views
 --------------
 
-``make handoff`` collects the views below in ``build/handoff/``, with a
-``SHA256SUMS`` list of every file in it. It first compares each level's
-final DEF with the one that its sign-off run judged, and stops if they
-differ, so every view belongs to a signed-off layout. The parasitics come
-from those sign-off runs, which extract each corner on its own.
+``make handoff`` collects the views of release 1.1 below in
+``build/handoff/``, with a ``SHA256SUMS`` list of every file in it and a
+``RELEASE`` file that names the release. Release 1.1 is release 1.0 with a
+functional ECO on the top (the Specification, "ECO for release 1.1"); the
+partition is the same. ``make handoff VIEWS=1.0`` builds release 1.0's views
+instead. The target first compares each layout's final DEF with the one that
+its sign-off run judged, and stops if they differ, so every view belongs to a
+signed-off layout. The parasitics come from those sign-off runs, which
+extract each corner on its own.
 
 .. list-table::
    :header-rows: 1
@@ -26,37 +30,43 @@ from those sign-off runs, which extract each corner on its own.
      - Made by
    * - top GDS, with the four partitions and the kit's cells and SRAMs merged in
      - ``acq/acq.gds``
-     - ``make acq-final`` in the release run (a clean checkout of c91e69e),
-       judged by that run's top sign-off
+     - ``make eco-final``, judged by the sign-off run of
+       ``signoff/acq_eco.toml``
    * - top abstract (LEF)
      - ``acq/acq.lef``
-     - ``make acq-abstract`` after the release run, from the same layout
+     - ``make eco-abstract``, from the same layout
    * - top timing models (Liberty)
      - ``acq/acq_slow.lib``, ``acq_typ.lib``, ``acq_fast.lib``
-     - ``make acq-abstract`` after the release run, on its top parasitics
+     - ``make eco-abstract``, on that sign-off run's parasitics
    * - top netlist (Verilog)
      - ``acq/acq.v``, the partitions as instances of ``search``
-     - ``make acq-final`` in the release run
+     - ``make eco-final``
    * - top parasitics (SPEF)
      - ``acq/acq_slow_1p08V_125C.spef``, ``acq_typ_1p20V_25C.spef``,
        ``acq_fast_1p32V_m40C.spef``
-     - the release run's top sign-off
+     - the top's sign-off run
    * - top constraints (SDC)
      - ``acq/acq_func.sdc``, ``acq/acq_shift.sdc``
-     - ``make handoff-constraints`` after the release run, on its layouts
+     - ``make handoff-constraints``, on the signed-off layouts
    * - partition GDS, abstract (LEF) and timing models (Liberty)
      - ``search/search.gds``, ``search.lef``, ``search_slow.lib``,
        ``search_typ.lib``, ``search_fast.lib``
-     - ``make search-final`` in the release run, judged by that run's
-       partition sign-off
+     - ``make search-final``, judged by the partition's sign-off run
    * - partition netlist, parasitics and constraints
      - ``search/search.v``, ``search_<corner>.spef``, ``search_func.sdc``,
        ``search_shift.sdc``
      - ``make search-final``, the partition's sign-off run and ``make
-       handoff-constraints``, in and after the release run
+       handoff-constraints``
    * - band clock stop and restart simulation of the top's netlist
      - ``acq/stop_restart_netlist.log``
-     - ``make stop-restart-netlist`` on the release run's netlists
+     - ``make eco-stop-restart-netlist`` (``make stop-restart-netlist`` for
+       release 1.0)
+
+Release 1.0's views were built by its release run, a clean checkout of
+c91e69e, as the README says. The pin shapes, pin order and outline of
+release 1.1 are those of release 1.0, since the ECO moves no start cell, and
+its new gates lie between registers, on no path to or from a port. A chip
+built around 1.0's abstract therefore takes 1.1's without change.
 
 The corners are slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast
 (1.32 V, -40 C). The kit characterizes the SRAMs' fast view at -55 C, and
