@@ -229,6 +229,47 @@ the kit deck's markers, area the level's die.
      - as the two rows above
      - 0
      - as the two rows above
+   * - ECO with the table's count alone (``acq-eco.rst``)
+     - 7bc0ce3 and a first patch
+     - ``acq``, ECO
+     - GDS; ``+test=stop_count`` failed in the L5 case
+     - +0.894 ns (sign-off)
+     - 0
+     - +0.040 ns
+     - 
+     - 0 (router)
+     - 15.23 mm², 68 cells added
+   * - release 1.1 ECO, own checks (``acq-eco.rst``)
+     - 2976b19
+     - ``acq``, ECO
+     - GDS, own checks pass
+     - +0.894 ns (sign-off, timing and layout groups)
+     - 0
+     - +0.040 ns
+     - 
+     - 0 (router)
+     - 15.23 mm², 104 cells added
+   * - release 1.1 ECO, whole run before the partition's (``acq-eco.rst``)
+     - 2976b19
+     - ``acq``, ECO
+     - GDS, SIGNOFF FAIL: drc, lvs and levels want the partition signed off
+       in the same build
+     - +0.894 ns (sign-off)
+     - 0
+     - +0.040 ns
+     - 
+     - 3,211 M1.b and 16,384 off-grid pin markers inside the partitions
+     - 15.23 mm²
+   * - release 1.1 ECO, whole run (``acq-eco.rst``)
+     - 2976b19
+     - ``acq``, ECO
+     - GDS, SIGNOFF PASS, 31 checks
+     - +0.894 ns (sign-off)
+     - 0
+     - +0.040 ns
+     - 
+     - 0
+     - 15.23 mm², 104 cells added
 
 ``signoff.csv`` holds the figures of the signed-off runs, written by the
 sign-off command with ``--record``.
