@@ -181,8 +181,25 @@ RTL (23 s) and on the ECO's netlist with the partition's (667 s), both with
 resume within 8 band cycles and ``BENCH PASS``. These checks have not yet run
 with the sign-off run's parasitics, which a release run gives.
 
+Hand-off views
+--------------
+
+``make handoff`` then ran in the same clone and built release 1.1's views
+(``RELEASE`` reads ``release 1.1``): the ECO'd top's GDS, abstract, timing
+models at three corners, netlist, parasitics and resolved constraints of
+both modes, with the partition's. Every resolved constraint file gave its
+original's 12 slacks, and the planted change of one value failed as it
+should. The stop and restart log was left out with a note, since it was run
+in the working build, not in that clone, so ``make handoff RELEASE=1`` was
+not run.
+
 Not done or weaker
 ------------------
+
+- Release 1.1's release run, ``make signoff SIGNOFF_ARGS="-j 14 --release"``
+  from a clean checkout alone on the machine followed by ``make
+  eco-stop-restart-netlist`` and ``make handoff RELEASE=1``, has not been
+  made.
 
 - The proof's planted fault ends INCONCLUSIVE, not with a counterexample.
 - The model copy in ``build/eco/src/model`` has no ``tests/cases`` beside
