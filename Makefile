@@ -324,7 +324,7 @@ check_make = $(MAKE) --no-print-directory
 signoff_configs := search acq acq_eco
 
 signoff:
-	$(MAKE) --no-print-directory search-final acq-final eco-final
+	$(MAKE) --no-print-directory search-final acq-final eco-final eco-src eco-synth
 	@mkdir -p $(BUILD)/signoff
 	@failed=""; \
 	for config in $(signoff_configs); do \
@@ -518,6 +518,7 @@ antenna-strict-bad: $(BUILD)/antenna/strict.drc $(BUILD)/search/final.gds
 
 .PHONY: antenna-strict antenna-strict-bad
 
+
 # Release 1.1: the ECO
 # The frozen design's RTL, bench and model stay as released, so that acq-final still rebuilds
 # release 1.0. The ECO works on copies with the patches in eco/ applied, each part on its own,
@@ -541,7 +542,8 @@ $(eco_dir)/src/$(1)/.patched: $(eco_dir)/src/$(1).hash
 endef
 $(foreach part,$(eco_parts),$(eval $(call eco_part,$(part))))
 
-eco-src: $(foreach part,$(eco_parts),$(eco_dir)/src/$(part)/.patched)
+eco_src_done := $(foreach part,$(eco_parts),$(eco_dir)/src/$(part)/.patched)
+eco-src: $(eco_src_done)
 
 .PHONY: eco-src
 
@@ -611,7 +613,7 @@ eco-equivalence-bad: $(eco_dir)/final.odb $(eco_dir)/synth.v
 eco_checks := eco-four-state eco-equivalence eco-equivalence-bad eco-check-floorplan-final eco-scan-shift \
   eco-flat-timing eco-clock-tree eco-antenna-strict
 
-eco-four-state: $(eco_dir)/src/rtl/.patched
+eco-four-state: $(eco_src_done)
 	for seed in 1 2 3; do DESIGN=designs/acq_eco.json SEED=$$seed tclsh scripts/four_state/run.tcl acq || exit 1; done
 
 eco-check-floorplan-final: $(eco_dir)/final.odb
@@ -634,7 +636,7 @@ eco-antenna-strict: $(BUILD)/antenna/strict.drc $(eco_dir)/final.gds
 	$(PYTHON_EXE) scripts/antenna_report.py $(BUILD)/antenna/acq_eco.lyrdb
 
 # Band clock stops and restarts on the patched RTL and on the ECO's final netlist
-eco-stop-restart: $(eco_dir)/src/rtl/.patched
+eco-stop-restart: $(eco_src_done)
 	@mkdir -p $(BUILD)/stop_restart_eco
 	DESIGN=designs/acq_eco.json OUT=$(BUILD)/stop_restart_eco tclsh scripts/stop_restart/run.tcl 2>&1 \
 	  | tee $(BUILD)/stop_restart_eco/rtl.log
