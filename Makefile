@@ -518,6 +518,31 @@ antenna-strict-bad: $(BUILD)/antenna/strict.drc $(BUILD)/search/final.gds
 
 .PHONY: antenna-strict antenna-strict-bad
 
+# SRAMs against each other
+# Sign-off's deck checks keep the kit's SRAMs as black boxes and leave out
+# markers inside them, so two SRAMs that abut are never judged against each
+# other at the partition. This probe writes the partition's SRAMs alone, as
+# placed, and runs the kit's Metal1 rules on them; the same SRAMs with a
+# channel of 2 um must pass. The partition's SRAMs abut, so the probe fails
+# on release 1.0's layout and is not one of the sign-off's own checks. The deck
+# exits non-zero on any marker; the count then judges its report, and fails too
+# where the deck wrote none.
+kit_drc = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
+sram_spacing = $(PYTHON_EXE) scripts/sram_pairs.py $(BUILD)/search/final.gds $(BUILD)/sram_spacing/$(1).gds $(2) && \
+  rm -rf $(BUILD)/sram_spacing/$(1) && \
+  { $(PYTHON_EXE) $(kit_drc) --path=$(abspath $(BUILD)/sram_spacing/$(1).gds) --topcell=search --table=metal1 \
+    --run_dir=$(abspath $(BUILD)/sram_spacing/$(1)) > $(BUILD)/sram_spacing/$(1).log 2>&1 || true; } && \
+  $(PYTHON_EXE) scripts/drc_count.py $(BUILD)/sram_spacing/$(1)/$(1)_search_metal1.lyrdb M1.b
+
+sram-spacing: $(BUILD)/search/final.gds
+	mkdir -p $(BUILD)/sram_spacing
+	$(call sram_spacing,abutted,0)
+
+sram-spacing-apart: $(BUILD)/search/final.gds
+	mkdir -p $(BUILD)/sram_spacing
+	$(call sram_spacing,apart,2)
+
+.PHONY: sram-spacing sram-spacing-apart
 
 # Release 1.1: the ECO
 # The frozen design's RTL, bench and model stay as released, so that acq-final still rebuilds
