@@ -533,6 +533,15 @@ on the east edge (R270). A turned macro is 336.46 um wide and 784.48 um tall,
 so each column is 336.46 um wide and 1,568.96 um tall. The datapath fills the
 column between them, next to the pins of all four macros.
 
+The two SRAMs of a column abut, and that breaks the kit's Metal1 spacing
+rule M1.b: each keeps its Metal1 0.06 um inside its edge, so 0.12 um stands
+where 0.18 um is needed, with 802 markers in each partition (``make
+sram-spacing``). Releases 1.0 and 1.1 carry them. Sign-off's DRC keeps the
+kit's SRAMs as black boxes and does not judge them against each other. A
+channel of at least 0.06 um between the two SRAMs of a column clears it
+(``make sram-spacing-apart`` passes with 2 um); it needs the partition
+hardened again.
+
 A strip 277 um tall runs along the south edge under both columns and holds
 the chain registers. The partition's height follows from the 4:1 top, and
 what it leaves above the SRAM stack goes to this strip rather than above the

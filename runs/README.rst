@@ -258,7 +258,8 @@ the kit deck's markers, area the level's die.
      - 0
      - +0.040 ns
      - 
-     - 3,211 M1.b and 16,384 off-grid pin markers inside the partitions
+     - 3,208 M1.b markers where the partitions' SRAMs abut, and 16,384
+       off-grid pin markers of the kit's SRAMs
      - 15.23 mm²
    * - release 1.1 ECO, whole run (``acq-eco.rst``)
      - 2976b19

@@ -139,7 +139,26 @@ Every M1.b marker lies at y = 1,139.48 um, 1,075.2 um above the partitions'
 origin, across all four of them, and the off-grid pin shapes lie inside them
 too, none near the ECO's cells. Release 1.0's runs followed the partition's
 own run and took the partition as checked, so they were never seen before.
-They are not explained yet.
+
+Both kinds come from the partition's SRAMs, not from the ECO (``make
+sram-spacing`` and the kit's offgrid rules on the same SRAMs, run at commit
+932f017 on the partition that this commit builds):
+
+- M1.b: in each column of the partition the upper SRAM stands on the lower
+  one's top edge at 1,075.28 um, with no channel. Each SRAM keeps its Metal1
+  0.06 um inside its edge, so the two leave 0.12 um between them where the
+  rule wants 0.18 um. The partition's SRAMs alone, as placed, give 802
+  markers under the kit's Metal1 rules, the first at (1,458.325, 1,075.22)
+  to (1,458.535, 1,075.34); four partitions give the 3,208 above. The same
+  SRAMs 2 um apart give none (``make sram-spacing-apart``). Sign-off's DRC
+  of the partition keeps the kit's SRAMs as black boxes and does not judge
+  the two against each other, so neither release's partition run shows it.
+  It is a fault of the partition's floorplan, in releases 1.0 and 1.1 alike,
+  and only hardening the partition again with a channel in each column
+  mends it; the ECO keeps the partition as released.
+- metal1_pin_Offgrid: the kit's SRAM cell alone, at its own origin, gives
+  1,024 of these markers; four SRAMs in each of four partitions give the
+  16,384. They are the kit macro's own shapes.
 
 After the partition's whole run in the same clone (SIGNOFF PASS, 30
 checks), the second run with ``--record`` gave SIGNOFF PASS in about 20
