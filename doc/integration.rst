@@ -63,7 +63,9 @@ extract each corner on its own.
        release 1.0)
 
 Release 1.0's views were built by its release run, a clean checkout of
-c91e69e, as the README says. The pin shapes, pin order and outline of
+c91e69e, as the README says, and release 1.1's by its own, a clean checkout
+of fad0b38, followed by ``make eco-stop-restart-netlist`` and ``make handoff
+RELEASE=1``. The pin shapes, pin order and outline of
 release 1.1 are those of release 1.0, since the ECO moves no start cell, and
 its new gates lie between registers, on no path to or from a port. A chip
 built around 1.0's abstract therefore takes 1.1's without change.

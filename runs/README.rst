@@ -271,6 +271,16 @@ the kit deck's markers, area the level's die.
      - 
      - 0
      - 15.23 mm², 104 cells added
+   * - release 1.1, clean checkout (``acq-eco.rst``)
+     - fad0b38
+     - both, and the ECO'd top
+     - GDS, SIGNOFF PASS with the release bars at all three, own checks pass
+     - +0.526, +0.894 and +0.894 ns, +0.675 ns flat
+     - 0
+     - +0.125, +0.040 and +0.040 ns, +0.040 ns flat
+     - as the rows above
+     - 0
+     - as the rows above, 104 cells added
 
 ``signoff.csv`` holds the figures of the signed-off runs, written by the
 sign-off command with ``--record``.

@@ -141,15 +141,17 @@ too, none near the ECO's cells. Release 1.0's runs followed the partition's
 own run and took the partition as checked, so they were never seen before.
 
 Both kinds come from the partition's SRAMs, not from the ECO (``make
-sram-spacing`` and the kit's offgrid rules on the same SRAMs, run at commit
-932f017 on the partition that this commit builds):
+sram-spacing`` and the kit's offgrid rules on the same SRAMs; ``make
+sram-spacing sram-spacing-apart`` ran again in the release run's clone of
+commit fad0b38, below, with the same counts):
 
 - M1.b: in each column of the partition the upper SRAM stands on the lower
   one's top edge at 1,075.28 um, with no channel. Each SRAM keeps its Metal1
   0.06 um inside its edge, so the two leave 0.12 um between them where the
   rule wants 0.18 um. The partition's SRAMs alone, as placed, give 802
-  markers under the kit's Metal1 rules, the first at (1,458.325, 1,075.22)
-  to (1,458.535, 1,075.34); four partitions give the 3,208 above. The same
+  markers under the kit's Metal1 rules, all along y = 1,075.22 to 1,075.34
+  um (one at x = 1,455.5 to 1,455.7 um); four partitions give the 3,208
+  above. The same
   SRAMs 2 um apart give none (``make sram-spacing-apart``). Sign-off's DRC
   of the partition keeps the kit's SRAMs as black boxes and does not judge
   the two against each other, so neither release's partition run shows it.
@@ -197,28 +199,93 @@ insertion, 0.263 ns skew, front end 0.134 ns, taps 0.027 ns, at the slow
 corner) and the strict antenna deck on the merged GDS (22 minutes). ``make
 eco-stop-restart eco-stop-restart-netlist`` ran the 18 stops on the patched
 RTL (23 s) and on the ECO's netlist with the partition's (667 s), both with
-resume within 8 band cycles and ``BENCH PASS``. These checks have not yet run
-with the sign-off run's parasitics, which a release run gives.
+resume within 8 band cycles and ``BENCH PASS``. The release run below ran
+them again with the sign-off run's parasitics.
 
 Hand-off views
 --------------
 
-``make handoff`` then ran in the same clone and built release 1.1's views
-(``RELEASE`` reads ``release 1.1``): the ECO'd top's GDS, abstract, timing
-models at three corners, netlist, parasitics and resolved constraints of
-both modes, with the partition's. Every resolved constraint file gave its
-original's 12 slacks, and the planted change of one value failed as it
-should. The stop and restart log was left out with a note, since it was run
-in the working build, not in that clone, so ``make handoff RELEASE=1`` was
-not run.
+In the release run's clone (below), ``make eco-stop-restart`` (51 s) and
+``make eco-stop-restart-netlist`` (1,764 s, beside a run of the CI
+command in another clone) passed again, with resume within 8
+band cycles, and ``make handoff RELEASE=1`` built release 1.1's views with the
+stop and restart log: 23 files and their ``SHA256SUMS``, ``RELEASE`` reading
+``release 1.1``, each resolved constraint file giving its original's slacks
+and the planted change failing.
+
+Before that, ``make handoff`` ran in the clone of commit 2976b19 and built
+release 1.1's views (``RELEASE`` reads ``release 1.1``): the ECO'd top's
+GDS, abstract, timing models at three corners, netlist, parasitics and
+resolved constraints of both modes, with the partition's. Every resolved
+constraint file gave its original's 12 slacks, and the planted change of one
+value failed as it should. The stop and restart log was left out with a
+note, since it was run in the working build, not in that clone, so ``make
+handoff RELEASE=1`` was not run.
+
+Release run
+-----------
+
+The first release run, in a clean clone of commit f208057, found that ``make
+signoff`` did not build the patched sources before the ECO'd top's sign-off:
+``acq_eco`` gave SIGNOFF FAIL with no files in ``build/eco/src``. Commit
+d2365a0 mended the target. The release run then made was cut off by the
+machine's restart during the own checks, after SIGNOFF PASS at all three
+configurations, so it does not count.
+
+Release 1.1's release run is ``make signoff SIGNOFF_ARGS="-j 14 --release"``
+in a clean clone of commit fad0b38, with ``build/`` linked to an empty
+folder, alone on the machine, started at 17:01 on 2026-12-24. It rebuilt
+release 1.0 and the ECO and signed off all three configurations:
+
+.. code-block:: text
+
+   SIGNOFF PASS search: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS acq: 31 passed; not applicable: frozen, rebuilt, faults
+   PASS  frozen       6 of 6 items passed, 558 s
+   PASS  drc          3 of 3 items passed, 2160 s
+   PASS  lvs          11 of 11 items passed, 2163 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS acq_eco: 32 passed; not applicable: rebuilt, faults
+
+The ``acq_eco`` figures equal the committed ``signoff.csv`` rows (the record
+check) and the tables above: setup +0.894 ns (slow) and hold +0.040 ns
+(fast) in func, +13.943 ns and +0.063 ns in shift, 104 cells added, none
+moved, 193 nets routed again, 205.45 mW, 0.629% drop, 86.7% and 85% of
+mutants caught, 37,457 cells at synthesis.
+
+Then both releases' own checks ran on the signed-off layouts, with the
+sign-off runs' parasitics, and passed, each planted fault failing:
+
+.. code-block:: text
+
+   flat-timing: PASS flat timing
+   clock-tree: PASS clock tree
+   antenna-strict: PASS antenna
+   eco-four-state: PASS four-state acq
+   eco-equivalence: ... Verdict: EQUIVALENT (exit 0) ...
+   eco-equivalence-bad: ... Verdict: INCONCLUSIVE (exit 2) ...
+   eco-check-floorplan-final: 0 failed
+   eco-scan-shift: PASS scan-shift acq
+   eco-flat-timing: PASS flat timing
+   eco-clock-tree: PASS clock tree
+   eco-antenna-strict: PASS antenna
+   signoff exit 0
+
+Flat timing of the ECO'd top with the sign-off parasitics: func +0.675 ns
+setup (slow) and +0.040 ns hold (fast), shift +13.779 ns and +0.037 ns, as
+on release 1.0's top in the same run. The flat clock tree at the slow corner:
+core_clk 2.639 ns insertion and 0.294 ns skew (limits 6.0 and 0.70 ns),
+front end 0.180 ns, taps 0.025 ns; each of the eight scan chains, 2,215
+or 2,220 flops long through the partitions, shifted its 2,310 or 2,315 bits
+out as sent. The strict antenna deck found no marker on
+either top's GDS, and took about an hour on each. ``make signoff`` ended
+with exit 0 at 21:27, 266 minutes after it started; the two strict antenna
+runs took two of those hours, and the ECO'd top's sign-off 36 minutes.
 
 Not done or weaker
 ------------------
-
-- Release 1.1's release run, ``make signoff SIGNOFF_ARGS="-j 14 --release"``
-  from a clean checkout alone on the machine followed by ``make
-  eco-stop-restart-netlist`` and ``make handoff RELEASE=1``, has not been
-  made.
 
 - The proof's planted fault ends INCONCLUSIVE, not with a counterexample.
 - The model copy in ``build/eco/src/model`` has no ``tests/cases`` beside
