@@ -120,7 +120,8 @@
       "+test=reset_all +verilator+rand+reset+2 +verilator+seed+3",
       "+test=table_full",
       "+test=constant +then=threshold",
-      "+test=pattern"
+      "+test=pattern",
+      "+test=stop_count"
     ]
   },
   "spec": "doc/interface.rst",

@@ -613,10 +613,13 @@ it, is freed when its home band stops. The test also needs the home band to
 have run without a stop since the window of the candidate's best peak,
 because the lag it starts from is tied to that window. Otherwise the
 candidate is freed when its sweep closes, with no code asked for, and its
-satellite is swept again in turn. This holds for any number of stops from
-release 1.1 on. Release 1.0 counts the stops in two bits for this, so there a
-candidate whose band stopped exactly four times (or a multiple of four) since
-that window is tested as if it had not stopped.
+satellite is swept again in turn. Any number of stops frees it, four or eight
+as well as one.
+
+Note that releases 1.0 and 1.1 differ here. Release 1.0 counted the stops in
+two bits, so a candidate whose band stopped four times (or a multiple of
+four) since that window was tested as if the band had run on. Release 1.1
+frees it, as the design does now.
 
 Resets
 ------

@@ -307,16 +307,16 @@ def test_stale_check_jobs():
 
 
 def test_stops_before_bump_jump():
-    assert [rules.stops_seen(n) for n in range(9)] == [0, 1, 2, 3, 0, 1, 2, 3, 0]
+    assert [rules.stops_seen(n) for n in range(13)] == [False] + [True] * 12
     assert rules.bump_jump_fate(0) == "tested"
     assert rules.bump_jump_fate(0, stops_while_waiting=1) == "freed at stop"
-    for stops in (1, 2, 3, 5, 6, 7):
+    for stops in (1, 2, 3, 4, 5, 7, 8, 12):
         assert rules.bump_jump_fate(stops) == "freed at close", stops
-    for stops in (4, 8):
-        assert rules.bump_jump_fate(stops) == "tested", stops
-    # two L5 resets after the best window of a two-bin sweep: its two codes and no test
-    assert rules.code_requests(2, 2) == 2
+        assert rules.bump_jump_fate(stops, stops_while_waiting=1) == "freed at close", stops
+    # two-bin sweeps: two L5 resets (rs_restart), four and eight stops (stop_count)
     assert rules.code_requests(2, 0) == 3
+    for stops in (1, 2, 4, 8):
+        assert rules.code_requests(2, stops) == 2, stops
 
 
 def main():

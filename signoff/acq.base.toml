@@ -1,4 +1,4 @@
-# Top level: modes, macros, crossings, scan and power, common to release 1.0 and its ECO
+# Top level: modes, macros, crossings, scan and power
 
 # The decks on the 15 mm2 top run several times as long as on the partition.
 patience = 4

@@ -31,16 +31,27 @@ def stale_jobs(job_states, end_index):
 
 
 def stops_seen(stops):
-    """Home band stops as the two-bit count sees them."""
-    return stops % (1 << STOP_COUNT_BITS)
+    """Whether a home band stop since the window of the best peak is seen.
+
+    The band and the candidate, from its best window on, count stops in two bits.
+    Once the two differ the candidate's count is held one step behind the band's,
+    so no number of stops brings them level again.
+    """
+    limit = 1 << STOP_COUNT_BITS
+    band = entry = 0
+    for _ in range(stops):
+        band = (band + 1) % limit
+        if entry != band:
+            entry = (band - 1) % limit
+    return entry != band
 
 
 def bump_jump_fate(stops_since_best, stops_while_waiting=0):
     """Restricted-service candidate with the bump-jump test on.
 
-    A stop while it waits for the test or is under it frees it. Otherwise a stop
+    A stop while it waits for the test or is under it frees it. Otherwise any stop
     since the window of its best peak frees it when its sweep closes, with no code
-    asked for, unless the two-bit count has wrapped back to zero.
+    asked for, and its satellite is swept again in turn.
     """
     if stops_seen(stops_since_best):
         return "freed at close"

@@ -584,6 +584,14 @@ module acq_scheduler #(
         code_valid <= 1'b0;
       end
 
+      // A window's count that differs from its band's is held one step behind it, so
+      // that no number of stops before its peak is recorded brings it level again.
+      for (int p = 0; p < 4; p++) begin
+        if (part_epoch[p] != epoch[part_band[p]]) begin
+          part_epoch[p] <= epoch[part_band[p]] - 2'd1;
+        end
+      end
+
       // window starts
       // A job on the chain in the same cycle as a first beat takes the next window.
       for (int p = 0; p < 4; p++) begin

@@ -514,6 +514,12 @@ module acq_table #(
     end else begin
       for (int i = 0; i < CAND_ENTRIES; i++) begin
 
+        // An epoch that differs from its band's is held one step behind it, so
+        // that no number of stops brings a stale entry level with its band again.
+        if (epoch[i] != band_epoch[2*band[i] +: 2]) begin
+          epoch[i] <= band_epoch[2*band[i] +: 2] - 2'd1;
+        end
+
         // best peak of the sweep
         if (peak_valid && peak_select[i] && better) begin
           mag[i] <= peak_mag;
