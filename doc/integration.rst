@@ -11,15 +11,13 @@ records are given in the Interface, and its design in the Specification.
 Hand-off views
 --------------
 
-``make handoff`` collects the views of release 1.1 below in
+``make handoff`` collects the views of the head's release below in
 ``build/handoff/``, with a ``SHA256SUMS`` list of every file in it and a
-``RELEASE`` file that names the release. Release 1.1 is release 1.0 with a
-functional ECO on the top (the Specification, "ECO for release 1.1"); the
-partition is the same. ``make handoff VIEWS=1.0`` builds release 1.0's views
-instead. The target first compares each layout's final DEF with the one that
-its sign-off run judged, and stops if they differ, so every view belongs to a
-signed-off layout. The parasitics come from those sign-off runs, which
-extract each corner on its own.
+``RELEASE`` file that names the release. The target first compares each
+layout's final DEF with the one that its sign-off run judged, and stops if
+they differ, so every view belongs to a signed-off layout. The parasitics
+come from those sign-off runs, which extract each corner on its own.
+Releases 1.0 and 1.1 build from their own commits, which the README names.
 
 .. list-table::
    :header-rows: 1
@@ -30,17 +28,16 @@ extract each corner on its own.
      - Made by
    * - top GDS, with the four partitions and the kit's cells and SRAMs merged in
      - ``acq/acq.gds``
-     - ``make eco-final``, judged by the sign-off run of
-       ``signoff/acq_eco.toml``
+     - ``make acq-final``, judged by the top's sign-off run
    * - top abstract (LEF)
      - ``acq/acq.lef``
-     - ``make eco-abstract``, from the same layout
+     - ``make acq-abstract``, from the same layout
    * - top timing models (Liberty)
      - ``acq/acq_slow.lib``, ``acq_typ.lib``, ``acq_fast.lib``
-     - ``make eco-abstract``, on that sign-off run's parasitics
+     - ``make acq-abstract``, on that sign-off run's parasitics
    * - top netlist (Verilog)
      - ``acq/acq.v``, the partitions as instances of ``search``
-     - ``make eco-final``
+     - ``make acq-final``
    * - top parasitics (SPEF)
      - ``acq/acq_slow_1p08V_125C.spef``, ``acq_typ_1p20V_25C.spef``,
        ``acq_fast_1p32V_m40C.spef``
@@ -59,16 +56,15 @@ extract each corner on its own.
        handoff-constraints``
    * - band clock stop and restart simulation of the top's netlist
      - ``acq/stop_restart_netlist.log``
-     - ``make eco-stop-restart-netlist`` (``make stop-restart-netlist`` for
-       release 1.0)
+     - ``make stop-restart-netlist``
 
 Release 1.0's views were built by its release run, a clean checkout of
-c91e69e, as the README says, and release 1.1's by its own, a clean checkout
-of fad0b38, followed by ``make eco-stop-restart-netlist`` and ``make handoff
-RELEASE=1``. The pin shapes, pin order and outline of
-release 1.1 are those of release 1.0, since the ECO moves no start cell, and
-its new gates lie between registers, on no path to or from a port. A chip
-built around 1.0's abstract therefore takes 1.1's without change.
+c91e69e, and release 1.1's by its own, a clean checkout of fad0b38. Release
+1.1 kept release 1.0's pin shapes, pin order and outline. Release 2.0 keeps
+them too: the SRAM channels lie inside both outlines, and the partition's
+pins and the top's port sides are unchanged, so a chip built around an
+earlier abstract takes 2.0's without change. 2.0's views are built by ``make
+stop-restart-netlist`` and ``make handoff RELEASE=1`` after its release run.
 
 The corners are slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast
 (1.32 V, -40 C). The kit characterizes the SRAMs' fast view at -55 C, and

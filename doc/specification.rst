@@ -152,6 +152,17 @@ bin, so a record's tag names the entry directly and no search over entries
 is needed. This path is one of the two we watch at every timing run (the
 other is the SRAM read path below).
 
+The scheduler counts the stops of each band in two bits (``epoch``). A
+partition takes its band's count when its window starts (``part_epoch``), the
+peak record carries it into the table entry that the peak improves, and a
+candidate goes to the bump-jump test only while its entry's count equals its
+band's. Two bits wrap after four stops, so the scheduler and the table both
+hold a count that differs from its band's at one below the band's, and later
+stops never bring it level again. A window start or a peak write takes
+priority over the hold. For example, a candidate whose band stops four times
+after its best window, both counts having been 0 there, keeps 3 against the
+band's 0 and is freed at the close.
+
 Partition units
 ~~~~~~~~~~~~~~~
 
@@ -529,24 +540,18 @@ Partition
 The four SRAMs of a partition stand in two columns turned a quarter turn, so
 that their pin edges face the centre. ``u_ram_ping`` stands above
 ``u_ram_pong`` on the west edge (R90) and ``u_ram_code`` above ``u_ram_mag``
-on the east edge (R270). A turned macro is 336.46 um wide and 784.48 um tall,
-so each column is 336.46 um wide and 1,568.96 um tall. The datapath fills the
-column between them, next to the pins of all four macros.
+on the east edge (R270). A turned macro is 336.46 um wide and 784.48 um tall.
+The two SRAMs of a column are parted by a channel of 10 um (SRAM channels
+below), so each column is 336.46 um wide and 1,578.96 um tall. The datapath
+fills the column between them, next to the pins of all four macros.
 
-The two SRAMs of a column abut, and that breaks the kit's Metal1 spacing
-rule M1.b: each keeps its Metal1 0.06 um inside its edge, so 0.12 um stands
-where 0.18 um is needed, with 802 markers in each partition (``make
-sram-spacing``). Releases 1.0 and 1.1 carry them. Sign-off's DRC keeps the
-kit's SRAMs as black boxes and does not judge them against each other. A
-channel of at least 0.06 um between the two SRAMs of a column clears it
-(``make sram-spacing-apart`` passes with 2 um); it needs the partition
-hardened again.
-
-A strip 277 um tall runs along the south edge under both columns and holds
+A strip 267 um tall runs along the south edge under both columns and holds
 the chain registers. The partition's height follows from the 4:1 top, and
 what it leaves above the SRAM stack goes to this strip rather than above the
 columns, because the strip lies next to the chain pins and joins the
-datapath's column at its foot, where the configuration and samples enter. Every chain pin is on the west or east edge of this
+datapath's column at its foot, where the configuration and samples enter.
+Releases 1.0 and 1.1 had no channel in the columns and a strip of 277 um.
+Every chain pin is on the west or east edge of this
 strip, and a pin and its partner on the other edge stand at the same height,
 so neighbouring partitions meet straight across a channel. Each of those edges
 carries 188 pins (68 samples, 6 code, 38 configuration, 65 peak, 11 reset
@@ -570,14 +575,53 @@ Top
 The top is a strip with a 4:1 outline. At its west end the front-end region
 holds the four ring SRAMs in two quarter-turned columns, one per band, with
 their pins facing the logic. A turned two-port macro is 385.37 um wide and
-685.49 um tall, so the two columns are 771 um wide and 1,371 um tall. The
-capture, decimation, table, validation and APB logic fills the rest of the
-region. The four partitions follow to the east with plain channels of 40 um
+685.49 um tall. The columns stand back to back with a 10 um channel between
+them and between the two SRAMs of each, so together they are 780.74 um wide
+and 1,380.98 um tall. The L5 capture and decimator stand in the strip west
+of the columns, beside the L5 ring's pins, and the S band's beside the S
+ring's pins east of them. The table, scheduler, validation and APB logic
+fill the rest of the region toward the partitions, and the code generator
+the band above the columns. Timing-driven placement alone filled the rows
+under the columns with table and scheduler logic, whose wires then crossed
+east through the corner south-east of the S column, where global routing
+overflowed (the floorplan review's F4). Those rows are therefore held to 30%
+density, and placement at the top is also routability-driven. The four partitions follow to the east with plain channels of 40 um
 between them, and a 40 um channel under the partitions carries the clock
 trunk and the released core reset. The west pins are at the front-end region,
 the result pins on the north edge above it, and the APB, ``rs_`` and test
 pins on the south edge below it, ``scan_in`` and ``scan_out`` among them. Signals use up to TopMetal1 and power uses TopMetal1 and
 TopMetal2.
+
+SRAM channels
+~~~~~~~~~~~~~
+
+Every two SRAMs that face each other stand 10 um apart, at both levels. In
+releases 1.0 and 1.1 the two SRAMs of each partition column abutted, and so
+did the ring columns and the two SRAMs of each ring column. The kit's SRAMs
+keep their metal close to their edges (Metal1 0.06 um inside, Metal2 0.03 um
+inside the two-port macro's long side, Metal3 at its short edges), so abutted
+macros broke the spacing rules M1.b and M2.b and merged Metal3 shapes of two
+macros. Sign-off keeps the kit's SRAMs as black boxes and never saw it; the
+SRAM seam check (``make sram-seams``) stands in for it.
+
+The width is set as follows.
+
+* The kit's rules on the facing edges need at most 0.6 um: the wide-metal
+  spacing of Metal1 to Metal5 (M1.f, Mn.f). The SRAMs draw nothing above
+  Metal4.
+* The halo on the SRAMs' other sides is 10 um, and no row stands within it.
+  A channel of one halo is therefore free of rows with no blockage of its
+  own, and it holds no cell that needs a tap or a route into a closed
+  corner.
+* The straps that cross the channel stay on their pitch: TopMetal1 in the
+  partition and at the top, the partition's 1.8 um Metal5 straps, and the
+  top's 12 um TopMetal2 straps. Each SRAM's supply pins take vias of the
+  grid within its own outline, so none is fed through its neighbour.
+
+A channel of one side halo, 10 um, meets all three. In the partition it
+takes 10 um off the feedthrough strip (277 to 267 um, against its least of
+120 um), and at the top it takes 10 um of the front-end region's width
+from the logic, with the outline unchanged.
 
 Outline
 ~~~~~~~
@@ -595,8 +639,8 @@ count as the top's own area.
 * The partition's height is the strip's core height less the trunk channel,
   and its width is ``A`` over that height.
 * The front-end region takes what is left of the width.
-* The SRAM stack and the feedthrough strip must fit the partition's height
-  with real halos.
+* The SRAM stack, with its channel, and the feedthrough strip must fit the
+  partition's height with real halos.
 
 The plan also stated the strip as ``4A + C / 0.52`` plus the channels. Sized
 that way, the top would read about 43% by the utilization rule, so we keep
@@ -773,10 +817,19 @@ at synthesis, and the top was laid out and signed off again.
 
 A third fault was found after release 1.0: a restricted-service candidate
 whose home band stopped four times since its best window was tested as if
-the band had run on (Interface, Band stops). Release 1.0 keeps its RTL, and
-the fix is made as a functional ECO on its routed top for release 1.1 (ECO
-for release 1.1 below). The RTL, bench and model changes stand as patches in
-``eco/``, which the build applies to copies.
+the band had run on (Interface, Band stops). Release 1.0 kept its RTL, and
+the fix was made as a functional ECO on its routed top for release 1.1 (ECO
+for release 1.1 below), with the RTL, bench and model changes kept as
+patches beside the frozen sources.
+
+The fourth change puts that fix into the RTL for release 2.0, whose top is
+laid out again. Its reason is ``+test=stop_count`` of the top bench, which
+fails on release 1.0's RTL, where each of its two candidates asks for a third
+code (the bump-jump test's), and passes on the new RTL. The scheduler's
+window counts and the table's entry counts are held behind their band's as
+described under Top units. Synthesized side by side with the same scripts,
+release 1.0's RTL gives 37,344 cells of the top's own logic and the new RTL
+37,465, so the change adds 121 cells. The partition is unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -910,8 +963,123 @@ parasitics and 5% OCV.
 
 Port budgets are in the Integration notes.
 
+Spare cells
+-----------
+
+From release 2.0 each level carries spare gates, so that a later fix can be
+made in metal alone, where release 1.1 needed new base layers for its 104
+cells. The spares stand in small groups spread evenly over the level's
+standard-cell area. At the top that is the front-end region west of the
+partitions, and in the partition its rows outside the SRAM halos. The inputs
+of each group are tied low to a ``sg13g2_tielo`` of its own, and the outputs
+are left open. A fix lifts the inputs it needs off the tie net and wires the
+gates in.
+
+The cells' Liberty fanout limit is 8, so one tie cell serves at most eight
+inputs, which is four small gates. The groups take three kinds in turn
+(``sg13g2_`` cells):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group of a cycle
+     - Cells
+     - Inputs
+   * - first
+     - ``mux2_1``, ``xor2_1``, ``nor2_1``, ``buf_2``
+     - 8
+   * - second
+     - ``mux2_1``, ``xor2_1``, ``nor2_1``, ``inv_1``
+     - 8
+   * - third
+     - ``xor2_1``, ``xnor2_1``, ``nand2_1``, ``inv_1``
+     - 7
+
+A cycle of three groups holds the two multiplexers, three XORs, two NORs and
+one XNOR that release 1.1 added for each count, a buffer for a signal that
+needs a copy, and two inverters and a NAND for other fixes. It takes
+158 um² with its tie cells.
+
+The top's set is sized on release 1.1's change, which needed 12 cycles'
+worth of gates and 8 buffers among the count registers of the table and the
+scheduler. These two units hold 43% of the front end's registers (2,928 of
+6,844), spread over most of its logic east of and below the ring columns.
+In a test build of release 2.0 with 48 cycles (144 groups, about 115 um
+apart), 53 groups had one of their registers as the nearest, so some 17
+cycles stand among the table and the scheduler, against the 12 that the
+change needs.
+
+The 12 counts sit close together near the east end of the front end (in
+that build the middles of their registers lie within about 270 by 260 um),
+so not every gate can take the spare beside it. We put each of the 104 gates
+at the middle of its count's two registers and matched it to a spare of its
+own kind, so that the longest distance was as short as it could be. Measured
+along x and y, 79 gates found one within 300 um and all within 410 um. At
+the slow corner 400 um of wire (about 70 fF) slows a ``_1`` gate by up to
+about 0.6 ns, and the paths from the count registers had 2.9 ns of setup
+slack at placement.
+
+A fix in the partition cannot be foreseen, so its set is a share of its
+cells: about 1% of its 28,400 placed cells, which is 24 cycles (72 groups,
+about 147 um apart).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - ``search``
+     - ``acq``
+   * - ``sg13g2_mux2_1``
+     - 48
+     - 96
+   * - ``sg13g2_xor2_1``
+     - 72
+     - 144
+   * - ``sg13g2_nor2_1``
+     - 48
+     - 96
+   * - ``sg13g2_xnor2_1``
+     - 24
+     - 48
+   * - ``sg13g2_nand2_1``
+     - 24
+     - 48
+   * - ``sg13g2_inv_1``
+     - 48
+     - 96
+   * - ``sg13g2_buf_2``
+     - 24
+     - 48
+   * - spare gates
+     - 288
+     - 576
+   * - ``sg13g2_tielo``, one a group
+     - 72
+     - 144
+   * - area, and its share of the utilization
+     - 3,790 um², 0.14 points
+     - 7,580 um², 0.21 points
+
+There are no spare flip-flops. A flop under dont_touch stops the clock tree
+builder, and a flop that no tree reaches fails sign-off, so a fix that needs
+a new register still needs base layers.
+
+The spares are inserted after global placement and before the design
+repair, on a staggered grid that is drawn closer until enough of its points
+fall on free rows, clear of halos, channels and blockages. Every spare, its
+tie cell and its tie net are under dont_touch, so the repair, buffering and
+later stages keep them, and the legalizer moves them onto free sites. A
+spare is named ``spare_<group>_<cell>`` (``spare_12_mux2_1``), and its tie
+net ``spare_<group>_low``. ``make search-picture-spares
+acq-picture-spares`` marks them on each level (``runs/search-spares.png``,
+``runs/acq-spares.png``). Both pictures are from the test build and will be
+redrawn on the final layouts.
+
 ECO for release 1.1
 -------------------
+
+Release 2.0 carries the same change in its RTL (RTL freeze above), and this
+section records how release 1.1 was made from release 1.0's routed top.
 
 Release 1.0 counts band stops in two bits for each band (the scheduler's
 ``epoch``). A partition takes its band's count when its window starts
@@ -935,9 +1103,9 @@ cycles later. A stop is seen only after 64 cycles without a write, so at
 most one stop falls into either, and one stop always shows.
 
 The change is written into release 1.0's routed database by query
-(``flow/acq/eco.tcl``). Each count register takes its old next-state logic
-with its own output replaced by the new value, which eight gates compute
-from the count, its band bit and the two band counts:
+(``flow/acq/eco.tcl`` of commit fad0b38). Each count register takes its old
+next-state logic with its own output replaced by the new value, which eight
+gates compute from the count, its band bit and the two band counts:
 
 .. list-table::
    :header-rows: 1

@@ -393,3 +393,291 @@ proc sram_strap_offset {pitch width} {
     $best_offset $best_margin [llength $bands]]
   return $best_offset
 }
+
+# Buffers and tie nets
+proc is_buffer {inst} {
+  regexp {^sg13g2_buf_\d+$} [[$inst getMaster] getName]
+}
+
+# Loads past the buffers of a net, which are taken out and their loads joined to the net
+proc strip_buffers {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {![is_buffer $inst]} {
+      lappend loads $iterm
+      continue
+    }
+    set output [$inst findITerm X]
+    set inner [$output getNet]
+    odb::dbInst_destroy $inst
+    if {$inner eq "NULL"} {
+      continue
+    }
+    foreach load [strip_buffers $inner] {
+      $load disconnect
+      $load connect $net
+      lappend loads $load
+    }
+    odb::dbNet_destroy $inner
+  }
+  return $loads
+}
+
+# Timing-driven placement buffers the tie nets too, although they carry constants.
+# Each tie net loses its buffers, and its loads are listed.
+proc strip_tie_buffers {} {
+  global tie_high tie_low
+  set tie_cells [lmap inst [[ord::get_db_block] getInsts] {
+    expr {[[$inst getMaster] getName] in [list [lindex $tie_high 0] [lindex $tie_low 0]] ? $inst : [continue]}
+  }]
+  foreach inst $tie_cells {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        puts "tie net [[$iterm getNet] getName]: [llength [strip_buffers [$iterm getNet]]] loads"
+      }
+    }
+  }
+}
+
+# Loads of a net and the buffers on the way to them: {loads buffers}
+proc loads_through_buffers {net} {
+  set loads 0
+  set buffers 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {![is_buffer $inst] || [[$inst findITerm X] getNet] eq "NULL"} {
+      incr loads
+      continue
+    }
+    lassign [loads_through_buffers [[$inst findITerm X] getNet]] inner_loads inner_buffers
+    incr loads $inner_loads
+    incr buffers [expr {$inner_buffers + 1}]
+  }
+  return [list $loads $buffers]
+}
+
+# Tie cells of each kind, the most loads behind one and the buffers on their nets.
+# Spare ties, under dont_touch, are counted apart.
+proc report_tie_nets {} {
+  global tie_high tie_low
+  set masters [list [lindex $tie_low 0] [lindex $tie_high 0]]
+  foreach kind [concat $masters spare] {
+    set cells($kind) 0
+    set buffers($kind) 0
+    set worst($kind) {none 0 0}
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master ni $masters} {
+      continue
+    }
+    set kind [expr {[$inst isDoNotTouch] ? "spare" : $master}]
+    incr cells($kind)
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      lassign [loads_through_buffers [$iterm getNet]] loads count
+      incr buffers($kind) $count
+      if {$loads > [lindex $worst($kind) 1]} {
+        set worst($kind) [list [[$iterm getNet] getName] $loads $count]
+      }
+    }
+  }
+  foreach kind [concat $masters spare] {
+    lassign $worst($kind) name loads count
+    puts [format "tie cells %s: %d, %d buffers on their nets, most loads %d on %s through %d buffers" \
+      $kind $cells($kind) $buffers($kind) $loads $name $count]
+  }
+}
+
+# Spare cells
+# Places for count groups of the given width (DBU), spread evenly over the rows of a
+# region {x0 y0 x1 y1} in microns, clear of blockages: {pitch {x y orient} ...}
+proc spare_places {count width region} {
+  global site_width
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set core [$block getCoreArea]
+  set site [expr {round($site_width * $dbu)}]
+  lassign [lmap value $region {expr {round($value * $dbu)}}] x0 y0 x1 y1
+
+  # Row pieces inside the region, by height
+  set rows [dict create]
+  set area 0.0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set left [expr {max([$box xMin], $x0)}]
+    set right [expr {min([$box xMax], $x1)}]
+    if {$right - $left < $width || [$box yMin] < $y0 || [$box yMax] > $y1} {
+      continue
+    }
+    dict lappend rows [$box yMin] [list $left $right [$row getOrient] [$box dy]]
+    set area [expr {$area + double($right - $left) * [$box dy]}]
+  }
+  set blockages [lmap blockage [$block getBlockages] {$blockage getBBox}]
+  set heights [lsort -integer [dict keys $rows]]
+  if {[llength $heights] == 0} {
+    error "no rows for spare cells in [join $region { }]"
+  }
+
+  # A staggered grid, drawn closer until enough of its points land on free rows
+  set pitch [expr {sqrt($area / $count)}]
+  while {1} {
+    if {$pitch < $width} {
+      error "no room for $count spare groups in [join $region { }]"
+    }
+    set places {}
+    set line 0
+    for {set y [expr {$y0 + $pitch / 2}]} {$y < $y1} {set y [expr {$y + $pitch}]} {
+      set row_y [lindex $heights [expr {max(0, [lsearch -integer -bisect $heights [expr {round($y)}]])}]]
+      incr line
+      if {round($y) < $row_y || round($y) >= $row_y + [lindex [dict get $rows $row_y] 0 3]} {
+        continue
+      }
+      set start [expr {$x0 + ($line % 2 ? $pitch : $pitch / 2)}]
+      for {set x $start} {$x < $x1} {set x [expr {$x + $pitch}]} {
+        set x_site [expr {[$core xMin] + ((round($x) - [$core xMin]) / $site) * $site}]
+        foreach piece [dict get $rows $row_y] {
+          lassign $piece left right orient height
+          if {$x_site < $left || $x_site + $width > $right} {
+            continue
+          }
+          set free 1
+          foreach box $blockages {
+            if {$x_site < [$box xMax] && [$box xMin] < $x_site + $width && $row_y < [$box yMax] && [$box yMin] < $row_y + $height} {
+              set free 0
+            }
+          }
+          if {$free} {
+            lappend places [list $x_site $row_y $orient]
+          }
+        }
+      }
+    }
+    if {[llength $places] >= $count} {
+      break
+    }
+    set pitch [expr {$pitch * 0.97}]
+  }
+
+  # An even choice of count places, in the order of the grid
+  set chosen {}
+  for {set index 0} {$index < $count} {incr index} {
+    lappend chosen [lindex $places [expr {$index * [llength $places] / $count}]]
+  }
+  return [list [expr {$pitch / $dbu}] $chosen]
+}
+
+# Groups of spare gates, the groups of the cycle in turn, each with its inputs on a
+# tie cell of its own and its outputs open. Every spare, tie cell and tie net is put
+# under dont_touch once wired, so that repair and the later stages keep them, and the
+# legalizer moves them onto free sites. The region defaults to the core.
+proc insert_spares {count cycle tie fanout {region {}}} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  lassign $tie tie_name tie_pin
+  if {[llength $region] == 0} {
+    set core [$block getCoreArea]
+    set region [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {expr {double($value) / $dbu}}]
+  }
+
+  # Widest group, and no more inputs in any than the tie cell may drive
+  set width 0
+  foreach group $cycle {
+    set group_width [[$db findMaster $tie_name] getWidth]
+    set inputs 0
+    foreach name $group {
+      set master [$db findMaster $name]
+      if {$master eq "NULL"} {
+        error "no cell $name for the spares"
+      }
+      incr group_width [$master getWidth]
+      foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+          incr inputs
+        }
+      }
+    }
+    if {$inputs > $fanout} {
+      error "spare group {$group} has $inputs inputs, more than a tie cell's $fanout"
+    }
+    set width [expr {max($width, $group_width)}]
+  }
+
+  lassign [spare_places $count $width $region] pitch places
+  set kinds [dict create]
+  set index 0
+  foreach place $places {
+    lassign $place x y orient
+    set group [lindex $cycle [expr {$index % [llength $cycle]}]]
+    set cells {}
+    foreach name [concat $tie_name $group] {
+      set inst [odb::dbInst_create $block [$db findMaster $name] spare_${index}_[regsub {^sg13g2_} $name {}]]
+      $inst setOrient $orient
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      set x [expr {$x + [[$inst getMaster] getWidth]}]
+      lappend cells $inst
+      dict incr kinds $name
+    }
+    set net [odb::dbNet_create $block spare_${index}_low]
+    [[lindex $cells 0] findITerm $tie_pin] connect $net
+    foreach inst [lrange $cells 1 end] {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm connect $net
+        }
+      }
+    }
+    foreach object [concat $cells $net] {
+      $object setDoNotTouch 1
+    }
+    incr index
+  }
+  global_connect
+  puts [format "spare cells: %d groups at a pitch of %.0f um in %.1f %.1f %.1f %.1f um" $count $pitch {*}$region]
+  dict for {name number} $kinds {
+    puts "spare cells $name: $number"
+  }
+  return $kinds
+}
+
+# Every spare, tie cell and tie net must still stand, under dont_touch and placed.
+proc check_spares {kinds} {
+  set block [ord::get_db_block]
+  set found [dict create]
+  set faults {}
+  foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} {
+      continue
+    }
+    dict incr found [[$inst getMaster] getName]
+    if {![$inst isDoNotTouch] || [$inst getPlacementStatus] ne "PLACED"} {
+      lappend faults "[$inst getName] is [$inst getPlacementStatus][expr {[$inst isDoNotTouch] ? {} : { without dont_touch}}]"
+    }
+  }
+  foreach net [$block getNets] {
+    if {[string match spare_* [$net getName]] && ![$net isDoNotTouch]} {
+      lappend faults "net [$net getName] without dont_touch"
+    }
+  }
+  dict for {name number} [dict merge [dict map {name number} $found {expr 0}] $kinds] {
+    set there [expr {[dict exists $found $name] ? [dict get $found $name] : 0}]
+    if {$there != $number} {
+      lappend faults "$there of $number $name"
+    }
+  }
+  if {[llength $faults] > 0} {
+    error "spare cells lost or loose: [join [lrange $faults 0 9] {; }]"
+  }
+  puts "spare cells: [tcl::mathop::+ {*}[dict values $kinds]] in place under dont_touch"
+}

@@ -7,16 +7,29 @@ open_stage 4_stitch
 set_routing_layers -signal $signal_layers
 
 global_placement -timing_driven -density $place_density
+
+# Tie nets
+# As at the top, the tie nets lose the buffers of timing-driven placement, and the
+# tie cell repair ahead of the design repair puts a tie cell beside each load, which
+# the design repair then merges into ties of at most the fanout limit.
+strip_tie_buffers
+
+# Spare cells
+set spares [insert_spares $spare_groups $spare_cycle $tie_low $spare_tie_fanout]
+
+# Repair
 estimate_parasitics -placement
+repair_tie_fanout [lindex $tie_low 0]/[lindex $tie_low 1]
+repair_tie_fanout [lindex $tie_high 0]/[lindex $tie_high 1]
 repair_design
-repair_tie_fanout -separation 5 [lindex $tie_low 0]/[lindex $tie_low 1]
-repair_tie_fanout -separation 5 [lindex $tie_high 0]/[lindex $tie_high 1]
 release_read_registers
 detailed_placement
 check_placement
 
 # Checks
 estimate_parasitics -placement
+check_spares $spares
+report_tie_nets
 check_endpoints
 check_macros
 check_supplies

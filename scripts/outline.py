@@ -23,10 +23,8 @@ TOP_MARGIN_X = 20.16
 TOP_MARGIN_Y = 22.68
 PARTITION_MARGIN_X = 4.80
 PARTITION_MARGIN_Y = 3.78
-SRAM_STACK = 2 * 784.48
 SRAM_HALO = 10.0
 STRIP_MIN = 120.0
-RING_COLUMNS = (771.0, 1371.0)
 ROW = 3.78
 SITE = 0.48
 
@@ -77,6 +75,14 @@ def partition_for(core_height, partition_core):
     return width, height
 
 
+def sram_channel():
+    """Channel between neighbouring SRAMs, which both levels must set alike."""
+    channels = {level: settings(path).get("sram_channel") for level, path in SETTINGS.items()}
+    if None in channels.values() or len(set(channels.values())) != 1:
+        sys.exit(f"FAIL outline: sram_channel differs or is missing: {channels}")
+    return channels["search"]
+
+
 def free_area(die_height, partition_core):
     core_height = die_height - 2 * TOP_MARGIN_Y
     core_width = ASPECT * die_height - 2 * TOP_MARGIN_X
@@ -90,6 +96,9 @@ def main():
              ("RM_IHPSG13_1P_1024x64_c2_bm_bist", "RM_IHPSG13_2P_1024x32_c2_bm_bist")]
     areas = lef_areas(lefs)
     cells = routed_cells(sys.argv[3])
+    channel = sram_channel()
+    sram_stack = 2 * 784.48 + channel
+    ring_columns = (2 * 385.37 + channel, 2 * 685.49 + channel)
 
     # Content of each level
     partition_srams, partition_count = sram_area(sys.argv[1], areas)
@@ -125,7 +134,7 @@ def main():
     die_width = core_width + 2 * TOP_MARGIN_X
     front_width = core_width - PARTITIONS * (partition_width + CHANNEL)
     trunk = core_height - partition_height
-    strip = partition_height - 2 * PARTITION_MARGIN_Y - SRAM_STACK - SRAM_HALO
+    strip = partition_height - 2 * PARTITION_MARGIN_Y - sram_stack - SRAM_HALO
     partition_die = partition_width * partition_height
     partition_core_area = (partition_width - 2 * PARTITION_MARGIN_X) * (partition_height - 2 * PARTITION_MARGIN_Y)
     top_die = die_width * die_height
@@ -133,7 +142,7 @@ def main():
 
     print(f"partition outline {partition_width:.2f} x {partition_height:.2f} um, die {partition_die:.0f} um2, "
           f"{100 * partition_content / partition_core_area:.1f}% of its core")
-    print(f"partition feedthrough strip {strip:.1f} um under the SRAM stack of {SRAM_STACK:.2f} um")
+    print(f"partition feedthrough strip {strip:.1f} um under the SRAM stack of {sram_stack:.2f} um")
     print(f"top die {die_width:.2f} x {die_height:.2f} um, {aspect:.3f}:1, {top_die:.0f} um2")
     print(f"top core {core_width:.2f} x {core_height:.2f} um, trunk channel {trunk:.2f} um, "
           f"front end {front_width:.2f} um")
@@ -147,7 +156,7 @@ def main():
         faults.append(f"the strip is {aspect:.3f}:1, not {ASPECT:.0f}:1 within {ASPECT_TOLERANCE:.0%}")
     if strip < STRIP_MIN:
         faults.append(f"the feedthrough strip of {strip:.0f} um is under {STRIP_MIN:.0f} um")
-    if front_width < RING_COLUMNS[0] or core_height < RING_COLUMNS[1]:
+    if front_width < ring_columns[0] or core_height < ring_columns[1]:
         faults.append("the ring SRAM columns do not fit the front end")
     if partition_die > DIE_AREA_MAX["search"]:
         faults.append(f"the partition's die of {partition_die:.0f} um2 exceeds {DIE_AREA_MAX['search']:.0f} um2")

@@ -78,13 +78,15 @@ $trunk_blockage setSoft
 set sram_master [[ord::get_db] findMaster $sram_ring]
 set sram_width [expr {[$sram_master getHeight] / 1000.0}]
 set sram_height [expr {[$sram_master getWidth] / 1000.0}]
-set stack [expr {2 * $sram_height}]
-set columns_x [expr {$core_x0 + round(($front_end_width - 2 * $sram_width) * $west_logic_share / $site_width) * $site_width}]
+set stack [expr {2 * $sram_height + $sram_channel}]
+set columns_width [expr {2 * $sram_width + $sram_channel}]
+set columns_x [expr {$core_x0 + round(($front_end_width - $columns_width) * $west_logic_share / $site_width) * $site_width}]
 set columns_y [expr {round(($core_y0 + ($core_y1 - $core_y0 - $stack) / 2) / $row_height) * $row_height}]
-foreach {names x orientation} [list $west_column $columns_x R270 $east_column [expr {$columns_x + $sram_width}] R90] {
-  set y [expr {$columns_y + $stack}]
+set east_x [expr {$columns_x + $sram_width + $sram_channel}]
+foreach {names x orientation} [list $west_column $columns_x R270 $east_column $east_x R90] {
+  set y [expr {$columns_y + $stack + $sram_channel}]
   foreach name $names {
-    set y [expr {$y - $sram_height}]
+    set y [expr {$y - $sram_channel - $sram_height}]
     place_macro -macro_name [find_macro $sram_ring $name] -location [list $x $y] -orientation $orientation
   }
 }
@@ -115,7 +117,7 @@ place_pin -pin_name core_clk -layer $clock_pin_layer -location [list $middle 0] 
 
 # The north and south pins serve the logic east of the ring columns. Spread under the columns
 # too, their wires crowded round the columns' south-east corner in global routing.
-set logic_x0 [expr {$columns_x + 2 * $sram_width + $sram_halo_pin}]
+set logic_x0 [expr {$columns_x + $columns_width + $sram_halo_pin}]
 set_io_pin_constraint -pin_names $west -region left:*
 set_io_pin_constraint -pin_names $north -region [format "top:%.2f-%.2f" $logic_x0 $front_end_x1]
 set_io_pin_constraint -pin_names $south -region [format "bottom:%.2f-%.2f" $logic_x0 $front_end_x1]

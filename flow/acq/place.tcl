@@ -6,43 +6,31 @@ source flow/acq/settings.tcl
 open_stage 4_stitch
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-global_placement -timing_driven -density $place_density
+# Rows under the ring columns
+# Filled with table and scheduler logic, they sent its wires east through the corner
+# south-east of the S column, where global routing overflowed by some 450 tracks, so
+# they are held to a low density for placement.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set column_boxes [lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] getName] eq $sram_ring ? [$inst getBBox] : [continue]}
+}]
+set dbu [$block getDefUnits]
+set under_columns [odb::dbBlockage_create $block \
+  [expr {[tcl::mathfunc::min {*}[lmap box $column_boxes {$box xMin}]] - round($sram_halo_pin * $dbu)}] [$core yMin] \
+  [expr {[tcl::mathfunc::max {*}[lmap box $column_boxes {$box xMax}]] + round($sram_halo_pin * $dbu)}] \
+  [expr {[tcl::mathfunc::min {*}[lmap box $column_boxes {$box yMin}]] - round($sram_halo_side * $dbu)}]]
+$under_columns setMaxDensity $under_columns_density
+
+# Routability-driven placement spreads the logic further from that corner, where
+# timing-driven placement alone overflowed by 2,040 tracks and the detours took the
+# front end's clock skew to 0.25 ns.
+global_placement -timing_driven -routability_driven -density $place_density
 
 # Buffer trees
 # Timing-driven placement strings the scan enable and the resets, which have
 # slack to spare, into chains of single buffers up to 66 deep (16 ns on scan_en).
 # Each of these nets loses its buffers and gets a tree built by position instead.
-proc is_buffer {inst} {
-  regexp {^sg13g2_buf_\d+$} [[$inst getMaster] getName]
-}
-
-# Loads past the buffers of a net, which are taken out and their loads joined to the net
-proc strip_buffers {net} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {![is_buffer $inst]} {
-      lappend loads $iterm
-      continue
-    }
-    set output [$inst findITerm X]
-    set inner [$output getNet]
-    odb::dbInst_destroy $inst
-    if {$inner eq "NULL"} {
-      continue
-    }
-    foreach load [strip_buffers $inner] {
-      $load disconnect
-      $load connect $net
-      lappend loads $load
-    }
-    odb::dbNet_destroy $inner
-  }
-  return $loads
-}
 
 # Groups of at most fanout loads, each {iterm x y}, split at the median across the longer side
 proc split_loads {loads fanout} {
@@ -164,17 +152,16 @@ foreach name $tree_roots {
 # buffers that carry constants. They are taken out, and the tie cell repair
 # ahead of the design repair puts a tie cell beside each load, which the design
 # repair then merges into ties of at most the fanout limit.
-set tie_cells [lmap inst [$block getInsts] {
-  expr {[[$inst getMaster] getName] in [list [lindex $tie_high 0] [lindex $tie_low 0]] ? $inst : [continue]}
-}]
-foreach inst $tie_cells {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      puts "tie net [[$iterm getNet] getName]: [llength [strip_buffers [$iterm getNet]]] loads"
-    }
-  }
-}
+strip_tie_buffers
 global_connect
+
+# Spare cells
+# The top's own logic stands in the front end alone.
+set core [$block getCoreArea]
+set dbu [$block getDefUnits]
+set front_end [list [expr {[$core xMin] / double($dbu)}] [expr {[$core yMin] / double($dbu)}] \
+  [expr {[$core xMin] / double($dbu) + $front_end_width}] [expr {[$core yMax] / double($dbu)}]]
+set spares [insert_spares $spare_groups $spare_cycle $tie_low $spare_tie_fanout $front_end]
 
 # Port buffers
 # Each port that switches meets a buffer first, so that the level above sees one
@@ -200,6 +187,8 @@ check_placement
 
 # Checks
 estimate_parasitics -placement
+check_spares $spares
+report_tie_nets
 check_endpoints
 check_macros
 check_supplies

@@ -22,15 +22,18 @@ set channel 40.0
 set trunk 40.0
 
 # Each band's ring pair stands in one quarter-turned column, the two columns back
-# to back with their pins facing the logic on either side.
+# to back with their pins facing the logic on either side. A channel as wide as the
+# SRAMs' side halo parts the columns and the two SRAMs of each column.
 set west_column {u_band_l5.*u_ram_odd u_band_l5.*u_ram_even}
 set east_column {u_band_s.*u_ram_odd u_band_s.*u_ram_even}
 # The strip west of the columns holds only the L5 band's logic. At a share of 0.35 the
 # placer filled it with the code generator, whose 600 wires to the registers east of the
 # columns then crowded round them.
 set west_logic_share 0.12
+set under_columns_density 30
 set sram_halo_pin 15.0
 set sram_halo_side 10.0
+set sram_channel 10.0
 set partition_halo [list $channel 0.0]
 
 set pin_layers_vertical {Metal2 Metal4}
@@ -85,3 +88,15 @@ set skew_step 0.09
 array set clock_insertion {core_clk 6.0 l5_clk 3.5 s_clk 3.5 apb_clk 3.5}
 array set clock_skew {core_clk 0.2 l5_clk 0.5 s_clk 0.5 apb_clk 0.5}
 set tap_skew 0.2
+
+# Spare cells
+# Enough that the spares near the table and the scheduler can make release 1.1's
+# change again, in groups of four gates on a tie cell each. The groups take the
+# three kinds of the cycle in turn.
+set spare_groups 144
+set spare_cycle {
+  {sg13g2_mux2_1 sg13g2_xor2_1 sg13g2_nor2_1 sg13g2_buf_2}
+  {sg13g2_mux2_1 sg13g2_xor2_1 sg13g2_nor2_1 sg13g2_inv_1}
+  {sg13g2_xor2_1 sg13g2_xnor2_1 sg13g2_nand2_1 sg13g2_inv_1}
+}
+set spare_tie_fanout 8

@@ -30,16 +30,17 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 }
 
 # SRAM columns
-# Each column stands flush with the north and outer core edges, upper macro first.
+# Each column stands flush with the north and outer core edges, upper macro first,
+# with a channel between its two SRAMs.
 set sram_master [[ord::get_db] findMaster $sram_search]
 set sram_height [expr {[$sram_master getWidth] / 1000.0}]
 set sram_width [expr {[$sram_master getHeight] / 1000.0}]
 
 proc place_column {names x orientation} {
-  global block sram_search sram_height core_y1
-  set y $core_y1
+  global block sram_search sram_height sram_channel core_y1
+  set y [expr {$core_y1 + $sram_channel}]
   foreach name $names {
-    set y [expr {$y - $sram_height}]
+    set y [expr {$y - $sram_channel - $sram_height}]
     set found {}
     foreach inst [$block getInsts] {
       if {[[$inst getMaster] getName] eq $sram_search && [string match *$name* [$inst getName]]} {

@@ -12,6 +12,8 @@ set core_margin_y 3.78
 # outer side is flush with the core edge.
 set sram_halo_pin 15.0
 set sram_halo_side 10.0
+# The two SRAMs of a column stand one halo apart, so that no edge of one meets the other.
+set sram_channel 10.0
 # The height that the 4:1 top gives beyond the SRAM stack goes to the feedthrough strip,
 # which joins the datapath's column at its foot and lies next to the chain pins.
 set strip_min 120.0
@@ -44,3 +46,14 @@ set sync_first_stage {}
 
 # Placement
 set place_density 0.62
+
+# Spare cells
+# About 1% of the partition's placed cells, in groups of four gates on a tie cell each.
+# The groups take the three kinds of the cycle in turn.
+set spare_groups 72
+set spare_cycle {
+  {sg13g2_mux2_1 sg13g2_xor2_1 sg13g2_nor2_1 sg13g2_buf_2}
+  {sg13g2_mux2_1 sg13g2_xor2_1 sg13g2_nor2_1 sg13g2_inv_1}
+  {sg13g2_xor2_1 sg13g2_xnor2_1 sg13g2_nand2_1 sg13g2_inv_1}
+}
+set spare_tie_fanout 8
