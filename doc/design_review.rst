@@ -278,10 +278,15 @@ routed layouts of commit bcd10ed). Rows F1 to F9 are the findings.
        ring pin face is the densest band (68.0% and 63.1%), with no density
        limit as the partition has.
      - medium
-     - None. Every edge keeps free tracks and detailed routing is clean at
-       both outlines. A 60% limit at the pin faces or columns flush with an
-       edge would move the pocket under the columns.
-     - Open. The router's check in the top's sign-off run passes.
+     - Fixed in release 2.0. The hot spot came from table and scheduler
+       logic that placement put in the rows under the ring columns, whose
+       wires crossed east through that corner. A soft blockage keeps logic
+       out of those rows during placement, and placement at the top is
+       routability-driven. Global routing overflow fell from 614 tracks to
+       290, none of them in that corner, and the largest pocket left is 43
+       tracks in the west strip. Routability-driven placement alone gave
+       509, and a hard blockage 358.
+     - The top's global routing log (GRT-9010) and congestion report.
    * - F5
      - ``rst_in_n`` of ``u_search_0`` is one leaf of the front end's reset
        tree and arrives about 4.0 ns after the partition's tap, while the
@@ -308,9 +313,9 @@ routed layouts of commit bcd10ed). Rows F1 to F9 are the findings.
      - Fixed at the top (commit efa2d8c). The buffers on tie nets are taken
        out after global placement and the tie cells are split before the
        design repair, which merges them into 1,422 tie cells of at most 8
-       loads. In the partition one tie net still reaches 65 loads through 10
-       buffers, which times no path.
-     - The top's placement log lists each tie net's loads.
+       loads. In release 2.0 the partition does the same, and no tie net of
+       either level carries a buffer (one had reached 65 loads through 10).
+     - Each level's placement log lists its tie nets' loads and buffers.
    * - F8
      - Figures of the Floorplan section, as the review was given it, did
        not all follow from the layout: the outline was derived from

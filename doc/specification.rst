@@ -555,8 +555,8 @@ Every chain pin is on the west or east edge of this
 strip, and a pin and its partner on the other edge stand at the same height,
 so neighbouring partitions meet straight across a channel. Each of those edges
 carries 188 pins (68 samples, 6 code, 38 configuration, 65 peak, 11 reset
-and test). Spread over Metal3 and Metal5 at two tracks apart (0.96 um on each
-layer) they take about 90 um, inside the strip. The clock pin is at the
+and test). Spread over Metal3 and Metal5 at two tracks apart (0.84 um on each
+layer) they take about 79 um, inside the strip. The clock pin is at the
 middle of the south edge, beside the two ``part_id`` pins.
 
 Signals use Metal1 to Metal5. The grid uses Metal5 and TopMetal1, with
@@ -577,15 +577,16 @@ holds the four ring SRAMs in two quarter-turned columns, one per band, with
 their pins facing the logic. A turned two-port macro is 385.37 um wide and
 685.49 um tall. The columns stand back to back with a 10 um channel between
 them and between the two SRAMs of each, so together they are 780.74 um wide
-and 1,380.98 um tall. The L5 capture and decimator stand in the strip west
-of the columns, beside the L5 ring's pins, and the S band's beside the S
-ring's pins east of them. The table, scheduler, validation and APB logic
-fill the rest of the region toward the partitions, and the code generator
-the band above the columns. Timing-driven placement alone filled the rows
-under the columns with table and scheduler logic, whose wires then crossed
-east through the corner south-east of the S column, where global routing
-overflowed (the floorplan review's F4). Those rows are therefore held to 30%
-density, and placement at the top is also routability-driven. The four partitions follow to the east with plain channels of 40 um
+and 1,380.98 um tall. The L5 capture stands in the strip west of the
+columns, beside the L5 ring's pins, and the S capture east of them, beside
+the S ring's pins. The decimators, table, scheduler, validation and APB
+logic fill the rest of the region toward the partitions, and the code
+generator the band above the columns. Timing-driven placement alone filled
+the rows under the columns with table and scheduler logic, whose wires then
+crossed east through the corner south-east of the S column, where global
+routing overflowed (the floorplan review's F4). A soft blockage keeps logic
+out of those rows during placement and leaves them to repair buffers, and
+placement at the top is also routability-driven. The four partitions follow to the east with plain channels of 40 um
 between them, and a 40 um channel under the partitions carries the clock
 trunk and the released core reset. The west pins are at the front-end region,
 the result pins on the north edge above it, and the APB, ``rs_`` and test
@@ -606,16 +607,18 @@ SRAM seam check (``make sram-seams``) stands in for it.
 
 The width is set as follows.
 
-* The kit's rules on the facing edges need at most 0.6 um: the wide-metal
-  spacing of Metal1 to Metal5 (M1.f, Mn.f). The SRAMs draw nothing above
+* The kit's rules on the facing edges need at most 1.8 um. The SRAMs'
+  NWell reaches their edges, and two wells need 0.62 um (NW.b), or 1.8 um
+  if they are on different nets (NW.b1). Their metal needs at most the
+  wide-metal spacing of 0.6 um (M1.f, Mn.f), and they draw nothing above
   Metal4.
 * The halo on the SRAMs' other sides is 10 um, and no row stands within it.
   A channel of one halo is therefore free of rows with no blockage of its
   own, and it holds no cell that needs a tap or a route into a closed
   corner.
 * The straps that cross the channel stay on their pitch: TopMetal1 in the
-  partition and at the top, the partition's 1.8 um Metal5 straps, and the
-  top's 12 um TopMetal2 straps. Each SRAM's supply pins take vias of the
+  partition and at the top, and the top's 12 um TopMetal2 straps. The
+  partition's Metal5 straps stop at the SRAM columns. Each SRAM's supply pins take vias of the
   grid within its own outline, so none is fed through its neighbour.
 
 A channel of one side halo, 10 um, meets all three. In the partition it

@@ -8,8 +8,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Rows under the ring columns
 # Filled with table and scheduler logic, they sent its wires east through the corner
-# south-east of the S column, where global routing overflowed by some 450 tracks, so
-# they are held to a low density for placement.
+# south-east of the S column, where global routing overflowed by some 450 tracks. A soft
+# blockage keeps logic out of them and leaves them to repair buffers. A partial one is
+# no use here: the legalizer clears it as if it were full.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set column_boxes [lmap inst [$block getInsts] {
@@ -20,7 +21,7 @@ set under_columns [odb::dbBlockage_create $block \
   [expr {[tcl::mathfunc::min {*}[lmap box $column_boxes {$box xMin}]] - round($sram_halo_pin * $dbu)}] [$core yMin] \
   [expr {[tcl::mathfunc::max {*}[lmap box $column_boxes {$box xMax}]] + round($sram_halo_pin * $dbu)}] \
   [expr {[tcl::mathfunc::min {*}[lmap box $column_boxes {$box yMin}]] - round($sram_halo_side * $dbu)}]]
-$under_columns setMaxDensity $under_columns_density
+$under_columns setSoft
 
 # Routability-driven placement spreads the logic further from that corner, where
 # timing-driven placement alone overflowed by 2,040 tracks and the detours took the

@@ -30,7 +30,6 @@ set east_column {u_band_s.*u_ram_odd u_band_s.*u_ram_even}
 # placer filled it with the code generator, whose 600 wires to the registers east of the
 # columns then crowded round them.
 set west_logic_share 0.12
-set under_columns_density 30
 set sram_halo_pin 15.0
 set sram_halo_side 10.0
 set sram_channel 10.0
