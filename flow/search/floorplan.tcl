@@ -69,8 +69,9 @@ puts [format "strip: %.1f um under a column of %.2f um" $strip_height [expr {$co
 # Halos and blockages
 cut_rows -halo_width_x $sram_halo_pin -halo_width_y $sram_halo_side
 
-# Rows beside the pin faces are held to 60% so that the escapes of some 250 pins
-# per macro find room on Metal2 to Metal4.
+# Rows beside the pin faces take a partial blockage of 60%, which global placement
+# reads as a density limit and the legalizer clears as if full. The escapes of some
+# 250 pins per macro then find room on Metal2 to Metal4.
 set face 20.0
 foreach {x0 x1} [list [expr {$core_x0 + $sram_width + $sram_halo_pin}] [expr {$core_x0 + $sram_width + $sram_halo_pin + $face}] \
                       [expr {$core_x1 - $sram_width - $sram_halo_pin - $face}] [expr {$core_x1 - $sram_width - $sram_halo_pin}]] {

@@ -47,6 +47,11 @@ set sync_first_stage {}
 # Placement
 set place_density 0.62
 
+# Routing
+# Sign-off reads the slow corner's wires 12% heavier than the flow's extraction. At
+# the flow's margin of 0.15 ns that left a chain output 0.086 ns of slack.
+set routed_setup_margin 0.3
+
 # Spare cells
 # About 1% of the partition's placed cells, in groups of four gates on a tie cell each.
 # The groups take the three kinds of the cycle in turn.
