@@ -24,8 +24,11 @@ inputs_floorplan = $(flow_common) flow/$(1)/settings.tcl flow/$(1)/floorplan.tcl
 inputs_abstract = $(flow_common) flow/$(1)/settings.tcl flow/$(1)/abstract.tcl $(BUILD)/$(1)/final.odb
 inputs_early_views = $(flow_common) flow/$(1)/settings.tcl flow/$(1)/abstract.tcl $(BUILD)/$(1)/5_place.odb
 
-# The top is placed around the routed partition's abstract and the placed partition's timing.
+# The top is placed around the routed partition's abstract and the placed partition's timing,
+# and its later stages read the routed partition's timing. Both are set ahead of the stage
+# hashes, which expand them when they are defined.
 views_acq := $(BUILD)/search/search.lef $(BUILD)/search/search_place_slow.lib
+search_views := $(BUILD)/search/search.lef $(foreach corner,slow typ fast,$(BUILD)/search/search_$(corner).lib)
 inputs_scan = $(flow_common) flow/scan.tcl flow/$(1)/settings.tcl flow/$(1)/scan_insert.tcl $(BUILD)/$(1)/1_floorplan.odb
 inputs_pdn = $(flow_common) flow/$(1)/settings.tcl flow/$(1)/pdn.tcl $(BUILD)/$(1)/2_scan.odb
 inputs_stitch = $(flow_common) flow/scan.tcl flow/$(1)/settings.tcl flow/$(1)/scan_stitch.tcl $(BUILD)/$(1)/3_pdn.odb
@@ -123,7 +126,6 @@ $(eval $(call stage_hash,acq,gds))
 $(foreach level,$(LEVELS),$(eval $(call level_gds,$(level))))
 
 # Views for the top, one corner a session
-search_views := $(BUILD)/search/search.lef $(foreach corner,slow typ fast,$(BUILD)/search/search_$(corner).lib)
 $(search_views) &: $(BUILD)/search/abstract.hash
 	$(foreach corner,slow typ fast,CORNER=$(corner) STAGE=final $(call layout_env,search) $(LAYOUT) flow/search/abstract.tcl \
 	  2>&1 | tee $(BUILD)/search/abstract_$(corner).log > /dev/null &&) true
@@ -185,6 +187,17 @@ acq-picture-final: $(BUILD)/acq/final.odb
 	QT_QPA_PLATFORM=offscreen LEVEL=acq BUILD=$(BUILD)/acq STAGE=final MICRONS_PER_PIXEL=12 PICTURE=runs/acq-final.png \
 	  openroad -no_splash -exit scripts/picture.tcl
 
+# Spare cells marked on each level, routed unless SPARES_STAGE names another stage (5_place)
+SPARES_STAGE ?= final
+
+search-picture-spares: $(BUILD)/search/$(SPARES_STAGE).odb
+	QT_QPA_PLATFORM=offscreen LEVEL=search BUILD=$(BUILD)/search STAGE=$(SPARES_STAGE) PICTURE=runs/search-spares.png \
+	  openroad -gui -no_splash -exit scripts/spares_picture.tcl
+
+acq-picture-spares: $(BUILD)/acq/$(SPARES_STAGE).odb
+	QT_QPA_PLATFORM=offscreen LEVEL=acq BUILD=$(BUILD)/acq PARTITION=$(BUILD)/search STAGE=$(SPARES_STAGE) \
+	  PICTURE=runs/acq-spares.png openroad -gui -no_splash -exit scripts/spares_picture.tcl
+
 # The top is held to its constraints on the synthesized netlist until the partition's views exist.
 acq-early-synth: $(BUILD)/acq/synth.v
 	signoff run signoff/acq.toml --early $(BUILD)/acq/synth.v
@@ -219,6 +232,7 @@ check-floorplan-fails: $(BUILD)/search/5_place.odb
 	  > $(BUILD)/flowtest/damaged_check.log 2>&1; then \
 	  echo "the floorplan check passed a damaged layout"; exit 1; fi
 	grep '^FAIL sram_supply_u_ram_code' $(BUILD)/flowtest/damaged_check.log
+	grep '^FAIL macro_gap' $(BUILD)/flowtest/damaged_check.log
 	grep -c '^FAIL' $(BUILD)/flowtest/damaged_check.log
 
 # The same check must fail the routed top on the outline that it had before the 4:1 derivation.
@@ -278,15 +292,12 @@ stop-restart-bad:
 	done 2>&1 | tee $(BUILD)/stop_restart/bad.log
 
 # Continuous integration
-ci_steps := signoff-search signoff-acq signoff-acq_eco four-state four-state-bad search-place search-equivalence search-early \
+ci_steps := signoff-search signoff-acq four-state four-state-bad search-place search-equivalence search-early \
   acq-early-synth search-check-floorplan check-floorplan-fails scan-shift scan-shift-bad
 
 # The partition's bench passes, so its coverage and mutants run too.
 signoff_checks_search := lock,design,bench,coverage,mutants
 signoff_checks_acq := lock,design,bench,coverage,mutants
-# The ECO's design and bench run on the patched copies.
-signoff_checks_acq_eco := lock,design,bench
-signoff-acq_eco: eco-src
 
 signoff-%:
 	signoff run signoff/$*.toml --only $(signoff_checks_$*) --out $(BUILD)/signoff/ci_$*
@@ -316,21 +327,18 @@ tool-versions:
 SIGNOFF_ARGS := -j 8
 own_checks := four-state four-state-bad scan-shift scan-shift-bad search-check-floorplan acq-check-floorplan \
   search-check-floorplan-final acq-check-floorplan-final check-floorplan-old-outline check-floorplan-fails $(if $(wildcard scripts/flat_timing*),flat-timing flat-timing-bad) \
-  $(if $(wildcard scripts/clock_tree*),clock-tree clock-tree-bad) antenna-strict antenna-strict-bad
+  $(if $(wildcard scripts/clock_tree*),clock-tree clock-tree-bad) antenna-strict antenna-strict-bad sram-seams sram-seams-bad
 # Named through a variable, so that make -n prints the checks and runs none of them.
 check_make = $(MAKE) --no-print-directory
 
-# Release 1.0's levels and then the ECO'd top of release 1.1, each with its own checks
-signoff_configs := search acq acq_eco
-
 signoff:
-	$(MAKE) --no-print-directory search-final acq-final eco-final eco-src eco-synth
+	$(MAKE) --no-print-directory search-final acq-final
 	@mkdir -p $(BUILD)/signoff
 	@failed=""; \
-	for config in $(signoff_configs); do \
+	for config in $(LEVELS); do \
 	  signoff run signoff/$$config.toml --out $(BUILD)/signoff/$$config $(SIGNOFF_ARGS) || failed="$$failed signoff-$$config"; \
 	done; \
-	for check in $(own_checks) $(eco_checks); do \
+	for check in $(own_checks); do \
 	  $(check_make) $$check > $(BUILD)/signoff/$$check.log 2>&1 || failed="$$failed $$check"; \
 	  echo "$$check: $$(tail -1 $(BUILD)/signoff/$$check.log)"; \
 	done; \
@@ -338,8 +346,8 @@ signoff:
 
 # Views handed on from the routed levels
 # Parasitics come from the sign-off runs, which extract each corner apart, and
-# only from a run that judged the layout now built. A layout is named by its key:
-# search, acq (the top of release 1.0) or eco (the top of release 1.1).
+# only from a run that judged the layout now built. A layout is named by its key,
+# search or acq.
 handoff_dir := $(BUILD)/handoff
 handoff_corners := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 handoff_corner_slow := slow_1p08V_125C
@@ -347,13 +355,10 @@ handoff_corner_typ := typ_1p20V_25C
 handoff_corner_fast := fast_1p32V_m40C
 SIGNOFF_search ?= $(BUILD)/signoff/search
 SIGNOFF_acq ?= $(BUILD)/signoff/acq
-SIGNOFF_eco ?= $(BUILD)/signoff/acq_eco
 layout_dir_search = $(BUILD)/search
 layout_dir_acq = $(BUILD)/acq
-layout_dir_eco = $(BUILD)/eco
 level_of_search := search
 level_of_acq := acq
-level_of_eco := acq
 signoff_parasitics = $(SIGNOFF_$(1))/parasitics/$(handoff_corner_$(2)).spef
 check_signed = cmp $(SIGNOFF_$(1))/layout/final.def $(layout_dir_$(1))/final.def
 
@@ -375,15 +380,11 @@ $(call top_views,$(1)) &: $(layout_dir_$(1))/views.hash
 	  PARASITICS=$$(call signoff_parasitics,$(1),$$(corner)) $$(LAYOUT) flow/acq/abstract.tcl \
 	  2>&1 | tee $(layout_dir_$(1))/abstract_$$(corner).log > /dev/null &&) true
 endef
-$(foreach key,acq eco,$(eval $(call top_views_rule,$(key))))
+$(eval $(call top_views_rule,acq))
 
 acq-abstract: $(call top_views,acq)
-eco-abstract: $(call top_views,eco)
 
-# Release whose views make handoff builds: 1.1 by default, VIEWS=1.0 for the first
-VIEWS ?= 1.1
-handoff_top := $(if $(filter 1.0,$(VIEWS)),acq,eco)
-handoff_keys := search $(handoff_top)
+handoff_keys := search acq
 
 # Constraints of both modes with every value resolved on the final layouts
 # Each is read back and must give the original's slacks at the slow and fast corners.
@@ -404,27 +405,25 @@ handoff-constraints: $(foreach key,$(handoff_keys),$(layout_dir_$(key))/final.od
 # The same check must fail on resolved constraints with one value changed.
 handoff-constraints-bad: handoff-constraints
 	mkdir -p $(constraints_dir)/bad
-	tclsh tests/cases/resolved_sdc_changed.tcl $(constraints_dir)/$(handoff_top)_func.sdc $(constraints_dir)/bad/acq_func.sdc
-	if $(call resolve_env,$(handoff_top),func) BUILD=$(constraints_dir)/bad SDC=$(constraints_dir)/bad/acq_func.sdc \
-	  EXPECT=$(constraints_dir)/$(handoff_top)_func.sdc $(LAYOUT) scripts/resolve_sdc.tcl > $(constraints_dir)/bad/check.log 2>&1; then \
+	tclsh tests/cases/resolved_sdc_changed.tcl $(constraints_dir)/acq_func.sdc $(constraints_dir)/bad/acq_func.sdc
+	if $(call resolve_env,acq,func) BUILD=$(constraints_dir)/bad SDC=$(constraints_dir)/bad/acq_func.sdc \
+	  EXPECT=$(constraints_dir)/acq_func.sdc $(LAYOUT) scripts/resolve_sdc.tcl > $(constraints_dir)/bad/check.log 2>&1; then \
 	  echo "the constraints check passed a changed value"; exit 1; fi
 	grep '^FAIL resolved constraints acq func: slow setup all' $(constraints_dir)/bad/check.log
 
 # The stop and restart simulation of the top's netlist goes with the views. A release
 # (make handoff RELEASE=1) needs its passing log, newer than both netlists.
-stop_restart_log_acq := $(BUILD)/stop_restart/netlist.log
-stop_restart_log_eco := $(BUILD)/stop_restart_eco/netlist.log
-stop_restart_log := $(stop_restart_log_$(handoff_top))
-handoff_top_dir := $(layout_dir_$(handoff_top))
+stop_restart_log := $(BUILD)/stop_restart/netlist.log
+handoff_release := 2.0
 
-handoff: search-final $(handoff_top_dir)/final.gds $(call top_views,$(handoff_top)) handoff-constraints handoff-constraints-bad
+handoff: search-final $(BUILD)/acq/final.gds $(call top_views,acq) handoff-constraints handoff-constraints-bad
 	$(foreach key,$(handoff_keys),$(call check_signed,$(key)) &&) true
 	rm -rf $(handoff_dir)
 	mkdir -p $(handoff_dir)/acq $(handoff_dir)/search
-	echo "release $(VIEWS)" > $(handoff_dir)/RELEASE
-	cp $(handoff_top_dir)/final.gds $(handoff_dir)/acq/acq.gds
+	echo "release $(handoff_release)" > $(handoff_dir)/RELEASE
+	cp $(BUILD)/acq/final.gds $(handoff_dir)/acq/acq.gds
 	cp $(BUILD)/search/final.gds $(handoff_dir)/search/search.gds
-	cp $(call top_views,$(handoff_top)) $(handoff_dir)/acq/
+	cp $(call top_views,acq) $(handoff_dir)/acq/
 	cp $(BUILD)/search/search.lef $(foreach corner,slow typ fast,$(BUILD)/search/search_$(corner).lib) $(handoff_dir)/search/
 	$(foreach key,$(handoff_keys),cp $(layout_dir_$(key))/final.v $(handoff_dir)/$(level_of_$(key))/$(level_of_$(key)).v &&) true
 	$(foreach key,$(handoff_keys),cp $(constraints_dir)/$(key)_func.sdc $(handoff_dir)/$(level_of_$(key))/$(level_of_$(key))_func.sdc && \
@@ -433,7 +432,7 @@ handoff: search-final $(handoff_top_dir)/final.gds $(call top_views,$(handoff_to
 	  cp $(SIGNOFF_$(key))/parasitics/$(corner).spef $(handoff_dir)/$(level_of_$(key))/$(level_of_$(key))_$(corner).spef &&)) true
 	if [ -n "$(RELEASE)" ]; then \
 	  test -f $(stop_restart_log) || { echo "no stop-restart log $(stop_restart_log) for the release"; exit 1; }; \
-	  test $(stop_restart_log) -nt $(handoff_top_dir)/final.v -a $(stop_restart_log) -nt $(BUILD)/search/final.v \
+	  test $(stop_restart_log) -nt $(BUILD)/acq/final.v -a $(stop_restart_log) -nt $(BUILD)/search/final.v \
 	    || { echo "$(stop_restart_log) is older than the netlists"; exit 1; }; \
 	  grep -q 'BENCH PASS' $(stop_restart_log) || { echo "$(stop_restart_log) does not pass"; exit 1; }; \
 	fi
@@ -441,11 +440,11 @@ handoff: search-final $(handoff_top_dir)/final.gds $(call top_views,$(handoff_to
 	  else echo "note: no stop-restart log $(stop_restart_log), left out of the hand-off"; fi
 	cd $(handoff_dir) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 
-.PHONY: acq-abstract eco-abstract handoff-constraints handoff-constraints-bad
+.PHONY: acq-abstract handoff-constraints handoff-constraints-bad
 
 .PHONY: sizing check-floorplan-old-outline four-state four-state-bad scan-shift scan-shift-bad stop-restart stop-restart-netlist stop-restart-bad FORCE search-abstract outline check-floorplan-fails ci ci-flow search-equivalence acq-early-synth tool-versions acq-cts acq-groute acq-route acq-finish \
   acq-gds acq-final acq-picture-final search-cts search-groute search-route search-finish search-gds search-final \
-  search-picture-final signoff handoff
+  search-picture-final search-picture-spares acq-picture-spares signoff handoff
 
 # Flat timing and clock trees of the whole hierarchy
 # Each level's netlist and parasitics come from its sign-off run where that run holds the
@@ -455,7 +454,6 @@ corner_name_fast := fast_1p32V_m40C
 signed_layout = $(shell cmp -s $(SIGNOFF_$(1))/layout/final.def $(layout_dir_$(1))/final.def && echo yes)
 flat_netlist = $(if $(call signed_layout,$(1)),$(SIGNOFF_$(1))/layout/final.v,$(layout_dir_$(1))/final.v)
 flat_spef = $(if $(call signed_layout,$(1)),$(SIGNOFF_$(1))/parasitics/$(corner_name_$(2)).spef,$(layout_dir_$(1))/final.spef)
-# The top is release 1.0's (acq) or the ECO's (eco).
 flat_env = OUT=$(BUILD)/flat PARTITION=$(BUILD)/search TOP_NETLIST=$(call flat_netlist,$(1)) PARTITION_NETLIST=$(call flat_netlist,search) \
   TOP_PARASITICS="slow $(call flat_spef,$(1),slow) fast $(call flat_spef,$(1),fast)" \
   PARTITION_PARASITICS="slow $(call flat_spef,search,slow) fast $(call flat_spef,search,fast)"
@@ -519,162 +517,27 @@ antenna-strict-bad: $(BUILD)/antenna/strict.drc $(BUILD)/search/final.gds
 .PHONY: antenna-strict antenna-strict-bad
 
 # SRAMs against each other
-# Sign-off's deck checks keep the kit's SRAMs as black boxes and leave out
-# markers inside them, so two SRAMs that abut are never judged against each
-# other at the partition. This probe writes the partition's SRAMs alone, as
-# placed, and runs the kit's Metal1 rules on them; the same SRAMs with a
-# channel of 2 um must pass. The partition's SRAMs abut, so the probe fails
-# on release 1.0's layout and is not one of the sign-off's own checks. The deck
-# exits non-zero on any marker; the count then judges its report, and fails too
-# where the deck wrote none.
+# Sign-off's deck checks keep the kit's SRAMs as black boxes, so two SRAMs that abut are
+# never judged against each other. The seam check runs the kit's deck on a window round
+# each SRAM as placed, at both levels, and fails on any marker that the bare SRAM does not
+# give and the window's edge does not cut. The bare SRAMs' runs are kept while the kit's
+# layouts and deck are unchanged.
 kit_drc = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
-sram_spacing = $(PYTHON_EXE) scripts/sram_pairs.py $(BUILD)/search/final.gds $(BUILD)/sram_spacing/$(1).gds $(2) && \
-  rm -rf $(BUILD)/sram_spacing/$(1) && \
-  { $(PYTHON_EXE) $(kit_drc) --path=$(abspath $(BUILD)/sram_spacing/$(1).gds) --topcell=search --table=metal1 \
-    --run_dir=$(abspath $(BUILD)/sram_spacing/$(1)) > $(BUILD)/sram_spacing/$(1).log 2>&1 || true; } && \
-  $(PYTHON_EXE) scripts/drc_count.py $(BUILD)/sram_spacing/$(1)/$(1)_search_metal1.lyrdb M1.b
+sram_seams = $(PYTHON_EXE) scripts/sram_seams.py --kit $(kit_srams) --deck $(kit_drc) --bare $(BUILD)/sram_seams/bare \
+  --out $(BUILD)/sram_seams/$(1) $(2)
 
-sram-spacing: $(BUILD)/search/final.gds
-	mkdir -p $(BUILD)/sram_spacing
-	$(call sram_spacing,abutted,0)
+sram-seams: $(BUILD)/search/final.gds $(BUILD)/acq/final.gds
+	mkdir -p $(BUILD)/sram_seams
+	$(call sram_seams,placed,search=$(BUILD)/search/final.gds acq=$(BUILD)/acq/final.gds) 2>&1 \
+	  | tee $(BUILD)/sram_seams/placed.log
 
-sram-spacing-apart: $(BUILD)/search/final.gds
-	mkdir -p $(BUILD)/sram_spacing
-	$(call sram_spacing,apart,2)
+# The same check must fail on the partition with one SRAM moved onto its neighbour.
+sram-seams-bad: $(BUILD)/search/final.gds
+	mkdir -p $(BUILD)/sram_seams
+	$(PYTHON_EXE) tests/cases/sram_abutted.py $(BUILD)/search/final.gds $(BUILD)/sram_seams/abutted.gds search
+	if $(call sram_seams,abutted,search=$(BUILD)/sram_seams/abutted.gds) > $(BUILD)/sram_seams/abutted.log 2>&1; then \
+	  echo "the seam check passed abutted SRAMs"; exit 1; fi
+	grep '^search faults by rule: .*M1\.b' $(BUILD)/sram_seams/abutted.log
+	tail -1 $(BUILD)/sram_seams/abutted.log | grep '^FAIL sram seams'
 
-.PHONY: sram-spacing sram-spacing-apart
-
-# Release 1.1: the ECO
-# The frozen design's RTL, bench and model stay as released, so that acq-final still rebuilds
-# release 1.0. The ECO works on copies with the patches in eco/ applied, each part on its own,
-# so that a new bench patch leaves the RTL copy and the netlist built from it alone.
-eco_dir := $(BUILD)/eco
-eco_parts := rtl tb model
-part_files = $(shell find $(1) -type f ! -path '*/__pycache__/*' | sort)
-
-define eco_part
-$(eco_dir)/src/$(1).hash: $$(call part_files,$(1)) $$(wildcard eco/$(1).patch) FORCE
-	@mkdir -p $$(@D)
-	@sha256sum $$(filter-out FORCE,$$^) > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
-
-$(eco_dir)/src/$(1)/.patched: $(eco_dir)/src/$(1).hash
-	rm -rf $(eco_dir)/src/$(1)
-	mkdir -p $(eco_dir)/src/$(1)
-	tar -C . --exclude=__pycache__ -cf - $(1) | tar -C $(eco_dir)/src -xf -
-	$$(if $$(wildcard eco/$(1).patch),patch -p1 -s -d $(eco_dir)/src --no-backup-if-mismatch < eco/$(1).patch)
-	touch $$@
-endef
-$(foreach part,$(eco_parts),$(eval $(call eco_part,$(part))))
-
-eco_src_done := $(foreach part,$(eco_parts),$(eco_dir)/src/$(part)/.patched)
-eco-src: $(eco_src_done)
-
-.PHONY: eco-src
-
-# Synthesis of the patched RTL, which the sign-off's equivalence check compares with the
-# ECO's netlist
-eco_rtl_files = $(patsubst rtl/%,$(eco_dir)/src/rtl/%,$(call rtl_files,acq))
-$(eco_dir)/synth.hash: tools/synth.tcl flow/settings.tcl sdc/acq_flow.sdc $(eco_dir)/src/rtl/.patched $$(eco_rtl_files) FORCE
-	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-$(eco_dir)/synth.v: $(eco_dir)/synth.hash
-	printf '%s\n' $(eco_rtl_files) > $(eco_dir)/rtl.files
-	rm -rf $(eco_dir)/stages
-	$(SYNTHESIS) acq acq $(eco_dir)/rtl.files sdc/acq_flow.sdc $(eco_dir) search 2>&1 | tee $(eco_dir)/synth.log > /dev/null
-
-eco-synth: $(eco_dir)/synth.v
-
-.PHONY: eco-synth
-
-# The ECO stage on release 1.0's routed top: netlist change, placement, routing and fill,
-# each saved as it ends
-eco_env = LEVEL=acq BUILD=$(eco_dir) START=$(BUILD)/acq/final.odb SDC=$(call flow_sdc,acq) PARTITION=$(BUILD)/search
-$(eco_dir)/layout.hash: $(flow_common) $(LAYOUT_HOOKS) flow/acq/settings.tcl flow/acq/common.tcl flow/acq/eco.tcl \
-  $(BUILD)/acq/final.odb $(search_views) FORCE
-	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-$(eco_dir)/final.odb: $(eco_dir)/layout.hash
-	$(eco_env) $(LAYOUT) flow/acq/eco.tcl 2>&1 | tee $(eco_dir)/eco.log > /dev/null
-
-eco-layout: $(eco_dir)/final.odb
-
-.PHONY: eco-layout
-
-# GDS of the ECO'd top, with the partition as released
-$(eco_dir)/gds.hash: flow/gds.py $(call design,acq) $(eco_dir)/final.odb $(BUILD)/search/final.gds $(BUILD)/search/search.lef FORCE
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-$(eco_dir)/final.gds: $(eco_dir)/gds.hash
-	$(call gds_merge,$(eco_dir),acq)
-
-eco-final: $(eco_dir)/final.gds
-
-# Equivalence of the ECO's final netlist with the patched RTL
-eco-equivalence: $(eco_dir)/final.odb $(eco_dir)/synth.v
-	$(EQUIVALENCE) acq acq $(eco_dir)/rtl.files $(eco_dir)/final.v $(eco_dir)/stages $(eco_dir)/equivalence \
-	  2>&1 | tee $(eco_dir)/equivalence.log
-
-.PHONY: eco-final eco-equivalence
-
-# The same proof must fail on the ECO's netlist with one new gate changed.
-eco-equivalence-bad: $(eco_dir)/final.odb $(eco_dir)/synth.v
-	sed -E '/^ *sg13g2_nor2_1 eco_entry_3_level_nor /s/sg13g2_nor2_1/sg13g2_nand2_1/' $(eco_dir)/final.v \
-	  > $(eco_dir)/final_gate_changed.v
-	! cmp -s $(eco_dir)/final.v $(eco_dir)/final_gate_changed.v
-	if $(EQUIVALENCE) acq acq $(eco_dir)/rtl.files $(eco_dir)/final_gate_changed.v $(eco_dir)/stages \
-	  $(eco_dir)/equivalence_bad > $(eco_dir)/equivalence_bad.log 2>&1; then \
-	  echo "the proof passed a netlist with a changed gate"; exit 1; fi
-	grep -m 1 'Verdict' $(eco_dir)/equivalence_bad.log
-
-.PHONY: eco-equivalence-bad
-
-# Own checks on the ECO's layout, as on release 1.0's
-eco_checks := eco-four-state eco-equivalence eco-equivalence-bad eco-check-floorplan-final eco-scan-shift \
-  eco-flat-timing eco-clock-tree eco-antenna-strict
-
-eco-four-state: $(eco_src_done)
-	for seed in 1 2 3; do DESIGN=designs/acq_eco.json SEED=$$seed tclsh scripts/four_state/run.tcl acq || exit 1; done
-
-eco-check-floorplan-final: $(eco_dir)/final.odb
-	$(call layout_env,acq) ODB=$(eco_dir)/final.odb $(LAYOUT) scripts/check_floorplan.tcl
-
-eco-scan-shift: $(BUILD)/search/final.odb $(eco_dir)/final.odb
-	NETLIST=$(eco_dir)/final.v OUT=$(BUILD)/checks/scan_shift_eco tclsh scripts/scan_shift/run.tcl acq \
-	  --partition $(BUILD)/search/final.v
-
-eco-flat-timing: $(eco_dir)/final.odb $(BUILD)/search/final.odb
-	mkdir -p $(BUILD)/flat_eco
-	$(call flat_env,eco) OUT=$(BUILD)/flat_eco $(FLAT_TIMING) scripts/flat_timing.tcl 2>&1 | tee $(BUILD)/flat_eco/flat_timing.log
-
-eco-clock-tree: $(eco_dir)/final.odb $(BUILD)/search/final.odb
-	mkdir -p $(BUILD)/flat_eco
-	$(call flat_env,eco) OUT=$(BUILD)/flat_eco $(FLAT_TIMING) scripts/clock_tree.tcl 2>&1 | tee $(BUILD)/flat_eco/clock_tree.log
-
-eco-antenna-strict: $(BUILD)/antenna/strict.drc $(eco_dir)/final.gds
-	$(call strict_antenna,$(eco_dir)/final.gds,acq,acq_eco)
-	$(PYTHON_EXE) scripts/antenna_report.py $(BUILD)/antenna/acq_eco.lyrdb
-
-# Band clock stops and restarts on the patched RTL and on the ECO's final netlist
-eco-stop-restart: $(eco_src_done)
-	@mkdir -p $(BUILD)/stop_restart_eco
-	DESIGN=designs/acq_eco.json OUT=$(BUILD)/stop_restart_eco tclsh scripts/stop_restart/run.tcl 2>&1 \
-	  | tee $(BUILD)/stop_restart_eco/rtl.log
-
-eco-stop-restart-netlist: $(BUILD)/search/final.odb $(eco_dir)/final.odb
-	@mkdir -p $(BUILD)/stop_restart_eco
-	OUT=$(BUILD)/stop_restart_eco tclsh scripts/stop_restart/run.tcl --netlist $(eco_dir)/final.v \
-	  --partition $(BUILD)/search/final.v --plan $(STOP_RESTART_NETLIST_PLAN) 2>&1 | tee $(BUILD)/stop_restart_eco/netlist.log
-
-.PHONY: $(eco_checks) eco-stop-restart eco-stop-restart-netlist
-
-eco-picture: $(eco_dir)/final.odb
-	QT_QPA_PLATFORM=offscreen BUILD=$(eco_dir) PARTITION=$(BUILD)/search PICTURE=runs/acq-eco-cells.png \
-	  openroad -gui -no_splash -exit scripts/eco_picture.tcl
-
-.PHONY: eco-picture
+.PHONY: sram-seams sram-seams-bad
