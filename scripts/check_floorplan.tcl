@@ -11,6 +11,7 @@ array set target {
   search,supply_layers    {Metal1 Metal5 TopMetal1}
   search,supply_pins      TopMetal1
   search,chains           8
+  search,macro_gap        10.0
   search,columns {
     {u_ram_ping u_ram_pong} west R90
     {u_ram_code u_ram_mag}  east R270
@@ -27,6 +28,7 @@ array set target {
   acq,supply_layers       {Metal1 TopMetal1 TopMetal2}
   acq,supply_pins         {TopMetal1 TopMetal2}
   acq,chains              8
+  acq,macro_gap           10.0
   acq,columns {
     {u_band_l5.*u_ram_odd u_band_l5.*u_ram_even} middle R270
     {u_band_s.*u_ram_odd u_band_s.*u_ram_even}   middle R90
@@ -162,11 +164,46 @@ foreach {names edge orientation} $target($level,columns) {
       continue
     }
     set box [$inst getBBox]
-    # The partition's columns stand flush with the core edges; the ring columns stand back to back.
+    # The partition's columns stand flush with the core edges. The ring columns stand side by
+    # side in the middle, a channel apart, which the macro gap below judges.
     set flush [expr {$edge eq "west" ? [$box xMin] == [$core xMin] : ($edge eq "east" ? [$box xMax] == [$core xMax] : 1)}]
     verdict [expr {[$inst getOrient] eq $orientation && $flush}] macro_$name \
       "[$inst getOrient] at [format %.2f [um [$box xMin]]] [format %.2f [um [$box yMin]]], target $orientation on the $edge side"
   }
+}
+
+# Macro gaps
+# Two SRAMs that abut break the kit's spacing rules at their seam, which sign-off never
+# sees inside the black boxes, so every two macros must stand a channel apart.
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+# The bar is the plan's channel, not the flow's setting, which must only agree with it.
+if {![info exists sram_channel] || $sram_channel != $target($level,macro_gap)} {
+  verdict 0 macro_gap "sram_channel in flow/$level/settings.tcl is not the planned $target($level,macro_gap) um"
+} elseif {[llength $macros] < 2} {
+  verdict 0 macro_gap "[llength $macros] macros, no pair to measure"
+} else {
+  set smallest {}
+  for {set i 0} {$i < [llength $macros]} {incr i} {
+    set first [lindex $macros $i]
+    set a [$first getBBox]
+    foreach second [lrange $macros [expr {$i + 1}] end] {
+      set b [$second getBBox]
+      set dx [expr {max(0, [$b xMin] - [$a xMax], [$a xMin] - [$b xMax])}]
+      set dy [expr {max(0, [$b yMin] - [$a yMax], [$a yMin] - [$b yMax])}]
+      set gap [expr {hypot($dx, $dy)}]
+      if {$smallest eq "" || $gap < [lindex $smallest 0]} {
+        set smallest [list $gap [$first getName] [$second getName]]
+      }
+    }
+  }
+  lassign $smallest gap first second
+  verdict [expr {[um $gap] >= $target($level,macro_gap) - 0.0005}] macro_gap \
+    [format "smallest gap %.3f um, between %s and %s, at least %.1f um" [um $gap] $first $second $target($level,macro_gap)]
 }
 
 # SRAM supply pins

@@ -53,4 +53,22 @@ foreach swire [[$block findNet VDD] getSWires] {
   }
 }
 
+# The magnitude SRAM moved against the code SRAM of its column
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set srams([lindex [split [$inst getName] .] 0]) $inst
+  }
+}
+set mag $srams(u_ram_mag)
+set mag_box [$mag getBBox]
+set code_box [$srams(u_ram_code) getBBox]
+if {[$mag_box yMin] < [$code_box yMin]} {
+  set y [expr {[$code_box yMin] - [$mag_box dy]}]
+} else {
+  set y [$code_box yMax]
+}
+$mag setPlacementStatus PLACED
+$mag setLocation [$mag_box xMin] $y
+$mag setPlacementStatus LOCKED
+
 write_db $::env(OUT)
