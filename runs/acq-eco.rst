@@ -5,7 +5,9 @@ Release 1.1 is release 1.0's routed top with one functional change made as
 an ECO. The partition and every start cell of the top stay as signed off.
 The specification's section "ECO for release 1.1" gives the rule, the cells
 and the goals; this record gives how the fault showed, the runs and the
-figures.
+figures. The make targets, files and line numbers it names are those of
+commit fad0b38, from which release 1.1 builds; the head builds release 2.0
+(``release-2.0.rst``).
 
 The fault
 ---------

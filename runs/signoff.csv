@@ -1,18 +1,18 @@
 name,figure,value
 acq,bench_bin_cycles,25991
-acq,cell_area_um2,802393
+acq,cell_area_um2,808921
 acq,core_area_um2,1.4795e+07
 acq,die_area_um2,1.52259e+07
-acq,excepted_endpoints,1116
+acq,excepted_endpoints,1112
 acq,exceptions,15
-acq,hold_slack_ns,0.039835
+acq,hold_slack_ns,0.074947
 acq,max_delays_ns,90.559
 acq,period_ns,9.524
-acq,power_mw,205.452
-acq,setup_slack_ns,0.894278
-acq,synth_cells,37336
+acq,power_mw,202.022
+acq,setup_slack_ns,0.765009
+acq,synth_cells,37457
 acq,timed_endpoints,41448
-acq,wire_length_um,4.76534e+06
+acq,wire_length_um,4.63613e+06
 search,bench_bin_cycles,25807
 search,bench_code_cycles,12389
 search,cell_area_um2,423136
