@@ -335,3 +335,83 @@ routed layouts of commit bcd10ed). Rows F1 to F9 are the findings.
        40 um limit binds the plain channels between partitions, which are
        39.84 um and 40.0 um.
      - ``make acq-check-floorplan-final``.
+
+Floorplan review of release 2.0
+-------------------------------
+
+The SRAM channels, the new placement of the top's front end and the spare
+cells were reviewed by an engineer who had no part in them, with the
+requirements, the specification's changed sections ("Floorplan", "Spare
+cells", "RTL freeze"), the floorplan, grid and placement scripts, and the
+layouts built from commit 7dfcd5c with the first under-column blockage. Only
+faults shown with a failing case were to be reported. Rows G1 to G6 are the
+findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - G1
+     - The top's blockage under the ring columns, described as holding the
+       rows to 30%, left them empty: 0 cells over 202,263 um² of rows,
+       against 32.4% in release 1.1. Global placement put 9.9% there and
+       the legalizer moved it all out (387 mm of displacement), into the
+       corner south-east of the S column (72.8% full) that it was meant to
+       relieve.
+     - medium
+     - Fixed (commit ca79bb9). The blockage is soft, so that global
+       placement keeps logic out of those rows and repair buffers may use
+       them, and the specification says so. Overflow 290 tracks, none in
+       that corner.
+     - The top's placement and global routing logs; ``runs/release-2.0.rst``.
+   * - G2
+     - The partition's pin-face blockages, described as holding the rows to
+       60%, are empty too, as in release 1.1.
+     - low
+     - The comment now says what the legalizer does with them (commit
+       fe2d644); the rows stay free for the pins' escapes, which is their
+       purpose.
+     - The partition's routing, clean at sign-off.
+   * - G3
+     - The channel derivation's "at most 0.6 um" missed the SRAMs' NWell,
+       which reaches their edges: NW.b is 0.62 um and NW.b1 1.8 um. It also
+       claimed Metal5 straps across the partition's channels, where none
+       run.
+     - low
+     - The specification's "SRAM channels" gives 1.8 um from NW.b1 and
+       names only the straps that cross (commit ca79bb9). The 10 um channel
+       is unchanged.
+     - ``make sram-seams``, which runs the whole deck on every seam.
+   * - G4
+     - The specification put the L5 decimator in the strip west of the
+       columns; 273 of its 330 named cells lie east of them.
+     - low
+     - The specification now places only the L5 capture there (commit
+       ca79bb9).
+     - None needed; a description.
+   * - G5
+     - The chain pins stand 0.84 um apart on each layer and span 78.5 um,
+       not 0.96 um and 90 um.
+     - low
+     - Corrected in the specification (commit ca79bb9).
+     - ``make search-check-floorplan-final`` (pin heights).
+   * - G6
+     - The macro gap check took its bar from the setting it guards: with
+       ``sram_channel 0.0`` it passed release 1.1's abutted partition.
+     - low
+     - The bar is now the plan's 10 um in the check's own targets, and the
+       setting must equal it (commit b23e43a).
+     - ``make check-floorplan-fails``, whose damaged floorplan fails the
+       gap.
+
+The review found the SRAM gaps (10.000 um at both levels), the grid vias on
+every SRAM supply pin, the partition's outline, pin shapes and pin order
+(equal to release 1.1's), the strip and chain pins, the top's outline,
+channels and die-area goals, and the spares' number, ties and places as the
+specification states them. It did not simulate, run the seam check or read
+the sign-off runs.

@@ -282,5 +282,48 @@ the kit deck's markers, area the level's die.
      - 0
      - as the rows above, 104 cells added
 
+   * - release 2.0, first top layout (``release-2.0.rst``)
+     - 7dfcd5c with timing-driven placement alone
+     - ``acq``
+     - global route, stopped: front-end skew 0.249 ns over 0.2
+     - 
+     - 
+     - 
+     - 2,040
+     - 
+     - 15.23 mm²
+   * - release 2.0, partition whole run (``release-2.0.rst``)
+     - 7dfcd5c
+     - ``search``
+     - GDS, SIGNOFF PASS, 29 checks
+     - +0.086 ns (sign-off)
+     - 0
+     - +0.110 ns
+     - 
+     - 0
+     - 2.81 mm², 53.3%
+   * - release 2.0, partition whole run with ``--record``
+       (``release-2.0.rst``)
+     - fe2d644
+     - ``search``
+     - GDS, SIGNOFF PASS, 29 checks
+     - +0.240 ns (sign-off)
+     - 0
+     - +0.110 ns
+     - 0
+     - 0
+     - 2.81 mm², 53.3%
+   * - release 2.0, top whole run with ``--record`` and own checks
+       (``release-2.0.rst``)
+     - 4bcc114
+     - ``acq``
+     - GDS, SIGNOFF PASS, 30 checks; own checks pass
+     - +0.765 ns (sign-off), +0.311 ns flat
+     - 0
+     - +0.075 ns, +0.087 ns flat
+     - 290
+     - 0
+     - 15.23 mm², 52.1%
+
 ``signoff.csv`` holds the figures of the signed-off runs, written by the
 sign-off command with ``--record``.

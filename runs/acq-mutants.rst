@@ -10,6 +10,12 @@ and 109 needed. This record gives what came of them and the argument for
 each survivor left that no port sequence tells it from the design. The
 draw is the sign-off command's, unchanged.
 
+Release 2.0's whole run (commit 4bcc114) leaves the same seven survivors,
+26 of 30 caught and 17 of 20 in control logic. Release 1.1's fix moved the
+table's lines, so survivors 94, 96 and 106 now stand at lines 533, 565 and
+545 of ``acq_table.sv``. The arguments below concern logic that the fix
+did not touch.
+
 .. list-table::
    :header-rows: 1
 
