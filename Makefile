@@ -292,8 +292,11 @@ stop-restart-bad:
 	done 2>&1 | tee $(BUILD)/stop_restart/bad.log
 
 # Continuous integration
-ci_steps := signoff-search signoff-acq four-state four-state-bad search-place search-equivalence search-early \
-  acq-early-synth search-check-floorplan check-floorplan-fails scan-shift scan-shift-bad
+# The sign-off command's checks read no layout, so they run beside the flow's steps, which
+# build the layouts that the scan shift check needs.
+ci_steps_signoff := signoff-search signoff-acq four-state four-state-bad
+ci_steps_flow := search-place search-equivalence search-early acq-early-synth search-check-floorplan \
+  check-floorplan-fails scan-shift scan-shift-bad
 
 # The partition's bench passes, so its coverage and mutants run too.
 signoff_checks_search := lock,design,bench,coverage,mutants
@@ -304,20 +307,29 @@ signoff-%:
 
 ci-flow: search-place search-equivalence search-early search-check-floorplan
 
-ci:
-	@mkdir -p $(BUILD)
-	@passed=0; failed=0; \
-	for step in $(ci_steps); do \
+ci_run = for step in $(1); do \
 	  start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory $$step > $(BUILD)/ci_$$step.log 2>&1; then \
-	    passed=$$((passed + 1)); verdict=PASS; \
+	    echo "PASS $$step ($$(( $$(date +%s) - start )) s)"; \
 	  else \
-	    failed=$$((failed + 1)); verdict=FAIL; tail -20 $(BUILD)/ci_$$step.log; \
+	    tail -20 $(BUILD)/ci_$$step.log; echo "FAIL $$step ($$(( $$(date +%s) - start )) s)"; \
 	  fi; \
-	  echo "$$verdict $$step ($$(( $$(date +%s) - start )) s)"; \
+	done > $(BUILD)/ci_$(2).out 2>&1
+
+ci:
+	@mkdir -p $(BUILD)
+	@rm -f $(BUILD)/ci_signoff.out $(BUILD)/ci_flow.out
+	@{ $(call ci_run,$(ci_steps_signoff),signoff); } & \
+	$(call ci_run,$(ci_steps_flow),flow); \
+	wait; \
+	cat $(BUILD)/ci_signoff.out $(BUILD)/ci_flow.out; \
+	steps=$$(echo $(ci_steps_signoff) $(ci_steps_flow) | wc -w); \
+	passed=0; \
+	for step in $(ci_steps_signoff) $(ci_steps_flow); do \
+	  if cat $(BUILD)/ci_signoff.out $(BUILD)/ci_flow.out | grep -qE "^PASS $$step \([0-9]+ s\)$$"; then passed=$$((passed + 1)); fi; \
 	done; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	echo "$$passed passed, $$((steps - passed)) failed"; \
+	test $$passed -eq $$steps
 
 tool-versions:
 	@$(TOOL_VERSIONS)
