@@ -8,10 +8,11 @@ test or run that covers it. Findings 1 to 14 come from the first review and
 S1 to S5 from the second. Runs of ``search_tb`` check one search partition
 and runs of ``acq_tb`` check the top, as the Testbenches document describes.
 Each entry gives the run's outcome on the current RTL. Every run of both
-benches passes, and so do the partition's coverage and mutant checks. One
-partition mutant survives, in the sequencer's write-delay comparison. It
-writes words that the same stage overwrites before any read, so no run at
-the ports can see it.
+benches passes, and so do the partition's coverage and mutant checks. Two
+partition mutants survive. One, in the sequencer's write-delay comparison,
+writes words that the same stage overwrites before any read; the other
+loads an idle multiplier operand whose partner is 0 in the same cycle. No
+run at the ports can see either (``runs/search-signoff.rst``).
 
 .. list-table::
    :header-rows: 1

@@ -1,6 +1,64 @@
 Partition sign-off
 ==================
 
+Surviving mutants at release 2.0
+--------------------------------
+
+The partition's mutant check has left the same two survivors in every
+release. Neither can be seen at the ports, so neither gets a test.
+
+Mutant 108 holds ``count >= WRITE_DELAY`` (``search_sequencer.sv``, line
+206) at 1, which only adds writes of words that the same stage writes again
+before anything reads them.
+
+Mutant 26 inverts bit 1 of the constant on the A pin of the ``square_mode``
+multiplexer that loads ``common_left`` in ``search_product.sv`` (line 63).
+That pin carries the idle branch, so the mutant loads ``common_left`` with 2
+instead of 0 whenever neither ``code_mode`` nor ``square_mode`` is set. The
+same branch loads ``common_right`` with 0 on the same edge, and the two
+registers feed nothing but the one multiplier (lines 70 to 72 and 83):
+
+.. code-block:: systemverilog
+
+   end else begin
+     common_left <= 16'sd0;
+     common_right <= 17'sd0;
+   ...
+   product_common <= common_left * common_right;
+
+Both registers are written on every edge from the same branch and neither
+has a reset. From the first edge on, ``common_left`` therefore differs from
+the design's only while ``common_right`` is 0, and ``product_common`` is 0
+either way. ``result`` and everything after it are the same in every cycle,
+so the mutant is equivalent to the design and no test can catch it.
+
+We proved the register part with Yosys (``sat -tempinduct``) on the module
+alone, against a copy with the idle constant set to 2, from any start state
+after the first edge. The property was that the first-stage registers of the
+two copies agree, except that ``common_left`` may differ while
+``common_right`` is 0. Induction of length 2 proved it (``Induction step
+proven: SUCCESS!``), and the same property failed in the base case on a copy
+whose idle ``common_right`` was also changed to 1. The step through the
+multiplier is not part of the proof, because a proof of ``result`` itself
+through the three multipliers timed out after 900 s. The sign-off command's
+own proof of the mutant is bounded and gives no more than this:
+
+.. code-block:: text
+
+   No output failed in 7 frames.  Time =     0.04 sec
+   Reached limit on the number of timeframes (8).
+
+The bench and mutant checks, run alone on commit c448325 (``signoff run
+signoff/search.toml --only bench,mutants -j 4``), still give 96.7% of all
+mutants and 95% of the control ones caught, with these two survivors:
+
+.. code-block:: text
+
+   PASS  bench        15 of 15 items passed, 55 s
+   PASS  mutants      2 of 2 items passed, 269 s
+           note: survivor 26 (all): rtl/search/search_product.sv:63: bit 1 of a constant inverted in 'end else if (square_mode) begin', in the logic of u_butterfly.u_product.common_left (Yosys's $mux, pin A, bit 1 of 16)
+           note: survivor 108 (control): rtl/search/search_sequencer.sv:206: 'count >= WRITE_DELAY' stuck at 1, in the logic of u_sequencer.stage_write
+
 At the 4:1 outline
 ------------------
 
