@@ -270,10 +270,8 @@ Not done or unchecked
   partition and 74,725 at the top); that band lies 4 to 5 um out from the
   SRAM and is left to sign-off's DRC, which judges everything outside the
   SRAMs.
-- ``make ci`` took 1,322 s on a clean clone of commit 820a08a
-  (13 passed, 0 failed), over the 20-minute aim. It ran beside the seam
-  check and the strict antenna deck, and has not been timed alone.
-- At the top, a change as bunched as release 1.1's finds 79 of its 104 gates
-  a spare of their kind within 300 um and all within 410 um; at 216 groups
-  every gate would find one within 300 um, at 0.32 points of the top's
-  utilization.
+- ``make ci`` took 1,322 s on a clean clone of commit 820a08a, beside the
+  seam check and the strict antenna deck, and 1,202 s on c448325 with less
+  beside it. Its sign-off steps now run beside the flow's steps, and
+  ``.ci/run`` on a clean clone of 2323b09 passed with ``make ci`` in 685 s
+  (13 passed, 0 failed).
