@@ -63,8 +63,10 @@ c91e69e, and release 1.1's by its own, a clean checkout of fad0b38. Release
 1.1 kept release 1.0's pin shapes, pin order and outline. Release 2.0 keeps
 them too: the SRAM channels lie inside both outlines, and the partition's
 pins and the top's port sides are unchanged, so a chip built around an
-earlier abstract takes 2.0's without change. 2.0's views are built by ``make
-stop-restart-netlist`` and ``make handoff RELEASE=1`` after its release run.
+earlier abstract takes 2.0's without change. 2.0's views were built by
+``make stop-restart-netlist`` and ``make handoff RELEASE=1`` after its
+release run, in the same clean checkout of 4a0eb71; the run record
+"Release 2.0", section "Hand-off", lists their checksums.
 
 The corners are slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast
 (1.32 V, -40 C). The kit characterizes the SRAMs' fast view at -55 C, and

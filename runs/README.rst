@@ -324,6 +324,16 @@ the kit deck's markers, area the level's die.
      - 290
      - 0
      - 15.23 mm², 52.1%
+   * - release 2.0, clean checkout (``release-2.0.rst``)
+     - 4a0eb71
+     - both
+     - GDS, SIGNOFF PASS with the release bars at both, own checks pass
+     - +0.240 and +0.765 ns (sign-off), +0.311 ns flat
+     - 0
+     - +0.110 and +0.075 ns, +0.087 ns flat
+     - as the rows above
+     - 0
+     - 2.81 mm², 53.3%; 15.23 mm², 52.1%
 
 ``signoff.csv`` holds the figures of the signed-off runs, written by the
 sign-off command with ``--record``.

@@ -142,7 +142,9 @@ Results
 
 Release 1.1's figures are from its release run (fad0b38); 2.0's from the
 whole runs with ``--record``, the partition's on fe2d644 and the top's on
-4bcc114. Setup is at the slow corner and hold at the fast one unless named.
+4bcc114, and the release run on a clean checkout of 4a0eb71 (below) gave
+every one of them again. Setup is at the slow corner and hold at the fast
+one unless named.
 
 .. list-table::
    :header-rows: 1
@@ -259,11 +261,123 @@ the check reads them, and each bad case failed as planted.
        channel's wires), and the pair touches
 
 
+Release run
+-----------
+
+Release 2.0's release run is ``make signoff SIGNOFF_ARGS="-j 14 --release"``
+in a clean clone of commit 4a0eb71, with ``build/`` linked to an empty
+folder, alone on the machine, started at 03:34 on 2026-12-25. It built both
+levels from the RTL to GDS (6 minutes), signed off the partition (16
+minutes) and the top (32 minutes), and ran the project's own checks (123
+minutes, of which the strict antenna deck took 58 and the seam check 45),
+ending with exit 0 after 178 minutes. The sign-off lines:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 926 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS search: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS  drc          3 of 3 items passed, 1936 s
+   PASS  lvs          11 of 11 items passed, 1952 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS acq: 31 passed; not applicable: frozen, rebuilt, faults
+
+The layouts are those of the whole runs: each level's ``final.def`` and
+``final.gds``, its netlist and every other input that the two reports hash
+are equal, and so is every figure of the reports. The record check compared
+the figures with the committed ``signoff.csv`` rows and passed at both
+levels. The partition: setup +0.240 ns (slow) and +1.438 ns (fast), hold
++0.110 ns (fast), shift +5.608 and +0.110 ns, 39.71 mW, 0.107% drop, 29,257
+placed cells, 25,807 cycles a bin, mutants 96.7% and 95%. The top: setup
++0.765 ns, hold +0.087 ns in func and +0.075 ns in shift (fast), shift setup
++11.014 ns, 202.02 mW, 0.596% drop, 46,263 placed cells, 25,991 cycles a bin,
+mutants 86.7% and 85%.
+
+Two lines differ from the whole runs. The release bars leave the kit's extra
+DRC rules out of a design of over 10,000 cells, so the partition's DRC ran
+590 rules here and 862 in its whole run (both clean). In the partition's
+mutant check one of the two equivalent mutants was set aside by the
+command's rule, with the same 29 of 30 caught. The top's ``rtl`` check
+counted 6,838 registers in each item here and 6,914, 6,814 and 6,814 in the
+whole run, from the same netlist and RTL, all proved equal; the cause was
+not looked into.
+
+The own checks, each with its planted fault:
+
+.. code-block:: text
+
+   four-state: PASS four-state acq
+   four-state-bad: PASS four-state acq: the broken copy was caught
+   scan-shift: PASS scan-shift acq
+   scan-shift-bad: PASS scan-shift acq: the simulation caught the cut in chain 3, and so did the trace
+   search-check-floorplan: 0 failed
+   acq-check-floorplan: 0 failed
+   search-check-floorplan-final: 0 failed
+   acq-check-floorplan-final: 0 failed
+   check-floorplan-old-outline: FAIL utilization: 50.5% routed, target 52%
+   check-floorplan-fails: 9
+   flat-timing: PASS flat timing
+   flat-timing-bad: FAIL flat timing: func slow setup slack -10.750 ns
+   clock-tree: PASS clock tree
+   clock-tree-bad: FAIL clock tree: core_clk slow all skew 0.869 ns over 0.70; core_clk slow taps skew 0.423 ns over 0.20
+   antenna-strict: PASS antenna
+   antenna-strict-bad: FAIL antenna
+   sram-seams: PASS sram seams: 24 SRAMs, no fault, no SRAM touching another
+   sram-seams-bad: FAIL sram seams: 1270 faults at search; 1 SRAM pairs touch
+
+The flat timing and clock tree tables equal those of the whole runs: func
++0.311 and +0.087 ns, shift +10.730 and +0.087 ns; ``core_clk`` 2.172 ns
+insertion and 0.294 ns skew at the slow corner (partition 0.262, taps 0.028,
+front end 0.124 ns), the other clocks at most 0.939 ns and 0.063 ns. The
+strict antenna deck gave 0 markers on the top and 48 on the partition
+without its diodes. The seam check found no fault in 24 SRAM windows and 15
+seam windows (2,296 s with four deck runs at once); the abutted partition
+gave M1.b 401, M2.a 249 and M2.b 620.
+
+Hand-off
+--------
+
+After the release run, in the same clone and build: ``make stop-restart``
+(the RTL, 49 s) and ``make stop-restart-bad`` (the three planted faults,
+each caught), then ``make stop-restart-netlist`` on the final netlists
+(1,414 s), which named them by SHA-256 (the top's ``54d91080...``, the
+partition's ``972589a9...``), ran the 18 stops and passed with resume
+within 8 band cycles::
+
+   FIGURE stop_resume_cycles 8
+   BENCH PASS
+   PASS stop-restart full: resume within 8 band cycles
+
+Then ``make handoff RELEASE=1`` (57 s) compared both final DEF files with
+those the sign-off runs judged, wrote the top's abstract and timing models
+at three corners (one session a corner), resolved the constraints of both
+modes at both levels and read each back (12 slacks equal in each of the
+four; the planted change of one value failed), and collected 23 files with
+``RELEASE`` reading ``release 2.0``. Its ``SHA256SUMS``, in part:
+
+.. code-block:: text
+
+   e0d41513457207eb8b688478cb1ca3cbda1e84cf7da842bfd34fe56cc3640870  ./acq/acq.gds
+   449c039a22d1a3de57a31ff2a08c0a9b4bb64c8cf36e535ca00a3e5ee1ccea98  ./acq/acq.lef
+   54d91080ec083d47e5d9860d2a76fecf0b4bc67b3bb37f8cd559189ea38c9cb6  ./acq/acq.v
+   0cac4758cdafa52b3c7954d9d937c0b26924e24ce2ec3845f62c1573046f8c58  ./acq/stop_restart_netlist.log
+   2d5ffe73f336fdd7085bd2e87965e05c1431a691be27baaabab7219d1da77b90  ./search/search.gds
+   6e7ce75b8d3886e0edcbd7e3396763af02798e8294493c35136188dab366b529  ./search/search.lef
+   972589a973f550b0a10a41a2e8447ef77a2dbbb88f38e4f251cfdd7305ba9b3b  ./search/search.v
+
+The two GDS files are those whose hashes the sign-off reports give. The
+constraints check reads timing in the layout tool with the sign-off
+parasitics, so its slacks are its own: the partition's func slow setup
+reads +0.203 ns there and +0.240 ns at sign-off, the top's +0.764 and
++0.765 ns. The views are in the release clone's build folder, outside the
+repository.
+
 Not done or unchecked
 ---------------------
 
-- The release run of 2.0 (``make signoff`` with the release bars on a clean
-  checkout), ``make handoff RELEASE=1`` and a hand-off of 2.0's views.
 - The seam check leaves out the kit's density rules, and its extra rules on
   windows of over 50,000 um², so only the seam windows get them. It drops
   markers within 1 um of a window's edge as cuts of the clip (14,940 in the
