@@ -388,4 +388,5 @@ Not done or unchecked
   seam check and the strict antenna deck, and 1,202 s on c448325 with less
   beside it. Its sign-off steps now run beside the flow's steps, and
   ``.ci/run`` on a clean clone of 2323b09 passed with ``make ci`` in 685 s
-  (13 passed, 0 failed).
+  (13 passed, 0 failed), and on a clean clone of 0ad7b29, after the release
+  run, in 636 s (13 passed, 0 failed).
