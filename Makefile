@@ -553,3 +553,46 @@ sram-seams-bad: $(BUILD)/search/final.gds
 	tail -1 $(BUILD)/sram_seams/abutted.log | grep '^FAIL sram seams'
 
 .PHONY: sram-seams sram-seams-bad
+
+# Release 2.1: the ECO
+# Release 2.0's RTL, bench and model stay as released, so that acq-final still rebuilds
+# release 2.0. The ECO works on copies with the patches in eco/ applied, each part on its own,
+# so that a new bench patch leaves the RTL copy and the netlist built from it alone.
+eco_dir := $(BUILD)/eco
+eco_parts := rtl tb model
+part_files = $(shell find $(1) -type f ! -path '*/__pycache__/*' | sort)
+
+define eco_part
+$(eco_dir)/src/$(1).hash: $$(call part_files,$(1)) $$(wildcard eco/$(1).patch) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $$(filter-out FORCE,$$^) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(eco_dir)/src/$(1)/.patched: $(eco_dir)/src/$(1).hash
+	rm -rf $(eco_dir)/src/$(1)
+	mkdir -p $(eco_dir)/src/$(1)
+	tar -C . --exclude=__pycache__ -cf - $(1) | tar -C $(eco_dir)/src -xf -
+	$$(if $$(wildcard eco/$(1).patch),patch -p1 -s -d $(eco_dir)/src --no-backup-if-mismatch < eco/$(1).patch)
+	touch $$@
+endef
+$(foreach part,$(eco_parts),$(eval $(call eco_part,$(part))))
+
+eco_src_done := $(foreach part,$(eco_parts),$(eco_dir)/src/$(part)/.patched)
+eco-src: $(eco_src_done)
+
+# Synthesis of the patched RTL, which the sign-off's equivalence check compares with the
+# ECO's netlist
+eco_rtl_files = $(patsubst rtl/%,$(eco_dir)/src/rtl/%,$(call rtl_files,acq))
+$(eco_dir)/synth.hash: tools/synth.tcl flow/settings.tcl sdc/acq_flow.sdc $(eco_dir)/src/rtl/.patched $$(eco_rtl_files) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(eco_dir)/synth.v: $(eco_dir)/synth.hash
+	printf '%s\n' $(eco_rtl_files) > $(eco_dir)/rtl.files
+	rm -rf $(eco_dir)/stages
+	$(SYNTHESIS) acq acq $(eco_dir)/rtl.files sdc/acq_flow.sdc $(eco_dir) search 2>&1 | tee $(eco_dir)/synth.log > /dev/null
+
+eco-synth: $(eco_dir)/synth.v
+
+.PHONY: eco-src eco-synth

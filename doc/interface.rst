@@ -317,8 +317,8 @@ cycle with ``res_ready`` high. ``res_valid`` never falls before that.
    * - 55:54
      - ``check``
      - 1 confirmed on the other band, 2 other band stopped when the check
-       would start, 0 not checked (``CTRL`` bit 3 clear or the other band
-       disabled)
+       would start, 3 other band disabled in ``CTRL`` when the check would
+       start, 0 not checked (``CTRL`` bit 3 clear)
    * - 53:43
      - ``phase``
      - code phase at the record's first ``res_valid`` cycle, in 1/2,048 of a code period
@@ -535,7 +535,10 @@ to validation, else it is freed.
 Validation runs up to two tests, the bump-jump test and then the cross-band
 check. A candidate that passes both, or meets a stopped or disabled other
 band when its check would start, is sent as a record. One that fails is
-freed.
+freed. The record's ``check`` field tells these apart (table above), because
+software reads it later, when ``CTRL`` may have changed. Up to release 2.0 a
+candidate that met a disabled other band read 0, as one that was never
+checked did; from release 2.1 it reads 3.
 
 The bump-jump test runs for restricted-service candidates with ``CTRL`` bit 4
 set. It asks for the candidate's code again on the ``rs_`` port, then waits
