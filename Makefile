@@ -249,13 +249,13 @@ check-floorplan-old-outline: $(BUILD)/acq/final.odb
 # Four-state reset check of each level's RTL, on three seeds
 four-state:
 	for level in $(LEVELS); do \
-	  for seed in 1 2 3; do SEED=$$seed tclsh scripts/four_state/run.tcl $$level || exit 1; done; \
+	  for seed in 1 2 3; do BUILD=$(BUILD) SEED=$$seed tclsh scripts/four_state/run.tcl $$level || exit 1; done; \
 	done
 
 # The same check must catch a control register without its reset.
 four-state-bad:
 	for level in $(LEVELS); do \
-	  tclsh scripts/four_state/run.tcl $$level --bad tests/cases/four_state_$${level}_reset.patch || exit 1; \
+	  BUILD=$(BUILD) tclsh scripts/four_state/run.tcl $$level --bad tests/cases/four_state_$${level}_reset.patch || exit 1; \
 	done
 
 # Scan shift through every chain of the final netlists, the partition's alone and the
@@ -276,11 +276,11 @@ STOP_RESTART_NETLIST_PLAN ?= full
 
 stop-restart:
 	@mkdir -p $(BUILD)/stop_restart
-	OUT=$(BUILD)/stop_restart tclsh scripts/stop_restart/run.tcl 2>&1 | tee $(BUILD)/stop_restart/rtl.log
+	BUILD=$(BUILD) OUT=$(BUILD)/stop_restart tclsh scripts/stop_restart/run.tcl 2>&1 | tee $(BUILD)/stop_restart/rtl.log
 
 stop-restart-netlist: $(BUILD)/search/final.odb $(BUILD)/acq/final.odb
 	@mkdir -p $(BUILD)/stop_restart
-	OUT=$(BUILD)/stop_restart tclsh scripts/stop_restart/run.tcl --netlist $(BUILD)/acq/final.v \
+	BUILD=$(BUILD) OUT=$(BUILD)/stop_restart tclsh scripts/stop_restart/run.tcl --netlist $(BUILD)/acq/final.v \
 	  --partition $(BUILD)/search/final.v --plan $(STOP_RESTART_NETLIST_PLAN) 2>&1 | tee $(BUILD)/stop_restart/netlist.log
 
 # The same run must fail on a late resume, on a word of the other band never written, and on a
@@ -288,7 +288,7 @@ stop-restart-netlist: $(BUILD)/search/final.odb $(BUILD)/acq/final.odb
 stop-restart-bad:
 	@mkdir -p $(BUILD)/stop_restart
 	for plant in resume lost partial; do \
-	  OUT=$(BUILD)/stop_restart tclsh scripts/stop_restart/run.tcl --bad $$plant || exit 1; \
+	  BUILD=$(BUILD) OUT=$(BUILD)/stop_restart tclsh scripts/stop_restart/run.tcl --bad $$plant || exit 1; \
 	done 2>&1 | tee $(BUILD)/stop_restart/bad.log
 
 # Continuous integration

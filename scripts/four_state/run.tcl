@@ -28,7 +28,6 @@ if {$netlist ne "" && $patch ne ""} {
 set seed [expr {[info exists env(SEED)] ? $env(SEED) : 1}]
 set limit [expr {[info exists env(TIME_LIMIT)] ? $env(TIME_LIMIT) : 900}]
 
-set root [pwd]
 # DESIGN names another design file of the level, such as the ECO's patched copy.
 set design_file [expr {[info exists env(DESIGN)] ? $env(DESIGN) : "designs/$level.json"}]
 set bench scripts/four_state/${level}_reset_tb.sv
@@ -41,13 +40,18 @@ set channel [open $design_file]
 set design [json::json2dict [read $channel]]
 close $channel
 
-set work build/checks/four_state/$level[expr {$patch ne "" ? "_bad" : $netlist ne "" ? "_netlist" : ""}]
+set build [expr {[info exists env(BUILD)] ? $env(BUILD) : "build"}]
+set work $build/checks/four_state/$level[expr {$patch ne "" ? "_bad" : $netlist ne "" ? "_netlist" : ""}]
 file delete -force $work
 file mkdir $work
 
 # Patched copy
-# Only the files that the patch names are copied; the rest are read in place.
-set sources [expr {$netlist eq "" ? [dict get $design files] : [list $netlist]}]
+# Only the files that the patch names are copied; the rest are read in place. Sources that the
+# design file names under build/, such as the ECO's patched copies, are read from BUILD.
+set files [lmap source [dict get $design files] {
+  expr {[string match build/* $source] ? "$build/[string range $source 6 end]" : $source}
+}]
+set sources [expr {$netlist eq "" ? $files : [list $netlist]}]
 foreach source $sources {
   if {![file exists $source]} {
     fail "$source is missing"
@@ -130,7 +134,7 @@ close $channel
 
 # Simulation
 set top ${level}_reset_tb
-set command [string map [list {{files}} $root/$work/files.f {{top}} $top {{seed}} $seed] $env($simulator)]
+set command [string map [list {{files}} [file normalize $work/files.f] {{top}} $top {{seed}} $seed] $env($simulator)]
 puts "four-state: $level, seed $seed[expr {$netlist ne "" ? ", netlist $netlist" : ""}]"
 set start [clock milliseconds]
 set status [catch {exec sh -c "timeout $limit $command > $work/sim.log 2>&1"} message options]

@@ -58,7 +58,14 @@ file mkdir $work
 set channel [open [expr {[info exists env(DESIGN)] ? $env(DESIGN) : "designs/acq.json"}]]
 set design [json::json2dict [read $channel]]
 close $channel
-set sources [expr {$netlist eq "" ? [dict get $design files] : [list $partition $netlist]}]
+
+# Sources that the design file names under build/, such as the ECO's patched copies, are read from
+# BUILD.
+set build [expr {[info exists env(BUILD)] ? $env(BUILD) : "build"}]
+set files [lmap source [dict get $design files] {
+  expr {[string match build/* $source] ? "$build/[string range $source 6 end]" : $source}
+}]
+set sources [expr {$netlist eq "" ? $files : [list $partition $netlist]}]
 set bench {}
 foreach name {acq_tb_pkg band_source apb_master rs_source result_sink acq_stop_tb} {
   lappend bench tb/$name.sv
@@ -110,8 +117,7 @@ foreach path [concat [list $work/defines.sv] $models $sources $bench] {
 close $channel
 
 # Simulation
-set root [pwd]
-set command [string map [list {{files}} $root/$work/files.f {{top}} acq_stop_tb {{seed}} $seed] $env($simulator)]
+set command [string map [list {{files}} [file normalize $work/files.f] {{top}} acq_stop_tb {{seed}} $seed] $env($simulator)]
 append command " +plan=$plan +seed=$seed"
 if {$plant ne ""} {
   append command " +plant=$plant"
