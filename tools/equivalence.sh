@@ -1,5 +1,5 @@
 #!/bin/bash
-# tools/equivalence.sh LEVEL TOP FILELIST NETLIST STAGES WORKDIR
+# tools/equivalence.sh LEVEL TOP FILELIST NETLIST STAGES WORKDIR (GOLDEN_NETLIST=FILE for a netlist reference)
 set -euo pipefail
 level=$1 top=$2 file_list=$3 netlist=$4 stages=$5 work=$6
 
@@ -27,10 +27,27 @@ boxes=()
 [ "$level" = acq ] && boxes=(--blackbox search)
 gatesyn ref --top "$top" "${boxes[@]}" --lib "$cell_lib" ${macro_libs[@]/#/--lib } --threads 4 \
   --remove-port scan_out --findings "$work/in/ref.findings" -o "$work/in/ref.v" $(cat "$file_list")
-sed -E -e 's/^(\s*)output(\s+\[[0-9]+:[0-9]+\])?\s+scan_out;/\1wire\2 scan_out;/' \
-       -e '/^module /,/\);/{s/\bscan_out,\s*//;s/,\s*scan_out\b//}' "$netlist" |
-  sed -z -E 's/,\s*scan_out\);/);/' > "$work/in/net.v"
+drop_scan_out() {
+  sed -E -e 's/^(\s*)output(\s+\[[0-9]+:[0-9]+\])?\s+scan_out;/\1wire\2 scan_out;/' \
+         -e '/^module /,/\);/{s/\bscan_out,\s*//;s/,\s*scan_out\b//}' "$1" |
+    sed -z -E 's/,\s*scan_out\);/);/'
+}
+drop_scan_out "$netlist" > "$work/in/net.v"
 cp -r "$stages" "$work/in/stages"
+
+# With GOLDEN_NETLIST the reference is a synthesized netlist of the same RTL, and the
+# registers are paired one to one by name. A next-state difference of one register is
+# then a counterexample in itself, where against the RTL it must first reach a port.
+golden="['in/ref.v', 'in/ref.v.boxes']"
+claim="mode: replace
+coarse_cells: true
+hints: ['in/stages']"
+if [ -n "${GOLDEN_NETLIST:-}" ]; then
+  drop_scan_out "$GOLDEN_NETLIST" > "$work/in/golden.v"
+  golden="['in/golden.v', 'in/ref.v.boxes']"
+  claim="registers: paired
+trace_vcd: 'trace.vcd'"
+fi
 
 scan_enable=scan_en_in
 [ "$level" = acq ] && scan_enable=scan_en
@@ -44,17 +61,15 @@ libs=$(printf "'%s', " "$cell_lib" "${macro_libs[@]}")
 
 cat > "$work/job.yaml" <<JOB
 input_paths:
-  - ['in/ref.v', 'in/ref.v.boxes']
+  - $golden
   - ['in/net.v', 'in/ref.v.boxes']
 verilog_design1_top: '$top'
 verilog_design2_top: '$top'
 liberty_files: [${libs%, }]
-mode: replace
+$claim
 golden_x: free
-coarse_cells: true
 clock: $clocks
 constants: {$scan_enable: 0}
-hints: ['in/stages']
 budget_wall_s: 1200
 threads: 4
 report_json: 'report.json'

@@ -11,7 +11,11 @@ LAYOUT = LAYOUT_HOOKS=tools/hooks laypnr -threads $(THREADS) -no_splash -exit
 LAYOUT_HOOKS := $(wildcard tools/hooks/*.tcl)
 
 # Equivalence of a placed netlist with the RTL: LEVEL TOP FILELIST NETLIST STAGES WORKDIR
+# GOLDEN_NETLIST=FILE compares with a synthesized netlist, register by register. The exit
+# status is 0 for equal, EQUIVALENCE_DIFFERS for a difference shown by a counterexample
+# (written to WORKDIR/trace.vcd), and any other value for no answer.
 EQUIVALENCE = bash tools/equivalence.sh
+EQUIVALENCE_DIFFERS := 1
 
 TOOL_VERSIONS = gatesyn --version; laypnr -version; eqcheck --version; poppy sim --version 2>&1 | head -1
 
