@@ -117,12 +117,11 @@
       "+test=stop",
       "+test=retry",
       "+test=reset_band",
-      "+test=reset_all +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=reset_all +then=check_disabled +verilator+rand+reset+2 +verilator+seed+3",
       "+test=table_full",
       "+test=constant +then=threshold",
       "+test=pattern",
-      "+test=stop_count",
-      "+test=check_disabled"
+      "+test=stop_count"
     ]
   },
   "spec": "doc/interface.rst",

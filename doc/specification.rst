@@ -834,6 +834,17 @@ described under Top units. Synthesized side by side with the same scripts,
 release 1.0's RTL gives 37,344 cells of the top's own logic and the new RTL
 37,465, so the change adds 121 cells. The partition is unchanged.
 
+The fifth change is release 2.1's. A result record read ``check`` = 0 both
+when the cross-band check was switched off and when it was on but the other
+band was disabled when the check would start, and software reads the record
+too late to tell them apart from ``CTRL`` (Interface, Result records). The
+second case now reads 3. Release 2.0's RTL stays as it is, so that make
+rebuilds its database, and the change is made as a metal-only ECO on its
+routed top (ECO for release 2.1 below), with the RTL, bench and model changes
+kept as patches in ``eco/``. Its reason is ``+then=check_disabled`` of the top
+bench, which fails on release 2.0's RTL with two records reading 0 where 3 is
+expected, and passes on the patched RTL.
+
 .. list-table::
    :header-rows: 1
 
@@ -1149,3 +1160,162 @@ outline, placement and clock tree unchanged, and its goals follow from the
 change: 104 cells added, none removed, resized or moved, and at most 288
 nets routed again, twice the nets touched, because the router may move a
 neighbour of each to make way.
+
+ECO for release 2.1
+-------------------
+
+Release 2.1 is release 2.0's routed top with the check field's new value 3
+(Interface, Result records) made from the top's spare gates, in metal alone.
+The partition, every cell and fill of the top, and the grid's straps stay as
+released.
+
+The change as gates
+~~~~~~~~~~~~~~~~~~~
+
+``route_check`` gives an entry's state and check field when a sweep's close
+passes without a bump-jump test, and when a bump-jump test passes. The close
+path computes its check value without a register, and the entry takes it in
+the cycle of the close's write, so the only registers whose next state
+changes are the two check bits of each of the eight entries
+(``u_table.check[0..7]``). Where release 2.0 wrote 0 because the other band
+was disabled, both bits now take 1:
+
+.. code-block:: text
+
+   unchecked(band) = CTRL[3] & !CTRL[band ? 1 : 2]
+   close           = close_pass & !(close_mode & CTRL[4]) & unchecked(close_band)
+   test(band)      = test_pass & unchecked(band)
+   set[i]          = close_write[i] ? close : (test_done[i] & test(band[i]))
+   check[i][b]'    = check[i][b]' of release 2.0, with 1 where set[i] is 1
+
+Release 2.0's next state is 0 wherever ``set[i]`` is 1, so an XOR of the old
+next state with ``set[i]`` gives the new one, as does a multiplexer that
+passes ``set[i]`` where it is 1. No flop and no inverter is needed. A
+multiplexer with one data input left on its tie net is an AND, and swapping
+its data inputs takes a select of either polarity.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Number
+     - Use
+   * - ``sg13g2_xor2_1`` or ``sg13g2_mux2_1``
+     - 16
+     - each check bit's new next state, from the old one and ``set[i]``
+   * - ``sg13g2_mux2_1``
+     - 24
+     - for each entry ``set[i]`` (by ``close_write[i]``), the test term (by
+       ``test_done[i]``, other input tied low) and ``test(band[i])`` (by the
+       band bit)
+   * - ``sg13g2_mux2_1``
+     - 7
+     - ``unchecked`` for each band, ``test`` for each band, and the close's
+       band choice, pass and test terms
+   * - ``sg13g2_nand2_1``
+     - 1
+     - ``!(close_mode & CTRL[4])``
+   * - ``sg13g2_buf_2``
+     - 2
+     - copies of ``test(band)`` for the eight entries, whose spread loads
+       would take a multiplexer's output past its 300 fF limit
+   * - one of ``buf_2``, ``xor2_1``, ``inv_1``, ``nor2_1``, ``xnor2_1``
+     - 5
+     - copies of the five write enables whose drivers are weak (below)
+
+That is 55 gates of the 576 spares.
+
+Write enables
+~~~~~~~~~~~~~
+
+``close_write[i]`` and ``test_done[i]`` carry the table's priorities (reserve,
+abandon, close, test) and have no names after synthesis, so
+``flow/acq/eco_taps.py`` finds them in the routed netlist by function. The
+close's write enable is the select through which the entry's Doppler takes
+the close's Doppler: the Boolean difference of ``u_table.doppler[i][0]``'s
+next state with respect to ``close_doppler[0]``. The test's is a net whose
+AND with ``test_pass`` is the Boolean difference of ``u_table.lag[i][0]``'s
+next state with respect to ``test_lag[0]``. Biased random simulation of the
+cone proposes nets, and an SMT solver proves each one over every input. Each
+enable has 2 to 9 proved nets (buffer copies and complements).
+
+The enables arrive late and their copies even later: at the slow corner the
+first proved net of an entry's close enable arrives at 5.4 ns and the last
+buffer copy at up to 8.2 ns, in a period of 9.524 ns. The ECO therefore taps
+the proved net that arrives first, among those with room for one more load
+(fanout limit 8) and no wire on TopMetal1 or TopMetal2. Five of the sixteen
+have a slew over 0.5 ns there, from a weak driver that a few hundred microns
+more wire would take past the 2.5 ns slew limit. Each of these is copied by
+the nearest free gate to its driver that can pass a signal on (a buffer, or
+an XOR, NOR or XNOR with its other input left tied low, or an inverter), and
+the copy drives the long wire.
+
+Spares
+~~~~~~
+
+The gates take spares level by level, from the check registers back to the
+sources. Each takes the nearest free spare of its kind to the middle of its
+loads (a register's pin or gates already placed), measured along x and y.
+Within a level the gate whose nearest spare lies farthest chooses first, so
+that none is left with a distant spare while others took near ones. A check
+bit's gate takes an XOR or a multiplexer, whichever lies nearer, because the
+old next state arrives late (up to 8.2 ns) and both wires to and from the
+gate count. In the layout of the ECO stage (``build/eco/eco_spares.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gates
+     - Number
+     - Distance to the middle of the loads
+   * - check bits (10 XOR, 6 multiplexers)
+     - 16
+     - 62 to 158 um
+   * - ``set[i]``, test terms, band choices
+     - 24
+     - 58 to 238 um
+   * - close terms and ``test(band)`` buffers
+     - 6
+     - 100 to 437 um
+   * - ``test(band)``, ``unchecked(band)``
+     - 4
+     - 391 to 646 um
+   * - copies of weak enables, from their drivers
+     - 5
+     - 15 to 98 um
+
+The shared terms lie farthest, because the spares near the table were taken
+by the per-entry gates first. They read registers (``CTRL``, ``test_pass``,
+the close's registers) with 3 ns or more of slack and feed no late path. All
+55 spares stand between x = 666 and 1,580 um and y = 937 and 1,906 um, in the
+front end's north-east quarter.
+
+Afterwards 521 spares stay free: 133 XOR, 95 NOR, 94 inverters, 59
+multiplexers, 47 XNOR, 47 NAND and 46 buffers, spread over the whole front
+end. Within 300 um of the check registers no multiplexer and four XORs are
+left, so a later fix in the table would reach farther for its multiplexers.
+
+Goals
+~~~~~
+
+No cell is added, removed, moved or resized, and fill and filler stay. The
+nets that the change touches are the 55 gates' outputs, at most 34 tapped
+nets (``CTRL[1..4]`` with a second copy of ``CTRL[3]``, ``test_pass`` twice,
+the three close registers, eight band bits and sixteen enables), the 16 old
+next-state nets and at most one tie net a gate: 160 in all. As for release
+1.1, the router may move a neighbour of each, so the goal is at most 320 nets
+routed again.
+
+Routing
+~~~~~~~
+
+Every touched net loses its wires and is routed again by incremental global
+and detailed routing, with the new wires on Metal1 to Metal5. The router
+also moves neighbours to make way, and one neighbour's short TopMetal1
+jumper moved 4.3 um in a first run. So the 267 nets with wires on TopMetal1
+or TopMetal2 are held while the router works: each one's wire is set aside,
+the net is made special for the time, and a copy of its shapes is given to it
+as special wires, which the router neither moves nor crosses. Afterwards the
+copies go and the wires come back. The ECO's sign-off then freezes TopVia1,
+TopMetal1, TopVia2 and TopMetal2 with the base layers, so every mask but
+Metal1 to Metal5 and Via1 to Via4 is release 2.0's.

@@ -76,9 +76,3 @@ mode = "func"
 [[mutants.keep]]
 module = "search"
 reason = "hardened partition, mutated and caught by its own bench at its own level; its submodules are kept with it"
-
-# The kit's extra rules take 10 to 20 GB a deck on the 15 mm2 top, more than
-# the machine holds with them side by side; a release run of this size leaves
-# them out as well.
-[decks]
-extra_rules = false

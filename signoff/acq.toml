@@ -5,3 +5,9 @@ design = "designs/acq.json"
 synth = "build/acq/synth.v"
 def = "build/acq/final.def"
 gds = "build/acq/final.gds"
+
+# The kit's extra rules take 10 to 20 GB a deck on the 15 mm2 top, more than
+# the machine holds with them side by side; a release run of this size leaves
+# them out as well.
+[decks]
+extra_rules = false
