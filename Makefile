@@ -261,13 +261,13 @@ four-state-bad:
 # Scan shift through every chain of the final netlists, the partition's alone and the
 # top's through its partitions
 scan-shift: $(BUILD)/search/final.odb $(BUILD)/acq/final.odb
-	tclsh scripts/scan_shift/run.tcl search
-	tclsh scripts/scan_shift/run.tcl acq --partition $(BUILD)/search/final.v
+	BUILD=$(BUILD) tclsh scripts/scan_shift/run.tcl search
+	BUILD=$(BUILD) tclsh scripts/scan_shift/run.tcl acq --partition $(BUILD)/search/final.v
 
 # The same check must catch a cut chain at each level.
 scan-shift-bad: $(BUILD)/search/final.odb $(BUILD)/acq/final.odb
-	tclsh scripts/scan_shift/run.tcl search --bad tests/cases/scan_chain_cut.tcl
-	tclsh scripts/scan_shift/run.tcl acq --partition $(BUILD)/search/final.v --bad tests/cases/scan_chain_cut.tcl
+	BUILD=$(BUILD) tclsh scripts/scan_shift/run.tcl search --bad tests/cases/scan_chain_cut.tcl
+	BUILD=$(BUILD) tclsh scripts/scan_shift/run.tcl acq --partition $(BUILD)/search/final.v --bad tests/cases/scan_chain_cut.tcl
 
 # Band clock stops and restarts of the top, on its RTL and on its final netlist with the
 # partition's. The netlist simulates about 16 times slower, so STOP_RESTART_NETLIST_PLAN=netlist
@@ -294,7 +294,7 @@ stop-restart-bad:
 # Continuous integration
 # The sign-off command's checks read no layout, so they run beside the flow's steps, which
 # build the layouts that the scan shift check needs.
-ci_steps_signoff := signoff-search signoff-acq signoff-acq_eco four-state four-state-bad
+ci_steps_signoff := signoff-search signoff-acq signoff-acq_eco eco-test-check-disabled four-state four-state-bad
 ci_steps_flow := search-place search-equivalence search-early acq-early-synth search-check-floorplan \
   check-floorplan-fails scan-shift scan-shift-bad
 
@@ -673,7 +673,7 @@ eco-equivalence-bad: $(eco_dir)/final.odb $(eco_dir)/synth.v
 .PHONY: eco-equivalence eco-equivalence-bad
 
 # Own checks on the ECO's layout, as on release 2.0's
-eco_checks := eco-four-state eco-equivalence eco-equivalence-bad eco-check-floorplan-final eco-scan-shift \
+eco_checks := eco-four-state eco-test-check-disabled eco-equivalence eco-equivalence-bad eco-check-floorplan-final eco-scan-shift \
   eco-flat-timing eco-clock-tree eco-antenna-strict eco-sram-seams
 
 eco-four-state: $(eco_src_done)
@@ -721,3 +721,24 @@ eco-picture: $(eco_dir)/final.odb
 	  openroad -gui -no_splash -exit scripts/eco_picture.tcl
 
 .PHONY: eco-picture
+
+# The ECO's bench test must fail on release 2.0's RTL and pass on the patched RTL: the
+# patched bench's combined run, on each design file's RTL.
+eco_test_run := +test=reset_all +then=check_disabled +period_ns=9.524
+eco_test = mkdir -p $(eco_dir)/test_$(1) && \
+  python3 scripts/bench_files.py $(2) designs/acq_eco.json $(BUILD) $(eco_dir)/test_$(1)/files.f && \
+  { command="$${SIMULATE_FOUR_STATE//\{files\}/$(abspath $(eco_dir)/test_$(1)/files.f)}"; \
+    command="$${command//\{top\}/acq_tb}"; command="$${command//\{seed\}/1}"; \
+    $$command $(eco_test_run) > $(eco_dir)/test_$(1)/sim.log 2>&1 || true; }
+
+eco-test-check-disabled: $(eco_src_done)
+	$(call eco_test,2.0,designs/acq.json)
+	grep -E 'check field 0 not expected here|^BENCH (PASS|FAIL)' $(eco_dir)/test_2.0/sim.log
+	grep -q '^BENCH FAIL' $(eco_dir)/test_2.0/sim.log
+	test $$(grep -c 'check field 0 not expected here' $(eco_dir)/test_2.0/sim.log) -eq 2
+	$(call eco_test,2.1,designs/acq_eco.json)
+	grep -E 'check [0-9] |^BENCH (PASS|FAIL)' $(eco_dir)/test_2.1/sim.log | tail -5
+	grep -q '^BENCH PASS' $(eco_dir)/test_2.1/sim.log
+	echo "PASS eco test: +then=check_disabled fails on release 2.0's RTL and passes on release 2.1's"
+
+.PHONY: eco-test-check-disabled

@@ -68,6 +68,19 @@ earlier abstract takes 2.0's without change. 2.0's views were built by
 release run, in the same clean checkout of 4a0eb71; the run record
 "Release 2.0", section "Hand-off", lists their checksums.
 
+From release 2.1 ``make handoff`` collects 2.1's views by default: the
+ECO'd top (``make eco-final``, ``make eco-abstract``) with the partition as
+released, and ``make eco-stop-restart-netlist`` for the stop and restart
+log. ``make handoff VIEWS=2.0`` collects release 2.0's instead. Release 2.1
+is a metal-only change of 2.0's top. Its sign-off holds the base layers
+(every cell, fill and filler in its place), the outline, the pins and their
+order, and the wires and vias of TopVia1, TopMetal1, TopVia2 and TopMetal2
+to release 2.0's (``signoff/acq_eco.base.toml``, ``[frozen]``). The masks
+that 2.1 changes are therefore Metal1 to Metal5 and Via1 to Via4 of the top;
+every other mask of the top, and every mask of the partition, is release
+2.0's. The abstract keeps 2.0's size, pins and pin order, and every view is
+written again from 2.1's layout and its sign-off run.
+
 The corners are slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast
 (1.32 V, -40 C). The kit characterizes the SRAMs' fast view at -55 C, and
 that view stands in at the fast corner. ``make handoff RELEASE=1`` also

@@ -43,7 +43,8 @@ if {$level eq "" || [llength $arguments]} {
 if {![info exists env(SIMULATE_NETLIST)] || $env(SIMULATE_NETLIST) eq ""} {
   fail "SIMULATE_NETLIST is not set; see tools/tools.mk"
 }
-set netlist [expr {[info exists env(NETLIST)] ? $env(NETLIST) : "build/$level/final.v"}]
+set build [expr {[info exists env(BUILD)] ? $env(BUILD) : "build"}]
+set netlist [expr {[info exists env(NETLIST)] ? $env(NETLIST) : "$build/$level/final.v"}]
 set limit [expr {[info exists env(TIME_LIMIT)] ? $env(TIME_LIMIT) : 900}]
 set bench scripts/scan_shift/${level}_shift_tb.sv
 if {![info exists env(PDK_ROOT)]} {
@@ -56,8 +57,7 @@ foreach path [list $netlist {*}$partitions $bench $cells $kit/sg13g2_stdcell/ver
     fail "$path is missing"
   }
 }
-set root [pwd]
-set checks [expr {[info exists env(OUT)] ? $env(OUT) : "build/checks/scan_shift"}]
+set checks [expr {[info exists env(OUT)] ? $env(OUT) : "$build/checks/scan_shift"}]
 set work $checks/[expr {$damage eq "" ? $level : "${level}_bad"}]
 file delete -force $work
 file mkdir $work
@@ -112,7 +112,7 @@ close $channel
 
 # Simulation
 set top ${level}_shift_tb
-set command [string map [list {{files}} $root/$work/files.f {{top}} $top {{seed}} 1] $env(SIMULATE_NETLIST)]
+set command [string map [list {{files}} [file normalize $work/files.f] {{top}} $top {{seed}} 1] $env(SIMULATE_NETLIST)]
 set code [run_logged "timeout $limit $command" $work/sim.log]
 set seconds [expr {([clock milliseconds] - $start) / 1000.0}]
 set log [read_file $work/sim.log]
