@@ -334,6 +334,28 @@ the kit deck's markers, area the level's die.
      - as the rows above
      - 0
      - 2.81 mm², 53.3%; 15.23 mm², 52.1%
+   * - release 2.1, ECO layouts judged by sign-off's frozen, slack and
+       electrical checks (``release-2.1.rst``)
+     - working states before 8359fe5, not committed
+     - ``acq`` ECO
+     - GDS
+     - +0.032, +0.069, +0.177, +0.204, +0.566 ns (sign-off)
+     - 0
+     - +0.075 ns
+     - 
+     - 0
+     - 15.23 mm², 52.1%
+   * - release 2.1, ECO'd top whole run with ``--record`` and own checks
+       (``release-2.1.rst``)
+     - 8359fe5
+     - ``acq`` ECO
+     - GDS, SIGNOFF PASS, 31 checks; own checks pass
+     - +0.566 ns (sign-off), +0.311 ns flat
+     - 0
+     - +0.076 ns, +0.086 ns flat
+     - 
+     - 0
+     - 15.23 mm², 52.1%
 
 ``signoff.csv`` holds the figures of the signed-off runs, written by the
 sign-off command with ``--record``.

@@ -13,6 +13,20 @@ acq,setup_slack_ns,0.765009
 acq,synth_cells,37457
 acq,timed_endpoints,41448
 acq,wire_length_um,4.63613e+06
+acq_eco,bench_bin_cycles,25991
+acq_eco,cell_area_um2,808921
+acq_eco,core_area_um2,1.4795e+07
+acq_eco,die_area_um2,1.52259e+07
+acq_eco,excepted_endpoints,1112
+acq_eco,exceptions,15
+acq_eco,hold_slack_ns,0.075592
+acq_eco,max_delays_ns,90.559
+acq_eco,period_ns,9.524
+acq_eco,power_mw,202.03
+acq_eco,setup_slack_ns,0.566238
+acq_eco,synth_cells,37498
+acq_eco,timed_endpoints,41448
+acq_eco,wire_length_um,4.67265e+06
 search,bench_bin_cycles,25807
 search,bench_code_cycles,12389
 search,cell_area_um2,423136

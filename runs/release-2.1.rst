@@ -1,0 +1,248 @@
+Release 2.1
+===========
+
+Release 2.1 is release 2.0's routed top with one functional change, made in
+metal from the top's spare gates: a result record whose cross-band check met
+a disabled other band reads ``check`` = 3, where release 2.0 read 0 as for a
+check switched off (Interface, Result records). The partition, every cell
+and fill of the top and the grid's straps stay as released. The
+specification's "ECO for release 2.1" derives the gates, the spares and the
+goals; this record gives the runs and the figures.
+
+The test
+--------
+
+The bench's new part ``+then=check_disabled`` (``eco/tb.patch``) follows
+``+test=reset_all`` in the same run, so the bench keeps the sign-off's limit
+of 12 runs. After a fresh bring-up it enables the cross-band check with S
+disabled for an L5 satellite and with L5 disabled for an S one, each with a
+restricted-service sweep, so that both places where the check would start
+(the sweep's close and the bump-jump test's pass) are taken, and expects 3
+with no code asked for on the disabled band. Then it enables the other band
+again, and the next checks must read 1. ``make eco-test-check-disabled``
+runs it on both RTLs:
+
+.. code-block:: text
+
+   release 2.0's RTL
+   [2337104000] error: record e224280037f00000: check field 0 not expected here
+   [2995355000] error: record 471fb0003d700000: check field 0 not expected here
+   BENCH FAIL
+   release 2.1's RTL
+   [2337590000] record e2e3e0004f680000: band 1 mode 1 sat 34 check 3 ...
+   [2996079000] record 47cdf00038100000: band 0 mode 1 sat 7 check 3 ...
+   [3496937000] record e278480035880000: band 1 mode 1 sat 34 check 1 ...
+   [3996937000] record 474e100043a80000: band 0 mode 1 sat 7 check 1 ...
+   BENCH PASS
+
+Every other run of the bench passes on both RTLs, in the simulator and in
+the sign-off's bench check (18 of 18 items on the patched RTL; 17 of 18 on
+2.0's, the combined run failing). The reference model gives the rule as
+``rules.check_field`` with its test (``eco/model.patch``). A band both
+disabled and stopped reads 3 in the model and the RTL, and no run covers it;
+nor does one disable a band while its check is under way.
+
+The ECO stage
+-------------
+
+``make eco-final`` runs ``flow/acq/eco_taps.py`` and ``flow/acq/eco.tcl`` on
+``build/acq/final.odb`` (release 2.0's top as rebuilt, ``final.def`` equal to
+the release run's) and streams the GDS. The stage took 34 s at 4 threads.
+
+.. code-block:: text
+
+   entry 7 test_done: _04788_ positive, arrival 5.88 ns, slew 0.73 ns
+   entry 7 close_write: _03856_ negative, arrival 5.43 ns, slew 0.05 ns
+   spares used: 55
+   longest distance from a spare to its loads: 645.8 um
+   nets routed again: 144
+   nets held: 267
+   router violations: 0
+
+The used spares and their new wires, with the other cells hidden, are in
+``acq-eco-spares.png`` (``make eco-picture``; the front end's north-east
+quarter, the ring column's edge at the west).
+
+.. image:: acq-eco-spares.png
+   :alt: the ECO's new wires and used spares in the front end
+
+Four layouts came before this one, each judged by the sign-off's frozen,
+slack and electrical checks, and each fault found put a rule into the stage:
+
+- The first took 48 gates, each enable at the proved net nearest its gate
+  and each check bit on an XOR. Sign-off read +0.032 ns of setup into
+  ``u_table.check[6][1]``: the enable taken was a late copy (9.1 ns at the
+  multiplexer), and the XOR stood 217 um from its register. A multiplexer
+  driving eight spread loads read 307.8 fF against 300, so the two band
+  terms are now buffered.
+- The second took the test enables' complements into NOR gates, to spare
+  multiplexers. The complements come later still, and setup read +0.069 ns.
+  The enables are now taken where they arrive first.
+- The third read +0.177 ns on release 2.0's own next state of
+  ``u_table.check[7][1]``, which arrives at 9.9 ns and now crossed 180 um of
+  wire to its XOR and back. A check bit now takes an XOR or a multiplexer,
+  whichever is nearer, which brought every one within 158 um.
+- The fourth read +0.204 ns and six pins at 2.593 ns of slew against
+  2.507: the earliest enables have weak drivers, and the long wire loaded
+  them and their own paths (one shared with ``u_table.lag[6]``). The five
+  enables with over 0.5 ns of slew are now copied beside their drivers.
+
+Comparing each layout's DEF with release 2.0's by layer also showed a
+neighbour's TopMetal1 jumper (``net3367``) moved 4.3 um, where a new Metal4
+wire crossed its via stack. Detailed routing limited to Metal5 gave 69 shorts
+at the vias up to TopMetal1, so the 267 nets with TopMetal1 or TopMetal2
+wires are now held as special nets while the router works, and neither layer
+changes.
+
+Equivalence
+-----------
+
+``make eco-equivalence`` proves the ECO's final netlist equal to the patched
+RTL as the CI's partition proof does (registers paired by behaviour), and
+again register by register against the patched RTL's synthesis. Both end
+EQUIVALENT, in about a minute each.
+
+``make eco-equivalence-bad`` moves one spare's input to the neighbouring bit:
+entry 3's band choice reads ``u_table.band[4]`` in place of
+``u_table.band[3]`` (``tests/cases/eco_input_moved.py``). The
+register-by-register proof refutes it with a counterexample (exit 1, waves
+in ``build/eco/equivalence_bad/trace.vcd``) and names the fault:
+
+.. code-block:: text
+
+   Found difference for PO: u_table.check[3][1]$_DFFE_PP0P_:data (index 1)
+   diagnosis: suspect: spare_123_mux2_1 (sg13g2_mux2_1) net eco_test_band_3,
+     may have to be fed by u_table.band[3] in place of u_table.band[4]
+   Verdict: NOT-EQUIVALENT (exit 1)
+
+Release 1.1's planted fault ended INCONCLUSIVE because its proof, against
+the RTL, lets registers pair by behaviour. There a wrong next state counts
+only once a port shows it, and its count reached a port only after band stops
+and a bump-jump test, deeper than the search goes (its log: "runs made
+paired registers differ, but no port showed it"). The same holds for this
+fault, which shows at a port only when entry 3's record is sent. Against the
+patched RTL's synthesis every register pairs with its namesake, so a wrong
+next state of one register is itself the counterexample. Against the RTL the
+pairing cannot be asked for, because the RTL's reference keeps nine register
+bits that nothing reads and synthesis leaves out.
+
+Sign-off
+--------
+
+The ECO'd top's whole run with ``--record`` (``signoff run
+signoff/acq_eco.toml -j 8 --record`` on the layout of commit 8359fe5, built
+again unchanged by later commits) gave SIGNOFF PASS with 31 checks in 44
+minutes, ``rebuilt``, ``faults`` and ``record`` not applying (the record
+check wrote the ``acq_eco`` rows of ``signoff.csv``). Its ``frozen`` check
+found no change of ports, pins, pin order, outline, clock tree, placement or
+base layers, nor of any wire or via on TopVia1, TopMetal1, TopVia2 and
+TopMetal2. The goals read 0 cells added, removed, resized and moved, and
+235 nets routed again against at most 320: the 144 that the stage touched and
+91 neighbours. ``equiv`` proved all 6,845 registers against the patched RTL's
+synthesis, and ``rtl`` all 6,838 of its register items against the patched
+RTL. Its ``gatesim`` check ran every run of the bench, ``+test=reset_all
++then=check_disabled`` among them, on the patched RTL's synthesis and on the
+ECO'd netlist, from three random starts and from all ones, and all passed.
+The mutants check caught 26 of 30 (86.7%) and 17 of 20 in control logic
+(85%), as for release 2.0.
+
+The project's own checks on this layout passed, run beside the sign-off:
+``make eco-four-state eco-check-floorplan-final eco-scan-shift
+eco-flat-timing eco-clock-tree eco-equivalence eco-equivalence-bad
+eco-test-check-disabled``. ``make eco-stop-restart eco-stop-restart-netlist``
+passed too (8 band cycles over 18 stops, on the patched RTL and on the final
+netlist with the partition's).
+
+Release 2.0 against 2.1, each from its top's whole run with ``--record``
+(2.0's on 4bcc114) and the project's flat checks on the same layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 2.0
+     - 2.1
+   * - setup, functional, slow / fast
+     - +0.765 / +3.221 ns
+     - +0.566 / +3.219 ns
+   * - hold, functional, slow / fast
+     - +0.381 / +0.0866 ns
+     - +0.382 / +0.0856 ns
+   * - setup, shift, slow / fast
+     - +11.014 / +18.119 ns
+     - +11.012 / +18.118 ns
+   * - hold, shift, slow / fast
+     - +0.217 / +0.0749 ns
+     - +0.218 / +0.0756 ns
+   * - flat timing: setup / hold, functional
+     - +0.311 / +0.087 ns
+     - +0.311 / +0.086 ns
+   * - flat timing: setup / hold, shift
+     - +10.730 / +0.087 ns
+     - +10.729 / +0.086 ns
+   * - ``core_clk`` skew, all / front end
+     - 0.294 / 0.124 ns
+     - 0.294 / 0.126 ns
+   * - power, typical corner, workload
+     - 202.02 mW
+     - 202.03 mW
+   * - static IR drop
+     - 0.596%
+     - 0.596%
+   * - wire length, vias
+     - 4,636,134 um, 399,736
+     - 4,672,653 um, 401,612
+   * - wire on TopMetal1 / TopMetal2
+     - 88,822 / 0 um
+     - 88,822 / 0 um
+   * - nets routed again
+     - 
+     - 235 (goal at most 320)
+   * - cells placed; added, removed, resized, moved
+     - 46,263
+     - 46,263; 0, 0, 0, 0
+   * - DRC, LVS
+     - clean, 590 rules
+     - clean, 590 rules
+   * - mutants caught, all / control
+     - 86.7% / 85%
+     - 86.7% / 85%
+
+The worst setup path is release 2.0's own (``u_host.u_regs.ctrl[2]`` to
+``u_scheduler.asg_g2[0]``), 0.199 ns slower because the ECO taps a buffered
+copy of ``ctrl[2]`` for one of its shared terms, 587 um away. The paths that
+the change adds end at the check bits with 1.4 ns or more to spare in the
+flow's timing. The functional hold at the fast corner fell by 1.0 ps, to
++0.0856 ns, below release 2.0's +0.0866 ns: it is the same scan path
+(``u_codegen.store[125][6]`` to the next register's scan input), whose cells
+and wire are unchanged, and the difference comes from the extraction of the
+new wires round it. The shift hold, the top's worst, rose by 0.6 ps.
+
+Release 2.0's RTL check counts
+------------------------------
+
+In release 2.0's release run the top's ``rtl`` check proved 6,838 registers
+in each of its items ``registers``, ``clocks`` and ``resets``; the whole run
+of 4bcc114, on the same netlist and RTL (every input hash of the two reports
+equal), proved 6,914, 6,814 and 6,814. We read both runs' ``rtl`` folders
+and reports. Both proved every point: ``points.txt`` is empty in both, no
+random cycles ran and neither report carries a note of an incomplete proof.
+The difference lies in how the proved points were grouped, not in what was
+proved.
+
+The RTL reader keeps the table's and the scheduler's unpacked arrays as flat
+vectors (``u_table.doppler`` as 256 bits), while the netlist names each bit
+by entry (``u_table.doppler[1][5]``), so about 2,480 registers of
+``u_table``, ``u_scheduler`` and ``u_crossband`` cannot pair by name and are
+grouped by their behaviour. That grouping is a search with a time budget.
+``registers`` less ``clocks`` is 100 in the whole run and 0 in the release
+run, which fits 100 of these registers left as constants (counted in
+``registers`` only) in the whole run and put into classes with their twins
+in the release run, each grouping then proved in full. The whole run was the
+slower: its RTL read took 4.6 minutes against 1.8 and its comparison about
+40 minutes against 21, with the other checks beside it slowed alike
+(mutants 2,891 s against 1,642 s), and the final proof problem differs in
+size (6,108 against 6,229 outputs in ``abc.aig``). Which 100 registers and 24
+points differ cannot be named from the stored outputs, which keep no list of
+the groups, so this reading fits the counts but is not shown register by
+register.
