@@ -9,6 +9,7 @@ SHELL := /bin/bash
 .SECONDARY:
 
 BUILD := build
+comma := ,
 LEVELS := search acq
 
 design = designs/$(1).json
@@ -18,6 +19,9 @@ boxes_acq := search
 
 # Stage inputs
 # A stage reruns when the hash of its inputs changes, never on dates alone.
+# The hash file is written only when the hashes change. Its temporary copy is named by the
+# shell's process number, so that makes running side by side never write the same one.
+update_hash = new=$@.$$$$; sha256sum $(1) > $$new; if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 flow_common := flow/settings.tcl flow/common.tcl
 inputs_synth = tools/synth.tcl flow/settings.tcl $(design) $(call flow_sdc,$(1)) $(wildcard sdc/$(1)_*.sdc) $(rtl_files)
 inputs_floorplan = $(flow_common) flow/$(1)/settings.tcl flow/$(1)/floorplan.tcl $(BUILD)/$(1)/synth.v $(views_$(1))
@@ -69,8 +73,7 @@ top_of = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1])
 define stage_hash
 $(BUILD)/$(1)/$(2).hash: $$(call inputs_$(2),$(1)) $$(wildcard sdc/$(1)_*.sdc) FORCE
 	@mkdir -p $$(@D)
-	@sha256sum $$(filter-out FORCE,$$^) > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@$$(call update_hash,$$(filter-out FORCE,$$^))
 endef
 
 define layout_stage
@@ -348,17 +351,32 @@ check_make = $(MAKE) --no-print-directory
 
 # Release 2.0's levels and then the ECO'd top of release 2.1, each with its own checks
 signoff_configs := search acq acq_eco
+# The checks that read only a GDS run single-threaded for up to an hour each, so they run in
+# lanes of their own beside the sign-off runs, one check after another in a lane (the seam
+# checks share the bare SRAMs' runs). The other checks follow the sign-off runs.
+signoff_lanes := antenna-strict eco-antenna-strict sram-seams,sram-seams-bad,eco-sram-seams,antenna-strict-bad
+signoff_lane_checks = $(subst $(comma), ,$(signoff_lanes))
+signoff_after = $(filter-out $(signoff_lane_checks),$(own_checks) $(eco_checks))
+signoff_build := search-final acq-final eco-final eco-src eco-synth $(BUILD)/antenna/strict.drc
+# A check's log and exit status go into the sign-off folder, and its last line to the screen.
+signoff_check = $(check_make) $$check > $(BUILD)/signoff/$$check.log 2>&1; echo $$? > $(BUILD)/signoff/$$check.status; \
+  echo "$$check: $$(tail -1 $(BUILD)/signoff/$$check.log)"
 
 signoff:
-	$(MAKE) --no-print-directory search-final acq-final eco-final eco-src eco-synth
+	$(MAKE) --no-print-directory $(signoff_build)
 	@mkdir -p $(BUILD)/signoff
-	@failed=""; \
+	@rm -f $(foreach check,$(own_checks) $(eco_checks),$(BUILD)/signoff/$(check).status)
+	@for lane in $(signoff_lanes); do \
+	  for check in $${lane//,/ }; do $(signoff_check); done & \
+	done; \
+	failed=""; \
 	for config in $(signoff_configs); do \
 	  signoff run signoff/$$config.toml --out $(BUILD)/signoff/$$config $(SIGNOFF_ARGS) || failed="$$failed signoff-$$config"; \
 	done; \
+	for check in $(signoff_after); do $(signoff_check); done; \
+	wait; \
 	for check in $(own_checks) $(eco_checks); do \
-	  $(check_make) $$check > $(BUILD)/signoff/$$check.log 2>&1 || failed="$$failed $$check"; \
-	  echo "$$check: $$(tail -1 $(BUILD)/signoff/$$check.log)"; \
+	  [ "$$(cat $(BUILD)/signoff/$$check.status 2>/dev/null)" = 0 ] || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
@@ -392,8 +410,7 @@ top_views = $(layout_dir_$(1))/acq.lef $(foreach corner,slow typ fast,$(layout_d
 define top_views_rule
 $(layout_dir_$(1))/views.hash: $(flow_common) flow/acq/settings.tcl flow/acq/abstract.tcl $(layout_dir_$(1))/final.odb \
   $(search_views) $$$$(foreach corner,slow typ fast,$$$$(call signoff_parasitics,$(1),$$$$(corner))) FORCE
-	@sha256sum $$(filter-out FORCE,$$^) > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@$$(call update_hash,$$(filter-out FORCE,$$^))
 
 $(call top_views,$(1)) &: $(layout_dir_$(1))/views.hash
 	$$(call check_signed,$(1))
@@ -580,8 +597,7 @@ part_files = $(shell find $(1) -type f ! -path '*/__pycache__/*' | sort)
 define eco_part
 $(eco_dir)/src/$(1).hash: $$(call part_files,$(1)) $$(wildcard eco/$(1).patch) FORCE
 	@mkdir -p $$(@D)
-	@sha256sum $$(filter-out FORCE,$$^) > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@$$(call update_hash,$$(filter-out FORCE,$$^))
 
 $(eco_dir)/src/$(1)/.patched: $(eco_dir)/src/$(1).hash
 	rm -rf $(eco_dir)/src/$(1)
@@ -600,8 +616,7 @@ eco-src: $(eco_src_done)
 eco_rtl_files = $(patsubst rtl/%,$(eco_dir)/src/rtl/%,$(call rtl_files,acq))
 $(eco_dir)/synth.hash: tools/synth.tcl flow/settings.tcl sdc/acq_flow.sdc $(eco_dir)/src/rtl/.patched $$(eco_rtl_files) FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@$(call update_hash,$(filter-out FORCE,$^))
 
 $(eco_dir)/synth.v: $(eco_dir)/synth.hash
 	printf '%s\n' $(eco_rtl_files) > $(eco_dir)/rtl.files
@@ -620,8 +635,7 @@ eco_liberty := $(kit_platform)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 
 $(eco_dir)/taps.hash: flow/acq/eco_taps.py $(BUILD)/acq/final.odb FORCE
 	@mkdir -p $(@D)
-	@sha256sum flow/acq/eco_taps.py $(BUILD)/acq/final.v $(BUILD)/acq/final.def > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@$(call update_hash,flow/acq/eco_taps.py $(BUILD)/acq/final.v $(BUILD)/acq/final.def)
 
 $(eco_dir)/taps.tcl: $(eco_dir)/taps.hash
 	python3 flow/acq/eco_taps.py $(BUILD)/acq/final.v $(BUILD)/acq/final.def $(eco_liberty) $@.new 2>&1 | tee $(eco_dir)/taps.log
@@ -630,8 +644,7 @@ $(eco_dir)/taps.tcl: $(eco_dir)/taps.hash
 $(eco_dir)/layout.hash: $(flow_common) $(LAYOUT_HOOKS) flow/acq/settings.tcl flow/acq/common.tcl flow/acq/eco.tcl \
   $(BUILD)/acq/final.odb $(BUILD)/acq/final.spef $(eco_dir)/taps.tcl $(search_views) FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@$(call update_hash,$(filter-out FORCE,$^))
 
 $(eco_dir)/final.odb: $(eco_dir)/layout.hash
 	$(eco_env) $(LAYOUT) flow/acq/eco.tcl 2>&1 | tee $(eco_dir)/eco.log > /dev/null
@@ -640,8 +653,7 @@ eco-layout: $(eco_dir)/final.odb
 
 # GDS of the ECO'd top, with the partition as released
 $(eco_dir)/gds.hash: flow/gds.py $(call design,acq) $(eco_dir)/final.odb $(BUILD)/search/final.gds $(BUILD)/search/search.lef FORCE
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@$(call update_hash,$(filter-out FORCE,$^))
 
 $(eco_dir)/final.gds: $(eco_dir)/gds.hash
 	$(call gds_merge,$(eco_dir),acq)
