@@ -7,7 +7,7 @@ a disabled other band reads ``check`` = 3, where release 2.0 read 0 as for a
 check switched off (Interface, Result records). The partition, every cell
 and fill of the top and the grid's straps stay as released. The
 specification's "ECO for release 2.1" derives the gates, the spares and the
-goals; this record gives the runs and the figures.
+goals, and this record gives the runs and the figures.
 
 The test
 --------
@@ -36,11 +36,11 @@ runs it on both RTLs:
    BENCH PASS
 
 Every other run of the bench passes on both RTLs, in the simulator and in
-the sign-off's bench check (18 of 18 items on the patched RTL; 17 of 18 on
-2.0's, the combined run failing). The reference model gives the rule as
+the sign-off's bench check (18 of 18 items on the patched RTL, and 17 of 18
+on 2.0's, where the combined run fails). The reference model gives the rule as
 ``rules.check_field`` with its test (``eco/model.patch``). A band both
-disabled and stopped reads 3 in the model and the RTL, and no run covers it;
-nor does one disable a band while its check is under way.
+disabled and stopped reads 3 in the model and the RTL, and no run covers it,
+nor a band disabled while its check is under way.
 
 The ECO stage
 -------------
@@ -59,8 +59,70 @@ the release run's) and streams the GDS. The stage took 34 s at 4 threads.
    nets held: 267
    router violations: 0
 
+Each gate, the spare it took and its distance in um to the middle of its
+loads, or for a copy of an enable to the enable's driver
+(``build/eco/eco_spares.txt``):
+
+.. code-block:: text
+
+   eco_check_5_1          spare_92_xor2_1    xor2_1      78.1
+   eco_check_4_0          spare_97_xor2_1    xor2_1      74.5
+   eco_check_3_0          spare_97_mux2_1    mux2_1      70.3
+   eco_check_3_1          spare_96_xor2_1    xor2_1      91.3
+   eco_check_0_0          spare_98_xor2_1    xor2_1      77.7
+   eco_check_1_0          spare_99_mux2_1    mux2_1     119.3
+   eco_check_2_0          spare_99_xor2_1    xor2_1     122.9
+   eco_check_2_1          spare_112_mux2_1   mux2_1     157.6
+   eco_check_1_1          spare_91_xor2_1    xor2_1     157.0
+   eco_check_0_1          spare_111_xor2_1   xor2_1     123.8
+   eco_check_6_1          spare_91_mux2_1    mux2_1     102.3
+   eco_check_5_0          spare_90_mux2_1    mux2_1     156.9
+   eco_check_4_1          spare_84_mux2_1    mux2_1     143.8
+   eco_check_7_1          spare_83_xor2_1    xor2_1     127.3
+   eco_check_7_0          spare_84_xor2_1    xor2_1     129.2
+   eco_check_6_0          spare_90_xor2_1    xor2_1      61.9
+   eco_set_6              spare_82_mux2_1    mux2_1     214.1
+   eco_set_5              spare_111_mux2_1   mux2_1     210.5
+   eco_set_4              spare_93_mux2_1    mux2_1     216.4
+   eco_set_1              spare_85_mux2_1    mux2_1     238.4
+   eco_set_7              spare_78_mux2_1    mux2_1     206.5
+   eco_set_0              spare_126_mux2_1   mux2_1     182.5
+   eco_set_2              spare_100_mux2_1   mux2_1     181.1
+   eco_set_3              spare_96_mux2_1    mux2_1      58.1
+   eco_test_5             spare_109_mux2_1   mux2_1     223.1
+   eco_test_3             spare_124_mux2_1   mux2_1     209.8
+   eco_test_1             spare_79_mux2_1    mux2_1     163.4
+   eco_test_7             spare_76_mux2_1    mux2_1     219.3
+   eco_test_6             spare_75_mux2_1    mux2_1     161.0
+   eco_test_2             spare_114_mux2_1   mux2_1     155.8
+   eco_test_0             spare_127_mux2_1   mux2_1     109.9
+   eco_test_4             spare_94_mux2_1    mux2_1     107.5
+   eco_test_band_4        spare_87_mux2_1    mux2_1     162.9
+   eco_test_band_0        spare_142_mux2_1   mux2_1     161.5
+   eco_test_band_6        spare_69_mux2_1    mux2_1     159.1
+   eco_test_band_7        spare_70_mux2_1    mux2_1     161.5
+   eco_test_band_1        spare_72_mux2_1    mux2_1     152.0
+   eco_test_band_3        spare_123_mux2_1   mux2_1     115.1
+   eco_test_band_2        spare_115_mux2_1   mux2_1     112.3
+   eco_test_band_5        spare_108_mux2_1   mux2_1     111.3
+   eco_close              spare_141_mux2_1   mux2_1     436.9
+   eco_close_pass         spare_139_mux2_1   mux2_1     216.9
+   eco_close_no_test      spare_140_nand2_1  nand2_1     99.8
+   eco_close_unchecked    spare_138_mux2_1   mux2_1     113.2
+   eco_test_l5_buffered   spare_84_buf_2     buf_2      121.1
+   eco_test_s_buffered    spare_90_buf_2     buf_2      169.2
+   eco_test_s             spare_63_mux2_1    mux2_1     440.8
+   eco_test_l5            spare_64_mux2_1    mux2_1     391.1
+   eco_unchecked_l5       spare_55_mux2_1    mux2_1     587.2
+   eco_unchecked_s        spare_121_mux2_1   mux2_1     645.8
+   eco_test_done_4        spare_92_xnor2_1   xnor2_1     52.6
+   eco_test_done_5        spare_92_inv_1     inv_1       15.3
+   eco_close_write_5      spare_93_xor2_1    xor2_1      86.2
+   eco_test_done_6        spare_98_inv_1     inv_1       98.1
+   eco_test_done_7        spare_84_nor2_1    nor2_1      73.3
+
 The used spares and their new wires, with the other cells hidden, are in
-``acq-eco-spares.png`` (``make eco-picture``; the front end's north-east
+``acq-eco-spares.png`` (``make eco-picture``, the front end's north-east
 quarter, the ring column's edge at the west).
 
 .. image:: acq-eco-spares.png
@@ -149,9 +211,11 @@ The mutants check caught 26 of 30 (86.7%) and 17 of 20 in control logic
 The project's own checks on this layout passed, run beside the sign-off:
 ``make eco-four-state eco-check-floorplan-final eco-scan-shift
 eco-flat-timing eco-clock-tree eco-equivalence eco-equivalence-bad
-eco-test-check-disabled``. ``make eco-stop-restart eco-stop-restart-netlist``
-passed too (8 band cycles over 18 stops, on the patched RTL and on the final
-netlist with the partition's).
+eco-test-check-disabled``, and ``make eco-antenna-strict`` (0 markers, 62
+minutes beside the sign-off). ``make eco-stop-restart
+eco-stop-restart-netlist`` passed too (8 band cycles over 18 stops, on the
+patched RTL and on the final netlist with the partition's). The SRAM seam
+check was not run on the ECO'd top in this session, and the release run runs it.
 
 Release 2.0 against 2.1, each from its top's whole run with ``--record``
 (2.0's on 4bcc114) and the project's flat checks on the same layouts:
@@ -222,7 +286,7 @@ Release 2.0's RTL check counts
 ------------------------------
 
 In release 2.0's release run the top's ``rtl`` check proved 6,838 registers
-in each of its items ``registers``, ``clocks`` and ``resets``; the whole run
+in each of its items ``registers``, ``clocks`` and ``resets``, and the whole run
 of 4bcc114, on the same netlist and RTL (every input hash of the two reports
 equal), proved 6,914, 6,814 and 6,814. We read both runs' ``rtl`` folders
 and reports. Both proved every point: ``points.txt`` is empty in both, no
@@ -246,3 +310,15 @@ size (6,108 against 6,229 outputs in ``abc.aig``). Which 100 registers and 24
 points differ cannot be named from the stored outputs, which keep no list of
 the groups, so this reading fits the counts but is not shown register by
 register.
+
+Open
+----
+
+- The release run of 2.1 (``make signoff`` with the release bars on a clean
+  checkout, alone on the machine) is still to be made, and with it the seam
+  check on the ECO'd top, ``make eco-stop-restart-netlist`` and ``make
+  handoff RELEASE=1`` in its clone.
+- The test leaves out a band both disabled and stopped when the check would
+  start (3 in the model and the RTL) and a band disabled while its check is
+  under way.
+- No spare multiplexer is left within 300 um of the check registers.
