@@ -356,6 +356,18 @@ the kit deck's markers, area the level's die.
      - 
      - 0
      - 15.23 mm², 52.1%
+   * - release 2.1, clean checkout, with release 2.0 rebuilt
+       (``release-2.1.rst``)
+     - e2535a3
+     - both, and ``acq`` ECO
+     - GDS, SIGNOFF PASS with the release bars for ``search``, ``acq`` and
+       ``acq`` ECO; own checks pass
+     - +0.240, +0.765 and +0.566 ns (sign-off), +0.311 ns flat
+     - 0
+     - +0.110, +0.075 and +0.076 ns, +0.086 ns flat
+     - 
+     - 0
+     - 2.81 mm², 53.3%; 15.23 mm², 52.1%
 
 ``signoff.csv`` holds the figures of the signed-off runs, written by the
 sign-off command with ``--record``.

@@ -215,7 +215,7 @@ eco-test-check-disabled``, and ``make eco-antenna-strict`` (0 markers, 62
 minutes beside the sign-off). ``make eco-stop-restart
 eco-stop-restart-netlist`` passed too (8 band cycles over 18 stops, on the
 patched RTL and on the final netlist with the partition's). The SRAM seam
-check was not run on the ECO'd top in this session, and the release run runs it.
+check on the ECO'd top ran first in the release run, below.
 
 Release 2.0 against 2.1, each from its top's whole run with ``--record``
 (2.0's on 4bcc114) and the project's flat checks on the same layouts:
@@ -282,6 +282,116 @@ flow's timing. The functional hold at the fast corner fell by 1.0 ps, to
 and wire are unchanged, and the difference comes from the extraction of the
 new wires round it. The shift hold, the top's worst, rose by 0.6 ps.
 
+Release run
+-----------
+
+Release 2.1's release run is ``make signoff SIGNOFF_ARGS="-j 12 --release"``
+in a clean clone of commit e2535a3, with ``build/`` linked to an empty
+folder, alone on the machine, started at 14:08:55 on 2026-12-25 and ended
+with exit 0 at 15:11:28, after 62.5 minutes. It built the partition, release
+2.0's top and the ECO'd top from the RTL to GDS (4 minutes), signed off the
+partition (10 minutes), release 2.0's top (20) and the ECO'd top (22), and
+then ran the other own checks (6.5 minutes). The four checks that read only
+a GDS ran in three lanes beside the sign-off runs from the fourth minute:
+the strict antenna check of release 2.0's top (33 minutes) and of the ECO'd
+top (35), and in the third lane the seam checks of release 2.0 (26), their
+planted fault (4) and the ECO'd top (18), then the strict antenna check's
+planted fault (10). The machine's memory in use peaked at 20.6 GB (sampled
+every 30 s) and the largest process at 9.8 GB. The sign-off lines:
+
+.. code-block:: text
+
+   SIGNOFF PASS search: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS  frozen       11 of 11 items passed, 347 s
+   PASS  drc          3 of 3 items passed, 1295 s
+   PASS  lvs          11 of 11 items passed, 1308 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS acq: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS acq_eco: 32 passed; not applicable: rebuilt, faults
+
+The lines above ``SIGNOFF PASS acq_eco`` are the ECO'd top's. Its ``lock``,
+``frozen``, ``goals``, ``levels`` and ``record`` checks passed: no change
+of ports, pins, pin order, outline, clock tree, placement, base layers or
+TopVia1 to TopMetal2; 0 cells added, removed, resized or moved and 235 nets
+routed again (at most 320); ``equiv`` 6,845 of 6,845 registers against the
+patched RTL's synthesis and ``rtl`` 6,838 of 6,838 in each register item
+against the patched RTL. The record check compared every figure with the
+``acq_eco`` rows of ``signoff.csv`` written by the whole run on 8359fe5 and
+found them equal.
+
+Every layout is the one the records above describe: the ECO'd top's
+``final.def`` (SHA-256 f77f0a70a0ce2591...) and ``final.v`` (0a45764d11024ca3...)
+equal the whole run's, and release 2.0's top and partition GDS
+(e0d41513457207eb... and 2d5ffe73f336fdd7...) equal release 2.0's hand-off
+files. The figures are those of the table above: ECO'd top setup +0.566 ns,
+hold +0.0856 ns (functional, fast) and +0.0756 ns (shift, fast), 202.03 mW,
+0.596% drop, 25,991 cycles a bin, mutants 86.7% and 85%; release 2.0's top
++0.765, +0.0866 and +0.0749 ns, 202.02 mW; the partition +0.240 and +0.110
+ns, 39.71 mW.
+
+The own checks, each with its last line:
+
+.. code-block:: text
+
+   antenna-strict: PASS antenna                    (0 markers)
+   eco-antenna-strict: PASS antenna                (0 markers)
+   antenna-strict-bad: FAIL antenna                (48 markers, target passes)
+   sram-seams: PASS sram seams: 24 SRAMs, no fault, no SRAM touching another
+   sram-seams-bad: FAIL sram seams: 1270 faults at search; 1 SRAM pairs touch
+   eco-sram-seams: PASS sram seams: 20 SRAMs, no fault, no SRAM touching another
+   four-state: PASS four-state acq
+   four-state-bad: PASS four-state acq: the broken copy was caught
+   scan-shift-bad: PASS scan-shift acq: the simulation caught the cut in chain 3, and so did the trace
+   check-floorplan-old-outline: FAIL utilization: 50.5% routed, target 52%
+   flat-timing-bad: FAIL flat timing: func slow setup slack -10.750 ns
+   clock-tree-bad: FAIL clock tree: core_clk slow all skew 0.869 ns over 0.70; ...
+   eco-test-check-disabled: PASS eco test: +then=check_disabled fails on release 2.0's RTL and passes on release 2.1's
+   eco-equivalence: ... Verdict: EQUIVALENT (exit 0) ...
+   eco-equivalence-bad: PASS eco equivalence: the moved input was refuted with a counterexample
+
+The lines of a planted fault print the failing check's own last line, and
+each such target passes only when that check fails. The other checks
+(``scan-shift``, the floorplan checks with 0 failed, ``flat-timing``,
+``clock-tree``, and the ECO's four-state, floorplan, scan shift, flat timing
+and clock tree checks) passed.
+
+An earlier start of the same command on the same commit, in a clone outside
+the workspace, was stopped after 37 minutes and does not count: there its
+``lock`` check found no lock to compare and read not applicable.
+
+Hand-off
+--------
+
+After the release run, in the same clone and build: ``make eco-stop-restart
+eco-stop-restart-netlist`` ran the band stop and restart plan on the patched
+RTL (37 s) and on the ECO'd final netlist with the partition's (945 s),
+which it named by SHA-256 (the top's ``0a45764d...``, the partition's
+``972589a9...``). Both passed the 18 stops with resume within 8 band cycles.
+Then ``make handoff RELEASE=1`` (56 s) compared both final DEF files with
+those the sign-off runs judged, wrote the ECO'd top's abstract and timing
+models at three corners (one session a corner), resolved the constraints of
+both modes at both levels and read each back (12 slacks equal in each of
+the four; the planted change of one value failed), and collected 24 files
+with ``RELEASE`` reading ``release 2.1``. Its ``SHA256SUMS``, in part:
+
+.. code-block:: text
+
+   b23ec99525ec9dea...  ./acq/acq.gds
+   449c039a22d1a3de...  ./acq/acq.lef
+   0a45764d11024ca3...  ./acq/acq.v
+   fb9efbc1de833e1d...  ./acq/stop_restart_netlist.log
+   2d5ffe73f336fdd7...  ./search/search.gds
+   6e7ce75b8d3886e0...  ./search/search.lef
+   972589a973f550b0...  ./search/search.v
+
+The top's abstract is release 2.0's file unchanged (the same hash), and the
+partition's GDS, abstract and netlist are release 2.0's. The views are in
+the release clone's build folder, outside the repository.
+
+``.ci/run`` on a clean clone of e2535a3 passed (15 passed, 0 failed), with
+``make ci`` taking 507 s, beside the stop and restart run.
+
 Release 2.0's RTL check counts
 ------------------------------
 
@@ -314,11 +424,15 @@ register.
 Open
 ----
 
-- The release run of 2.1 (``make signoff`` with the release bars on a clean
-  checkout, alone on the machine) is still to be made, and with it the seam
-  check on the ECO'd top, ``make eco-stop-restart-netlist`` and ``make
-  handoff RELEASE=1`` in its clone.
+- The kit's extra DRC rules on the ECO'd top: see "Extra-rule DRC".
 - The test leaves out a band both disabled and stopped when the check would
   start (3 in the model and the RTL) and a band disabled while its check is
   under way.
 - No spare multiplexer is left within 300 um of the check registers.
+- The partition's ``rtl`` check in this release run proved 2,563 of its
+  2,725 registers' next states and rests 162 of 9,499 compare points
+  (``u_butterfly.product_common`` and others) on 64 random runs of 20,000
+  cycles, as its note says; the check passes, but that part is not a
+  proof. Its ``equiv`` check proved all 2,725 against the partition's
+  synthesis. Earlier records do not mention this note, and this session did
+  not look into it.
