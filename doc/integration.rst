@@ -79,7 +79,11 @@ to release 2.0's (``signoff/acq_eco.base.toml``, ``[frozen]``). The masks
 that 2.1 changes are therefore Metal1 to Metal5 and Via1 to Via4 of the top;
 every other mask of the top, and every mask of the partition, is release
 2.0's. The abstract keeps 2.0's size, pins and pin order, and every view is
-written again from 2.1's layout and its sign-off run.
+written again from 2.1's layout and its sign-off run. The abstract came out
+equal to 2.0's file. 2.1's views were built by ``make eco-stop-restart-netlist``
+and ``make handoff RELEASE=1`` after its release run, in the same clean
+checkout of e2535a3; the run record "Release 2.1", section "Hand-off",
+lists their checksums.
 
 The corners are slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast
 (1.32 V, -40 C). The kit characterizes the SRAMs' fast view at -55 C, and
