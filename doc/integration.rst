@@ -318,10 +318,12 @@ What was not checked
 * The decks' density rules, at either level. The blocks carry filler cells
   but no metal or active fill, and density is judged after fill, which the
   chip adds over the whole die.
-* The kit's extra DRC rules at the top. They take 10 to 20 GB a deck on the
-  15 mm² top, more than the build machine holds, and a release run of this
-  size leaves them out as well. The top's main rules and the partition's
-  extra rules were run.
+* The kit's extra DRC rules on release 2.0's top. A release run of this size
+  leaves them out. They ran on release 2.1's top (862 rules, 0 markers, 1 h
+  46 min single-threaded, 6.4 GB at most), with the partitions and SRAMs as
+  black boxes, and on the partition in its own whole run; 2.1's top differs
+  from 2.0's only in Metal1 to Metal5 and Via1 to Via4 (run record "Release
+  2.1", "Extra-rule DRC").
 * The inside of the SRAM macros. They are the kit's black boxes in DRC and
   LVS, where their pins and the spacing to their metal are checked.
 * Scan capture in simulation. The project's scan shift check covers shift

@@ -268,6 +268,9 @@ Release 2.0 against 2.1, each from its top's whole run with ``--record``
    * - DRC, LVS
      - clean, 590 rules
      - clean, 590 rules
+   * - DRC with the kit's extra rules (run of its own, below)
+     - not run
+     - clean, 862 rules
    * - mutants caught, all / control
      - 86.7% / 85%
      - 86.7% / 85%
@@ -392,6 +395,40 @@ the release clone's build folder, outside the repository.
 ``.ci/run`` on a clean clone of e2535a3 passed (15 passed, 0 failed), with
 ``make ci`` taking 507 s, beside the stop and restart run.
 
+Extra-rule DRC
+--------------
+
+After the hand-off, alone on the machine, the ECO'd top's DRC ran once with
+the kit's extra rules: ``signoff run signoff/acq_eco_extra_rules.toml --only
+drc -j 1 --out build/signoff/acq_eco_extra_rules`` in the release run's
+clone, on its build (e2535a3). The configuration differs from the ECO'd
+top's only by ``extra_rules = true`` in ``[decks]``. It started at 15:48:51
+and ended at 17:35:05, after 1 h 46 min (6,370 s in the check):
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 6370 s
+           note: black boxes, not checked inside: search (passed in .../signoff/search/report.json)
+           note: black boxes, not checked inside: RM_IHPSG13_2P_1024x32_c2_bm_bist (the kit's)
+           note: density was not checked
+   SIGNOFF PARTIAL acq_eco_extra_rules (not signed off): 1 passed; not run: lock, design, ...
+
+The deck item reads "ran 862 KLayout rules" with 0 markers (590 without the
+extra rules). The decks ran one at a time, single-threaded: the whole
+ruleset in flat mode for 4,672 s (78 minutes), then the wells deck (245 s),
+the front-end tables (409 s) and the main tables (364 s); the first 11
+minutes went to the two GDS items. The largest process peaked at 6.40 GB
+resident (``/usr/bin/time``), 5.25 GB at the end of the whole ruleset, and
+the machine's memory in use at 8.8 GB (sampled every 30 s), so the run fits
+the machine's 48 GB with room. The partitions and the SRAMs
+are black boxes here, as in every DRC run of the top; the partition, which
+2.1 keeps as released, ran the extra rules clean in its own whole run on
+fe2d644. Density was not checked.
+
+An earlier try on the same layout (commit 8359fe5's build) was ended by the
+machine's restart after 97 minutes in the deck, with no result; its logs
+were lost with the machine.
+
 Release 2.0's RTL check counts
 ------------------------------
 
@@ -424,7 +461,7 @@ register.
 Open
 ----
 
-- The kit's extra DRC rules on the ECO'd top: see "Extra-rule DRC".
+- The decks' density rules, at both levels.
 - The test leaves out a band both disabled and stopped when the check would
   start (3 in the model and the RTL) and a band disabled while its check is
   under way.
