@@ -297,16 +297,13 @@ stop-restart-bad:
 # Continuous integration
 # The sign-off command's checks read no layout, so they run beside the flow's steps, which
 # build the layouts that the scan shift check needs.
-ci_steps_signoff := signoff-search signoff-acq signoff-acq_eco eco-test-check-disabled four-state four-state-bad
+ci_steps_signoff := signoff-search signoff-acq four-state four-state-bad
 ci_steps_flow := search-place search-equivalence search-early acq-early-synth search-check-floorplan \
   check-floorplan-fails scan-shift scan-shift-bad
 
 # The partition's bench passes, so its coverage and mutants run too.
 signoff_checks_search := lock,design,bench,coverage,mutants
 signoff_checks_acq := lock,design,bench,coverage,mutants
-# The ECO's design and bench run on the patched copies.
-signoff_checks_acq_eco := lock,design,bench
-signoff-acq_eco: eco-src
 
 signoff-%:
 	signoff run signoff/$*.toml --only $(signoff_checks_$*) --out $(BUILD)/signoff/ci_$*
@@ -349,15 +346,15 @@ own_checks := four-state four-state-bad scan-shift scan-shift-bad search-check-f
 # Named through a variable, so that make -n prints the checks and runs none of them.
 check_make = $(MAKE) --no-print-directory
 
-# Release 2.0's levels and then the ECO'd top of release 2.1, each with its own checks
-signoff_configs := search acq acq_eco
+# Both levels, partition first
+signoff_configs := search acq
 # The checks that read only a GDS run single-threaded for up to an hour each, so they run in
 # lanes of their own beside the sign-off runs, one check after another in a lane (the seam
 # checks share the bare SRAMs' runs). The other checks follow the sign-off runs.
-signoff_lanes := antenna-strict eco-antenna-strict sram-seams,sram-seams-bad,eco-sram-seams,antenna-strict-bad
+signoff_lanes := antenna-strict sram-seams,sram-seams-bad,antenna-strict-bad
 signoff_lane_checks = $(subst $(comma), ,$(signoff_lanes))
-signoff_after = $(filter-out $(signoff_lane_checks),$(own_checks) $(eco_checks))
-signoff_build := search-final acq-final eco-final eco-src eco-synth $(BUILD)/antenna/strict.drc
+signoff_after = $(filter-out $(signoff_lane_checks),$(own_checks))
+signoff_build := search-final acq-final $(BUILD)/antenna/strict.drc
 # A check's log and exit status go into the sign-off folder, and its last line to the screen.
 signoff_check = $(check_make) $$check > $(BUILD)/signoff/$$check.log 2>&1; echo $$? > $(BUILD)/signoff/$$check.status; \
   echo "$$check: $$(tail -1 $(BUILD)/signoff/$$check.log)"
@@ -365,7 +362,7 @@ signoff_check = $(check_make) $$check > $(BUILD)/signoff/$$check.log 2>&1; echo 
 signoff:
 	$(MAKE) --no-print-directory $(signoff_build)
 	@mkdir -p $(BUILD)/signoff
-	@rm -f $(foreach check,$(own_checks) $(eco_checks),$(BUILD)/signoff/$(check).status)
+	@rm -f $(foreach check,$(own_checks),$(BUILD)/signoff/$(check).status)
 	@for lane in $(signoff_lanes); do \
 	  for check in $${lane//,/ }; do $(signoff_check); done & \
 	done; \
@@ -375,15 +372,14 @@ signoff:
 	done; \
 	for check in $(signoff_after); do $(signoff_check); done; \
 	wait; \
-	for check in $(own_checks) $(eco_checks); do \
+	for check in $(own_checks); do \
 	  [ "$$(cat $(BUILD)/signoff/$$check.status 2>/dev/null)" = 0 ] || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 # Views handed on from the routed levels
 # Parasitics come from the sign-off runs, which extract each corner apart, and
-# only from a run that judged the layout now built. A layout is named by its key:
-# search, acq (the top of release 2.0) or eco (the top of release 2.1).
+# only from a run that judged the layout now built. A layout is named by its level.
 handoff_dir := $(BUILD)/handoff
 handoff_corners := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 handoff_corner_slow := slow_1p08V_125C
@@ -391,13 +387,10 @@ handoff_corner_typ := typ_1p20V_25C
 handoff_corner_fast := fast_1p32V_m40C
 SIGNOFF_search ?= $(BUILD)/signoff/search
 SIGNOFF_acq ?= $(BUILD)/signoff/acq
-SIGNOFF_eco ?= $(BUILD)/signoff/acq_eco
 layout_dir_search = $(BUILD)/search
 layout_dir_acq = $(BUILD)/acq
-layout_dir_eco = $(BUILD)/eco
 level_of_search := search
 level_of_acq := acq
-level_of_eco := acq
 signoff_parasitics = $(SIGNOFF_$(1))/parasitics/$(handoff_corner_$(2)).spef
 check_signed = cmp $(SIGNOFF_$(1))/layout/final.def $(layout_dir_$(1))/final.def
 
@@ -418,14 +411,12 @@ $(call top_views,$(1)) &: $(layout_dir_$(1))/views.hash
 	  PARASITICS=$$(call signoff_parasitics,$(1),$$(corner)) $$(LAYOUT) flow/acq/abstract.tcl \
 	  2>&1 | tee $(layout_dir_$(1))/abstract_$$(corner).log > /dev/null &&) true
 endef
-$(foreach key,acq eco,$(eval $(call top_views_rule,$(key))))
+$(eval $(call top_views_rule,acq))
 
 acq-abstract: $(call top_views,acq)
-eco-abstract: $(call top_views,eco)
 
-# Release whose views make handoff builds: 2.1 by default, VIEWS=2.0 for the one before
-VIEWS ?= 2.1
-handoff_top := $(if $(filter 2.0,$(VIEWS)),acq,eco)
+RELEASE_NAME := 3.0
+handoff_top := acq
 handoff_keys := search $(handoff_top)
 handoff_top_dir := $(layout_dir_$(handoff_top))
 
@@ -456,15 +447,13 @@ handoff-constraints-bad: handoff-constraints
 
 # The stop and restart simulation of the top's netlist goes with the views. A release
 # (make handoff RELEASE=1) needs its passing log, newer than both netlists.
-stop_restart_log_acq := $(BUILD)/stop_restart/netlist.log
-stop_restart_log_eco := $(BUILD)/stop_restart_eco/netlist.log
-stop_restart_log := $(stop_restart_log_$(handoff_top))
+stop_restart_log := $(BUILD)/stop_restart/netlist.log
 
 handoff: search-final $(handoff_top_dir)/final.gds $(call top_views,$(handoff_top)) handoff-constraints handoff-constraints-bad
 	$(foreach key,$(handoff_keys),$(call check_signed,$(key)) &&) true
 	rm -rf $(handoff_dir)
 	mkdir -p $(handoff_dir)/acq $(handoff_dir)/search
-	echo "release $(VIEWS)" > $(handoff_dir)/RELEASE
+	echo "release $(RELEASE_NAME)" > $(handoff_dir)/RELEASE
 	cp $(handoff_top_dir)/final.gds $(handoff_dir)/acq/acq.gds
 	cp $(BUILD)/search/final.gds $(handoff_dir)/search/search.gds
 	cp $(call top_views,$(handoff_top)) $(handoff_dir)/acq/
@@ -484,7 +473,7 @@ handoff: search-final $(handoff_top_dir)/final.gds $(call top_views,$(handoff_to
 	  else echo "note: no stop-restart log $(stop_restart_log), left out of the hand-off"; fi
 	cd $(handoff_dir) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 
-.PHONY: acq-abstract eco-abstract handoff-constraints handoff-constraints-bad
+.PHONY: acq-abstract handoff-constraints handoff-constraints-bad
 
 .PHONY: sizing check-floorplan-old-outline four-state four-state-bad scan-shift scan-shift-bad stop-restart stop-restart-netlist stop-restart-bad FORCE search-abstract outline check-floorplan-fails ci ci-flow search-equivalence acq-early-synth tool-versions acq-cts acq-groute acq-route acq-finish \
   acq-gds acq-final acq-picture-final search-cts search-groute search-route search-finish search-gds search-final \
@@ -585,172 +574,3 @@ sram-seams-bad: $(BUILD)/search/final.gds
 	tail -1 $(BUILD)/sram_seams/abutted.log | grep '^FAIL sram seams'
 
 .PHONY: sram-seams sram-seams-bad
-
-# Release 2.1: the ECO
-# Release 2.0's RTL, bench and model stay as released, so that acq-final still rebuilds
-# release 2.0. The ECO works on copies with the patches in eco/ applied, each part on its own,
-# so that a new bench patch leaves the RTL copy and the netlist built from it alone.
-eco_dir := $(BUILD)/eco
-eco_parts := rtl tb model
-part_files = $(shell find $(1) -type f ! -path '*/__pycache__/*' | sort)
-
-define eco_part
-$(eco_dir)/src/$(1).hash: $$(call part_files,$(1)) $$(wildcard eco/$(1).patch) FORCE
-	@mkdir -p $$(@D)
-	@$$(call update_hash,$$(filter-out FORCE,$$^))
-
-$(eco_dir)/src/$(1)/.patched: $(eco_dir)/src/$(1).hash
-	rm -rf $(eco_dir)/src/$(1)
-	mkdir -p $(eco_dir)/src/$(1)
-	tar -C . --exclude=__pycache__ -cf - $(1) | tar -C $(eco_dir)/src -xf -
-	$$(if $$(wildcard eco/$(1).patch),patch -p1 -s -d $(eco_dir)/src --no-backup-if-mismatch < eco/$(1).patch)
-	touch $$@
-endef
-$(foreach part,$(eco_parts),$(eval $(call eco_part,$(part))))
-
-eco_src_done := $(foreach part,$(eco_parts),$(eco_dir)/src/$(part)/.patched)
-eco-src: $(eco_src_done)
-
-# Synthesis of the patched RTL, which the sign-off's equivalence check compares with the
-# ECO's netlist
-eco_rtl_files = $(patsubst rtl/%,$(eco_dir)/src/rtl/%,$(call rtl_files,acq))
-$(eco_dir)/synth.hash: tools/synth.tcl flow/settings.tcl sdc/acq_flow.sdc $(eco_dir)/src/rtl/.patched $$(eco_rtl_files) FORCE
-	@mkdir -p $(@D)
-	@$(call update_hash,$(filter-out FORCE,$^))
-
-$(eco_dir)/synth.v: $(eco_dir)/synth.hash
-	printf '%s\n' $(eco_rtl_files) > $(eco_dir)/rtl.files
-	rm -rf $(eco_dir)/stages
-	$(SYNTHESIS) acq acq $(eco_dir)/rtl.files sdc/acq_flow.sdc $(eco_dir) search 2>&1 | tee $(eco_dir)/synth.log > /dev/null
-
-eco-synth: $(eco_dir)/synth.v
-
-.PHONY: eco-src eco-synth
-
-# The ECO stage on release 2.0's routed top: the taps found by function in its netlist,
-# then the spares wired in and the changed nets routed, each saved as it ends
-eco_env = LEVEL=acq BUILD=$(eco_dir) START=$(BUILD)/acq/final.odb START_PARASITICS=$(BUILD)/acq/final.spef \
-  SDC=$(call flow_sdc,acq) PARTITION=$(BUILD)/search TAPS=$(eco_dir)/taps.tcl
-eco_liberty := $(kit_platform)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-
-$(eco_dir)/taps.hash: flow/acq/eco_taps.py $(BUILD)/acq/final.odb FORCE
-	@mkdir -p $(@D)
-	@$(call update_hash,flow/acq/eco_taps.py $(BUILD)/acq/final.v $(BUILD)/acq/final.def)
-
-$(eco_dir)/taps.tcl: $(eco_dir)/taps.hash
-	python3 flow/acq/eco_taps.py $(BUILD)/acq/final.v $(BUILD)/acq/final.def $(eco_liberty) $@.new 2>&1 | tee $(eco_dir)/taps.log
-	mv $@.new $@
-
-$(eco_dir)/layout.hash: $(flow_common) $(LAYOUT_HOOKS) flow/acq/settings.tcl flow/acq/common.tcl flow/acq/eco.tcl \
-  $(BUILD)/acq/final.odb $(BUILD)/acq/final.spef $(eco_dir)/taps.tcl $(search_views) FORCE
-	@mkdir -p $(@D)
-	@$(call update_hash,$(filter-out FORCE,$^))
-
-$(eco_dir)/final.odb: $(eco_dir)/layout.hash
-	$(eco_env) $(LAYOUT) flow/acq/eco.tcl 2>&1 | tee $(eco_dir)/eco.log > /dev/null
-
-eco-layout: $(eco_dir)/final.odb
-
-# GDS of the ECO'd top, with the partition as released
-$(eco_dir)/gds.hash: flow/gds.py $(call design,acq) $(eco_dir)/final.odb $(BUILD)/search/final.gds $(BUILD)/search/search.lef FORCE
-	@$(call update_hash,$(filter-out FORCE,$^))
-
-$(eco_dir)/final.gds: $(eco_dir)/gds.hash
-	$(call gds_merge,$(eco_dir),acq)
-
-eco-final: $(eco_dir)/final.gds
-
-.PHONY: eco-layout eco-final
-
-# Equivalence of the ECO's final netlist with the patched RTL, and register by register with
-# the patched RTL's synthesis
-eco-equivalence: $(eco_dir)/final.odb $(eco_dir)/synth.v
-	$(EQUIVALENCE) acq acq $(eco_dir)/rtl.files $(eco_dir)/final.v $(eco_dir)/stages $(eco_dir)/equivalence \
-	  2>&1 | tee $(eco_dir)/equivalence.log
-	GOLDEN_NETLIST=$(eco_dir)/synth.v $(EQUIVALENCE) acq acq $(eco_dir)/rtl.files $(eco_dir)/final.v $(eco_dir)/stages \
-	  $(eco_dir)/equivalence_paired 2>&1 | tee $(eco_dir)/equivalence_paired.log
-
-# The register-by-register proof must show a counterexample on the ECO's netlist with one
-# spare's input moved to the neighbouring bit: entry 3's band choice reads entry 4's band.
-# Against the RTL the same fault shows only after a record is sent, too deep for the
-# proof's search, which then gives no answer.
-eco-equivalence-bad: $(eco_dir)/final.odb $(eco_dir)/synth.v
-	python3 tests/cases/eco_input_moved.py $(eco_dir)/final.v $(eco_dir)/final_input_moved.v eco_test_band_3 S '\u_table.band[4] '
-	status=0; GOLDEN_NETLIST=$(eco_dir)/synth.v $(EQUIVALENCE) acq acq $(eco_dir)/rtl.files $(eco_dir)/final_input_moved.v \
-	  $(eco_dir)/stages $(eco_dir)/equivalence_bad > $(eco_dir)/equivalence_bad.log 2>&1 || status=$$?; \
-	if [ $$status -ne $(EQUIVALENCE_DIFFERS) ]; then echo "the proof gave $$status, not a difference, on a moved input"; exit 1; fi
-	test -s $(eco_dir)/equivalence_bad/trace.vcd
-	echo "PASS eco equivalence: the moved input was refuted with a counterexample"
-
-.PHONY: eco-equivalence eco-equivalence-bad
-
-# Own checks on the ECO's layout, as on release 2.0's
-eco_checks := eco-four-state eco-test-check-disabled eco-equivalence eco-equivalence-bad eco-check-floorplan-final eco-scan-shift \
-  eco-flat-timing eco-clock-tree eco-antenna-strict eco-sram-seams
-
-eco-four-state: $(eco_src_done)
-	for seed in 1 2 3; do BUILD=$(BUILD) DESIGN=designs/acq_eco.json SEED=$$seed tclsh scripts/four_state/run.tcl acq || exit 1; done
-
-eco-check-floorplan-final: $(eco_dir)/final.odb
-	$(call layout_env,acq) ODB=$(eco_dir)/final.odb $(LAYOUT) scripts/check_floorplan.tcl
-
-eco-scan-shift: $(BUILD)/search/final.odb $(eco_dir)/final.odb
-	NETLIST=$(eco_dir)/final.v OUT=$(BUILD)/checks/scan_shift_eco tclsh scripts/scan_shift/run.tcl acq \
-	  --partition $(BUILD)/search/final.v
-
-eco-flat-timing: $(eco_dir)/final.odb $(BUILD)/search/final.odb
-	mkdir -p $(BUILD)/flat_eco
-	$(call flat_env,eco) OUT=$(BUILD)/flat_eco $(FLAT_TIMING) scripts/flat_timing.tcl 2>&1 | tee $(BUILD)/flat_eco/flat_timing.log
-
-eco-clock-tree: $(eco_dir)/final.odb $(BUILD)/search/final.odb
-	mkdir -p $(BUILD)/flat_eco
-	$(call flat_env,eco) OUT=$(BUILD)/flat_eco $(FLAT_TIMING) scripts/clock_tree.tcl 2>&1 | tee $(BUILD)/flat_eco/clock_tree.log
-
-eco-antenna-strict: $(BUILD)/antenna/strict.drc $(eco_dir)/final.gds
-	$(call strict_antenna,$(eco_dir)/final.gds,acq,acq_eco)
-	$(PYTHON_EXE) scripts/antenna_report.py $(BUILD)/antenna/acq_eco.lyrdb
-
-eco-sram-seams: $(eco_dir)/final.gds
-	mkdir -p $(BUILD)/sram_seams
-	$(call sram_seams,placed_eco,acq=$(eco_dir)/final.gds) 2>&1 | tee $(BUILD)/sram_seams/placed_eco.log
-
-# Band clock stops and restarts on the patched RTL and on the ECO's final netlist
-eco-stop-restart: $(eco_src_done)
-	@mkdir -p $(BUILD)/stop_restart_eco
-	BUILD=$(BUILD) DESIGN=designs/acq_eco.json OUT=$(BUILD)/stop_restart_eco tclsh scripts/stop_restart/run.tcl 2>&1 \
-	  | tee $(BUILD)/stop_restart_eco/rtl.log
-
-eco-stop-restart-netlist: $(BUILD)/search/final.odb $(eco_dir)/final.odb
-	@mkdir -p $(BUILD)/stop_restart_eco
-	BUILD=$(BUILD) OUT=$(BUILD)/stop_restart_eco tclsh scripts/stop_restart/run.tcl --netlist $(eco_dir)/final.v \
-	  --partition $(BUILD)/search/final.v --plan $(STOP_RESTART_NETLIST_PLAN) 2>&1 | tee $(BUILD)/stop_restart_eco/netlist.log
-
-.PHONY: $(eco_checks) eco-stop-restart eco-stop-restart-netlist
-
-# Picture of the top round the used spares, with their new wires
-eco-picture: $(eco_dir)/final.odb
-	QT_QPA_PLATFORM=offscreen BUILD=$(eco_dir) PARTITION=$(BUILD)/search PICTURE=runs/acq-eco-spares.png \
-	  openroad -gui -no_splash -exit scripts/eco_picture.tcl
-
-.PHONY: eco-picture
-
-# The ECO's bench test must fail on release 2.0's RTL and pass on the patched RTL: the
-# patched bench's combined run, on each design file's RTL.
-eco_test_run := +test=reset_all +then=check_disabled +period_ns=9.524
-eco_test = mkdir -p $(eco_dir)/test_$(1) && \
-  python3 scripts/bench_files.py $(2) designs/acq_eco.json $(BUILD) $(eco_dir)/test_$(1)/files.f && \
-  { command="$${SIMULATE_FOUR_STATE//\{files\}/$(abspath $(eco_dir)/test_$(1)/files.f)}"; \
-    command="$${command//\{top\}/acq_tb}"; command="$${command//\{seed\}/1}"; \
-    $$command $(eco_test_run) > $(eco_dir)/test_$(1)/sim.log 2>&1 || true; }
-
-eco-test-check-disabled: $(eco_src_done)
-	$(call eco_test,2.0,designs/acq.json)
-	grep -E 'check field 0 not expected here|^BENCH (PASS|FAIL)' $(eco_dir)/test_2.0/sim.log
-	grep -q '^BENCH FAIL' $(eco_dir)/test_2.0/sim.log
-	test $$(grep -c 'check field 0 not expected here' $(eco_dir)/test_2.0/sim.log) -eq 2
-	$(call eco_test,2.1,designs/acq_eco.json)
-	grep -E 'check [0-9] |^BENCH (PASS|FAIL)' $(eco_dir)/test_2.1/sim.log | tail -5
-	grep -q '^BENCH PASS' $(eco_dir)/test_2.1/sim.log
-	echo "PASS eco test: +then=check_disabled fails on release 2.0's RTL and passes on release 2.1's"
-
-.PHONY: eco-test-check-disabled

@@ -117,7 +117,7 @@
       "+test=stop",
       "+test=retry",
       "+test=reset_band",
-      "+test=reset_all +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=reset_all +then=check_disabled +verilator+rand+reset+2 +verilator+seed+3",
       "+test=table_full",
       "+test=constant +then=threshold",
       "+test=pattern",

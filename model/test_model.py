@@ -283,6 +283,22 @@ def test_committed_vectors():
         assert np.array_equal(read(boc / name), decimator.beats(*decimator.boc(read(boc / "raw.hex"), upper)))
 
 
+def test_check_field():
+    assert rules.check_field(False, True, False) == record.CHECK_NONE
+    assert rules.check_field(True, True, False, passed=True) == record.CHECK_CONFIRMED
+    assert rules.check_field(True, True, False, passed=False) is None
+    assert rules.check_field(True, True, True) == record.CHECK_STOPPED
+    # the other band disabled in CTRL: 3 with the check on, 0 with it off, stopped or not
+    for stopped in (False, True):
+        assert rules.check_field(True, False, stopped) == record.CHECK_DISABLED == 3
+        assert rules.check_field(False, False, stopped) == record.CHECK_NONE == 0
+    try:
+        rules.check_field(True, True, False)
+        assert False, "a check that runs has an outcome"
+    except ValueError:
+        pass
+
+
 def test_check_end():
     assert rules.check_end([True]) == (0, True)
     assert rules.check_end([False, True]) == (1, True)

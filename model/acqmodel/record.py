@@ -6,6 +6,12 @@ KIND_PEAK = 2
 KIND_ABORTED = 3
 MEAN_LIMIT = (1 << 19) - 1
 
+# Result record check field
+CHECK_NONE = 0
+CHECK_CONFIRMED = 1
+CHECK_STOPPED = 2
+CHECK_DISABLED = 3
+
 
 def peak_record(kind, partition, tag, peak_sum=0, lag=0, mean=0):
     word = (kind & 3) << 62 | (partition & 3) << 60 | (tag & 0x3F) << 54

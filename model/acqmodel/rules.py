@@ -1,4 +1,6 @@
-"""Validation rules for stale cross-band check jobs and for band stops before a bump-jump test."""
+"""Validation rules: the check field, stale cross-band check jobs and band stops before a bump-jump test."""
+
+from . import record
 
 CHECK_PEAKS = 3
 STOP_COUNT_BITS = 2
@@ -10,6 +12,24 @@ STALE_JOB = {
     "code": "dropped once its code is done",
     "running": "peak ignored",
 }
+
+
+def check_field(cross_band, other_enabled, other_stopped, passed=None):
+    """Check field of a candidate's record, or None when the failed check frees it.
+
+    CTRL and the other band are taken when the check would start: at the sweep's close,
+    or when the bump-jump test passes where it runs. A disabled other band reads 3 from
+    release 2.1 and read 0 up to release 2.0, as an unchecked candidate does.
+    """
+    if not cross_band:
+        return record.CHECK_NONE
+    if not other_enabled:
+        return record.CHECK_DISABLED
+    if other_stopped:
+        return record.CHECK_STOPPED
+    if passed is None:
+        raise ValueError("the check runs, so its outcome is needed")
+    return record.CHECK_CONFIRMED if passed else None
 
 
 def check_end(peaks_pass):
