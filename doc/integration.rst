@@ -307,9 +307,12 @@ Security module
 
 The restricted-service code stream is a request protocol. The block raises
 ``rs_req`` with a satellite, band and tag, and takes only the 128 beats that
-start with ``rs_first`` and carry that tag. The security module must begin a
-code for every new tag, and it must accept that ``rs_req`` falls during a
-core reset. The protocol is given in the Interface, section
+start with ``rs_first`` and carry that tag. Every rise of ``rs_req`` is a new
+request, and the security module must answer it from chip 0 with
+``rs_first`` high, whatever its tag. A fall of ``rs_req`` before its code is
+taken withdraws the request, and the module must drop that code. A core reset
+does this, and tags restart from 0 after it, so the first new request can
+carry the tag of the one withdrawn. The protocol is given in the Interface, section
 "Restricted-service code stream".
 
 What was not checked

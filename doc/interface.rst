@@ -228,7 +228,8 @@ BPSK takes one ring word for each decimated sample:
 BOC shifts one sideband of the raw signal to zero frequency and dumps by 4.
 Raw sample ``r`` of the window (``r`` = 0 is sample 0 of the first word) gets
 the phase ``P(r) = r * F`` modulo 2^32, with ``F`` = 1,340,866,560 for the
-upper sideband and its negative for the lower one. With ``p = P(r) >> 28``,
+upper sideband and its negative for the lower one. The decimators use the
+upper sideband. With ``p = P(r) >> 28``,
 ``c = C[p]`` and ``s = S[p]`` from
 
 .. list-table::
@@ -298,6 +299,8 @@ Result records
 
 A record is presented with ``res_valid`` high and held, unchanged, until a
 cycle with ``res_ready`` high. ``res_valid`` never falls before that.
+Records that wait in the table go out one at a time, in an order and with a
+spacing that are not specified.
 
 .. list-table::
    :header-rows: 1
@@ -318,7 +321,7 @@ cycle with ``res_ready`` high. ``res_valid`` never falls before that.
      - ``check``
      - 1 confirmed on the other band, 2 other band stopped when the check
        would start, 3 other band disabled in ``CTRL`` when the check would
-       start, 0 not checked (``CTRL`` bit 3 clear)
+       start (stopped or not), 0 not checked (``CTRL`` bit 3 clear)
    * - 53:43
      - ``phase``
      - code phase at the record's first ``res_valid`` cycle, in 1/2,048 of a code period
@@ -335,9 +338,12 @@ the record is presented. It is computed from the home window's stamp ``T``
 and the peak's lag ``L`` as ``(2048 - L + (D * K >> 32)) mod 2048``, where
 ``D = (t - T) mod 2^32``, ``t`` is that cycle and ``K`` = 83,772,314 (2,048
 samples in 105,000 cycles; twice that for BOC). The stamp counter wraps
-after 40.9 s, far longer than any candidate waits. The stamp follows the
-window's last sample by one band cycle and the synchronizer, so the phase can
-read up to one sample late. Tracking channels can therefore start at the
+after 40.9 s, far longer than any candidate waits. Capture registers the
+window's last sample, writes its word and then moves the pointer, so the
+stamp follows the band edge that took that sample by three band cycles and
+the synchronizer (21 to 23 core cycles). With the floor in ``D * K >> 32``
+the phase can read up to two samples late (about 1.3 for BPSK and 1.7 for
+BOC). Tracking channels can therefore start at the
 phase given, counted from the rising ``res_valid``.
 
 Restricted-service code stream
@@ -359,6 +365,12 @@ It then takes that beat and the next 127 beats that carry the same tag, and
 drops ``rs_req`` in the cycle after the last. While ``rs_req`` is low,
 ``rs_ready`` is low. A chip of value 0 stands for +1 and 1 for -1, as for SPS
 codes.
+
+Every rise of ``rs_req`` is a new request, to be answered from chip 0 with
+``rs_first`` high, whatever its tag. A fall of ``rs_req`` before its code is
+taken withdraws the request, and the security module drops that code. A core
+reset does this, and because tags restart from 0, the first request after it
+can carry the tag of the one withdrawn.
 
 Code samples
 ------------
@@ -382,7 +394,9 @@ seen at the third rising edge of ``apb_clk`` after it (one edge later if it
 falls inside the first flip-flop's setup window). A transfer that sees the
 core reset at three access edges in a row (rising edges with ``apb_psel``
 and ``apb_penable`` high) before it is passed to the core side is refused at
-the third, and every other transfer is served. A read whose first two access
+the fourth access edge. A transfer already under way when the core reset
+asserts is either done and served, or not done and refused, and every other
+transfer is served. A read whose first two access
 edges see the reset and whose third sees the release therefore returns
 ``ID``, and the first transfer that starts after the release is always
 served. A transfer is never lost, repeated or served twice.
@@ -474,7 +488,9 @@ ignored on write. RW registers read back what was written.
      - ``WINDOWS``
      - RO
      - 0
-     - 15:0 L5 ring wraps (1 ms each) since its last stop, saturating; 31:16 S
+     - 15:0 L5 ring wraps (1 ms each) since its last stop or core reset,
+       saturating, counting every wrap of the write pointer (the first after
+       a restart in the middle of the ring included); 31:16 S
    * - 0x03C
      - ``STAMP``
      - RO
@@ -519,7 +535,9 @@ Operation
 With ``CTRL`` bit 0 set, the scheduler sweeps the enabled satellites in turn,
 lowest ``k`` first, and starts again from the lowest after the last. A
 satellite whose home band is disabled in ``CTRL`` bits 1 and 2 is passed
-over, and so is one that still has an entry in the table. A sweep covers ``BINS + 1`` bins from ``DOP_FIRST`` in
+over, and so is a ``SAT_CFG`` entry ``k`` that still has an entry in the
+table. This goes by ``k``, so two ``SAT_CFG`` entries that name the same
+satellite number are swept and reported each on its own. A sweep covers ``BINS + 1`` bins from ``DOP_FIRST`` in
 steps of ``DOP_STEP`` on the satellite's home band, each bin being
 ``NONCOH + 1`` windows. A partition whose code spectrum does not match the
 sweep's code first makes it. Before a search bin starts, the sweep holds one
@@ -538,7 +556,9 @@ band when its check would start, is sent as a record. One that fails is
 freed. The record's ``check`` field tells these apart (table above), because
 software reads it later, when ``CTRL`` may have changed. Up to release 2.0 a
 candidate that met a disabled other band read 0, as one that was never
-checked did; from release 2.1 it reads 3.
+checked did; from release 2.1 it reads 3. ``CTRL`` bits 1 to 4 are read for
+a candidate as they stand when its sweep closes and when each test starts,
+not as they stood at the sweep's start.
 
 The bump-jump test runs for restricted-service candidates with ``CTRL`` bit 4
 set. It asks for the candidate's code again on the ``rs_`` port, then waits
@@ -600,11 +620,15 @@ Band stops
 A band is stopped when its synchronized write pointer has not moved for 64
 ``core_clk`` cycles, or while its reset is asserted. The stop sets
 ``STATUS`` bits 0 or 1 and the event bit, its window count restarts, and
-partitions that wait for a window of that band are freed. A bin of that band
+partitions that wait for a window of that band are freed. The event bit sets
+when the band goes from running to stopped. This includes a band that is
+stopped or in reset when a core reset ends, but not a band reset while the
+band is already stopped. A bin of that band
 restarts its non-coherent sum with the first window whose words were all
 written after the restart. Entries whose cross-band check on the stopped band
 is under way are freed, so their satellites are swept again on the home band
-in the normal rotation before another check. No entry waits on a stopped
+in the normal rotation before another check. The same happens when the other
+band is disabled in ``CTRL`` while the check is under way. No entry waits on a stopped
 band, and no running search of the other band is disturbed. The scheduler
 runs up to four sweeps at once, each in its own slot, and a sweep of the
 stopped band keeps its slot until its bins have been retried. While the

@@ -404,10 +404,10 @@ and never more than 53 cycles apart after the synchronizer, so 64 cycles
 leave a margin of 11. A band is stopped when its pointer has not moved for
 64 core cycles, or at once while its reset is asserted. A stop sets the
 band's ``STATUS`` bits and can raise ``irq``, restarts the band's window
-count, frees every partition that waits for a window of that band and returns
-entries waiting for a cross-band check on it to the found state (Interface,
-"Band stops"). A window being streamed is not touched, because streaming
-starts only when a window is complete.
+count, and frees every partition that waits for a window of that band and
+every entry waiting for a cross-band check on it (Interface, "Band stops").
+A window being streamed is not touched, because streaming starts only when a
+window is complete.
 
 **Pointer ignore window.** A band reset clears all pointer bits at once,
 which is not a Gray step. The core side therefore ignores the pointer from

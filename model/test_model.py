@@ -233,6 +233,10 @@ def test_doppler_and_phase():
     assert doppler.refine(word, 1 << 20, 100, 49, 50) == word + (1 << 18)
     assert doppler.refine(word, 1 << 20, 100, 60, 20) == word - (1 << 18)
     assert doppler.refine(word, 1 << 20, 100, 49, 40) == word
+    # DOP_STEP >>> 2 either way, also when the step is not a multiple of 4
+    assert doppler.refine(word, 5, 100, 60, 20) == word - 1
+    assert doppler.refine(word, -5, 100, 60, 20) == word + 2
+    assert doppler.refine(word, -5, 100, 20, 60) == word - 2
 
     assert phase.code_phase(1000, 300, 1000) == 1748
     assert phase.code_phase(1000, 300, 1000 + 52_500) == (1748 + 1023) % 2048
@@ -242,10 +246,13 @@ def test_doppler_and_phase():
 
 
 def test_records():
-    word = record.result_record(1, 0, 17, 2, 1748, 0xABCDE, -4 * 1000)
+    word = record.result_record(1, 0, 17, 2, 1748, 0xABCDE, (-1000 << 13) + 0x1FFF)
     fields = record.split_result_record(word)
     assert (fields["band"], fields["mode"], fields["sat"], fields["check"]) == (1, 0, 17, 2)
     assert (fields["phase"], fields["mag"], fields["doppler"]) == (1748, 0xABCDE, -1000)
+    # Doppler field in steps of 3.9 Hz
+    word = record.result_record(0, 0, 0, 0, 0, 0, doppler.word_from_hz(1000.0))
+    assert record.split_result_record(word)["doppler"] == 256
     peak = record.peak_record(record.KIND_PEAK, 3, 45, (5 << 32) - 1, 2047, 1 << 40)
     assert record.split_peak_record(peak) == {
         "kind": 2, "partition": 3, "tag": 45, "mag": 0xFFFFFF, "lag": 2047, "mean": (1 << 19) - 1}

@@ -19,20 +19,18 @@ def hz_from_word(word, rate=BPSK_RATE):
 
 
 def refine(best_word, step, best_mag, lower_mag=None, upper_mag=None):
-    """Quarter step toward the larger neighbour when it is at least half the best.
+    """Quarter step (step >>> 2) toward the larger neighbour when it is at least half the best.
 
     A missing neighbour (best bin at a sweep edge) is given as None. On equal
     neighbours we move toward the lower bin.
     """
     lower = -1 if lower_mag is None else lower_mag
     upper = -1 if upper_mag is None else upper_mag
-    if upper > lower:
-        neighbour, offset = upper, signed32(step)
-    else:
-        neighbour, offset = lower, -signed32(step)
+    neighbour = max(lower, upper)
     if neighbour < 0 or 2 * neighbour < best_mag:
         return signed32(best_word)
-    return signed32(best_word + (offset >> 2))
+    quarter = signed32(step) >> 2
+    return signed32(best_word + quarter if upper > lower else best_word - quarter)
 
 
 def scale(word, to_s):

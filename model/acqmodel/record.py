@@ -34,10 +34,10 @@ def split_peak_record(word):
 
 
 def result_record(band, mode, satellite, check, phase, mag, doppler_word):
-    """Result record; doppler_word is the full 32-bit NCO word at 2,048 ksps."""
+    """Result record; the Doppler field is bits 31:13 of doppler_word, the 32-bit NCO word at 2,048 ksps."""
     word = (band & 1) << 63 | (mode & 1) << 62 | (satellite & 0x3F) << 56
     word |= (check & 3) << 54 | (phase & 0x7FF) << 43 | (mag & 0xFFFFFF) << 19
-    word |= (doppler_word >> 2) & 0x7FFFF
+    word |= (doppler_word >> 13) & 0x7FFFF
     return word
 
 
