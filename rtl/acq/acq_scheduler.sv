@@ -205,6 +205,7 @@ module acq_scheduler #(
   logic [1:0]  lane_served;
   logic [1:0]  stopped_seen;
   logic [1:0]  epoch [2];
+  logic [1:0]  taken_epoch [2];
 
   // dispatcher
   dispatch_state_t dispatch_state;
@@ -285,6 +286,7 @@ module acq_scheduler #(
   logic [3:0] lane_user [2];
   logic [1:0] lane_busy;
   logic [3:0] check_alive;
+  logic [3:0] stale;
   logic [3:0] need_abort;
   logic [3:0] need_window;
   logic [3:0] need_drop;
@@ -302,9 +304,12 @@ module acq_scheduler #(
       just_written[p] = cfg_valid && cfg_addr == AddrJob && cfg_part == 2'(p) && cfg_data[1:0] == JobWindow;
       lane_user[0][p] = (part_state[p] == PartWait || part_state[p] == PartAbort) && !part_band[p];
       lane_user[1][p] = (part_state[p] == PartWait || part_state[p] == PartAbort) && part_band[p];
-      need_abort[p] = part_state[p] == PartWait && !just_written[p] && (band_stopped[part_band[p]] || (part_check[p] && !check_alive[p]));
+      // A partial sum whose last window was taken before a band stop would join windows
+      // from either side of the gap, so the bin is run again from its first window.
+      stale[p] = !part_first[p] && part_epoch[p] != epoch[part_band[p]];
+      need_abort[p] = part_state[p] == PartWait && !just_written[p] && (band_stopped[part_band[p]] || stale[p] || (part_check[p] && !check_alive[p]));
       need_window[p] = part_state[p] == PartReady || part_state[p] == PartNext;
-      need_drop[p] = need_window[p] && (band_stopped[part_band[p]] || (part_check[p] && !check_alive[p]));
+      need_drop[p] = need_window[p] && (band_stopped[part_band[p]] || stale[p] || (part_check[p] && !check_alive[p]));
     end
     for (int b = 0; b < 2; b++) begin
       lane_busy[b] = |lane_user[b];
@@ -507,6 +512,8 @@ module acq_scheduler #(
       stopped_seen <= '0;
       epoch[0] <= '0;
       epoch[1] <= '0;
+      taken_epoch[0] <= '0;
+      taken_epoch[1] <= '0;
       current_valid <= '0;
       for (int b = 0; b < 2; b++) begin
         current_slot[b] <= '0;
@@ -573,6 +580,7 @@ module acq_scheduler #(
         end
         if (window_taken[b]) begin
           lane_served[b] <= 1'b1;
+          taken_epoch[b] <= epoch[b];
         end
       end
 
@@ -597,7 +605,7 @@ module acq_scheduler #(
       for (int p = 0; p < 4; p++) begin
         if ((part_state[p] == PartWait || part_state[p] == PartAbort) && window_first[part_band[p]] && !just_written[p]) begin
           part_stamp[p] <= window_stamp[part_band[p]];
-          part_epoch[p] <= epoch[part_band[p]];
+          part_epoch[p] <= taken_epoch[part_band[p]];
           if (part_state[p] == PartWait) begin
             part_state[p] <= PartRun;
           end
