@@ -38,6 +38,7 @@ module acq_band (
   logic [31:0] rd_data_even;
   logic [31:0] rd_data_odd;
   logic        ptr_ignore;
+  logic        band_reset;
   logic        complete_full;
   logic        complete_half;
   logic        complete_upper;
@@ -74,13 +75,14 @@ module acq_band (
     .band_rst_core_n (band_rst_core_n),
     .wr_gray         (wr_gray),
     .ptr_gray        (ptr_gray),
-    .ptr_ignore      (ptr_ignore)
+    .ptr_ignore      (ptr_ignore),
+    .band_reset      (band_reset)
   );
 
   acq_watchdog u_watchdog (
     .clk             (core_clk),
     .rst_n           (core_rst_n),
-    .band_rst_core_n (band_rst_core_n),
+    .band_reset      (band_reset),
     .ptr_gray        (ptr_gray),
     .ptr_ignore      (ptr_ignore),
     .complete_full   (complete_full),

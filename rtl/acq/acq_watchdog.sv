@@ -1,11 +1,11 @@
 // Band watchdog: pointer moves, window completions and the stopped state.
-// A band is stopped after 64 core cycles without a pointer move, or at once while its reset is
-// asserted; a move clears it. The window count restarts at every stop, and a window completes
+// A band is stopped after 64 core cycles without a pointer move, or while its reset is seen
+// at a clock edge; a move clears it. The window count restarts at every stop, and a window completes
 // only when every one of its words was written after the last stop.
 module acq_watchdog (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        band_rst_core_n,
+  input  logic        band_reset,
   input  logic [10:0] ptr_gray,
   input  logic        ptr_ignore,
   output logic        complete_full,
@@ -42,7 +42,7 @@ module acq_watchdog (
   assign middle = moved & (ptr_gray == GRAY_HALF);
 
   // Stop detection
-  assign stopped_next = ~band_rst_core_n | (~moved & (stopped | (quiet == 6'd63)));
+  assign stopped_next = band_reset | (~moved & (stopped | (quiet == 6'd63)));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
