@@ -277,6 +277,24 @@ Other domains see a reset through copies of their own:
 * the register file, which is kept in the core domain, is cleared by the APB
   reset through a synchronizer in ``core_clk``.
 
+A reset asserts at once, at any point of a cycle, and reaches registers only
+through their clear pins. Where registers that it does not clear must act on
+its assertion, they take it at a clock edge from a flop that it clears:
+
+* ``band_up`` in each band's pointer synchronizer, taken by ``band_reset`` at
+  the next core edge, which the watchdog and the pointer ignore read, so the
+  stop, its event and the window count change in the same cycle,
+* ``file_up`` in the register file, taken by a two-flop synchronizer. The
+  rest of the core reads a copy of the configuration that clears while the
+  synchronizer shows the reset, two edges after the assertion, and follows
+  every write. The register file itself clears at once and serves reads.
+
+The APB side reads the core reset's copy as data in ``launch``, ``refuse``
+and its two counters. Each of these registers changes in one bit at the
+assertion, except that a request may be raised with its held words only
+partly loaded. Such a request reaches the core side at least two core cycles
+later, while the core is in reset, and is refused.
+
 The minimum length of each reset, what it clears and what it does to the
 other domains are in the Interface, section "Resets". Every register with a
 reset pin clears as soon as its reset asserts, so the lengths are set by what
@@ -310,8 +328,9 @@ A reset of one domain alone works out as follows.
   and restart"). The other band, the partitions and every running search of
   the other band go on.
 * APB reset: the APB side and the register file clear, which also clears
-  ``CTRL``. A search in progress therefore ends at its next sweep boundary,
-  as for any configuration write.
+  ``CTRL``. The rest of the core sees the cleared configuration two core
+  edges later. A search in progress therefore ends at its next sweep
+  boundary, as for any configuration write.
 
 A transfer that starts while the APB side still sees the core reset waits
 three ``apb_clk`` cycles before it ends. If the release has reached the APB
@@ -355,6 +374,18 @@ delay that ignores clock latency, and no hold check.
      - APB to core
      - two-flop synchronizer, asynchronous assertion
      - 9.524 ns
+   * - APB reset, as data in the core
+     - within ``core_clk``
+     - ``file_up``, cleared by the reset, then a two-flop synchronizer
+     - one core period
+   * - band reset, as data in the core
+     - within ``core_clk``
+     - ``band_up``, cleared by the reset, then one flop
+     - one core period
+   * - core reset, as data on the APB side
+     - within ``apb_clk``
+     - read by ``launch``, ``refuse`` and two counters, see "Resets"
+     - one APB period
    * - request
      - APB to core
      - request/acknowledge bridge, four phases, two-flop synchronizer
@@ -402,7 +433,7 @@ powers down. The design keeps four rules.
 pointer. A running band moves its pointer every 51.3 core cycles on average,
 and never more than 53 cycles apart after the synchronizer, so 64 cycles
 leave a margin of 11. A band is stopped when its pointer has not moved for
-64 core cycles, or at once while its reset is asserted. A stop sets the
+64 core cycles, or from the core edge after its reset asserts. A stop sets the
 band's ``STATUS`` bits and can raise ``irq``, restarts the band's window
 count, and frees every partition that waits for a window of that band and
 every entry waiting for a cross-band check on it (Interface, "Band stops").
@@ -411,15 +442,21 @@ window is complete.
 
 **Pointer ignore window.** A band reset clears all pointer bits at once,
 which is not a Gray step. The core side therefore ignores the pointer from
-the assertion of the band reset, as seen through its synchronizer, until two
-cycles after that synchronizer's release. When the pointer is taken again it
+the core edge after the band reset asserts until two cycles after
+``band_reset`` falls, which is one edge after the reset's synchronizer
+releases. ``band_reset`` rises no later than the pointer's two-flop
+synchronizer can show the cleared pointer. When the pointer is taken again it
 is the reset value, and counting resumes from word 0.
 
 **Window restart.** After a stop a bin of that band restarts its non-coherent
 sum with the first window whose words were all written after the restart
 (Interface, "Band stops"). Windows of one bin must lie whole code periods
 apart to add at one code phase, and a stop of arbitrary length breaks that
-spacing. A window that straddles the stop would also join samples from either
+spacing. The scheduler therefore notes each band's stop count when it takes
+a window, and a bin whose partial sum holds a window taken before a stop,
+even one that began and ended while that window was computed, is run again
+from its first window. Only the last window of a bin may be computed across
+a stop, since all its windows were written before it. A window that straddles the stop would also join samples from either
 side of the gap, so the watchdog withholds its completion. While the band is
 stopped, a half of the ring counts as fresh only if capture will resume at
 its first word, and it becomes fresh again once the pointer enters it there.

@@ -87,9 +87,10 @@ set_output_delay {*}$core -max 3.810 [get_ports scan_out*]
 set_output_delay {*}$core -min 0.0 [get_ports scan_out*]
 
 # South edge: resets
-# Each reset is asynchronous and reaches only reset synchronizers, one of them in the core domain,
-# so its path is bounded by the core period. It has no hold check, because the synchronizers time
-# its release.
+# Each reset pin reaches only reset synchronizers, one of them in the core domain, so its path is
+# bounded by the core period. It has no hold check. The synchronizers time its release, and a
+# register that must act on another domain's reset takes the assertion at a clock edge through a
+# flop that the reset clears or, on the APB side, comes to the same outcome from either value.
 set resets [get_ports {core_rst_n l5_rst_n s_rst_n apb_rst_n}]
 set_max_delay -ignore_clock_latency 9.524 -from $resets
 set_false_path -hold -from $resets

@@ -37,7 +37,7 @@ lib = { slow = "$search_timing/search_slow.lib", typical = "$search_timing/searc
 scheme = "reset"
 from = ["core_rst_n", "l5_rst_n", "s_rst_n", "apb_rst_n"]
 modes = ["func"]
-reason = "outside pins; each reset asserts at once and is released through a two-flop synchronizer in every domain that it reaches"
+reason = "outside pins; each reset is released through a two-flop synchronizer in every domain that it reaches and asserts at once; a register that acts on another domain's reset takes the assertion at a clock edge through a flop that the reset clears or, on the APB side, comes to the same outcome from either value"
 
 [[crossing]]
 scheme = "synchroniser"
