@@ -1,5 +1,4 @@
-// Register file in core_clk, written and read through the bridge and cleared by the APB reset,
-// with the copy of the configuration that the rest of the core reads
+// Register file in core_clk, written and read through the bridge and cleared by the APB reset
 module acq_regs (
   input  logic         clk,
   input  logic         rst_n,
@@ -61,49 +60,7 @@ module acq_regs (
   localparam logic [9:0] ADDR_WINDOWS = 10'h00E;
   localparam logic [9:0] ADDR_STAMP = 10'h00F;
 
-  // Configuration fields
-  typedef struct packed {
-    logic [4:0]   ctrl;
-    logic [3:0]   noncoh;
-    logic [10:0]  fwd_shift;
-    logic [10:0]  inv_shift;
-    logic [10:0]  code_shift;
-    logic [3:0]   prod_shift;
-    logic [31:0]  dop_first;
-    logic [31:0]  dop_step;
-    logic [5:0]   bin_count;
-    logic [7:0]   thresh;
-    logic [3:0]   phase_tol;
-    logic [15:0]  sat_enable;
-    logic [15:0]  sat_band;
-    logic [15:0]  sat_mode;
-    logic [95:0]  sat_number;
-    logic [159:0] sat_g2_l5;
-    logic [159:0] sat_g2_s;
-  } config_t;
-
-  localparam config_t CONFIG_RESET = '{
-    ctrl: '0,
-    noncoh: '0,
-    fwd_shift: 11'h555,
-    inv_shift: 11'h555,
-    code_shift: 11'h7FF,
-    prod_shift: 4'd9,
-    dop_first: '0,
-    dop_step: '0,
-    bin_count: '0,
-    thresh: 8'd160,
-    phase_tol: 4'd2,
-    sat_enable: '0,
-    sat_band: '0,
-    sat_mode: '0,
-    sat_number: '0,
-    sat_g2_l5: '0,
-    sat_g2_s: '0
-  };
-
-  config_t     file;
-  config_t     core;
+  logic [4:0]  ctrl;
   logic        file_up;
   logic        apb_reset_seen;
   logic [1:0]  stop_events;
@@ -113,64 +70,20 @@ module acq_regs (
   logic [31:0] sat_cfg_value;
   logic [31:0] sat_g2_value;
 
+  assign ctrl_search = ctrl[0];
+  assign ctrl_l5 = ctrl[1];
+  assign ctrl_s = ctrl[2];
+  assign ctrl_cross = ctrl[3];
+  assign ctrl_bump = ctrl[4];
+
   // Satellite table at 0x100 + 8k
   assign sat_space = (bus_addr[9:5] == 5'b00010);
   assign sat_index = bus_addr[4:1];
 
-  // One bus write applied to a configuration
-  function automatic config_t written(input config_t current, input logic [9:0] addr, input logic [31:0] data);
-    logic       in_sat;
-    logic [3:0] index;
-    written = current;
-    in_sat = (addr[9:5] == 5'b00010);
-    index = addr[4:1];
-    if (in_sat && !addr[0]) begin
-      written.sat_enable[index] = data[0];
-      written.sat_band[index] = data[1];
-      written.sat_mode[index] = data[2];
-      written.sat_number[6*index +: 6] = data[13:8];
-    end else if (in_sat) begin
-      written.sat_g2_l5[10*index +: 10] = data[9:0];
-      written.sat_g2_s[10*index +: 10] = data[25:16];
-    end else begin
-      case (addr)
-        ADDR_CTRL: written.ctrl = data[4:0];
-        ADDR_NONCOH: written.noncoh = data[3:0];
-        ADDR_FWD_SHIFT: written.fwd_shift = data[10:0];
-        ADDR_INV_SHIFT: written.inv_shift = data[10:0];
-        ADDR_CODE_SHIFT: written.code_shift = data[10:0];
-        ADDR_PROD_SHIFT: written.prod_shift = data[3:0];
-        ADDR_DOP_FIRST: written.dop_first = data;
-        ADDR_DOP_STEP: written.dop_step = data;
-        ADDR_BINS: written.bin_count = data[5:0];
-        ADDR_THRESH: written.thresh = data[7:0];
-        ADDR_PHASE_TOL: written.phase_tol = data[3:0];
-        default: ;
-      endcase
-    end
-  endfunction
-
-  // Registers as software reads them
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      file <= CONFIG_RESET;
-    end else if (bus_write) begin
-      file <= written(file, bus_addr, bus_wdata);
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      irq_enable <= '0;
-    end else if (bus_write && bus_addr == ADDR_IRQ_EN) begin
-      irq_enable <= bus_wdata[4:2];
-    end
-  end
-
   // APB reset at a clock edge
-  // The APB reset reaches only file_up's clear pin, and the core sees its assertion through
-  // two more flops. These have no reset, because a core reset must leave the configuration
-  // as it is.
+  // The APB reset reaches only file_up's clear pin, and the configuration sees its assertion
+  // through two more flops. These have no reset, because a core reset must leave the
+  // configuration as it is.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       file_up <= 1'b0;
@@ -186,41 +99,73 @@ module acq_regs (
     .q     (apb_reset_seen)
   );
 
-  // Configuration as the core sees it
-  // The APB reset clears the file at once, at any point of a cycle. The rest of the core
-  // reads this copy, which takes every write and clears while the reset is seen, so that
-  // no register outside the file takes its next state from a clear in mid-cycle. The first
-  // write after the release reaches both copies at the same edge, because the bridge's
-  // request passes a two-flop synchronizer that the same reset clears.
-  always_ff @(posedge clk) begin
-    if (apb_reset_seen) begin
-      core <= CONFIG_RESET;
-    end else if (bus_write) begin
-      core <= written(core, bus_addr, bus_wdata);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      irq_enable <= '0;
+    end else if (bus_write && bus_addr == ADDR_IRQ_EN) begin
+      irq_enable <= bus_wdata[4:2];
     end
   end
 
-  assign ctrl_search = core.ctrl[0];
-  assign ctrl_l5 = core.ctrl[1];
-  assign ctrl_s = core.ctrl[2];
-  assign ctrl_cross = core.ctrl[3];
-  assign ctrl_bump = core.ctrl[4];
-  assign noncoh = core.noncoh;
-  assign fwd_shift = core.fwd_shift;
-  assign inv_shift = core.inv_shift;
-  assign code_shift = core.code_shift;
-  assign prod_shift = core.prod_shift;
-  assign dop_first = core.dop_first;
-  assign dop_step = core.dop_step;
-  assign bin_count = core.bin_count;
-  assign thresh = core.thresh;
-  assign phase_tol = core.phase_tol;
-  assign sat_enable = core.sat_enable;
-  assign sat_band = core.sat_band;
-  assign sat_mode = core.sat_mode;
-  assign sat_number = core.sat_number;
-  assign sat_g2_l5 = core.sat_g2_l5;
-  assign sat_g2_s = core.sat_g2_s;
+  // Configuration
+  // The APB reset asserts at any point of a core cycle, and the scheduler, table and
+  // validation units take their next state from these registers, so the registers clear
+  // at a clock edge while the reset is seen, two edges after it asserts. The first write
+  // after the release comes after apb_reset_seen falls, because the bridge's request passes
+  // a two-flop synchronizer that the same reset clears.
+  always_ff @(posedge clk) begin
+    if (apb_reset_seen) begin
+      ctrl <= '0;
+      noncoh <= '0;
+      fwd_shift <= 11'h555;
+      inv_shift <= 11'h555;
+      code_shift <= 11'h7FF;
+      prod_shift <= 4'd9;
+      dop_first <= '0;
+      dop_step <= '0;
+      bin_count <= '0;
+      thresh <= 8'd160;
+      phase_tol <= 4'd2;
+    end else if (bus_write) begin
+      case (bus_addr)
+        ADDR_CTRL: ctrl <= bus_wdata[4:0];
+        ADDR_NONCOH: noncoh <= bus_wdata[3:0];
+        ADDR_FWD_SHIFT: fwd_shift <= bus_wdata[10:0];
+        ADDR_INV_SHIFT: inv_shift <= bus_wdata[10:0];
+        ADDR_CODE_SHIFT: code_shift <= bus_wdata[10:0];
+        ADDR_PROD_SHIFT: prod_shift <= bus_wdata[3:0];
+        ADDR_DOP_FIRST: dop_first <= bus_wdata;
+        ADDR_DOP_STEP: dop_step <= bus_wdata;
+        ADDR_BINS: bin_count <= bus_wdata[5:0];
+        ADDR_THRESH: thresh <= bus_wdata[7:0];
+        ADDR_PHASE_TOL: phase_tol <= bus_wdata[3:0];
+        default: ;
+      endcase
+    end
+  end
+
+  for (genvar k = 0; k < 16; k++) begin : g_sat
+    always_ff @(posedge clk) begin
+      if (apb_reset_seen) begin
+        sat_enable[k] <= 1'b0;
+        sat_band[k] <= 1'b0;
+        sat_mode[k] <= 1'b0;
+        sat_number[6*k +: 6] <= '0;
+        sat_g2_l5[10*k +: 10] <= '0;
+        sat_g2_s[10*k +: 10] <= '0;
+      end else if (bus_write && sat_space && sat_index == k) begin
+        if (!bus_addr[0]) begin
+          sat_enable[k] <= bus_wdata[0];
+          sat_band[k] <= bus_wdata[1];
+          sat_mode[k] <= bus_wdata[2];
+          sat_number[6*k +: 6] <= bus_wdata[13:8];
+        end else begin
+          sat_g2_l5[10*k +: 10] <= bus_wdata[9:0];
+          sat_g2_s[10*k +: 10] <= bus_wdata[25:16];
+        end
+      end
+    end
+  end
 
   // Stop events, write one to clear; a new event wins over the clear
   always_ff @(posedge clk or negedge rst_n) begin
@@ -244,9 +189,9 @@ module acq_regs (
   end
 
   // Reads
-  assign sat_cfg_value = {18'd0, file.sat_number[6*sat_index +: 6], 5'd0, file.sat_mode[sat_index],
-                          file.sat_band[sat_index], file.sat_enable[sat_index]};
-  assign sat_g2_value = {6'd0, file.sat_g2_s[10*sat_index +: 10], 6'd0, file.sat_g2_l5[10*sat_index +: 10]};
+  assign sat_cfg_value = {18'd0, sat_number[6*sat_index +: 6], 5'd0, sat_mode[sat_index],
+                          sat_band[sat_index], sat_enable[sat_index]};
+  assign sat_g2_value = {6'd0, sat_g2_s[10*sat_index +: 10], 6'd0, sat_g2_l5[10*sat_index +: 10]};
 
   always_comb begin
     bus_rdata = '0;
@@ -256,19 +201,19 @@ module acq_regs (
     end else begin
       case (bus_addr)
         ADDR_ID: bus_rdata = ID_VALUE;
-        ADDR_CTRL: bus_rdata = {27'd0, file.ctrl};
+        ADDR_CTRL: bus_rdata = {27'd0, ctrl};
         ADDR_STATUS: bus_rdata = {26'd0, table_full, result_waiting, stop_events, s_stopped, l5_stopped};
         ADDR_IRQ_EN: bus_rdata = {27'd0, irq_enable, 2'd0};
-        ADDR_NONCOH: bus_rdata = {28'd0, file.noncoh};
-        ADDR_FWD_SHIFT: bus_rdata = {21'd0, file.fwd_shift};
-        ADDR_INV_SHIFT: bus_rdata = {21'd0, file.inv_shift};
-        ADDR_CODE_SHIFT: bus_rdata = {21'd0, file.code_shift};
-        ADDR_PROD_SHIFT: bus_rdata = {28'd0, file.prod_shift};
-        ADDR_DOP_FIRST: bus_rdata = file.dop_first;
-        ADDR_DOP_STEP: bus_rdata = file.dop_step;
-        ADDR_BINS: bus_rdata = {26'd0, file.bin_count};
-        ADDR_THRESH: bus_rdata = {24'd0, file.thresh};
-        ADDR_PHASE_TOL: bus_rdata = {28'd0, file.phase_tol};
+        ADDR_NONCOH: bus_rdata = {28'd0, noncoh};
+        ADDR_FWD_SHIFT: bus_rdata = {21'd0, fwd_shift};
+        ADDR_INV_SHIFT: bus_rdata = {21'd0, inv_shift};
+        ADDR_CODE_SHIFT: bus_rdata = {21'd0, code_shift};
+        ADDR_PROD_SHIFT: bus_rdata = {28'd0, prod_shift};
+        ADDR_DOP_FIRST: bus_rdata = dop_first;
+        ADDR_DOP_STEP: bus_rdata = dop_step;
+        ADDR_BINS: bus_rdata = {26'd0, bin_count};
+        ADDR_THRESH: bus_rdata = {24'd0, thresh};
+        ADDR_PHASE_TOL: bus_rdata = {28'd0, phase_tol};
         ADDR_WINDOWS: bus_rdata = {s_windows, l5_windows};
         ADDR_STAMP: bus_rdata = stamp;
         default: bus_error = 1'b1;
