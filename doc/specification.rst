@@ -285,9 +285,12 @@ its assertion, they take it at a clock edge from a flop that it clears:
   the next core edge, which the watchdog and the pointer ignore read, so the
   stop, its event and the window count change in the same cycle,
 * ``file_up`` in the register file, taken by a two-flop synchronizer. The
-  rest of the core reads a copy of the configuration that clears while the
-  synchronizer shows the reset, two edges after the assertion, and follows
-  every write. The register file itself clears at once and serves reads.
+  configuration registers have no reset pin and clear at a clock edge while
+  the synchronizer shows the reset, two edges after the assertion, because
+  the scheduler, table and validation units take their next state from
+  them. The interrupt enables, the stop events, ``irq`` and the bridge's
+  core side clear at once. No read is served before the configuration has
+  cleared, because the bridge's request synchronizer is held in reset too.
 
 The APB side reads the core reset's copy as data in ``launch``, ``refuse``
 and its two counters. Each of these registers changes in one bit at the
@@ -328,9 +331,9 @@ A reset of one domain alone works out as follows.
   and restart"). The other band, the partitions and every running search of
   the other band go on.
 * APB reset: the APB side and the register file clear, which also clears
-  ``CTRL``. The rest of the core sees the cleared configuration two core
-  edges later. A search in progress therefore ends at its next sweep
-  boundary, as for any configuration write.
+  ``CTRL``, two core edges after the assertion. A search in progress
+  therefore ends at its next sweep boundary, as for any configuration
+  write.
 
 A transfer that starts while the APB side still sees the core reset waits
 three ``apb_clk`` cycles before it ends. If the release has reached the APB
