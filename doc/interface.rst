@@ -561,24 +561,42 @@ a candidate as they stand when its sweep closes and when each test starts,
 not as they stood at the sweep's start.
 
 The bump-jump test runs for restricted-service candidates with ``CTRL`` bit 4
-set. It asks for the candidate's code again on the ``rs_`` port, then waits
-for the next BOC window of the home band to complete and works on the 2,048
-raw samples of that window's ring words ``W .. W + 255``, where ``W`` is its
-first word and raw sample ``r`` = 0 is sample 0 of word ``W``. For a delay of
-``R`` raw samples the replica of raw sample ``r`` is the code chip times the
-subcarrier sign, both from 32-bit phase accumulators started at ``-R`` times
-their step: the code steps by 536,346,624 a sample and moves to the next chip
-(modulo 1,023) on each carry, and the subcarrier steps by 1,340,866,560 and is
-negative while its top bit is set. ``R`` is taken modulo 8,192, one code
-period, which leaves every score unchanged. The carrier is wiped with
-``DOPPLER >>> 3`` a sample, from phase 0 at ``r`` = 0, and the C and S table
-above. The score of a delay is ``|sum re| + |sum im|`` of the wiped samples
-times the replica. The test starts at ``R = 4 L`` and compares ``R`` with
-``R - 3`` and ``R + 3`` (two subcarrier half-periods, 195 ns). If a side
-scores higher, ``R`` moves to the higher side (to ``R - 3`` when both sides
-score the same) and the test runs once more on the next window. A second move
-rejects the candidate. The record then carries the lag
-``((R + 2) mod 8192) >> 2``.
+set. It asks for the candidate's code again on the ``rs_`` port. Each run
+then waits for the next BOC window of the home band to complete and works on
+all 8,192 raw samples of that window's ring words ``W .. W + 1023``, where
+``W`` is its first word and raw sample ``r`` = 0 is sample 0 of word ``W``.
+For a delay of ``D`` raw samples the replica of raw sample ``r`` is the code
+chip times the subcarrier sign, both from 32-bit phase accumulators started at
+``-D`` times their step: the code steps by 536,346,624 a sample and moves to
+the next chip (modulo 1,023) on each carry, and the subcarrier steps by
+1,340,866,560 and is negative while its top bit is set. The chip at ``r`` is
+therefore ``floor((r - D) * 1023 / 8192) mod 1023``. ``D`` is taken modulo
+8,192, one code period, which leaves every score unchanged. The carrier is
+wiped with ``DOPPLER >>> 3`` a sample, from phase 0 at ``r`` = 0, and the C and
+S table above. The score of a delay is ``|sum re| + |sum im|`` of the wiped
+samples times the replica, summed without loss. A run scores the twelve
+delays ``R - 4`` to ``R + 7``, which reach past the negative lobes and the
+first side peaks (3.2 raw samples from a peak) on both sides of ``R .. R + 3``.
+The main peak ``P`` is the highest scoring delay of ``R`` to ``R + 3``, the
+lowest on a tie. If none of the twelve scores higher than ``P``, the test
+passes and the record carries the lag ``((P + 2) mod 8192) >> 2``. Otherwise
+``R`` moves to ``G - 1``, where ``G`` is the highest scoring of the twelve
+(the lowest on a tie), and the test runs once more on the next window. A
+second move rejects the candidate. The first run starts at ``R = 4 L``.
+Because the decimator dumps by 4, a genuine peak at delay ``d`` normally lies
+0 to 3 raw samples after ``4 L`` and passes at once with the lag
+``(d + 2) >> 2`` (mod 2,048). A candidate on a side peak finds the main peak
+among the twelve and passes after one move, with the main peak's lag. A run
+reads the window twice, six delays at a time, and ends about 24,600 cycles
+after the window completes (more while the decimator streams), long before
+the window's words are written again. The reference model's study of the
+test (``make bumpjump-share``) takes one BOC(5,2) path with no multipath and
+no Doppler, 2-bit samples of complex noise with sigma 1 per part and the
+magnitude threshold at 1, and fresh noise in every window. At a signal
+amplitude of 0.15 of sigma (52.7 dB-Hz) it rejects none of the 399 genuine
+satellites that the search found in 400 trials, and none of 400 at each delay
+offset of 0 to 3 raw samples from ``4 L``. At 0.3 of sigma it rejects none at
+any offset either, and at 0.07 of sigma (46 dB-Hz) it rejects about 2%.
 
 The cross-band check, with ``CTRL`` bit 3 set, searches the other band at the
 scaled Doppler and one ``DOP_STEP`` either side, for one window each, with the

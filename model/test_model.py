@@ -13,6 +13,7 @@ from acqmodel import (  # noqa: E402
     capture, codegen, cordic, decimator, doppler, partition, phase, record, rules, signal, transform,
 )
 import gen_cases  # noqa: E402
+from acqmodel import bumpjump  # noqa: E402
 
 BIT_REVERSED = np.array([int(format(n, "011b")[::-1], 2) for n in range(2048)])
 
@@ -340,6 +341,51 @@ def test_stops_before_bump_jump():
     assert rules.code_requests(2, 0) == 3
     for stops in (1, 2, 4, 8):
         assert rules.code_requests(2, stops) == 2, stops
+
+
+def bump_jump_score(words, chips, delay, doppler_word):
+    """Score of one delay, from the closed forms of the chip and subcarrier."""
+    i_raw, q_raw = capture.unpack_words(words)
+    offset = np.arange(i_raw.size, dtype=np.int64) - delay
+    negative = (np.asarray(chips)[(offset * 1023 // 8192) % 1023] == 1) ^ ((offset * 5115) % 16384 >= 8192)
+    sign = np.where(negative, -1, 1)
+    re, im = bumpjump.wiped(words, doppler_word)
+    return abs(int(sign @ re)) + abs(int(sign @ im))
+
+
+def test_bump_jump_scores():
+    rng = np.random.default_rng(70)
+    chips = rng.integers(0, 2, 1023)
+    words = capture.pack_words(rng.integers(0, 4, 8192), rng.integers(0, 4, 8192))
+    for delay, doppler_word in ((4 * 700, 0), (2, -123_456_789), (8190, 987_654_321)):
+        scores = bumpjump.scores(words, chips, delay, doppler_word)
+        expected = [bump_jump_score(words, chips, (delay - 4 + k) % 8192, doppler_word) for k in range(12)]
+        assert list(scores) == expected, delay
+
+
+def test_bump_jump_decision():
+    assert bumpjump.decide([5] * 12) == (4, 0, True)
+    assert bumpjump.decide([1, 2, 1, 1, 3, 9, 9, 1, 9, 1, 1, 1]) == (5, 5, True)
+    assert bumpjump.decide([1, 1, 1, 1, 3, 8, 8, 1, 9, 9, 1, 1]) == (5, 8, False)
+    assert bumpjump.lag_of(8190) == 0 and bumpjump.lag_of(4 * 700 + 2) == 701
+
+
+def test_bump_jump_on_signal():
+    """Noise-free single path: passes at its main peak from any offset, or after one move from a side peak."""
+    rng = np.random.default_rng(71)
+    chips = rng.integers(0, 2, 1023)
+
+    def window(delay):
+        negative = bumpjump.replica_negative(chips, delay % 8192, 8192)
+        values = np.where(negative, -3, 3)
+        return capture.pack_words(capture.encode(values), capture.encode(np.ones(8192, dtype=np.int64)))
+
+    for lag in (0, 1000, 2047):
+        for offset in (0, 1, 2, 3, -3, -2, 5, 6):
+            delay = (4 * lag + offset) % 8192
+            passed, got, runs = bumpjump.test([window(delay)] * 2, chips, lag, 0)
+            assert passed and got == bumpjump.lag_of(delay), (lag, offset)
+            assert len(runs) == (1 if 0 <= offset <= 3 else 2), (lag, offset)
 
 
 def main():

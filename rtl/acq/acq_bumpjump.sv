@@ -1,10 +1,12 @@
 // Bump-jump test.
 // The code generator collects the candidate's restricted-service code and keeps
-// it in its store for us. Each run waits for the next BOC window of the home
-// band to complete and correlates the 2,048 raw samples of its first 256 words,
-// one sample a cycle, with the replica at delays R, R - 3 and R + 3 after the
-// carrier wipe-off. A stronger side moves R to it and the test runs once more,
-// and a second move rejects the candidate.
+// it in its store for us. Each run waits for the next BOC window of the home band
+// to complete and correlates all 8,192 raw samples of it, one sample a cycle, at
+// the twelve delays R - 4 to R + 7, six at a time in two passes over the window.
+// The six replicas of a pass are one generator's output through a shift register.
+// The best of R to R + 3 passes if no delay of the twelve scores higher; otherwise
+// R moves to the highest and a second run decides, and a second move rejects the
+// candidate.
 module acq_bumpjump (
   input  logic             clk,
   input  logic             rst_n,
@@ -43,6 +45,7 @@ module acq_bumpjump (
   input  logic [1:0][31:0] raw_data
 );
 
+  localparam int Lanes = 6;
   localparam logic [12:0] CodeStep = 13'd1023;
   localparam logic [13:0] SubcarrierStep = 14'd5115;
 
@@ -50,65 +53,61 @@ module acq_bumpjump (
   localparam logic [10:0] GrayHalf = 11'h600;
   localparam logic [10:0] GrayFull = 11'h000;
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     BumpIdle,
     BumpRequest,
     BumpCode,
     BumpWindow,
     BumpSetup,
+    BumpStart,
+    BumpPreroll,
     BumpFetch,
     BumpSamples,
-    BumpScore
+    BumpDrain,
+    BumpScore,
+    BumpDecide
   } bump_state_t;
 
   bump_state_t state;
   logic        band;
   logic [12:0] delay;
+  logic [12:0] start_delay;
+  logic [12:0] start_point;
   logic [31:0] doppler;
   logic        second_try;
-  logic [1:0]  pass;
   logic        upper_half;
+  logic        pass;
 
-  // pass state
-  logic [12:0] pass_delay;
+  // run state
   logic [9:0]  chip;
   logic [12:0] code_phase;
   logic [13:0] subcarrier;
-  logic [31:0] carrier;
-  logic [7:0]  word_count;
+  logic [31:0] carrier_step;
+  logic [15:0] carrier_low;
+  logic [15:0] carrier_high;
+  logic        carrier_carry;
+  logic [3:0]  angle;
+  logic [9:0]  word_count;
   logic [2:0]  sample;
+  logic [3:0]  count;
   logic        requested;
   logic [31:0] word;
-  logic signed [17:0] sum_re;
-  logic signed [17:0] sum_im;
-  logic [17:0] score_prompt;
-  logic [17:0] score_early;
 
   assign test_ready = state == BumpIdle;
   assign code_request = state == BumpRequest;
   assign code_band = band;
   assign store_hold = state != BumpIdle;
 
-  // delay of this pass
-  always_comb begin
-    case (pass)
-      2'd1: pass_delay = delay - 13'd3;
-      2'd2: pass_delay = delay + 13'd3;
-      default: pass_delay = delay;
-    endcase
-  end
-
-  // Start phases at sample 0 for a delay D, taken modulo one code period of
-  // 8,192 samples: the code at point (-D) * 1023 in 1/8,192 chips, the
-  // subcarrier at (-D) * 5115 in 1/16,384 turns.
-  logic [12:0] start_point;
+  // Start phases for the generator, which begins at the pass's latest delay D
+  // (R + 1, then R + 7) and runs five steps ahead of the first sample: the code
+  // at (-D) * 1023 in 1/8,192 chips, the subcarrier at (-D) * 5115 = D * 11269
+  // in 1/16,384 turns.
   logic [22:0] start_code;
   logic [13:0] start_subcarrier;
 
-  assign start_point = 13'd0 - pass_delay;
   assign start_code = {start_point, 10'd0} - {10'd0, start_point};
-  assign start_subcarrier = 14'd0 - (({1'b0, pass_delay} << 12) + ({1'b0, pass_delay} << 10)
-                                     - ({1'b0, pass_delay} << 2) - {1'b0, pass_delay});
+  assign start_subcarrier = ({1'b0, start_delay} << 13) + ({1'b0, start_delay} << 11) + ({1'b0, start_delay} << 10)
+                            + ({1'b0, start_delay} << 2) + {1'b0, start_delay};
 
   // window completions of the home band
   logic [10:0] pointer_seen;
@@ -124,15 +123,26 @@ module acq_bumpjump (
 
   assign window_complete = ptr_gray[band] != pointer_seen && (ptr_gray[band] == GrayHalf || ptr_gray[band] == GrayFull);
 
-  // raw words W to W + 255
-  assign raw_addr = {upper_half, 2'b00, word_count};
+  // raw words W to W + 1023
+  assign raw_addr = {upper_half, word_count};
   assign raw_req[0] = state == BumpFetch && !requested && !band;
   assign raw_req[1] = state == BumpFetch && !requested && band;
 
-  // chip of the current sample, read from the store one cycle ahead of its use
+  // The carrier phase is kept in two halves with the low half's carry held for
+  // a cycle, to keep the 32-bit sum off the critical path. Its value is
+  // {carrier_high + carrier_carry, carrier_low}.
+  assign carrier_step = 32'($signed(doppler) >>> 3);
+  assign angle = carrier_high[15:12] + 4'(carrier_carry && carrier_high[11:0] == 12'hfff);
+
+  // generator step, read from the store one cycle ahead of its use
+  logic        step;
+  logic [13:0] code_next;
+
+  assign step = state == BumpPreroll || state == BumpSamples;
+  assign code_next = {1'b0, code_phase} + {1'b0, CodeStep};
   assign store_address = chip[9:3];
 
-  // wipe-off and correlation, one cycle behind the sample
+  // wipe-off, one cycle behind the sample
   function automatic logic signed [2:0] level(input logic [1:0] code);
     case (code)
       2'b00: level = 3'sd1;
@@ -156,6 +166,7 @@ module acq_bumpjump (
     endcase
   endfunction
 
+  logic               pipe_step;
   logic               pipe_valid;
   logic [3:0]         pipe_sample;
   logic [3:0]         pipe_angle;
@@ -167,7 +178,7 @@ module acq_bumpjump (
   logic signed [4:0]  sin_value;
   logic signed [6:0]  wiped_re;
   logic signed [6:0]  wiped_im;
-  logic               negative;
+  logic               replica_bit;
 
   assign value_i = level(pipe_sample[1:0]);
   assign value_q = level(pipe_sample[3:2]);
@@ -175,21 +186,149 @@ module acq_bumpjump (
   assign sin_value = cosine(pipe_angle - 4'd4);
   assign wiped_re = 7'(value_i * cos_value) + 7'(value_q * sin_value);
   assign wiped_im = 7'(value_q * cos_value) - 7'(value_i * sin_value);
-  assign negative = store_byte[pipe_bit] ^ pipe_subcarrier;
+  assign replica_bit = store_byte[pipe_bit] ^ pipe_subcarrier;
 
-  // magnitudes of the sums
-  logic [17:0] magnitude_re;
-  logic [17:0] magnitude_im;
-  logic [17:0] score;
+  // Replica k, for delay R - 4 + 6 * pass + k, is the generator's output k steps ago.
+  logic [Lanes-1:0]   replica;
+  logic               add_valid;
+  logic signed [6:0]  add_re;
+  logic signed [6:0]  add_im;
+  logic signed [6:0]  subtract_re;
+  logic signed [6:0]  subtract_im;
+  logic [9:0]         low_re [Lanes];
+  logic [9:0]         low_im [Lanes];
+  logic [9:0]         high_re [Lanes];
+  logic [9:0]         high_im [Lanes];
+  logic [Lanes-1:0]   carry_re;
+  logic [Lanes-1:0]   carry_im;
 
-  assign magnitude_re = sum_re < 0 ? 18'(-sum_re) : 18'(sum_re);
-  assign magnitude_im = sum_im < 0 ? 18'(-sum_im) : 18'(sum_im);
-  assign score = magnitude_re + magnitude_im;
+  always_ff @(posedge clk) begin
+    if (pipe_step) begin
+      replica <= {replica[Lanes-2:0], replica_bit};
+    end
+    add_re <= wiped_re;
+    add_im <= wiped_im;
+    subtract_re <= -wiped_re;
+    subtract_im <= -wiped_im;
+  end
 
-  // code phase step with its chip carry
-  logic [13:0] code_next;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      add_valid <= 1'b0;
+    end else begin
+      add_valid <= pipe_valid;
+    end
+  end
 
-  assign code_next = {1'b0, code_phase} + {1'b0, CodeStep};
+  // Correlators. Each 20-bit sum is kept in two halves with the low half's carry
+  // held for a cycle, to halve the carry chain. Its value is
+  // {high + carry, low}, which the score select forms.
+  for (genvar k = 0; k < Lanes; k++) begin : g_lane
+    logic signed [6:0] addend_re;
+    logic signed [6:0] addend_im;
+
+    assign addend_re = replica[k] ? subtract_re : add_re;
+    assign addend_im = replica[k] ? subtract_im : add_im;
+
+    always_ff @(posedge clk) begin
+      if (state == BumpSetup) begin
+        low_re[k] <= '0;
+        low_im[k] <= '0;
+        high_re[k] <= '0;
+        high_im[k] <= '0;
+        carry_re[k] <= 1'b0;
+        carry_im[k] <= 1'b0;
+      end else if (add_valid) begin
+        {carry_re[k], low_re[k]} <= {1'b0, low_re[k]} + {1'b0, 10'(addend_re)};
+        {carry_im[k], low_im[k]} <= {1'b0, low_im[k]} + {1'b0, 10'(addend_im)};
+        high_re[k] <= high_re[k] + {10{addend_re[6]}} + 10'(carry_re[k]);
+        high_im[k] <= high_im[k] + {10{addend_im[6]}} + 10'(carry_im[k]);
+      end
+    end
+  end
+
+  // Scores, one delay a cycle: select, magnitudes, sum, compare
+  logic [9:0]         lane_low_re;
+  logic [9:0]         lane_low_im;
+  logic [9:0]         lane_high_re;
+  logic [9:0]         lane_high_im;
+  logic               lane_carry_re;
+  logic               lane_carry_im;
+  logic               select_valid;
+  logic [3:0]         select_index;
+  logic signed [19:0] select_re;
+  logic signed [19:0] select_im;
+  logic               magnitude_valid;
+  logic [3:0]         magnitude_index;
+  logic [19:0]        magnitude_re;
+  logic [19:0]        magnitude_im;
+  logic               score_valid;
+  logic [3:0]         score_index;
+  logic [19:0]        score;
+  logic [3:0]         best_index;
+  logic [19:0]        best_score;
+  logic [3:0]         main_index;
+  logic [19:0]        main_score;
+  logic               home;
+  logic               peak_held;
+
+  always_comb begin
+    lane_low_re = low_re[0];
+    lane_low_im = low_im[0];
+    lane_high_re = high_re[0];
+    lane_high_im = high_im[0];
+    lane_carry_re = carry_re[0];
+    lane_carry_im = carry_im[0];
+    for (int k = 1; k < Lanes; k++) begin
+      if (count == 4'(k)) begin
+        lane_low_re = low_re[k];
+        lane_low_im = low_im[k];
+        lane_high_re = high_re[k];
+        lane_high_im = high_im[k];
+        lane_carry_re = carry_re[k];
+        lane_carry_im = carry_im[k];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    select_index <= pass ? count + 4'(Lanes) : count;
+    select_re <= {lane_high_re + 10'(lane_carry_re), lane_low_re};
+    select_im <= {lane_high_im + 10'(lane_carry_im), lane_low_im};
+    magnitude_index <= select_index;
+    magnitude_re <= select_re < 0 ? 20'(-select_re) : 20'(select_re);
+    magnitude_im <= select_im < 0 ? 20'(-select_im) : 20'(select_im);
+    score_index <= magnitude_index;
+    score <= magnitude_re + magnitude_im;
+  end
+
+  assign home = score_index >= 4'd4 && score_index <= 4'd7;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      select_valid <= 1'b0;
+      magnitude_valid <= 1'b0;
+      score_valid <= 1'b0;
+      best_index <= '0;
+      best_score <= '0;
+      main_index <= '0;
+      main_score <= '0;
+      peak_held <= 1'b0;
+    end else begin
+      peak_held <= main_score >= best_score;
+      select_valid <= state == BumpScore && count < 4'(Lanes);
+      magnitude_valid <= select_valid;
+      score_valid <= magnitude_valid;
+      if (score_valid && (score_index == 4'd0 || score > best_score)) begin
+        best_index <= score_index;
+        best_score <= score;
+      end
+      if (score_valid && home && (score_index == 4'd4 || score > main_score)) begin
+        main_index <= score_index;
+        main_score <= score;
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -197,22 +336,24 @@ module acq_bumpjump (
       band <= 1'b0;
       code_sat <= '0;
       delay <= '0;
+      start_delay <= '0;
+      start_point <= '0;
       doppler <= '0;
       second_try <= 1'b0;
-      pass <= '0;
       upper_half <= 1'b0;
+      pass <= 1'b0;
       chip <= '0;
       code_phase <= '0;
       subcarrier <= '0;
-      carrier <= '0;
+      carrier_low <= '0;
+      carrier_high <= '0;
+      carrier_carry <= 1'b0;
       word_count <= '0;
       sample <= '0;
+      count <= '0;
       requested <= 1'b0;
       word <= '0;
-      sum_re <= '0;
-      sum_im <= '0;
-      score_prompt <= '0;
-      score_early <= '0;
+      pipe_step <= 1'b0;
       pipe_valid <= 1'b0;
       pipe_sample <= '0;
       pipe_angle <= '0;
@@ -225,15 +366,19 @@ module acq_bumpjump (
       test_lag <= '0;
     end else begin
       test_done <= 1'b0;
+      pipe_step <= step;
       pipe_valid <= state == BumpSamples;
       pipe_sample <= word[3:0];
-      pipe_angle <= carrier[31:28];
+      pipe_angle <= angle;
       pipe_subcarrier <= subcarrier[13];
       pipe_bit <= chip[2:0];
 
-      if (pipe_valid) begin
-        sum_re <= negative ? sum_re - 18'(wiped_re) : sum_re + 18'(wiped_re);
-        sum_im <= negative ? sum_im - 18'(wiped_im) : sum_im + 18'(wiped_im);
+      if (step) begin
+        code_phase <= code_next[12:0];
+        if (code_next[13]) begin
+          chip <= chip == 10'd1022 ? 10'd0 : chip + 10'd1;
+        end
+        subcarrier <= subcarrier + SubcarrierStep;
       end
 
       case (state)
@@ -265,7 +410,7 @@ module acq_bumpjump (
         end
 
         BumpWindow: begin
-          pass <= '0;
+          pass <= 1'b0;
           if (window_complete) begin
             upper_half <= ptr_gray[band] == GrayFull;
             state <= BumpSetup;
@@ -273,15 +418,29 @@ module acq_bumpjump (
         end
 
         BumpSetup: begin
+          start_delay <= pass ? delay + 13'd7 : delay + 13'd1;
+          start_point <= pass ? 13'd8185 - delay : 13'd8191 - delay;
+          state <= BumpStart;
+        end
+
+        BumpStart: begin
           chip <= start_code[22:13];
           code_phase <= start_code[12:0];
           subcarrier <= start_subcarrier;
-          carrier <= '0;
+          carrier_low <= '0;
+          carrier_high <= '0;
+          carrier_carry <= 1'b0;
           word_count <= '0;
+          count <= '0;
           requested <= 1'b0;
-          sum_re <= '0;
-          sum_im <= '0;
-          state <= BumpFetch;
+          state <= BumpPreroll;
+        end
+
+        BumpPreroll: begin
+          count <= count + 4'd1;
+          if (count == 4'(Lanes - 2)) begin
+            state <= BumpFetch;
+          end
         end
 
         BumpFetch: begin
@@ -297,45 +456,46 @@ module acq_bumpjump (
 
         BumpSamples: begin
           word <= {4'd0, word[31:4]};
-          code_phase <= code_next[12:0];
-          if (code_next[13]) begin
-            chip <= chip == 10'd1022 ? 10'd0 : chip + 10'd1;
-          end
-          subcarrier <= subcarrier + SubcarrierStep;
-          carrier <= carrier + 32'($signed(doppler) >>> 3);
+          {carrier_carry, carrier_low} <= {1'b0, carrier_low} + {1'b0, carrier_step[15:0]};
+          carrier_high <= carrier_high + carrier_step[31:16] + 16'(carrier_carry);
           sample <= sample + 3'd1;
           if (sample == 3'd7) begin
-            word_count <= word_count + 8'd1;
+            word_count <= word_count + 10'd1;
             requested <= 1'b0;
-            state <= word_count == 8'd255 ? BumpScore : BumpFetch;
+            state <= word_count == 10'd1023 ? BumpDrain : BumpFetch;
+          end
+        end
+
+        BumpDrain: begin
+          count <= '0;
+          if (!pipe_valid && !add_valid) begin
+            state <= BumpScore;
+          end
+        end
+
+        // three cycles after the last lane for its compare
+        BumpScore: begin
+          count <= count + 4'd1;
+          if (count == 4'(Lanes + 3)) begin
+            pass <= 1'b1;
+            state <= pass ? BumpDecide : BumpSetup;
           end
         end
 
         default: begin
-          // one cycle for the last sample's sum
-          if (!pipe_valid) begin
-            if (pass == 2'd0) begin
-              score_prompt <= score;
-              pass <= 2'd1;
-              state <= BumpSetup;
-            end else if (pass == 2'd1) begin
-              score_early <= score;
-              pass <= 2'd2;
-              state <= BumpSetup;
-            end else if (score_early <= score_prompt && score <= score_prompt) begin
-              test_done <= 1'b1;
-              test_pass <= 1'b1;
-              test_lag <= 11'((delay + 13'd2) >> 2);
-              state <= BumpIdle;
-            end else if (second_try) begin
-              test_done <= 1'b1;
-              test_pass <= 1'b0;
-              state <= BumpIdle;
-            end else begin
-              delay <= score > score_early ? delay + 13'd3 : delay - 13'd3;
-              second_try <= 1'b1;
-              state <= BumpWindow;
-            end
+          if (peak_held) begin
+            test_done <= 1'b1;
+            test_pass <= 1'b1;
+            test_lag <= 11'((delay + {9'd0, main_index} - 13'd2) >> 2);
+            state <= BumpIdle;
+          end else if (second_try) begin
+            test_done <= 1'b1;
+            test_pass <= 1'b0;
+            state <= BumpIdle;
+          end else begin
+            delay <= delay + {9'd0, best_index} - 13'd5;
+            second_try <= 1'b1;
+            state <= BumpWindow;
           end
         end
       endcase
