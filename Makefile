@@ -300,10 +300,60 @@ stop-restart-bad:
 	  BUILD=$(BUILD) OUT=$(BUILD)/stop_restart tclsh scripts/stop_restart/run.tcl --bad $$plant || exit 1; \
 	done 2>&1 | tee $(BUILD)/stop_restart/bad.log
 
+# Directed tests outside the sign-off bench
+# Each runs on rtl/ unless RTL names another copy of the tree. race emulates inside the top a
+# reset that lands between two paths of unequal delay. bumpjump takes about 25 ms of simulated time.
+RTL ?= rtl
+DIRECTED_OUT ?= $(BUILD)/directed
+directed = @mkdir -p $(DIRECTED_OUT); RTL=$(RTL) OUT=$(DIRECTED_OUT) tclsh scripts/directed/run.tcl $(1) 2>&1 \
+  | tee $(DIRECTED_OUT)/$(firstword $(1)).log; exit $${PIPESTATUS[0]}
+
+race:
+	$(call directed,race acq_race_tb)
+
+bumpjump:
+	$(call directed,bumpjump acq_tb +test=bumpjump)
+
+noncoh-restart:
+	$(call directed,noncoh_restart acq_tb +test=noncoh_restart)
+
+# Each directed test must fail on release 2.1's RTL, which the patch in tests/cases makes from
+# rtl/. make release-2.1-patch writes that patch again after a change to rtl/.
+release_2.1_commit := 8d7475f
+release_2.1_dir := $(BUILD)/release_2.1
+release_2.1_patch := tests/cases/release_2.1_rtl.patch
+
+$(release_2.1_dir)/rtl.hash: $(shell find rtl -type f | sort) $(release_2.1_patch) FORCE
+	@mkdir -p $(@D)
+	@$(call update_hash,$(filter-out FORCE,$^))
+
+$(release_2.1_dir)/rtl/.patched: $(release_2.1_dir)/rtl.hash
+	rm -rf $(release_2.1_dir)/rtl
+	cp -r rtl $(release_2.1_dir)/rtl
+	patch -p1 -s -d $(release_2.1_dir) --no-backup-if-mismatch < $(release_2.1_patch)
+	touch $@
+
+directed-bad: $(release_2.1_dir)/rtl/.patched
+	@failed=""; \
+	for test in race noncoh-restart bumpjump; do \
+	  status=0; \
+	  $(MAKE) --no-print-directory $$test RTL=$(release_2.1_dir)/rtl DIRECTED_OUT=$(release_2.1_dir)/directed > /dev/null 2>&1 || status=$$?; \
+	  tail -1 $(release_2.1_dir)/directed/$${test/-/_}.log; \
+	  [ $$status -ne 0 ] && tail -1 $(release_2.1_dir)/directed/$${test/-/_}.log | grep -q '^FAIL ' || failed="$$failed $$test"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "passed or could not run on release 2.1's RTL:$$failed"; exit 1; fi; \
+	echo "PASS directed tests: each fails on release 2.1's RTL"
+
+release-2.1-patch:
+	{ echo "Release 2.1's RTL made from rtl/ (written by make release-2.1-patch with git diff)"; \
+	  git diff HEAD $(release_2.1_commit) -- rtl; } > $(release_2.1_patch)
+
+.PHONY: race bumpjump noncoh-restart directed-bad release-2.1-patch
+
 # Continuous integration
 # The sign-off command's checks read no layout, so they run beside the flow's steps, which
 # build the layouts that the scan shift check needs.
-ci_steps_signoff := signoff-search signoff-acq four-state four-state-bad
+ci_steps_signoff := signoff-search signoff-acq four-state four-state-bad race noncoh-restart bumpjump directed-bad
 ci_steps_flow := search-place search-equivalence search-early acq-early-synth search-check-floorplan \
   check-floorplan-fails scan-shift scan-shift-bad
 

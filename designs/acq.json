@@ -113,7 +113,7 @@
       "+test=workload",
       "+test=rs_restart +then=reset_apb",
       "+test=offset +then=held_code",
-      "+test=collide",
+      "+test=collide +then=noncoh_restart",
       "+test=stop",
       "+test=retry",
       "+test=reset_band",

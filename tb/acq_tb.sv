@@ -184,6 +184,10 @@ module acq_tb;
     limit_us = 4000.0;
     if ($test$plusargs("then=threshold") || $test$plusargs("then=check_disabled"))
       limit_us = 5500.0;
+    if ($test$plusargs("then=noncoh_restart") || $test$plusargs("test=noncoh_restart"))
+      limit_us = 7000.0;
+    if ($test$plusargs("test=bumpjump"))
+      limit_us = 40000.0;
     void'($value$plusargs("limit_us=%f", limit_us));
     #(limit_us * 1000.0);
     error("watchdog expired");
@@ -240,6 +244,7 @@ module acq_tb;
   int sat_records [16];
   realtime sat_first_ns [16];
   logic [23:0] sat_mag [16];
+  logic [63:0] sat_last_record [16];
   int sat_check_count [16][4];
   int band_signals [2];
   logic sat_exact [16];
@@ -375,6 +380,7 @@ module acq_tb;
     sat_records[k]++;
     sat_first_ns[k] = first_ns;
     sat_mag[k] = record[42:19];
+    sat_last_record[k] = record;
     if (!sat_checks_allowed[k][check]) begin
       error($sformatf("record %h: check field %0d not expected here", record, check));
       return;
@@ -1280,6 +1286,288 @@ module acq_tb;
       wait_records(k, 0, 1, 1500.0);
   endtask
 
+  // Two-window BOC bins on every partition while L5 stops under them. Each bin computes its first window
+  // when the band stops and restarts, and must drop it and sum two windows written wholly after the
+  // restart, so no record may come before the second of them completes. Then the same with a band reset,
+  // and with a later clock stop while the bins wait for their second window.
+  localparam logic [5:0] RestartSatellite = 6'd33;
+  localparam logic [31:0] Step1000 = 32'd2097152;
+
+  // Ring sample 0 is taken at the second band edge after the reset
+  function automatic int l5_half_of(input longint edge_count);
+    return int'((edge_count - 2) / 8192) + 1;
+  endfunction
+
+  // Half taken by bins whose window jobs are all written by the given core cycle
+  function automatic int l5_next_half(input longint job_cycle);
+    int half;
+    half = 1;
+    while (first_beat_cycle(1'b0, half) <= job_cycle)
+      half++;
+    return half;
+  endfunction
+
+  // No record before half fresh + 1 completes, then one before the half after it completes
+  task automatic expect_fresh_record(input int k, input int seen, input int fresh, input string what);
+    realtime done_ns;
+    wait_edges(1'b0, half_edge(fresh + 1));
+    done_ns = $realtime;
+    checks++;
+    if (sat_records[k] != seen) begin
+      error($sformatf("%s: record at %.1f us, before the second half written after the restart completed at %.1f us",
+                      what, sat_first_ns[k] / 1000.0, done_ns / 1000.0));
+      return;
+    end
+    while (sat_records[k] == seen && (u_l5.edges < half_edge(fresh + 2) || u_l5.stopped))
+      wait_us(1.0);
+    checks++;
+    if (sat_records[k] == seen)
+      error($sformatf("%s: no record by the half after the second one written after the restart", what));
+    else
+      $display("[%0t] %s: record %.1f us after the second half written after the restart", $time, what,
+               (sat_first_ns[k] - done_ns) / 1000.0);
+  endtask
+
+  task automatic run_noncoh_restart();
+    longint job_cycle;
+    longint stop_edges;
+    int half;
+    int seen;
+    logic measured;
+    for (int k = 0; k < 16; k++) begin
+      sat_used[k] = 1'b0;
+      sat_exact[k] = 1'b0;
+      sat_records[k] = 0;
+      for (int c = 0; c < 4; c++)
+        sat_check_count[k][c] = 0;
+    end
+    for (int s = 0; s < 4; s++) begin
+      u_l5.signal_on[s] = 1'b0;
+      u_s.signal_on[s] = 1'b0;
+    end
+    band_signals[0] = 0;
+    band_signals[1] = 0;
+    aligned_bands = 1'b0;
+
+    // The bin figure stays that of the test before, so these BOC records are left out of it
+    measured = measure_bins;
+    measure_bins = 1'b0;
+    u_rs.release_cycle.delete();
+    u_rs.requests_of.delete();
+    start_monitors();
+    bring_up();
+
+    // Four bins from -1.5 kHz in 1 kHz steps, the signal in bin 1. The last beats of the four codes are
+    // marked, so that the half the bins take follows from when they were taken.
+    set_sweep(1, -3 * (Step1000 >> 1), Step1000, 3, 0);
+    for (int m = 0; m < 4; m++)
+      u_rs.release_cycle[u_rs.hold_key(1'b0, RestartSatellite, m)] = 0;
+    add_satellite(0, RestartSatellite, 1'b0, 1'b1, 10'h0, 10'h0, 1'b1, bin_hz(1, 0.0), 56.0);
+    sat_checks_allowed[0] = 4'b0001;
+    reg_write(RegCtrl, 32'h07);
+    job_cycle = 0;
+    for (int m = 0; m < 4; m++) begin
+      int key;
+      key = u_rs.hold_key(1'b0, RestartSatellite, m);
+      while (!u_rs.hold_taken.exists(key) && $realtime < 1.0e6)
+        wait_us(1.0);
+      if (u_rs.hold_taken.exists(key) && u_rs.hold_taken[key] + CodeJobCycles + 2 * m > job_cycle)
+        job_cycle = u_rs.hold_taken[key] + CodeJobCycles + 2 * m;
+    end
+    half = l5_next_half(job_cycle);
+    checks++;
+    if (first_beat_cycle(1'b0, half) - job_cycle < 1000)
+      error($sformatf("the last window job, due at cycle %0d, lies too near the first beat of half %0d", job_cycle,
+                      half));
+
+    // Clock stop of 3 us while the partitions compute that half
+    wait_edges(1'b0, half_edge(half));
+    wait_us(5.0 + real'($urandom % 150));
+    seen = sat_records[0];
+    u_l5.stop_clock(1'($urandom));
+    stop_edges = u_l5.edges;
+    $display("[%0t] L5 clock stopped at edge %0d while the bins compute half %0d", $time, stop_edges, half);
+    wait_us(3.0);
+    u_l5.restart_clock();
+    expect_fresh_record(0, seen, l5_half_of(stop_edges) + 1, "L5 clock stop while bins compute");
+
+    // The satellite is swept again at once on the partitions that hold its code. A band reset comes while
+    // they compute their first half.
+    half = l5_next_half(core_edge_after(longint'(sat_first_ns[0] * 1000.0)) + 300);
+    wait_edges(1'b0, half_edge(half));
+    wait_us(5.0 + real'($urandom % 150));
+    seen = sat_records[0];
+    band_reset(1'b0);
+    $display("[%0t] L5 reset while the bins compute half %0d", $time, half);
+
+    // The bins take the first half after the reset and wait for the second. L5 stops again then.
+    wait_edges(1'b0, half_edge(1));
+    wait_us(300.0 + real'($urandom % 100));
+    checks++;
+    if (sat_records[0] != seen)
+      error($sformatf("L5 reset while bins compute: record at %.1f us, before the second half after the reset",
+                      sat_first_ns[0] / 1000.0));
+    seen = sat_records[0];
+    u_l5.stop_clock(1'($urandom));
+    stop_edges = u_l5.edges;
+    $display("[%0t] L5 clock stopped at edge %0d while the bins wait for their second half", $time, stop_edges);
+    wait_us(3.0);
+    u_l5.restart_clock();
+    expect_fresh_record(0, seen, l5_half_of(stop_edges) + 1, "L5 clock stop while bins wait");
+    measure_bins = measured;
+  endtask
+
+  // Bump-jump test on one restricted-service satellite at a time, a single BOC path in noise of sigma 1 a
+  // part, its code delay a whole number of points and 0 to 3 raw samples at the first sample of a half.
+  // The record's lag is worked out from its phase and the stamp of the window of the best peak, and must be
+  // that of the main peak, (d + 2) >> 2 for a delay of d raw samples.
+  localparam longint StampCycles = 1;
+  localparam longint BocPhaseRate = 2 * 83772314;
+
+  // Each code asked for, by the core cycle of its request
+  longint request_cycle [int];
+  logic request_open = 1'b0;
+
+  always @(negedge core_clk) begin
+    if (rs_req === 1'b1 && !request_open)
+      request_cycle[int'({rs_req_band, rs_req_id})] = core_cycle;
+    request_open = rs_req === 1'b1;
+  end
+
+  // A window completes one core edge after the first core edge that follows its pointer step (trace)
+  function automatic longint l5_stamp_cycle(input int half);
+    return core_edge_after(edge_time_ps(1'b0, half_edge(half))) + StampCycles;
+  endfunction
+
+  // Lag that a record carries, from its phase at its first res_valid cycle
+  function automatic int record_lag(input logic [63:0] record, input realtime first_ns, input int home);
+    longint elapsed;
+    elapsed = core_edge_after(longint'(first_ns * 1000.0)) - 1 - l5_stamp_cycle(home);
+    return int'((2048 + ((elapsed * BocPhaseRate) >>> 32) - longint'(record[53:43])) % 2048);
+  endfunction
+
+  int bumpjump_tests = 0;
+  int bumpjump_rejected = 0;
+
+  // The signal's code phase at sample 0 of the next half is given in points, -d / 4 for a delay of d raw
+  // samples, and its carrier phase in turns, or drawn when negative. The satellite is tested up to three
+  // times, and any rejection fails the case.
+  task automatic bumpjump_case(input int k, input logic [5:0] sat, input real amplitude, input real points,
+                               input real carrier_turn, input string what);
+    int half;
+    int home;
+    int tests;
+    int seen;
+    real start_ns;
+    logic recorded;
+
+    half = l5_half_of(u_l5.edges) + 1;
+    start_ns = real'(edge_time_ps(1'b0, 2 + 8192 * longint'(half - 1))) / 1000.0;
+    u_l5.add_signal(0, 1'b1, rs_chips(sat, 1'b0), 0.0, points - start_ns * 4.096e-3, 56.0);
+    u_l5.signal_amplitude[0] = amplitude;
+    if (carrier_turn >= 0.0)
+      u_l5.signal_carrier0[0] = 2.0 * Pi * carrier_turn;
+
+    // Swept from the start of that half, so that the bin takes it whole
+    wait_edges(1'b0, 2 + 8192 * longint'(half - 1));
+    add_satellite(k, sat, 1'b0, 1'b1, 10'h0, 10'h0, 1'b0, 0.0, 0.0);
+    sat_present[k] = 1'b1;
+    sat_signal[k] = 0;
+    sat_checks_allowed[k] = 4'b0001;
+
+    // The first code is the bin's, and every later one a test's. The satellite is disabled at each test,
+    // so that a rejection is seen as no record and a pass gives no further sweep.
+    recorded = 1'b0;
+    for (tests = 0; tests < 3 && !recorded; tests++) begin
+      realtime deadline;
+      if (tests > 0)
+        reg_write(RegSatCfg + 12'(8 * k), {18'h0, sat, 5'h0, 1'b1, 1'b0, 1'b1});
+      deadline = $realtime + 1.5e6;
+      while ((!u_rs.requests_of.exists({1'b0, sat}) || u_rs.requests_of[{1'b0, sat}] < tests + 2)
+             && $realtime < deadline)
+        wait_us(1.0);
+      checks++;
+      if ($realtime >= deadline) begin
+        error($sformatf("%s: satellite %0d, no test within 1.5 ms", what, sat));
+        break;
+      end
+      reg_write(RegSatCfg + 12'(8 * k), {18'h0, sat, 5'h0, 1'b1, 1'b0, 1'b0});
+      bumpjump_tests++;
+      seen = sat_records[k];
+      deadline = $realtime + 1.8e6;
+      while (sat_records[k] == seen && $realtime < deadline)
+        wait_us(1.0);
+      recorded = sat_records[k] != seen;
+      if (!recorded) begin
+        bumpjump_rejected++;
+        $display("[%0t] %s: satellite %0d rejected by test %0d", $time, what, sat, tests + 1);
+        checks++;
+        if (tests == 0)
+          error($sformatf("%s: satellite %0d rejected", what, sat));
+      end
+    end
+    if (!recorded) begin
+      error($sformatf("%s: satellite %0d rejected by all %0d tests", what, sat, tests));
+      return;
+    end
+
+    // The window of the best peak is the last half that a bin had finished with by the test's request
+    home = 1;
+    while (first_beat_cycle(1'b0, home + 1) + 20000 < request_cycle[int'({1'b0, sat})])
+      home++;
+    begin
+      real delay;
+      int expected;
+      int lag;
+      delay = -4.0 * u_l5.code_points(0, real'(edge_time_ps(1'b0, 2 + 8192 * longint'(home - 1))) / 1000.0);
+      delay -= 8192.0 * $floor(delay / 8192.0);
+      expected = ((int'(delay) % 8192 + 2) % 8192) >> 2;
+      lag = record_lag(sat_last_record[k], sat_first_ns[k], home);
+      checks++;
+      if (lag != expected)
+        error($sformatf("%s: satellite %0d, delay %.2f raw samples at half %0d, record lag %0d, main peak at %0d",
+                        what, sat, delay, home, lag, expected));
+      else
+        $display("[%0t] %s: satellite %0d, delay %.2f raw samples, lag %0d after %0d test(s)", $time, what, sat,
+                 delay, lag, tests);
+    end
+    u_l5.signal_on[0] = 1'b0;
+  endtask
+
+  // Fresh noise in every sample at three amplitudes and each offset, then the held case of
+  // tests/cases/acq_bumpjump: every window the same, which release 2.1 rejects at each test
+  task automatic run_bumpjump();
+    real amplitudes [3] = '{0.3, 0.2, 0.15};
+    logic [31:0] held [5];
+
+    // A lag rounded up from two raw samples past a point puts the phase up to 2.3 points under the
+    // signal's, and the lag itself is checked exactly
+    phase_tolerance = 3;
+    start_monitors();
+    bring_up();
+    set_sweep(0, 32'd0, Step1200, 0, 0);
+    reg_write(RegCtrl, 32'h17);
+    for (int a = 0; a < 3; a++)
+      for (int offset = 0; offset < 4; offset++)
+        bumpjump_case(4 * a + offset, 6'(4 * a + offset + 1), amplitudes[a],
+                      real'($urandom % 2048) - real'(offset) / 4.0, -1.0,
+                      $sformatf("bump-jump at %.2f sigma, offset %0d", amplitudes[a], offset));
+
+    $readmemh("tests/cases/acq_bumpjump/held.hex", held);
+    u_l5.held_seed = held[0];
+    begin
+      int delay;
+      real amplitude;
+      delay = int'(held[2]);
+      amplitude = real'(held[3]) / 1000.0;
+      bumpjump_case(12, 6'(held[1]), amplitude, 2048.0 - real'(delay) / 4.0, real'(held[4]) / 1000.0,
+                    $sformatf("bump-jump at %.2f sigma, offset %0d, held noise %0d", amplitude, delay % 4, held[0]));
+    end
+    u_l5.held_seed = 0;
+    $display("bump-jump tests %0d", bumpjump_tests);
+    $display("FIGURE bumpjump_rejected %0d", bumpjump_rejected);
+  endtask
+
   // Band clock stops while a cross-band check waits on the band. Restricted-service satellites take half
   // rings, so each window lasts 0.5 ms.
   task automatic run_stop();
@@ -2124,6 +2412,8 @@ module acq_tb;
       "constant": run_constant();
       "pattern": run_pattern();
       "check_disabled": run_check_disabled();
+      "noncoh_restart": run_noncoh_restart();
+      "bumpjump": run_bumpjump();
       default: error({"unknown test ", test_name});
     endcase
 
@@ -2134,6 +2424,7 @@ module acq_tb;
       "threshold": run_threshold();
       "held_code": run_held_code();
       "check_disabled": run_check_disabled();
+      "noncoh_restart": run_noncoh_restart();
       default: error({"unknown test ", then_name});
     endcase
 

@@ -38,6 +38,10 @@ module band_source
   real threshold = 1.0;
   logic noise_on = 1'b1;
 
+  // Noise that repeats every BOC window, from a hash of held_seed and the sample's place in the window,
+  // while held_seed is not 0. tests/cases/acq_bumpjump/held_noise.py draws the same numbers.
+  int unsigned held_seed = 0;
+
   // One fixed sample on every edge in place of the signals
   logic fixed_on = 1'b0;
   logic [1:0] fixed_i = 2'b00;
@@ -105,6 +109,24 @@ module band_source
     return sum * 1.7320508;
   endfunction
 
+  function automatic real held_gauss(input longint place, input int part);
+    real sum;
+    sum = 0.0;
+    for (int draw = 0; draw < 4; draw++) begin
+      int unsigned state;
+      state = (held_seed * 32'h9E3779B1 + 32'(place) * 8 + 32'(part) * 4 + 32'(draw)) ^ 32'h2545F491;
+      if (state == 0)
+        state = 1;
+      repeat (2) begin
+        state ^= state << 13;
+        state ^= state >> 17;
+        state ^= state << 5;
+      end
+      sum += real'(state % 65536) / 65536.0 - 0.5;
+    end
+    return sum * 1.7320508;
+  endfunction
+
   function automatic logic [1:0] quantize(input real value);
     logic [1:0] code;
     code[1] = value < 0.0;
@@ -131,6 +153,12 @@ module band_source
     next_ns = $realtime + period_ns;
     in_phase = noise_on ? gauss() : 0.0;
     quadrature = noise_on ? gauss() : 0.0;
+
+    // The sample computed here is taken at the next edge, ring sample edges - 1
+    if (held_seed != 0) begin
+      in_phase = held_gauss((edges - 1) % 8192, 0);
+      quadrature = held_gauss((edges - 1) % 8192, 1);
+    end
     for (int s = 0; s < MaxSignals; s++) begin
       if (signal_on[s]) begin
         real position;
