@@ -166,8 +166,21 @@ set spares [insert_spares $spare_groups $spare_cycle $tie_low $spare_tie_fanout 
 
 # Port buffers
 # Each port that switches meets a buffer first, so that the level above sees one
-# known load and drive at every pin.
+# known load and drive at every pin. Setup repair would otherwise rebuffer a
+# port net and a later repair remove the new buffer, as it did on apb_rst_n, so
+# the port buffers are kept.
 buffer_ports -inputs -outputs
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[is_buffer [$iterm getInst]]} {
+      [$iterm getInst] setDoNotTouch 1
+    }
+  }
+}
 
 # Repair
 estimate_parasitics -placement
