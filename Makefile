@@ -222,11 +222,15 @@ sizing:
 	  $(call flow_sdc,$(level)) $(BUILD)/sizing/$(level) $(boxes_$(level)) > $(BUILD)/sizing/$(level).log 2>&1 && \
 	  awk '/^=== /{unit=$$2} /cells$$/{print "$(level)", unit, $$1, $$2}' $(BUILD)/sizing/$(level)/synth.rpt &&) true
 
-# The reference model's study of the bump-jump test that the Interface quotes
+# The reference model's studies of the bump-jump test that the Interface quotes, with the
+# delay on whole raw samples and between them
 bumpjump-share:
 	python3 model/bumpjump_share.py --trials 400 --seed 1
 
-.PHONY: bumpjump-share
+bumpjump-fraction:
+	python3 model/bumpjump_fraction.py --trials 400 --seed 1 --processes 4
+
+.PHONY: bumpjump-share bumpjump-fraction
 
 # Outline from the cell areas as routed, recorded in runs/signoff.csv, and the SRAMs of each netlist
 outline: $(BUILD)/search/synth.v $(BUILD)/acq/synth.v

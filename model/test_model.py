@@ -343,30 +343,54 @@ def test_stops_before_bump_jump():
         assert rules.code_requests(2, stops) == 2, stops
 
 
-def bump_jump_score(words, chips, delay, doppler_word):
-    """Score of one delay, from the closed forms of the chip and subcarrier."""
+def bump_jump_sum(words, chips, delay, doppler_word):
+    """Complex sum of one delay, from the closed forms of the chip and subcarrier."""
     i_raw, q_raw = capture.unpack_words(words)
     offset = np.arange(i_raw.size, dtype=np.int64) - delay
     negative = (np.asarray(chips)[(offset * 1023 // 8192) % 1023] == 1) ^ ((offset * 5115) % 16384 >= 8192)
     sign = np.where(negative, -1, 1)
     re, im = bumpjump.wiped(words, doppler_word)
-    return abs(int(sign @ re)) + abs(int(sign @ im))
+    return int(sign @ re), int(sign @ im)
 
 
-def test_bump_jump_scores():
+def test_bump_jump_sums():
+    """The twelve sums take their subcarrier from R + 7 taken modulo 8,192, so they agree in sign when R + 7 wraps."""
     rng = np.random.default_rng(70)
     chips = rng.integers(0, 2, 1023)
     words = capture.pack_words(rng.integers(0, 4, 8192), rng.integers(0, 4, 8192))
-    for delay, doppler_word in ((4 * 700, 0), (2, -123_456_789), (8190, 987_654_321)):
-        scores = bumpjump.scores(words, chips, delay, doppler_word)
-        expected = [bump_jump_score(words, chips, (delay - 4 + k) % 8192, doppler_word) for k in range(12)]
-        assert list(scores) == expected, delay
+    for delay, doppler_word in ((4 * 700, 0), (2, -123_456_789), (8190, 987_654_321), (8188, 5)):
+        sum_re, sum_im = bumpjump.sums(words, chips, delay, doppler_word)
+        latest = (delay + 7) % 8192
+        expected = [bump_jump_sum(words, chips, latest - 11 + k, doppler_word) for k in range(12)]
+        assert list(zip(sum_re.tolist(), sum_im.tolist())) == expected, delay
+
+
+def test_bump_jump_centres():
+    sum_re = [128 * value for value in (1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12)]
+    sum_im = [-128 * value - 1 for value in (1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12)]
+    short_re = list(range(1, 13))
+    short_im = [-value - 1 for value in range(1, 13)]
+    padded_re = [short_re[2]] + short_re + [short_re[9]]
+    padded_im = [short_im[2]] + short_im + [short_im[9]]
+    expected = []
+    for half in range(23):
+        k = half // 2 + 1
+        if half % 2 == 0:
+            z = (7 * padded_re[k], 7 * padded_im[k])
+        else:
+            z = tuple(6 * (p[k] + p[k + 1]) - p[k - 1] - p[k + 2] for p in (padded_re, padded_im))
+        expected.append((half, abs(z[0]) + abs(z[1])))
+    assert bumpjump.centres(sum_re, sum_im) == expected
 
 
 def test_bump_jump_decision():
-    assert bumpjump.decide([5] * 12) == (4, 0, True)
-    assert bumpjump.decide([1, 2, 1, 1, 3, 9, 9, 1, 9, 1, 1, 1]) == (5, 5, True)
-    assert bumpjump.decide([1, 1, 1, 1, 3, 8, 8, 1, 9, 9, 1, 1]) == (5, 8, False)
+    assert bumpjump.decide([(half, 0) for half in range(23)]) == (4, 0, True)
+    assert bumpjump.decide([(half, 16) for half in range(23)]) == (4, 0, False)
+    assert bumpjump.decide([(half, 17 if half == 11 else 16) for half in range(23)]) == (5, 0, True)
+    beaten = [(half, {10: 170, 18: 160}.get(half, 1)) for half in range(23)]
+    assert bumpjump.decide(beaten) == (5, 9, True)
+    beaten[10] = (10, 169)
+    assert bumpjump.decide(beaten) == (5, 9, False)
     assert bumpjump.lag_of(8190) == 0 and bumpjump.lag_of(4 * 700 + 2) == 701
 
 
@@ -381,7 +405,7 @@ def test_bump_jump_on_signal():
         return capture.pack_words(capture.encode(values), capture.encode(np.ones(8192, dtype=np.int64)))
 
     for lag in (0, 1000, 2047):
-        for offset in (0, 1, 2, 3, -3, -2, 5, 6):
+        for offset in (0, 1, 2, 3, -4, -3, -2, 5, 6, 7):
             delay = (4 * lag + offset) % 8192
             passed, got, runs = bumpjump.test([window(delay)] * 2, chips, lag, 0)
             assert passed and got == bumpjump.lag_of(delay), (lag, offset)

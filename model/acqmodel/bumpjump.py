@@ -12,6 +12,11 @@ EARLY = 4
 HOME = 4
 PREROLL = DELAYS - 1
 CODE_STEP = 1023
+SHIFT = 7
+WHOLE = 7
+INNER = 6
+OUTER = 1
+GUARD = 4
 SUBCARRIER_STEP = 5115
 
 
@@ -34,8 +39,8 @@ def replica_negative(chips, start, count):
     return (chips[chip] == 1) ^ (subcarrier >= 8192)
 
 
-def scores(words, chips, delay, doppler_word):
-    """Scores of the twelve delays R - 4 to R + 7, lowest first."""
+def sums(words, chips, delay, doppler_word):
+    """Complex sums of the twelve delays R - 4 to R + 7, lowest first, as (re, im) arrays."""
     words = np.asarray(words, dtype=np.int64)
     if words.size != WORDS:
         raise ValueError("a run takes the 1,024 words of one BOC window")
@@ -43,24 +48,55 @@ def scores(words, chips, delay, doppler_word):
     samples = wiped_re.size
     start = (delay - EARLY + PREROLL) % PERIOD
     negative = replica_negative(chips, start, samples + PREROLL)
-    result = np.zeros(DELAYS, dtype=np.int64)
+    sum_re = np.zeros(DELAYS, dtype=np.int64)
+    sum_im = np.zeros(DELAYS, dtype=np.int64)
     for index in range(DELAYS):
         sign = np.where(negative[PREROLL - index:PREROLL - index + samples], -1, 1)
-        result[index] = abs(int(np.dot(sign, wiped_re))) + abs(int(np.dot(sign, wiped_im)))
+        sum_re[index] = int(np.dot(sign, wiped_re))
+        sum_im[index] = int(np.dot(sign, wiped_im))
+    return sum_re, sum_im
+
+
+def centres(sum_re, sum_im):
+    """Scores of the centres, as (half-sample index, score) in rising order.
+
+    Centre 2k is delay R - 4 + k, scored from 7 S(k), and centre 2k + 1 lies half
+    a sample later, scored from 6 (S(k) + S(k + 1)) - S(k - 1) - S(k + 2). S is
+    each sum shifted right by seven bits, with S(2) standing in for S(-1) and S(9)
+    for S(12), and a score is |re| + |im|.
+    """
+    short = [(int(re) >> SHIFT, int(im) >> SHIFT) for re, im in zip(sum_re, sum_im)]
+    padded = [short[2]] + short + [short[DELAYS - 3]]
+    result = []
+    for half in range(2 * DELAYS - 1):
+        k = (half >> 1) + 1
+        if half % 2 == 0:
+            z = [WHOLE * padded[k][part] for part in (0, 1)]
+        else:
+            z = [INNER * (padded[k][part] + padded[k + 1][part]) - OUTER * (padded[k - 1][part] + padded[k + 2][part])
+                 for part in (0, 1)]
+        result.append((half, abs(z[0]) + abs(z[1])))
     return result
 
 
-def decide(score_list):
-    """Main peak index, highest index and pass flag of one run's scores.
+def scores(words, chips, delay, doppler_word):
+    """Centre scores of one run, as centres() gives them."""
+    return centres(*sums(words, chips, delay, doppler_word))
 
-    The main peak is the highest of R to R + 3 and the highest is taken over all
-    twelve, the lowest delay winning a tie in both. The run passes when no delay
-    scores above the main peak.
+
+def decide(centre_list):
+    """Main peak delay index, highest delay index and pass flag of one run's centres.
+
+    The main peak is the best centre of R to R + 3.5 and the highest the best
+    centre outside them, the lowest centre winning a tie in both. A centre's
+    delay index is its half-sample index halved and rounded down. The run passes
+    when the main peak scores at least the highest plus a sixteenth of it.
     """
-    score_list = [int(value) for value in score_list]
-    main = EARLY + max(range(HOME), key=lambda k: (score_list[EARLY + k], -k))
-    highest = max(range(DELAYS), key=lambda k: (score_list[k], -k))
-    return main, highest, score_list[main] >= score_list[highest]
+    home = [(score, -half, half) for half, score in centre_list if 2 * EARLY <= half < 2 * (EARLY + HOME)]
+    outside = [(score, -half, half) for half, score in centre_list if not 2 * EARLY <= half < 2 * (EARLY + HOME)]
+    main_score, _, main = max(home)
+    best_score, _, highest = max(outside)
+    return main >> 1, highest >> 1, main_score >= best_score + (best_score >> GUARD)
 
 
 def lag_of(delay):
@@ -83,5 +119,5 @@ def test(windows, chips, lag, doppler_word):
             return True, lag_of(delay + main - EARLY), runs
         if len(runs) == 2:
             return False, None, runs
-        delay = (delay + highest - EARLY - 1) % PERIOD
+        delay = (delay + highest - EARLY - (1 if highest < EARLY else 2)) % PERIOD
     raise ValueError("the test needs another window")

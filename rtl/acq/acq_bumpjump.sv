@@ -4,8 +4,10 @@
 // to complete and correlates all 8,192 raw samples of it, one sample a cycle, at
 // the twelve delays R - 4 to R + 7, six at a time in two passes over the window.
 // The six replicas of a pass are one generator's output through a shift register.
-// The best of R to R + 3 passes if no delay of the twelve scores higher; otherwise
-// R moves to the highest and a second run decides, and a second move rejects the
+// Whole and half-sample centres are then scored from the twelve complex sums, so
+// that a delay between raw samples still shows its main peak. The best centre of
+// R to R + 3.5 passes if it beats every other by a sixteenth; otherwise R moves
+// next to the highest and a second run decides, and a second move rejects the
 // candidate.
 module acq_bumpjump (
   input  logic             clk,
@@ -71,7 +73,7 @@ module acq_bumpjump (
   bump_state_t state;
   logic        band;
   logic [12:0] delay;
-  logic [12:0] start_delay;
+  logic [13:0] start_delay;
   logic [12:0] start_point;
   logic [31:0] doppler;
   logic        second_try;
@@ -89,7 +91,7 @@ module acq_bumpjump (
   logic [3:0]  angle;
   logic [9:0]  word_count;
   logic [2:0]  sample;
-  logic [3:0]  count;
+  logic [5:0]  count;
   logic        requested;
   logic [31:0] word;
 
@@ -101,13 +103,14 @@ module acq_bumpjump (
   // Start phases for the generator, which begins at the pass's latest delay D
   // (R + 1, then R + 7) and runs five steps ahead of the first sample: the code
   // at (-D) * 1023 in 1/8,192 chips, the subcarrier at (-D) * 5115 = D * 11269
-  // in 1/16,384 turns.
+  // in 1/16,384 turns. The subcarrier turns 2,557.5 times in a window, so the
+  // first pass takes D as (R + 7 mod 8,192) - 6 in 14 bits. Both passes then
+  // agree in sign when R + 7 wraps, which the half centres need.
   logic [22:0] start_code;
   logic [13:0] start_subcarrier;
 
   assign start_code = {start_point, 10'd0} - {10'd0, start_point};
-  assign start_subcarrier = ({1'b0, start_delay} << 13) + ({1'b0, start_delay} << 11) + ({1'b0, start_delay} << 10)
-                            + ({1'b0, start_delay} << 2) + {1'b0, start_delay};
+  assign start_subcarrier = (start_delay << 13) + (start_delay << 11) + (start_delay << 10) + (start_delay << 2) + start_delay;
 
   // window completions of the home band
   logic [10:0] pointer_seen;
@@ -247,67 +250,136 @@ module acq_bumpjump (
     end
   end
 
-  // Scores, one delay a cycle: select, magnitudes, sum, compare
-  logic [9:0]         lane_low_re;
-  logic [9:0]         lane_low_im;
-  logic [9:0]         lane_high_re;
-  logic [9:0]         lane_high_im;
-  logic               lane_carry_re;
-  logic               lane_carry_im;
-  logic               select_valid;
-  logic [3:0]         select_index;
-  logic signed [19:0] select_re;
-  logic signed [19:0] select_im;
-  logic               magnitude_valid;
-  logic [3:0]         magnitude_index;
-  logic [19:0]        magnitude_re;
-  logic [19:0]        magnitude_im;
+  // Centre sweep. After each pass the sums S(k), cut to 13 bits, are read out
+  // one every second cycle: the first pass keeps its six, and the second reads
+  // them back with its own lanes as S(2), S(0) to S(11), S(9), so that the
+  // window below meets a mirrored neighbour at either end. Each window position
+  // gives a whole centre 7 S(k) and a half centre
+  // 6 (S(k) + S(k + 1)) - S(k - 1) - S(k + 2), both as 6 inner - outer.
+  logic [4:0]         sweep_step;
+  logic               fetch;
+  logic [3:0]         fetch_delay;
+  logic [3:0]         lane_index;
+  logic [12:0]        lane_re;
+  logic [12:0]        lane_im;
+  logic signed [12:0] kept_re [Lanes];
+  logic signed [12:0] kept_im [Lanes];
+  logic signed [12:0] fetch_re;
+  logic signed [12:0] fetch_im;
+  logic signed [12:0] window_re [4];
+  logic signed [12:0] window_im [4];
+  logic [4:0]         window_step;
+  logic               window_new;
+  logic               window_old;
+  logic               pair_valid;
+  logic [4:0]         pair_index;
+  logic signed [13:0] inner_re;
+  logic signed [13:0] inner_im;
+  logic signed [13:0] outer_re;
+  logic signed [13:0] outer_im;
+  logic               centre_valid;
+  logic [4:0]         centre_index;
+  logic signed [16:0] centre_re;
+  logic signed [16:0] centre_im;
+  logic [16:0]        magnitude_re;
+  logic [16:0]        magnitude_im;
   logic               score_valid;
-  logic [3:0]         score_index;
-  logic [19:0]        score;
+  logic [4:0]         score_index;
+  logic [16:0]        score;
   logic [3:0]         best_index;
-  logic [19:0]        best_score;
+  logic [16:0]        best_score;
   logic [3:0]         main_index;
-  logic [19:0]        main_score;
+  logic [16:0]        main_score;
+  logic [17:0]        guarded_best;
   logic               home;
   logic               peak_held;
 
+  assign sweep_step = count[5:1];
+  assign fetch = state == BumpScore && !count[0] && sweep_step <= 5'd14;
+
   always_comb begin
-    lane_low_re = low_re[0];
-    lane_low_im = low_im[0];
-    lane_high_re = high_re[0];
-    lane_high_im = high_im[0];
-    lane_carry_re = carry_re[0];
-    lane_carry_im = carry_im[0];
+    case (sweep_step)
+      5'd0: fetch_delay = 4'd2;
+      5'd13: fetch_delay = 4'd9;
+      default: fetch_delay = 4'(sweep_step - 5'd1);
+    endcase
+  end
+
+  assign lane_index = pass ? fetch_delay - 4'(Lanes) : fetch_delay;
+
+  always_comb begin
+    lane_re = {high_re[0] + 10'(carry_re[0]), low_re[0][9:7]};
+    lane_im = {high_im[0] + 10'(carry_im[0]), low_im[0][9:7]};
     for (int k = 1; k < Lanes; k++) begin
-      if (count == 4'(k)) begin
-        lane_low_re = low_re[k];
-        lane_low_im = low_im[k];
-        lane_high_re = high_re[k];
-        lane_high_im = high_im[k];
-        lane_carry_re = carry_re[k];
-        lane_carry_im = carry_im[k];
+      if (lane_index == 4'(k)) begin
+        lane_re = {high_re[k] + 10'(carry_re[k]), low_re[k][9:7]};
+        lane_im = {high_im[k] + 10'(carry_im[k]), low_im[k][9:7]};
       end
     end
   end
 
+  always_comb begin
+    fetch_re = lane_re;
+    fetch_im = lane_im;
+    for (int k = 0; k < Lanes; k++) begin
+      if (pass && fetch_delay == 4'(k)) begin
+        fetch_re = kept_re[k];
+        fetch_im = kept_im[k];
+      end
+    end
+  end
+
+  // window and centres
   always_ff @(posedge clk) begin
-    select_index <= pass ? count + 4'(Lanes) : count;
-    select_re <= {lane_high_re + 10'(lane_carry_re), lane_low_re};
-    select_im <= {lane_high_im + 10'(lane_carry_im), lane_low_im};
-    magnitude_index <= select_index;
-    magnitude_re <= select_re < 0 ? 20'(-select_re) : 20'(select_re);
-    magnitude_im <= select_im < 0 ? 20'(-select_im) : 20'(select_im);
-    score_index <= magnitude_index;
+    for (int k = 0; k < Lanes; k++) begin
+      if (fetch && !pass && fetch_delay == 4'(k)) begin
+        kept_re[k] <= fetch_re;
+        kept_im[k] <= fetch_im;
+      end
+    end
+
+    if (fetch) begin
+      window_re <= '{fetch_re, window_re[0], window_re[1], window_re[2]};
+      window_im <= '{fetch_im, window_im[0], window_im[1], window_im[2]};
+      window_step <= sweep_step;
+    end
+
+    if (window_old) begin
+      pair_index <= {window_step[3:0], 1'b0} - 5'd5;
+      inner_re <= 14'(window_re[1]) + 14'(window_re[2]);
+      inner_im <= 14'(window_im[1]) + 14'(window_im[2]);
+      outer_re <= 14'(window_re[0]) + 14'(window_re[3]);
+      outer_im <= 14'(window_im[0]) + 14'(window_im[3]);
+    end else begin
+      pair_index <= {window_step[3:0], 1'b0} - 5'd6;
+      inner_re <= 14'(window_re[2]);
+      inner_im <= 14'(window_im[2]);
+      outer_re <= -14'(window_re[2]);
+      outer_im <= -14'(window_im[2]);
+    end
+
+    centre_index <= pair_index;
+    centre_re <= (17'(inner_re) <<< 2) + (17'(inner_re) <<< 1) - 17'(outer_re);
+    centre_im <= (17'(inner_im) <<< 2) + (17'(inner_im) <<< 1) - 17'(outer_im);
+    score_index <= centre_index;
     score <= magnitude_re + magnitude_im;
   end
 
-  assign home = score_index >= 4'd4 && score_index <= 4'd7;
+  assign magnitude_re = centre_re < 0 ? 17'(-centre_re) : 17'(centre_re);
+  assign magnitude_im = centre_im < 0 ? 17'(-centre_im) : 17'(centre_im);
+
+  // Home is R to R + 3.5. A run passes only if the main peak beats the best
+  // centre outside by a sixteenth, which keeps noise alone from passing more
+  // often than with whole delays.
+  assign home = score_index[4:3] == 2'b01;
+  assign guarded_best = 18'(best_score) + 18'(best_score[16:4]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      select_valid <= 1'b0;
-      magnitude_valid <= 1'b0;
+      window_new <= 1'b0;
+      window_old <= 1'b0;
+      pair_valid <= 1'b0;
+      centre_valid <= 1'b0;
       score_valid <= 1'b0;
       best_index <= '0;
       best_score <= '0;
@@ -315,16 +387,18 @@ module acq_bumpjump (
       main_score <= '0;
       peak_held <= 1'b0;
     end else begin
-      peak_held <= main_score >= best_score;
-      select_valid <= state == BumpScore && count < 4'(Lanes);
-      magnitude_valid <= select_valid;
-      score_valid <= magnitude_valid;
-      if (score_valid && (score_index == 4'd0 || score > best_score)) begin
-        best_index <= score_index;
+      window_new <= fetch;
+      window_old <= window_new;
+      pair_valid <= pass && window_step >= 5'd3 && (window_new || (window_old && window_step <= 5'd13));
+      centre_valid <= pair_valid;
+      score_valid <= centre_valid;
+      peak_held <= 18'(main_score) >= guarded_best;
+      if (score_valid && !home && (score_index == 5'd0 || score > best_score)) begin
+        best_index <= score_index[4:1];
         best_score <= score;
       end
-      if (score_valid && home && (score_index == 4'd4 || score > main_score)) begin
-        main_index <= score_index;
+      if (score_valid && home && (score_index == 5'd8 || score > main_score)) begin
+        main_index <= score_index[4:1];
         main_score <= score;
       end
     end
@@ -418,7 +492,7 @@ module acq_bumpjump (
         end
 
         BumpSetup: begin
-          start_delay <= pass ? delay + 13'd7 : delay + 13'd1;
+          start_delay <= pass ? {1'b0, delay + 13'd7} : {1'b0, delay + 13'd7} - 14'd6;
           start_point <= pass ? 13'd8185 - delay : 13'd8191 - delay;
           state <= BumpStart;
         end
@@ -437,8 +511,8 @@ module acq_bumpjump (
         end
 
         BumpPreroll: begin
-          count <= count + 4'd1;
-          if (count == 4'(Lanes - 2)) begin
+          count <= count + 6'd1;
+          if (count == 6'(Lanes - 2)) begin
             state <= BumpFetch;
           end
         end
@@ -473,10 +547,10 @@ module acq_bumpjump (
           end
         end
 
-        // three cycles after the last lane for its compare
+        // the last centre's compare lands five cycles after its fetch
         BumpScore: begin
-          count <= count + 4'd1;
-          if (count == 4'(Lanes + 3)) begin
+          count <= count + 6'd1;
+          if (count == 6'd33) begin
             pass <= 1'b1;
             state <= pass ? BumpDecide : BumpSetup;
           end
@@ -493,7 +567,7 @@ module acq_bumpjump (
             test_pass <= 1'b0;
             state <= BumpIdle;
           end else begin
-            delay <= delay + {9'd0, best_index} - 13'd5;
+            delay <= delay + {9'd0, best_index} - (best_index < 4'd4 ? 13'd5 : 13'd6);
             second_try <= 1'b1;
             state <= BumpWindow;
           end
