@@ -570,33 +570,62 @@ chip times the subcarrier sign, both from 32-bit phase accumulators started at
 ``-D`` times their step: the code steps by 536,346,624 a sample and moves to
 the next chip (modulo 1,023) on each carry, and the subcarrier steps by
 1,340,866,560 and is negative while its top bit is set. The chip at ``r`` is
-therefore ``floor((r - D) * 1023 / 8192) mod 1023``. ``D`` is taken modulo
-8,192, one code period, which leaves every score unchanged. The carrier is
-wiped with ``DOPPLER >>> 3`` a sample, from phase 0 at ``r`` = 0, and the C and
-S table above. The score of a delay is ``|sum re| + |sum im|`` of the wiped
-samples times the replica, summed without loss. A run scores the twelve
-delays ``R - 4`` to ``R + 7``, which reach past the negative lobes and the
-first side peaks (3.2 raw samples from a peak) on both sides of ``R .. R + 3``.
-The main peak ``P`` is the highest scoring delay of ``R`` to ``R + 3``, the
-lowest on a tie. If none of the twelve scores higher than ``P``, the test
-passes and the record carries the lag ``((P + 2) mod 8192) >> 2``. Otherwise
-``R`` moves to ``G - 1``, where ``G`` is the highest scoring of the twelve
-(the lowest on a tie), and the test runs once more on the next window. A
-second move rejects the candidate. The first run starts at ``R = 4 L``.
+therefore ``floor((r - D) * 1023 / 8192) mod 1023``. The carrier is wiped with
+``DOPPLER >>> 3`` a sample, from phase 0 at ``r`` = 0, and the C and S table
+above.
+
+A run works on the twelve delays ``R - 4`` to ``R + 7``, which reach past the
+negative lobes and the first side peaks (3.2 raw samples from a peak) on both
+sides of ``R .. R + 3``. Delay ``R - 4 + k`` (``k`` = 0 to 11) is taken as
+``D = D7 - 11 + k`` with ``D7 = (R + 7) mod 8192``, and ``D`` is not reduced
+again, so it can be as low as -11. The subcarrier turns 2,557.5 times in
+8,192 samples, and reducing one delay alone modulo 8,192 would invert its sum.
+``S(k)`` is the sum of the wiped samples times the replica of delay
+``R - 4 + k``, without loss, and ``s(k)`` is ``S(k) >>> 7`` in each part.
+
+The test judges 23 centres, one at each delay and one half a sample after
+each of the first eleven. Centre ``2k`` takes ``Z = 7 s(k)`` and centre
+``2k + 1`` takes ``Z = 6 (s(k) + s(k + 1)) - s(k - 1) - s(k + 2)``, where
+``s(2)`` stands in for ``s(-1)`` and ``s(9)`` for ``s(12)``. The score of a
+centre is ``|re Z| + |im Z|``. The half centres let a peak that falls between
+raw samples show its main lobe, which the sampled negative lobes at about
+1.5 samples would otherwise beat. The main peak ``M`` is the best of centres
+8 to 15 (``R`` to ``R + 3.5``) and ``G`` the best of the other fifteen, the
+lowest centre on a tie in both.
+
+The test passes if the score of ``M`` is at least that of ``G`` plus that
+score shifted right by 4. The record then carries the lag
+``((P + 2) mod 8192) >> 2`` with ``P = R - 4 + (M >> 1)``, so a half centre
+counts as the delay below it. Otherwise ``R`` moves and the test runs once
+more on the next window. With ``g = R - 4 + (G >> 1)``, ``R`` moves to
+``g - 1`` if ``g`` is below ``R`` and to ``g - 2`` if it is above, so that the
+new ``R .. R + 3.5`` holds ``g`` and the two samples next to it towards the
+old range. A second move rejects the candidate. The first run starts at
+``R = 4 L``. The margin of a sixteenth keeps candidates on noise alone from
+passing more often.
+
 Because the decimator dumps by 4, a genuine peak at delay ``d`` normally lies
-0 to 3 raw samples after ``4 L`` and passes at once with the lag
-``(d + 2) >> 2`` (mod 2,048). A candidate on a side peak finds the main peak
-among the twelve and passes after one move, with the main peak's lag. A run
-reads the window twice, six delays at a time, and ends about 24,600 cycles
-after the window completes (more while the decimator streams), long before
-the window's words are written again. The reference model's study of the
-test (``make bumpjump-share``) takes one BOC(5,2) path with no multipath and
-no Doppler, 2-bit samples of complex noise with sigma 1 per part and the
-magnitude threshold at 1, and fresh noise in every window. At a signal
-amplitude of 0.15 of sigma (52.7 dB-Hz) it rejects none of the 399 genuine
-satellites that the search found in 400 trials, and none of 400 at each delay
-offset of 0 to 3 raw samples from ``4 L``. At 0.3 of sigma it rejects none at
-any offset either, and at 0.07 of sigma (46 dB-Hz) it rejects about 2%.
+0 to 4 raw samples after ``4 L`` and passes at once with the lag
+``(d + 2) >> 2`` (mod 2,048) of a raw sample next to ``d``. A candidate on a
+side peak finds the main peak among the twelve delays and passes after one
+move, with the main peak's lag. A run reads the window twice, six delays at a
+time, and ends about 24,700 cycles after the window completes (more while the
+decimator streams), long before the window's words are written again.
+
+The reference model's studies of the test take one BOC(5,2) path with no
+multipath and no Doppler, 2-bit samples of complex noise with sigma 1 per
+part and the magnitude threshold at 1, fresh noise in every window, and 400
+satellites for each figure. With the true delay anywhere within a raw sample
+and ``L`` from the search (``make bumpjump-fraction``), the test rejects none
+of the genuine satellites at a signal amplitude of 0.3 of sigma (58.7 dB-Hz)
+and 1.8% at 0.15 of sigma (52.7 dB-Hz), and passes none and 2.8% with a lag
+that is not the lag of a raw sample next to the true delay. At 0.1 of sigma
+(49 dB-Hz) it rejects 7.5%, and at 0.07 of sigma (46 dB-Hz) 19%. With the
+delay on a whole raw sample (``make bumpjump-share``) it rejects none at 0.3
+of sigma at any offset of 0 to 3 from ``4 L``, and at 0.15 of sigma 0.2% at
+offset 0 and none of those that the search found. A delay 2 raw samples
+after ``4 L`` lies as near lag ``L`` as ``L + 1``, and at 0.15 of sigma 3%
+take ``L``. Candidates on noise alone pass 47% of the time.
 
 The cross-band check, with ``CTRL`` bit 3 set, searches the other band at the
 scaled Doppler and one ``DOP_STEP`` either side, for one window each, with the
@@ -654,7 +683,7 @@ stopped band's sweeps hold all four slots, new sweeps of the other band wait
 for one.
 
 A restricted-service candidate that waits for the bump-jump test, or is under
-it, is freed when its home band stops. The test also needs the home band to
+it, is freed when its home band stops or is disabled in ``CTRL``. The test also needs the home band to
 have run without a stop since the window of the candidate's best peak,
 because the lag it starts from is tied to that window. Otherwise the
 candidate is freed when its sweep closes, with no code asked for, and its

@@ -132,8 +132,8 @@ Top units
        peak record a cycle
    * - bump-jump test
      - ``core_clk``
-     - correlates raw ring samples with the BOC replica at the candidate and
-       at its side-peak offsets
+     - correlates a BOC window's raw ring samples with the replica at twelve
+       delays round the candidate and finds its main peak
    * - cross-band check
      - ``core_clk``
      - refines and scales the Doppler and carries the lag to the other band
@@ -153,10 +153,13 @@ is needed. This path is one of the two we watch at every timing run (the
 other is the SRAM read path below).
 
 The scheduler counts the stops of each band in two bits (``epoch``). A
-partition takes its band's count when its window starts (``part_epoch``), the
-peak record carries it into the table entry that the peak improves, and a
-candidate goes to the bump-jump test only while its entry's count equals its
-band's. Two bits wrap after four stops, so the scheduler and the table both
+band's count is noted when the scheduler takes one of its windows
+(``taken_epoch``), a partition takes that count at the window's first beat
+(``part_epoch``), the peak record carries it into the table entry that the
+peak improves, and a candidate goes to the bump-jump test only while its
+entry's count equals its band's. A partition that holds a partial sum and
+whose count differs from its band's is dropped or aborted, and its bin runs
+again (Band clock stop and restart). Two bits wrap after four stops, so the scheduler and the table both
 hold a count that differs from its band's at one below the band's, and later
 stops never bring it level again. A window start or a peak write takes
 priority over the hold. For example, a candidate whose band stops four times
@@ -884,6 +887,24 @@ routed top (ECO for release 2.1 below), with the RTL, bench and model changes
 kept as patches in ``eco/``. Its reason is ``+then=check_disabled`` of the top
 bench, which fails on release 2.0's RTL with two records reading 0 where 3 is
 expected, and passes on the patched RTL.
+
+Release 3.0 lays the top out again. It takes release 2.1's change into the
+RTL and mends four faults, each with a test that fails on release 2.1's RTL
+and passes on the new one (``tb/README.rst``):
+
+* a bin summed a window taken before a band stop with one taken after it
+  (Window restart above),
+* the bump-jump test rejected genuine BOC satellites and could carry a lag
+  one decimated sample late (Interface, Operation),
+* the APB reset cleared ``CTRL`` in mid-cycle, and a table entry under
+  validation could stay taken for ever (Resets above),
+* a band reset's assertion, used as data in the watchdog, could lose the
+  stop event and the window count's restart (Resets above).
+
+The top's own logic goes from 37,465 cells at synthesis in release 2.0 to
+41,754. The bump-jump unit accounts for about 4,300 of them, because it now
+scores twelve delays with six correlators where it scored three, and judges
+23 centres from their sums. The partition is unchanged.
 
 .. list-table::
    :header-rows: 1
