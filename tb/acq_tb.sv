@@ -182,7 +182,8 @@ module acq_tb;
 
   initial begin
     limit_us = 4000.0;
-    if ($test$plusargs("then=threshold") || $test$plusargs("then=check_disabled"))
+    if ($test$plusargs("then=threshold") || $test$plusargs("then=check_disabled")
+        || $test$plusargs("then=reset_apb"))
       limit_us = 5500.0;
     if ($test$plusargs("then=noncoh_restart") || $test$plusargs("test=noncoh_restart"))
       limit_us = 7000.0;
@@ -1954,6 +1955,14 @@ module acq_tb;
     wait_records(0, 1, 1, 800.0);
   endtask
 
+  function automatic logic [31:0] sat_cfg_pattern(input int k);
+    return {18'h0, 6'(7 * k + 3), 5'h0, 3'(k + 5)};
+  endfunction
+
+  function automatic logic [31:0] sat_g2_pattern(input int k);
+    return {6'h0, 10'(32'h2B3 + 61 * k), 6'h0, 10'(32'h15A ^ (67 * k))};
+  endfunction
+
   // Core and APB resets against APB transfers, band resets against the APB port
   task automatic run_reset_apb();
     logic [31:0] data;
@@ -1962,6 +1971,23 @@ module acq_tb;
     int length;
     start_monitors();
     bring_up();
+
+    // Satellite table with a value of its own in every entry
+    // Each register is read three times, a whole table apart, so that the reads fall on both parities of
+    // the core cycle count and a bit that moves on its own between writes shows.
+    for (int k = 0; k < 16; k++) begin
+      reg_write(RegSatCfg + 12'(8 * k), sat_cfg_pattern(k));
+      reg_write(RegSatG2 + 12'(8 * k), sat_g2_pattern(k));
+    end
+    for (int pass = 0; pass < 3; pass++)
+      for (int k = 0; k < 16; k++) begin
+        expect_reg(RegSatCfg + 12'(8 * k), '1, sat_cfg_pattern(k), $sformatf("SAT_CFG %0d, read %0d", k, pass));
+        expect_reg(RegSatG2 + 12'(8 * k), '1, sat_g2_pattern(k), $sformatf("SAT_G2 %0d, read %0d", k, pass));
+      end
+    for (int k = 0; k < 16; k++) begin
+      reg_write(RegSatCfg + 12'(8 * k), 32'h0);
+      reg_write(RegSatG2 + 12'(8 * k), 32'h0);
+    end
 
     u_apb.transfer(1'b0, RegId, 32'h0, 1'b0, data, failed, cycles);
     length = cycles;
@@ -2205,6 +2231,21 @@ module acq_tb;
       @(posedge apb_clk);
     expect_reg(RegCtrl, '1, 32'h0, "CTRL after all resets");
     expect_reg(RegId, '1, 32'h41435131, "ID after all resets");
+
+    // Bump-jump test on a code delay 2 raw samples past a point, whose main peak lies at R + 2. The first
+    // run must pass at once with the main peak's lag, checked exactly. Signals and code port settings of
+    // the test before are cleared first.
+    for (int s = 0; s < 4; s++) begin
+      u_l5.signal_on[s] = 1'b0;
+      u_s.signal_on[s] = 1'b0;
+    end
+    u_rs.stale_beats = 0;
+    u_rs.headless_beats = 0;
+    u_rs.gap_percent = 0;
+    phase_tolerance = 3;
+    set_sweep(0, 32'd0, Step1200, 0, 0);
+    reg_write(RegCtrl, 32'h17);
+    bumpjump_case(2, 6'd12, 0.3, real'($urandom % 2048) - 0.5, -1.0, "bump-jump at offset 2");
   endtask
 
   // L5 resets at the pointer's worst Gray values, across a word's sample phases and during a stream. S runs
