@@ -11,13 +11,13 @@ records are given in the Interface, and its design in the Specification.
 Hand-off views
 --------------
 
-``make handoff`` collects the views of the head's release below in
+``make handoff`` collects the views of the head's layouts below in
 ``build/handoff/``, with a ``SHA256SUMS`` list of every file in it and a
 ``RELEASE`` file that names the release. The target first compares each
 layout's final DEF with the one that its sign-off run judged, and stops if
 they differ, so every view belongs to a signed-off layout. The parasitics
 come from those sign-off runs, which extract each corner on its own.
-Releases 1.0 and 1.1 build from their own commits, which the README names.
+Every release builds from its own commit, which the README names.
 
 .. list-table::
    :header-rows: 1
@@ -68,22 +68,21 @@ earlier abstract takes 2.0's without change. 2.0's views were built by
 release run, in the same clean checkout of 4a0eb71; the run record
 "Release 2.0", section "Hand-off", lists their checksums.
 
-From release 2.1 ``make handoff`` collects 2.1's views by default: the
-ECO'd top (``make eco-final``, ``make eco-abstract``) with the partition as
-released, and ``make eco-stop-restart-netlist`` for the stop and restart
-log. ``make handoff VIEWS=2.0`` collects release 2.0's instead. Release 2.1
-is a metal-only change of 2.0's top. Its sign-off holds the base layers
-(every cell, fill and filler in its place), the outline, the pins and their
-order, and the wires and vias of TopVia1, TopMetal1, TopVia2 and TopMetal2
-to release 2.0's (``signoff/acq_eco.base.toml``, ``[frozen]``). The masks
-that 2.1 changes are therefore Metal1 to Metal5 and Via1 to Via4 of the top;
-every other mask of the top, and every mask of the partition, is release
-2.0's. The abstract keeps 2.0's size, pins and pin order, and every view is
-written again from 2.1's layout and its sign-off run. The abstract came out
-equal to 2.0's file. 2.1's views were built by ``make eco-stop-restart-netlist``
-and ``make handoff RELEASE=1`` after its release run, in the same clean
-checkout of e2535a3; the run record "Release 2.1", section "Hand-off",
-lists their checksums.
+Release 2.1 is a metal-only change of 2.0's top, whose masks differ from
+2.0's only in Metal1 to Metal5 and Via1 to Via4 of the top; its abstract
+came out equal to 2.0's file. 2.1's views were built by ``make
+eco-stop-restart-netlist`` and ``make handoff RELEASE=1`` after its release
+run, in the same clean checkout of e2535a3; the run record "Release 2.1",
+section "Hand-off", lists their checksums. The head no longer builds them.
+
+At the head ``make handoff`` collects release 3.0's views, the top laid out
+again with the partition as released. Release 3.0 is not released (README,
+"Status"), and no hand-off views were built for it. Its top keeps the
+outline and every port's side, but the pin placement follows the new
+netlist: 200 of the 205 signal pins lie elsewhere along their edge, up to
+264 um from release 2.0's place, 97 of them on the other layer of their
+direction, and the order along each edge changes. A chip built around
+2.x's abstract must take 3.0's.
 
 The corners are slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast
 (1.32 V, -40 C). The kit characterizes the SRAMs' fast view at -55 C, and
@@ -321,8 +320,8 @@ What was not checked
 * The decks' density rules, at either level. The blocks carry filler cells
   but no metal or active fill, and density is judged after fill, which the
   chip adds over the whole die.
-* The kit's extra DRC rules on release 2.0's top. A release run of this size
-  leaves them out. They ran on release 2.1's top (862 rules, 0 markers, 1 h
+* The kit's extra DRC rules on the tops of releases 2.0 and 3.0. A release
+  run of this size leaves them out. They ran on release 2.1's top (862 rules, 0 markers, 1 h
   46 min single-threaded, 6.4 GB at most), with the partitions and SRAMs as
   black boxes, and on the partition in its own whole run; 2.1's top differs
   from 2.0's only in Metal1 to Metal5 and Via1 to Via4 (run record "Release

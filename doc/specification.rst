@@ -812,26 +812,28 @@ The counts below are from a synthesis that keeps each unit whole
      - 718
      - 3%
    * - top: candidate table (8 entries)
-     - 8,480
-     - 23%
+     - 8,631
+     - 21%
    * - top: scheduler, its slots and retry state
-     - 8,014
-     - 22%
+     - 8,050
+     - 19%
    * - top: code generators
-     - 5,164
-     - 14%
+     - 5,141
+     - 12%
    * - top: two bands (capture, decimator, ring port)
-     - 5,661
-     - 15%
-   * - top: cross-band check and bump-jump test
-     - 4,660
-     - 13%
-   * - top: APB host, results, watchdogs, stamp, resets and glue
-     - 5,234
+     - 5,624
      - 14%
+   * - top: cross-band check and bump-jump test
+     - 8,704
+     - 21%
+   * - top: APB host, results, watchdogs, stamp, resets and glue
+     - 5,325
+     - 13%
 
 The corrected plan is therefore about 24,000 cells per partition and 37,000
-of the top's own at synthesis. As placed, with scan, the clock trees, hold
+of the top's own at synthesis. The top's rows are release 3.0's, 41,475 in
+all, whose bump-jump unit (6,224 cells) scores twelve delays where release
+2.1's (1,965) scored three. As placed, with scan, the clock trees, hold
 and repair buffers, taps and antenna diodes, the layouts hold 28,404 cells
 per partition and 45,322 at the top (SRAMs and partitions included), about
 159,000 in all with 20 SRAMs. The limits allow each level 32,000 planned cells, twice
@@ -904,7 +906,10 @@ and passes on the new one (``tb/README.rst``):
 The top's own logic goes from 37,465 cells at synthesis in release 2.0 to
 41,754. The bump-jump unit accounts for about 4,300 of them, because it now
 scores twelve delays with six correlators where it scored three, and judges
-23 centres from their sums. The partition is unchanged.
+23 centres from their sums. The partition is unchanged. As placed the top
+holds 51,685 cells with its spares, partitions and SRAMs, and its
+utilization is 54.7%, over the 52% target, which the outline cannot reach
+within the die area goal (README, "Status").
 
 .. list-table::
    :header-rows: 1

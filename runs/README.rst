@@ -368,6 +368,28 @@ the kit deck's markers, area the level's die.
      - 
      - 0
      - 2.81 mm², 53.3%; 15.23 mm², 52.1%
+   * - release 3.0, top layouts of the new RTL (``release-3.0.rst``)
+     - b7cee3b, c054ba3, 1503c81, a47bfcb with 954c628
+     - ``acq``
+     - global route to GDS
+     - +0.833 to +0.959 ns
+     - 0
+     - +0.053 to +0.065 ns
+     - 56 to 8,493
+     - 0
+     - 15.23 mm², 52.2% to 54.7%
+   * - release 3.0, top whole run with ``--record`` and own checks
+       (``release-3.0.rst``)
+     - 50a9e34
+     - ``acq``
+     - GDS; every sign-off check that finished passed, DRC and LVS
+       unfinished; own checks pass but the utilization target
+     - +0.573 ns (sign-off), +0.397 ns flat
+     - 0
+     - +0.109 ns, +0.109 ns flat
+     - 8,493
+     - 0
+     - 15.23 mm², 54.7%
 
 ``signoff.csv`` holds the figures of the signed-off runs, written by the
 sign-off command with ``--record``.
