@@ -382,8 +382,8 @@ the kit deck's markers, area the level's die.
        (``release-3.0.rst``)
      - 50a9e34
      - ``acq``
-     - GDS; every sign-off check that finished passed, DRC and LVS
-       unfinished; own checks pass but the utilization target
+     - GDS; SIGNOFF FAIL, 27 passed, DRC, LVS and levels failed with no
+       partition run in the build; own checks pass but utilization
      - +0.573 ns (sign-off), +0.397 ns flat
      - 0
      - +0.109 ns, +0.109 ns flat

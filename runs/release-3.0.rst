@@ -195,31 +195,42 @@ Sign-off
 
 The top's whole run is ``signoff run signoff/acq.toml --record -j 12`` in a
 clean export of commit 50a9e34 under ``/work``, with ``build/`` holding the
-layout above, started at 06:12 on 2026-12-26. Every check that finished
-passed:
+layout above, started at 06:12 on 2026-12-26 and ended at 08:46:
 
 .. code-block:: text
 
    PASS  bench        18 of 18 items passed, 231 s
    PASS  electrical   19 of 19 items passed
    PASS  slack        42 of 42 items passed
-   PASS  ir           2 of 2 items passed, 1539 s
+   ERROR lvs          11 of 12 items passed, 1861 s
+           error inside/search: nothing shows that this macro is clean: give
+           its SPICE as netlist, or give its gds and sign that off first
    PASS  gatesim      24 of 24 items passed, 1576 s
    PASS  rtl          6 of 6 items passed, 1608 s
    PASS  mutants      3 of 3 items passed, 1958 s
+   FAIL  drc          3 of 4 items passed, 8836 s
+           fail rule/metal1_pin_Offgrid: 16384 of '3.1 metal1_pin_Offgrid ...'
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail search: no run of its own has judged this GDS
+   SIGNOFF FAIL acq (not signed off): 27 passed; failed: drc, lvs, levels;
+   not applicable: frozen, rebuilt, faults, record
 
-The worst slacks in its timing reports are +0.573 ns setup at the slow
-corner and +0.109 ns hold at the fast corner in the functional mode, and
-+11.932 and +0.094 ns in shift; its ir check logs 0.16% on VDD and 0.14%
-on VSS, where release 2.0's read 0.596%, a difference not looked into.
-Its DRC had read the flat top for an hour (21.3 million contact shapes)
-and was working through the metal and gate rules at 19 GB when the run
-was stopped; LVS had not started, and levels, goals and record follow
-them. The run therefore gives no verdict, and its rows are not in
-``signoff.csv``.
+The run's build held no sign-off run of the partition. In releases 2.0 and
+2.1 ``make signoff`` signed off the partition first in the same build, and
+the top's run then took the partition's GDS as judged. Without it DRC read
+the partitions flat, which took two hours and found only the kit SRAMs'
+own markers inside them (1,024 ``metal1_pin_Offgrid`` in each bare
+1024x64 SRAM, as the seam check also sees, times 16), LVS refused the
+partition as unproven, and levels named it. The power (46.2 mW) and IR drop
+(0.16% on VDD, 0.14% on VSS) leave the partitions' current out for the
+same reason, where release 2.0's runs read 202 mW and 0.596%. Its
+``--record`` figures were not taken into ``signoff.csv``. Its worst slacks
+are +0.573 ns setup at the slow corner and +0.094 ns hold at the fast one,
+and its timing reports give +0.109 ns for the functional mode's hold and
++11.932 and +0.094 ns for shift.
 
-The first whole run, on 2cf3990 with the same layout, failed only
-``mutants``: 25 of 30 caught over all modules, one short of the bar, with
+The first whole run, on 2cf3990 with the same layout, failed ``mutants``
+among the checks that it finished: 25 of 30 caught over all modules, one short of the bar, with
 the new survivors 23 (bit 0 of ``SAT_G2`` 15's L5 field toggling) and 102
 (control, the bump-jump test's second pass starting its code six delays
 early). The bench gained a read-back of the whole satellite table and a
@@ -227,7 +238,7 @@ bump-jump case at offset 2 (50a9e34), and in the second run the survivors
 are those of releases 1.1 to 2.1: 5, 9, 16 and 19 over all modules, 94, 96
 and 107 in control logic (107 is release 2.0's 106, one line lower since
 release 2.1's change), each argued in ``acq-mutants.rst``. That first run was
-stopped in its DRC, which the second repeats on the same layout.
+stopped in its DRC.
 
 The partition was not signed off again: its GDS equals release 2.0's
 hand-off file, and release 2.1's release run gave it SIGNOFF PASS with the
@@ -274,6 +285,8 @@ um²), outside the 4:1 strip's 1% and the die area goal of 15,340,000 um².
 Open
 ----
 
+- The top's sign-off: ``make signoff`` must run the partition's sign-off
+  and then the top's in one build (above).
 - The utilization target of the top (above). ``make signoff`` runs the
   floorplan check and fails on it, so no release run was made.
 - The global route's overflow against derated capacity grew with the top's
