@@ -432,9 +432,21 @@ signoff:
 	done; \
 	for check in $(signoff_after); do $(signoff_check); done; \
 	wait; \
+	$(check_make) signoff-verdict failed="$$failed"
+
+# Verdict on the own checks' exit status. A failed check that stands in signoff/pending
+# is open, as the command treats its own rows, except under --release.
+signoff-verdict:
+	@failed="$(failed)"; open=""; \
 	for check in $(own_checks); do \
-	  [ "$$(cat $(BUILD)/signoff/$$check.status 2>/dev/null)" = 0 ] || failed="$$failed $$check"; \
+	  [ "$$(cat $(BUILD)/signoff/$$check.status 2>/dev/null)" = 0 ] && continue; \
+	  if [[ "$(SIGNOFF_ARGS)" != *--release* ]] && grep -q "^$$check[[:space:]]" signoff/pending; then \
+	    open="$$open $$check"; \
+	  else \
+	    failed="$$failed $$check"; \
+	  fi; \
 	done; \
+	if [ -n "$$open" ]; then echo "open, listed in signoff/pending:$$open"; fi; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 # Views handed on from the routed levels
@@ -535,7 +547,7 @@ handoff: search-final $(handoff_top_dir)/final.gds $(call top_views,$(handoff_to
 
 .PHONY: acq-abstract handoff-constraints handoff-constraints-bad
 
-.PHONY: sizing check-floorplan-old-outline four-state four-state-bad scan-shift scan-shift-bad stop-restart stop-restart-netlist stop-restart-bad FORCE search-abstract outline check-floorplan-fails ci ci-flow search-equivalence acq-early-synth tool-versions acq-cts acq-groute acq-route acq-finish \
+.PHONY: signoff-verdict sizing check-floorplan-old-outline four-state four-state-bad scan-shift scan-shift-bad stop-restart stop-restart-netlist stop-restart-bad FORCE search-abstract outline check-floorplan-fails ci ci-flow search-equivalence acq-early-synth tool-versions acq-cts acq-groute acq-route acq-finish \
   acq-gds acq-final acq-picture-final search-cts search-groute search-route search-finish search-gds search-final \
   search-picture-final search-picture-spares acq-picture-spares signoff handoff
 
