@@ -391,5 +391,39 @@ the kit deck's markers, area the level's die.
      - 0
      - 15.23 mm², 54.7%
 
+   * - release 3.0, utilization attempts (``release-3.0.rst``)
+     - 7acd57b with the changes named; 6ca5e04
+     - ``acq``
+     - placement; global route; GDS for 6ca5e04
+     - +0.844 ns (6ca5e04)
+     - 0
+     - +0.053 ns
+     - 154 (6ca5e04); 5,958 with synthesis for area alone
+     - 0
+     - 15.34 mm², 52.3% placed, 53.0% routed (6ca5e04); 53.8% and 54.0%
+       placed on the old outline
+   * - release 3.0, ``make signoff`` on a clean clone (``release-3.0.rst``)
+     - 111bf02
+     - both
+     - GDS; SIGNOFF PASS ``search``, SIGNOFF FAIL ``acq`` on one antenna
+       ratio; own checks pass but the top's utilization (open)
+     - +0.240 and +0.346 ns (sign-off), +0.311 ns flat
+     - 0
+     - +0.110 and +0.077 ns, +0.060 ns flat
+     - 154
+     - 0
+     - 2.81 mm², 53.3%; 15.34 mm², 53.0%
+   * - release 3.0, the top's sign-off and own checks again after the
+       antenna diode (``release-3.0.rst``)
+     - 0aa8b37
+     - ``acq``
+     - GDS; SIGNOFF PASS; own checks pass but utilization (open)
+     - +0.346 ns (sign-off), +0.311 ns flat
+     - 0
+     - +0.077 ns, +0.060 ns flat
+     - 154
+     - 0
+     - 15.34 mm², 53.0%
+
 ``signoff.csv`` holds the figures of the signed-off runs, written by the
 sign-off command with ``--record``.
