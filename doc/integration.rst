@@ -77,12 +77,13 @@ section "Hand-off", lists their checksums. The head no longer builds them.
 
 At the head ``make handoff`` collects release 3.0's views, the top laid out
 again with the partition as released. Release 3.0 is not released (README,
-"Status"), and no hand-off views were built for it. Its top keeps the
-outline and every port's side, but the pin placement follows the new
-netlist: 200 of the 205 signal pins lie elsewhere along their edge, up to
-264 um from release 2.0's place, 97 of them on the other layer of their
-direction, and the order along each edge changes. A chip built around
-2.x's abstract must take 3.0's.
+"Status"), and no hand-off views were built for it. Its top is two rows
+taller and 25.92 um longer than release 2.x's, 7,832.16 x 1,958.04 um and
+still 4:1, because its content grew (Specification, "Outline"). Every port
+keeps its side, but the pins lie elsewhere along their edges, placed anew
+for the new netlist and outline, and ``core_clk`` stays at the middle of the
+south edge, now 12.96 um further east. A chip built around 2.x's abstract
+must take 3.0's.
 
 The corners are slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast
 (1.32 V, -40 C). The kit characterizes the SRAMs' fast view at -55 C, and

@@ -780,6 +780,14 @@ and the top's as routed before. Both dies lie under their area goals
 Each figure of the "after" column is from the flow's routed layout of the
 commit named, and the sign-off runs in ``runs/`` repeat them.
 
+Release 3.0's top outgrew that outline. Its bump-jump unit added about
+90,000 um² of placed cells, and the top routed at 54.7%. The strip is
+therefore two rows taller and still 4:1, 7,832.16 x 1,958.04 um (15,335,683
+um², the most that the die area goal allows at 4:1). The partitions keep
+their outline, the trunk channel takes the two rows (49.14 um) and the
+front-end region is 1,608.80 um wide. The top then routes at 53.0%, still
+over its target (README, "Status").
+
 Size
 ~~~~
 
@@ -907,9 +915,10 @@ The top's own logic goes from 37,465 cells at synthesis in release 2.0 to
 41,754. The bump-jump unit accounts for about 4,300 of them, because it now
 scores twelve delays with six correlators where it scored three, and judges
 23 centres from their sums. The partition is unchanged. As placed the top
-holds 51,685 cells with its spares, partitions and SRAMs, and its
-utilization is 54.7%, over the 52% target, which the outline cannot reach
-within the die area goal (README, "Status").
+holds 51,453 cells with its spares, partitions and SRAMs. On release 2.x's
+outline its utilization was 54.7%, so the outline was raised within the die
+area goal (Outline above), and the top now routes at 53.0%, still over the
+52% target (README, "Status").
 
 .. list-table::
    :header-rows: 1
