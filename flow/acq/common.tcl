@@ -171,3 +171,19 @@ proc balance_front_end {target step} {
   puts [format "skew balance: latest sink %.3f ns, %d buffers added over %d leaf drivers" $latest [llength $changed] [dict size $leaves]]
   return $changed
 }
+
+# Legalization of the named cells alone, on a routed layout: every other placed cell is
+# locked for the time, so that its wires stay where they are.
+proc legalize_alone {names} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $names} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+}

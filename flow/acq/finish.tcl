@@ -42,17 +42,7 @@ foreach name $antenna_diode_pins {
   lappend diodes [$diode getName]
   puts "antenna diode [$diode getName] on [$net getName] at $name"
 }
-set held {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $diodes} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
-  }
-}
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
+legalize_alone $diodes
 global_route -end_incremental
 lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \

@@ -25,17 +25,7 @@ write_spef $::env(BUILD)/8_route_skew.spef
 read_spef $::env(BUILD)/8_route_skew.spef
 global_route -start_incremental
 set changed [balance_front_end $front_end_skew_target $skew_step]
-set held {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $changed} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
-  }
-}
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
+legalize_alone $changed
 foreach name $changed {
   foreach iterm [[$block findInst $name] getITerms] {
     set net [$iterm getNet]
