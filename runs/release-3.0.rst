@@ -391,6 +391,11 @@ and 19 of 20 mutants. The kit's extra DRC rules were not run on either
 level, as the command leaves them out of a design of over 10,000 cells, and
 density was not checked.
 
+A later commit (705aac8) moved the step that legalizes the new cells alone
+into a procedure used by both the route and the finish stage. The top,
+rebuilt from its floorplan on, came out with the same final DEF, netlist
+and GDS as the run above.
+
 Earlier runs
 ~~~~~~~~~~~~
 
