@@ -28,8 +28,10 @@ STRIP_MIN = 120.0
 ROW = 3.78
 SITE = 0.48
 
-# Locked die-area goals
-DIE_AREA_MAX = {"search": 2834000.0, "acq": 15340000.0}
+# Die-area goals of the limits
+DIE_AREA_MAX = {"search": 2834000.0, "acq": 15470000.0}
+# The floorplan check's window round each utilization target
+UTILIZATION_WINDOW = 0.005
 
 
 def lef_areas(paths):
@@ -83,11 +85,24 @@ def sram_channel():
     return channels["search"]
 
 
-def free_area(die_height, partition_core):
+def free_area(die_height, partition):
+    """The top's core less the partitions, each of the outline that partition(core height) gives."""
     core_height = die_height - 2 * TOP_MARGIN_Y
     core_width = ASPECT * die_height - 2 * TOP_MARGIN_X
-    width, height = partition_for(core_height, partition_core)
+    width, height = partition(core_height)
     return core_width * core_height - PARTITIONS * width * height
+
+
+def strip_height(top_free, partition):
+    """The 4:1 die's height, in whole rows, whose core less the partitions is top_free."""
+    low, high = 1000.0, 4000.0
+    for _ in range(60):
+        middle = (low + high) / 2
+        if free_area(middle, partition) < top_free:
+            low = middle
+        else:
+            high = middle
+    return round(high / ROW) * ROW
 
 
 def main():
@@ -116,16 +131,26 @@ def main():
     # The 4:1 die's height H sets the partition's height (H less the margins and the trunk
     # channel), its width follows from its core area, and the top's free area must then
     # equal its content over 52%. The free area grows with H, so H is found by bisection.
-    low, high = 1000.0, 4000.0
-    for _ in range(60):
-        middle = (low + high) / 2
-        if free_area(middle, partition_core) < top_free:
-            low = middle
-        else:
-            high = middle
-    die_height = round(high / ROW) * ROW
+    # A hardened partition that still holds its content at 53% within the floorplan
+    # check's window keeps its outline, and only the top is derived round it; the trunk
+    # channel then takes what the core height leaves over the partition.
+    fresh = strip_height(top_free, lambda core_height: partition_for(core_height, partition_core))
+    fresh_width, fresh_height = partition_for(fresh - 2 * TOP_MARGIN_Y, partition_core)
+    held = settings(SETTINGS["search"])
+    held_outline = (held["die_width"], held["die_height"])
+    held_core = (held["die_width"] - 2 * PARTITION_MARGIN_X) * (held["die_height"] - 2 * PARTITION_MARGIN_Y)
+    held_utilization = partition_content / held_core
+    keep = abs(held_utilization - PARTITION_UTILIZATION) <= UTILIZATION_WINDOW
+    print(f"partition as hardened {held_outline[0]:.2f} x {held_outline[1]:.2f} um, "
+          f"{100 * held_utilization:.1f}% of its core; derived afresh {fresh_width:.2f} x {fresh_height:.2f} um")
+    if keep:
+        print("the partition keeps its outline and the top is derived round it")
+        die_height = strip_height(top_free, lambda core_height: held_outline)
+    else:
+        print("the partition must be hardened again on the outline derived afresh")
+        die_height = fresh
     core_height = die_height - 2 * TOP_MARGIN_Y
-    partition_width, partition_height = partition_for(core_height, partition_core)
+    partition_width, partition_height = held_outline if keep else partition_for(core_height, partition_core)
     blocked = PARTITIONS * partition_width * partition_height
 
     # Strip width
@@ -156,6 +181,8 @@ def main():
         faults.append(f"the strip is {aspect:.3f}:1, not {ASPECT:.0f}:1 within {ASPECT_TOLERANCE:.0%}")
     if strip < STRIP_MIN:
         faults.append(f"the feedthrough strip of {strip:.0f} um is under {STRIP_MIN:.0f} um")
+    if trunk < TRUNK - 1e-6:
+        faults.append(f"the trunk channel of {trunk:.2f} um is under {TRUNK:.0f} um")
     if front_width < ring_columns[0] or core_height < ring_columns[1]:
         faults.append("the ring SRAM columns do not fit the front end")
     if partition_die > DIE_AREA_MAX["search"]:

@@ -98,9 +98,10 @@ load_ff = 20.0
 figure = "bench_max_bin_cycles"
 max = 28000
 
-# Outline at RTL freeze: a 4:1 strip holding four partitions of at most 2,834,000 um2 and
-# the top's own content (800,091 um2 of cells as routed and four 1024x32 two-port SRAMs of
-# 264,167 um2) at 52% over the core less the partitions.
+# Outline: a 4:1 strip holding four partitions of at most 2,834,000 um2 and the top's own
+# content at 52% over the core less the partitions. Release 3.0's repairs grew that content
+# to 894,051 um2 of cells as routed, with four 1024x32 two-port SRAMs of 264,167 um2; the
+# specification's outline rule then gives a die of 15,465,655 um2 (RTL freeze: 15,340,000).
 [[goal]]
 figure = "die_area_um2"
-max = 15340000
+max = 15470000

@@ -1,17 +1,16 @@
 # Top level settings by stage
 
 # Floorplan
-# Outline from scripts/outline.py on the content as routed at RTL freeze: a 4:1 strip
-# whose core less the partitions holds the top's content at 52%, the plain and trunk
-# channels counted in that area. Release 3.0's content outgrew it, so the strip is two
-# rows taller and still 4:1, as large as the die area goal allows. The partitions keep
-# their outline, and the trunk channel takes the two rows.
-set die_width 7832.16
-set die_height 1958.04
+# Outline from scripts/outline.py on release 3.0's content as routed: a 4:1 strip whose
+# core less the partitions holds the top's content at 52%, the plain and trunk channels
+# counted in that area. The partitions keep their hardened outline, and the trunk
+# channel takes what the core height leaves over them.
+set die_width 7854.72
+set die_height 1961.82
 # Rows lie on the die's own 3.78 um grid, so the core's y margin is a whole row count.
 set core_margin_x 20.16
 set core_margin_y 22.68
-set front_end_width 1608.80
+set front_end_width 1631.36
 
 set partition search
 # The routed abstract, and the placed partition's timing until the top reads the routed one,
