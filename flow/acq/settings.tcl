@@ -100,9 +100,3 @@ set spare_cycle {
   {sg13g2_xor2_1 sg13g2_xnor2_1 sg13g2_nand2_1 sg13g2_inv_1}
 }
 set spare_tie_fanout 8
-
-# Finish
-# Ring SRAM inputs that get an antenna diode beside them on the routed layout. Sign-off's
-# antenna check found this one over the Metal2 ratio (270 against 200) on the layout of
-# 111bf02, where the flow's check, reading the gate on Metal3, found none.
-set antenna_diode_pins {u_band_l5.u_ring.u_ram_even.u_macro/B_ADDR[3]}
