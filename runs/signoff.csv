@@ -1,18 +1,18 @@
 name,figure,value
 acq,bench_bin_cycles,25991
-acq,cell_area_um2,894051
-acq,core_area_um2,1.49033e+07
-acq,die_area_um2,1.53357e+07
-acq,excepted_endpoints,1100
+acq,cell_area_um2,895044
+acq,core_area_um2,1.4976e+07
+acq,die_area_um2,1.54095e+07
+acq,excepted_endpoints,1096
 acq,exceptions,15
-acq,hold_slack_ns,0.077259
+acq,hold_slack_ns,0.087624
 acq,max_delays_ns,90.559
 acq,period_ns,9.524
-acq,power_mw,205.21
-acq,setup_slack_ns,0.346096
+acq,power_mw,205.724
+acq,setup_slack_ns,0.884846
 acq,synth_cells,41746
 acq,timed_endpoints,44355
-acq,wire_length_um,5.11772e+06
+acq,wire_length_um,5.14092e+06
 acq_eco,bench_bin_cycles,25991
 acq_eco,cell_area_um2,808921
 acq_eco,core_area_um2,1.4795e+07
