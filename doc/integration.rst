@@ -75,15 +75,16 @@ eco-stop-restart-netlist`` and ``make handoff RELEASE=1`` after its release
 run, in the same clean checkout of e2535a3; the run record "Release 2.1",
 section "Hand-off", lists their checksums. The head no longer builds them.
 
-At the head ``make handoff`` collects release 3.0's views, the top laid out
-again with the partition as released. Release 3.0 is not released (README,
-"Status"), and no hand-off views were built for it. Its top is two rows
-taller and 25.92 um longer than release 2.x's, 7,832.16 x 1,958.04 um and
-still 4:1, because its content grew (Specification, "Outline"). Every port
-keeps its side, but the pins lie elsewhere along their edges, placed anew
-for the new netlist and outline, and ``core_clk`` stays at the middle of the
-south edge, now 12.96 um further east. A chip built around 2.x's abstract
-must take 3.0's.
+Release 3.0 lays the top out again with the partition as released. Its
+top is 7,854.72 x 1,961.82 um and still 4:1, three rows taller and 48.48 um
+longer than release 2.x's, because its content grew (Specification,
+"Outline"). Every port keeps its side, but the pins lie elsewhere along
+their edges, placed anew for the new netlist and outline, and ``core_clk``
+stays at the middle of the south edge, at x = 3,927.36 um. A chip built
+around 2.x's abstract must take 3.0's. 3.0's views were built by ``make
+stop-restart-netlist``, beside its release run, and ``make handoff
+RELEASE=1`` after it, in the same clean checkout of 4b08577; the run record "Release 3.0",
+section "Hand-off", lists their checksums.
 
 The corners are slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast
 (1.32 V, -40 C). The kit characterizes the SRAMs' fast view at -55 C, and

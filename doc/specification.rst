@@ -630,8 +630,8 @@ crossed east through the corner south-east of the S column, where global
 routing overflowed (the floorplan review's F4). A soft blockage keeps logic
 out of those rows during placement and leaves them to repair buffers, and
 placement at the top is also routability-driven. The four partitions follow to the east with plain channels of 40 um
-between them, and a 40 um channel under the partitions carries the clock
-trunk and the released core reset. The west pins are at the front-end region,
+between them, and the trunk channel under the partitions (at least 40 um,
+Outline below) carries the clock trunk and the released core reset. The west pins are at the front-end region,
 the result pins on the north edge above it, and the APB, ``rs_`` and test
 pins on the south edge below it, ``scan_in`` and ``scan_out`` among them. Signals use up to TopMetal1 and power uses TopMetal1 and
 TopMetal2.
@@ -714,79 +714,58 @@ estimates (about 19 um² for a cell as placed, 16,000 cells per partition and
      - 7.18 mm x 1.79 mm
 
 The first synthesis replaced the estimates, and both levels came out larger
-(see Size below). The outline is derived again by ``make outline``
+(see Size below). The outline is derived by ``make outline``
 (``scripts/outline.py``) from the cell areas as routed, which the sign-off
 runs record, and the SRAMs of each netlist. The strip's height ``H`` is not
 free, because the 4:1 die is fixed by the neighbours' spacing: it sets the
 partition's height (the core height less the trunk channel, in whole rows),
 the partition's width follows from its core area at 53%, and the top's width
 from its content at 52%. The free area grows with ``H``, so ``H`` is found by
-bisection and then snapped to whole rows and sites. The script fails when the
-aspect is off 4:1 by more than 1%, when the feedthrough strip falls under
-120 um, when either die exceeds its area goal, or when the flow's settings
-differ from the derived outline by more than 0.5%.
+bisection and then snapped to whole rows and sites.
+
+A hardened partition keeps its outline while that outline holds the
+partition's content at 53% within the floorplan check's 0.5 points. The top
+is then derived round it in the same way, and the trunk channel takes what
+the core height leaves over the partitions. The script fails when the aspect
+is off 4:1 by more than 1%, when the trunk channel falls under 40 um or the
+feedthrough strip under 120 um, when either die exceeds its area goal, or
+when the flow's settings differ from the derived outline by more than 0.5%.
+
+The outline below is derived from the top's content as routed on release
+3.0's layout of commit 0aa8b37 and the partition as hardened in release 2.0.
+The utilizations are those of the routed layouts that the sign-off runs in
+``runs/`` judged.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 60 40
 
    * - Quantity
-     - Before (partition 6d67d99, top 1f44cad)
-     - After (partition cb80aed, top bcd10ed)
+     - Value
    * - partition cells as routed
-     - 430,276 um²
-     - 420,952 um²
+     - 423,136 um²
    * - partition SRAMs
      - 1,055,785 um²
-     - 1,055,785 um²
    * - partition die
-     - 1,608.96 x 1,753.92 um
-     - 1,505.76 x 1,863.54 um
+     - 1,505.76 x 1,863.54 um (2,806,044 um², goal 2,834,000)
    * - partition core
-     - 1,599.36 x 1,746.36 um
      - 1,496.16 x 1,855.98 um
    * - feedthrough strip
-     - 167.4 um
-     - 277.0 um
+     - 267.0 um
    * - partition utilization, routed
-     - 53.2%
-     - 53.2%
+     - 53.3%
    * - top content, cells as routed and ring SRAMs
-     - 800,091 + 1,056,669 um²
-     - 799,577 + 1,056,669 um²
+     - 894,051 + 1,056,669 um²
    * - top die
-     - 8,351.04 x 1,840.86 um (4.54:1)
-     - 7,806.24 x 1,950.48 um (4.00:1)
+     - 7,854.72 x 1,961.82 um (4.004:1, 15,409,547 um², goal 15,470,000)
    * - top core
-     - 8,310.72 x 1,795.50 um
-     - 7,765.92 x 1,905.12 um
+     - 7,814.40 x 1,916.46 um
    * - trunk channel
-     - 41.58 um
-     - 41.58 um
+     - 52.92 um
    * - front-end region
-     - 1,714.88 x 1,795.50 um
-     - 1,582.88 x 1,905.12 um
+     - 1,631.36 x 1,916.46 um
    * - top utilization, routed, by the utilization rule
-     - 51.1%
      - 52.0%
-
-The "before" outline held the partition under a 1.755 mm height ceiling,
-which has no physical cause (the SRAM stack and the feedthrough strip only
-set a floor), so the strip came out 4.54:1. The "after" outline was derived
-from the partition's cells as routed on its first layout at the new height,
-with the flow's constraints now holding ``test_mode_in`` low as both modes do,
-and the top's as routed before. Both dies lie under their area goals
-(2,806,044 um² against 2,834,000, and 15,225,915 um² against 15,340,000).
-Each figure of the "after" column is from the flow's routed layout of the
-commit named, and the sign-off runs in ``runs/`` repeat them.
-
-Release 3.0's top outgrew that outline. Its bump-jump unit added about
-90,000 um² of placed cells, and the top routed at 54.7%. The strip is
-therefore two rows taller and still 4:1, 7,832.16 x 1,958.04 um (15,335,683
-um², the most that the die area goal allows at 4:1). The partitions keep
-their outline, the trunk channel takes the two rows (49.14 um) and the
-front-end region is 1,608.80 um wide. The top then routes at 53.0%, still
-over its target (README, "Status").
 
 Size
 ~~~~
@@ -842,9 +821,9 @@ The corrected plan is therefore about 24,000 cells per partition and 37,000
 of the top's own at synthesis. The top's rows are release 3.0's, 41,475 in
 all, whose bump-jump unit (6,224 cells) scores twelve delays where release
 2.1's (1,965) scored three. As placed, with scan, the clock trees, hold
-and repair buffers, taps and antenna diodes, the layouts hold 28,404 cells
-per partition and 45,322 at the top (SRAMs and partitions included), about
-159,000 in all with 20 SRAMs. The limits allow each level 32,000 planned cells, twice
+and repair buffers, taps, spares and antenna diodes, the layouts hold
+29,257 cells per partition and 51,536 at the top (SRAMs and partitions
+included), about 168,600 in all with 20 SRAMs. The limits allow each level 32,000 planned cells, twice
 the plan's estimate, and 48,000 at synthesis, so both levels lie within them. Nothing was added or
 removed to move these figures.
 
@@ -915,10 +894,10 @@ The top's own logic goes from 37,465 cells at synthesis in release 2.0 to
 41,754. The bump-jump unit accounts for about 4,300 of them, because it now
 scores twelve delays with six correlators where it scored three, and judges
 23 centres from their sums. The partition is unchanged. As placed the top
-holds 51,453 cells with its spares, partitions and SRAMs. On release 2.x's
-outline its utilization was 54.7%, so the outline was raised within the die
-area goal (Outline above), and the top now routes at 53.0%, still over the
-52% target (README, "Status").
+holds 51,536 cells with its spares, partitions and SRAMs. Release 2.x's
+outline held it at 54.7%, so the outline is derived again from the new
+content under a die area goal revised for it (Outline above), and the top
+routes at 52.0%.
 
 .. list-table::
    :header-rows: 1

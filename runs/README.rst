@@ -425,5 +425,41 @@ the kit deck's markers, area the level's die.
      - 0
      - 15.34 mm², 53.0%
 
+   * - release 3.0, the top on the outline under the revised goal
+       (``release-3.0.rst``)
+     - 69eeb97 with the diode list empty, 3c0bb43
+     - ``acq``
+     - GDS; sign-off's antenna check alone passes with no diode
+     - +0.916 ns
+     - 0
+     - +0.059 ns
+     - 1,144
+     - 0
+     - 15.41 mm², 52.0%
+   * - release 3.0, ``make signoff`` with ``--record`` on a clean clone
+       (``release-3.0.rst``)
+     - cfc8e2b
+     - both
+     - GDS; SIGNOFF PASS ``search`` and ``acq``; own checks pass
+     - +0.240 and +0.885 ns (sign-off), +0.311 ns flat
+     - 0
+     - +0.110 and +0.088 ns, +0.081 ns flat
+     - 1,144
+     - 0
+     - 2.81 mm², 53.3%; 15.41 mm², 52.0%
+
+   * - release 3.0, release run, stop and restart on the netlists,
+       hand-off (``release-3.0.rst``)
+     - 4b08577
+     - both
+     - GDS; SIGNOFF PASS with the release bars for ``search`` and ``acq``;
+       own checks pass; hand-off views, 23 files
+     - +0.240 and +0.885 ns (sign-off), +0.311 ns flat
+     - 0
+     - +0.110 and +0.088 ns, +0.081 ns flat
+     - 1,144
+     - 0
+     - 2.81 mm², 53.3%; 15.41 mm², 52.0%
+
 ``signoff.csv`` holds the figures of the signed-off runs, written by the
 sign-off command with ``--record``.

@@ -2,10 +2,13 @@ Release 3.0
 ===========
 
 Release 3.0 lays the top out again from RTL that holds release 2.1's change
-and mends four faults of the top, on an outline two rows taller. The
-partition is release 2.0's, rebuilt unchanged. This record gives each fault
-with its test and mend, the layout runs, the attempts at the utilization
-target and the sign-off.
+and mends four faults of the top. The partition is release 2.0's, rebuilt
+unchanged. The top was first laid out on an outline two rows taller, as
+large as the die area goal of the RTL freeze allowed, and missed its 52%
+utilization; the release is the layout on the outline derived from the new
+content under the revised goal. This record gives each fault with its test
+and mend, the layout runs, the attempts at the utilization target, the
+sign-off of both layouts, the release run and the hand-off.
 
 The faults and their tests
 --------------------------
@@ -485,21 +488,233 @@ In the same clone, on 0aa8b37:
 the diode (1,971 s). The directed tests of release 3.0 and their runs on
 release 2.1's RTL are part of ``make ci`` (README, "Status").
 
+Outline under the revised goal
+------------------------------
+
+The die area goal of the RTL freeze, 15,340,000 um², was derived from the
+top's content then. The limits now allow the top 15,470,000 um², derived from
+release 3.0's content (894,051 um² of cells as routed on 0aa8b37), and the
+52% target and the 4:1 outline stand.
+
+``make outline`` derived afresh would give a partition of 1,500.96 x
+1,878.66 um and a die of 7,868.16 x 1,965.60 um (15,465,655 um²). Round the
+partition as hardened, which is 1,505.76 x 1,863.54 um and smaller, that die
+would hold the top's content at about 51.2%, outside the floorplan check's
+0.5 points. The partition as hardened still holds its own content at 53.3%,
+so the script now keeps it and derives the top round it (69eeb97):
+7,854.72 x 1,961.82 um, 4.004:1 and 15,409,547 um², with a trunk channel of
+52.92 um and a front-end region 1,631.36 um wide.
+
+The flow's layout of it, built from the floorplan with the antenna diode list
+empty (``make acq-final``, 4 threads, about 5 minutes to GDS):
+
+.. code-block:: text
+
+   global route   overflow 1,144 tracks on 1,114 edges, all with free tracks
+   router         0 violations
+   flow timing    setup +0.916 ns, fast hold +0.059 ns
+   floorplan      PASS utilization: 52.0% routed, target 52%
+                  PASS aspect: die 7854.72 x 1961.82 um, 4.004:1, target 4:1
+
+Sign-off's antenna check alone (``signoff run signoff/acq.toml --only
+antenna``) passed it with no diode, 1 of 1 items, so the diode lines left
+the finish stage for ``flow/acq/antenna_diodes.tcl``, which no stage
+sources (3c0bb43). The top rebuilt from the floorplan on 3c0bb43 gave the
+same final DEF, netlist and GDS (SHA-256 11ffa8f2..., 2adc146c... and
+192b0f67...). The utilization row left ``signoff/pending`` (cfc8e2b).
+
+Sign-off on the new outline
+---------------------------
+
+``make signoff SIGNOFF_ARGS="-j 8 --record"`` ran on a clean clone of
+cfc8e2b under ``/work``, from 14:39 to 16:12 on 2026-12-26. Its build
+folder started with the partition's build from a flow run of the same
+files, whose stage hashes matched; the top was built from synthesis in the
+run, with the final DEF, netlist and GDS above.
+
+.. code-block:: text
+
+   search, cfc8e2b
+   SIGNOFF PASS search: 29 passed; not applicable: frozen, rebuilt, levels,
+   faults, record
+   acq, cfc8e2b
+   PASS  antenna      1 of 1 items passed, 318 s
+   PASS  slack        42 of 42 items passed, 414 s
+   PASS  power        6 of 6 items passed, 1482 s
+   PASS  ir           2 of 2 items passed, 1710 s
+   PASS  lvs          11 of 11 items passed, 2015 s
+   PASS  drc          3 of 3 items passed, 2109 s
+   PASS  mutants      3 of 3 items passed, 2622 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS acq: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Every own check passed, and the target ended with exit 0. The top's figures,
+which ``--record`` wrote into ``signoff.csv`` (4b08577), against the
+previous layout's run on 0aa8b37:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top
+     - 0aa8b37, 7,832.16 x 1,958.04 um
+     - cfc8e2b, 7,854.72 x 1,961.82 um
+   * - setup, slow corner
+     - +0.346 ns
+     - +0.885 ns
+   * - hold, fast corner, functional and shift modes
+     - +0.077 and +0.077 ns
+     - +0.122 and +0.088 ns
+   * - shift setup
+     - +12.211 ns
+     - +11.384 ns
+   * - power at the workload, whole top
+     - 205.2 mW
+     - 205.7 mW
+   * - IR drop, whole top
+     - 0.591% (VSS), 0.584% (VDD)
+     - 0.596% (VSS), 0.610% (VDD)
+   * - cells as placed, partitions and SRAMs included
+     - 51,453
+     - 51,536
+   * - cell area as routed
+     - 894,051 um²
+     - 895,044 um²
+   * - utilization, routed
+     - 53.0%
+     - 52.0%
+   * - wire length
+     - 5.12 m
+     - 5.14 m
+   * - mutants caught, all and control
+     - 26 of 30, 17 of 20
+     - 26 of 30, 17 of 20
+
+The own checks of the same run:
+
+.. code-block:: text
+
+   four-state, four-state-bad, scan-shift, scan-shift-bad          pass
+   search-check-floorplan(-final), acq-check-floorplan,
+     check-floorplan-fails                                          pass
+   acq-check-floorplan-final  utilization: 52.0% routed             pass
+   check-floorplan-old-outline  FAIL utilization: 52.8% routed      pass
+   flat-timing      func slow setup +0.311, fast hold +0.111 ns;
+                    shift +11.151, +0.081 ns                        pass
+   flat-timing-bad  func slow setup slack -10.750 ns                pass
+   clock-tree       core_clk 1.692 to 2.082 ns, skew 0.390 ns
+                    (front end 0.147, partition 0.262, taps 0.110)  pass
+   clock-tree-bad   all skew 0.903 ns, taps 0.450 ns                pass
+   antenna-strict   31 rules, 0 markers                             pass
+   antenna-strict-bad                                               pass
+   sram-seams       24 SRAMs, no fault, no SRAM touching another    pass
+   sram-seams-bad   1,270 faults at the abutted partition           pass
+
+The core clock reaches the flops about 0.9 ns earlier than on the previous
+layout (2.082 against 2.951 ns at the latest), and the partitions' taps lie
+0.110 ns apart against 0.049, within their 0.2 ns share. ``make
+stop-restart-netlist`` in the same clone passed on these netlists: 8 band
+cycles over 18 stops, 1,922 s, beside the sign-off run.
+
+Release run
+-----------
+
+``make signoff SIGNOFF_ARGS="-j 12 --release"`` ran on a clean checkout of
+4b08577 under ``/work``, its ``build/`` linked to an empty folder, from
+16:16 to 17:28 on 2026-12-26, with ``make stop-restart-netlist`` beside it
+once the netlists were built. Both levels were built from RTL in the run,
+and every input that the reports hash (final DEF and GDS, netlists, views,
+RTL, constraints and bench) equals the run on cfc8e2b above. The target
+ended with exit 0.
+
+.. code-block:: text
+
+   search, 4b08577, release bars
+   PASS  mutants      2 of 2 items passed, 888 s
+   PASS  drc          3 of 3 items passed, 1183 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS search: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   acq, 4b08577, release bars
+   PASS  antenna      1 of 1 items passed, 152 s
+   PASS  slack        42 of 42 items passed, 476 s
+   PASS  power        6 of 6 items passed, 1697 s
+   PASS  ir           2 of 2 items passed, 1844 s
+   PASS  mutants      3 of 3 items passed, 2145 s
+   PASS  lvs          11 of 11 items passed, 2176 s
+   PASS  drc          3 of 3 items passed, 2254 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS acq: 31 passed; not applicable: frozen, rebuilt, faults
+
+The figures equal the run on cfc8e2b, the partition's mutants aside: the
+top's setup +0.885 ns, hold +0.122 ns (functional) and +0.088 ns (shift) at
+the fast corner, shift setup +11.384 ns, 205.7 mW, IR drop 0.610% (VDD)
+and 0.596% (VSS), 51,536 cells placed, 26 of 30 and 17 of 20 mutants; the
+partition's setup +0.240 ns, hold +0.110 ns, 39.71 mW, IR drop 0.107%. At
+the release bars the partition's mutant check set aside three equivalent
+mutants of the draw and one of the control draw and caught 30 of 30 and 19
+of 20 (29 of 30 and 19 of 20 in the run on cfc8e2b). Both DRC runs ran 590
+rules of the kit's deck; the command leaves the kit's extra rules out of a
+design of over 10,000 cells, and density was not checked. Every own check
+passed, each planted fault failing, with the figures of the run on cfc8e2b
+(flat timing, clock tree, strict antenna 0 markers, seam check clean,
+utilization 52.0%).
+
+Hand-off
+--------
+
+In the same checkout: ``make stop-restart-netlist`` on the final netlists
+(1,978 s, beside the release run), which named them by SHA-256 (the top's
+``2adc146c...``, the partition's ``972589a9...``), ran the 18 stops and
+passed with resume within 8 band cycles; after the release run ``make
+stop-restart`` (the RTL, 58 s) and ``make stop-restart-bad`` (the three
+planted faults, each caught).
+
+.. code-block:: text
+
+   FIGURE stop_resume_cycles 8
+   BENCH PASS
+   PASS stop-restart full: resume within 8 band cycles
+
+Then ``make handoff RELEASE=1`` (82 s) compared both final DEF files with
+those the sign-off runs judged, wrote the top's abstract and timing models
+at three corners (one session a corner), resolved the constraints of both
+modes at both levels and read each back (12 slacks equal in each of the
+four; the planted change of one value failed), and collected 23 files with
+``RELEASE`` reading ``release 3.0``. Its ``SHA256SUMS``, in part:
+
+.. code-block:: text
+
+   192b0f67d662e94cc2a500857ccaad08f1b4f6bea960609e1a1a935fa89e4088  ./acq/acq.gds
+   fd8ede2488b2a63e650d4e23b880562948dff042057ad3a07d1a8fcd619b04fe  ./acq/acq.lef
+   2adc146cde8ada3183e78c0fbf0c6da6bd1b5524f0b57d2ce56fdf44d99c4318  ./acq/acq.v
+   f1481055e2a68d458cfd6b79a7bc82a2dec8c28ab6e8f79133db1c725f54aafb  ./acq/stop_restart_netlist.log
+   2d5ffe73f336fdd7085bd2e87965e05c1431a691be27baaabab7219d1da77b90  ./search/search.gds
+   6e7ce75b8d3886e0edcbd7e3396763af02798e8294493c35136188dab366b529  ./search/search.lef
+   972589a973f550b0a10a41a2e8447ef77a2dbbb88f38e4f251cfdd7305ba9b3b  ./search/search.v
+
+The two GDS files are those whose hashes the sign-off reports give, and the
+partition's GDS, abstract and netlist equal release 2.0's. The constraints
+check reads timing in the layout tool with the sign-off parasitics, so its
+slacks are its own: the top's func slow setup reads +0.884 ns there and
++0.885 ns at sign-off, the partition's +0.203 and +0.240 ns. The views are
+in the release checkout's build folder, outside the repository.
+
 Open
 ----
 
-- The top's utilization, 53.0% routed against 52% (Utilization above), is
-  listed in ``signoff/pending``, so the design is not signed off and no
-  release run was made.
 - Sign-off's antenna check and the flow's read the ring SRAMs' inputs
-  differently. Only the pin that sign-off found has a diode, so another
-  layout may meet the difference at another pin.
+  differently (Sign-off above). The layout of the release needs no diode,
+  but a later layout may meet the difference, and then
+  ``flow/acq/antenna_diodes.tcl`` can be sourced again.
+- The top's global route leaves 1,144 tracks over the derated capacity,
+  all with free tracks, against 154 on the previous layout; the router
+  ends with no violation.
 - The sign-off bench's twelve runs take about 72 s under load, over the
   40 s guide.
 - The bump-jump figures of the Interface come from the reference model
   with no front-end filter, no multipath and no Doppler; the RTL matches
   the model bit for bit on the unit bench's 33 cases in a scratch folder,
   which is not in the repository.
-- No hand-off views were built for release 3.0. Its outline and its pins
-  along each edge differ from release 2.x's (Integration notes, "Hand-off
-  views").
+- The kit's extra DRC rules and the decks' density check were not run on
+  the top, as the command leaves them out of a design of over 10,000
+  cells.
