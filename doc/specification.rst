@@ -903,23 +903,23 @@ routes at 52.0%.
    :header-rows: 1
 
    * - Level
-     - Cells at synthesis
+     - Cells at synthesis, as sign-off counts them
      - Cells as placed
      - Utilization, routed
      - Outline
      - Run
    * - ``search``
-     - 23,918
-     - 28,404
-     - 53.2% with its SRAMs
+     - 23,914
+     - 29,257
+     - 53.3% with its SRAMs
      - 1,505.76 um x 1,863.54 um
-     - partition layout, cb80aed
+     - release run of 3.0, 4b08577
    * - ``acq`` own logic
-     - 37,380
-     - 45,322
+     - 41,746
+     - 51,536 with the partitions and SRAMs
      - 52.0% with its ring SRAMs, by the utilization rule
-     - 7,806.24 um x 1,950.48 um
-     - top layout, bcd10ed
+     - 7,854.72 um x 1,961.82 um
+     - release run of 3.0, 4b08577
 
 Clock tree
 ----------
